@@ -118,9 +118,10 @@ simulation() {
 mkdir -p "$build/release"
 stage lint make -s lint BUILD="$build"
 
-# Run the CI suite in a build folder of its own, beside the rest and at a lower
-# priority, so that its synthesis does not race the implementation's
-stage test nice -n 10 make -s test BUILD="$build/ci" &
+# Run the CI suite through the CI entry point, which installs the Python
+# packages that the model and script tests need, in a build folder of its own
+# and at a lower priority, so that its synthesis does not race the implementation's
+stage test env CI_BUILD="$build/ci" nice -n 10 bash .ci/run &
 test_pid=$!
 
 # The two groups share the machine: four seeds, three full-length runs and the
