@@ -1772,7 +1772,10 @@ SEL_CHUNK_END    ``status``, ``value`` chunk number.
 
 The output is an 8-entry queue. The unpacker issues a new item only while
 the queue and the four stages in flight leave room, so ``sel_ready`` never
-stalls a pipeline stage. Any pattern of ``sel_ready`` is allowed.
+stalls a pipeline stage. Any pattern of ``sel_ready`` is allowed. While
+``sel_valid`` is low, ``sel_item`` shows the queue's next slot, which holds an
+item of an earlier chunk or, after a reset, any value, so the encoder must
+never act on it.
 
 Aborts
 ~~~~~~
@@ -2024,7 +2027,9 @@ then places the qualify bits at the non-null rows and the NULL result at the
 others, 16 rows a cycle. A slice whose codes span two code items takes one
 cycle more, and that item took its own cycle at the input. A level run, a
 bits record of a non-null run, a page header and a chunk end wait until the
-queued groups are written, because their bytes follow.
+queued groups are written, because their bytes follow. An aborted chunk sends
+no more codes, so a group that waits for codes with none queued is dropped
+when a chunk end with a nonzero status is offered, and the trailer follows.
 
 A group of g rows takes one varint byte (two for 64 rows), ceil(g / 8) level
 bytes and its codes, and arrives as 1 + ceil(g / 16) items and its code
@@ -2267,7 +2272,10 @@ Verilator and Icarus. The testbench stands in for the parser with one length
 entry for every run of cut-through bytes, cut at 1,468 bytes, and reads both
 frame types. Its group cases offer pages of 300 groups of 64 rows, at half
 NULL and all NULL, one item a cycle, and fail if the encoder holds back a
-group item or runs below 1.45 times the need in Level groups. It also lints the framer alone and runs the framer
+group item or runs below 1.45 times the need in Level groups. One case sends a
+64-row group's codes a few cycles after its slices, while the idle input shows
+the end item of an aborted chunk, as the gather's queue does from a slot
+written before a reset. It also lints the framer alone and runs the framer
 testbench (``framer_tb``) on three seeds in Verilator and one in Icarus, and
 checks that seven planted faults in the framer are caught. The framer testbench
 drives encoder groups of random sizes that cross cut-through frame

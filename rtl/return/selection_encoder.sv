@@ -300,9 +300,12 @@ module selection_encoder
       complete  = group_room;
       emit_pack = window_pending && !pending_header;
     end else if (group_busy) begin
-      // Send a finished window, or give up the group of an aborted chunk
+      // Send a finished window, or give up the group of an aborted chunk. Require sel_valid,
+      // because an idle gather shows its next queue slot, which may still hold the end item
+      // of an earlier aborted chunk.
       emit_pack = window_pending && !pending_header;
-      abandon   = group_stuck && sel_item.kind == SEL_CHUNK_END && sel_item.status != STATUS_OK;
+      abandon   = group_stuck && sel_valid && sel_item.kind == SEL_CHUNK_END
+                  && sel_item.status != STATUS_OK;
     end else begin
       case (sel_item.kind)
         SEL_CHUNK_BEGIN: complete = 1'b1;

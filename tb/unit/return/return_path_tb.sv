@@ -548,8 +548,11 @@ module return_path_tb;
     null_run_close();
   endtask
 
-  // Input driver
-  logic release_now = 1'b0;
+  // Input driver. With show_stale set, an idle cycle shows stale_item, as the gather shows
+  // its next queue slot while it has no item.
+  logic      release_now = 1'b0;
+  logic      show_stale = 1'b0;
+  sel_item_t stale_item = '0;
 
   always @(posedge clk) begin
     if (rst && !release_now) sel_valid <= 1'b0;
@@ -557,7 +560,10 @@ module return_path_tb;
       if (item_queue.size() != 0 && ($urandom % 100) < valid_percent) begin
         sel_item  <= item_queue.pop_front();
         sel_valid <= 1'b1;
-      end else sel_valid <= 1'b0;
+      end else begin
+        sel_valid <= 1'b0;
+        if (show_stale) sel_item <= stale_item;
+      end
     end
   end
 
@@ -1173,6 +1179,31 @@ module return_path_tb;
     end_chunk(0);
     drain("group abort");
     finish_phase("group cut off by an abort");
+
+    // A 64-row group whose codes come late, while the idle input shows the end item of an
+    // aborted chunk, as the gather's queue does from a slot written before a reset
+    valid_percent = 100;
+    ready_percent = 100;
+    stale_item = sel_item_t'(make_item(SEL_CHUNK_END, 5'd10, 16'hFAD0, 1'b0, 1'b1, ABORT_MALFORMED, 32'd7));
+    show_stale = 1'b1;
+    for (int c = 0; c < 2; c++) begin
+      begin_chunk();
+      page_null_result = c;
+      page_header(0, 64, 34, 1, 1, 1);
+      item_queue.push_back(make_item(SEL_LEVEL, 0, 16'h0, 1'b0, 1'b0, 4'h0, 32'd64));
+      for (int first = 0; first < 64; first += 16)
+        item_queue.push_back(make_item(SEL_LEVEL, 5'd16, 16'hFFFF, 1'b0, 1'b0, 4'h0, 32'd16));
+      bits_queue.delete();
+      for (int j = 0; j < 64; j++) bits_queue.push_back($urandom % 2);
+      bits_record();
+      while (item_queue.size() != 0 || sel_valid) @(negedge clk);
+      wait_cycles(6);
+      send_codes(0);
+      end_chunk(0);
+      drain("late codes");
+    end
+    show_stale = 1'b0;
+    finish_phase("group whose codes come late beside a stale aborted chunk end");
 
     // Bits pages of 1 and 2-bit codes are cut-through, wider ones and every trailer are not
     valid_percent = 100;
