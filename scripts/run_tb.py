@@ -115,10 +115,6 @@ LISTED_MISSES = {
                          "trailer status 11), cause not yet found (README, known issues)"),
     "flash_board_reset": ("a cut-through frame runs dry on the wire and another carries more "
                           "page bytes than the model gives, cause not yet found (README, known issues)"),
-    "nullable_no_null": "rows of nullable pages go missing in the lookup path, cause not yet "
-                        "found (README, known issues)",
-    "nullable_lane_reset": "rows of nullable pages go missing in the lookup path, cause not yet "
-                           "found (README, known issues)",
 }
 
 # Cases whose log must also pass scripts/throughput_check.py, with its options

@@ -76,7 +76,9 @@ Met in release 1.1's function so far:
   the model (453 tests) and at the top level: the cases nullable_widths,
   nullable_all_null, nullable_boundaries, nullable_alternating_runs (V4),
   nullable_alternating_chunks, nullable_code_range, nullable_malformed,
-  is_null_predicates and null_flag_violations pass against the model.
+  is_null_predicates and null_flag_violations pass against the model, and
+  nullable_no_null and nullable_lane_reset pass since the encoder fix of
+  known issue 2 (run record "Nullable group loss").
 - Cut-through result frames: a short chunk behind 12, 24, 40 and 80
   line-rate frames of 1-bit codes now leaves within 15.9 us
   (latency_after_long_line_rate passes and has left the listed misses),
@@ -104,7 +106,6 @@ Met in release 1.1's function so far:
 Not met, each with its reason in the known issues:
 - Cut-through frames run dry on the wire in seven CI cases, listed as misses
   (known issue 1).
-- Nullable pages lose rows in two CI cases, listed as misses (known issue 2).
 - Nullable pages below line rate, and nullable pages are store-and-forward
   (known issues 3 and 4).
 - The unpacker and the return path miss 133 MHz out of context on some seeds
@@ -129,15 +130,16 @@ Not met, each with its reason in the known issues:
    stage holds the encoder back is not yet found. In flash_board_reset a cut-through frame also
    carried 339 page bytes where the model gives 110, so the framer can take
    the wrong length entry. The seven cases are listed misses in CI.
-2. **Nullable rows go missing.** nullable_no_null and nullable_lane_reset
-   return 64 to 6 rows fewer than the model in one chunk each, from the
-   lookup path. The cause is not yet found, and both cases are listed misses.
-   In both cases the lost rows are exactly one 64-row level group with
-   every level set, the first level record of the chunk's first nullable
-   page: its bits record head reaches the result but its 8 bytes of result
-   bits do not. The same page content passes on other ports and in the
-   lookup unit testbench, so the fault depends on timing, and whether the
-   unpacker or the selection encoder drops the group is not yet known.
+2. **Nullable row loss is fixed.** nullable_no_null and nullable_lane_reset
+   lost one 64-row level group in one chunk each, because the selection
+   encoder gave up a group that waited for its codes whenever `sel_item`
+   showed an aborted chunk end, even with `sel_valid` low. An idle gather
+   shows its queue's next slot there, which after a reset holds any value
+   and after an aborted chunk may hold its end item. The encoder now acts
+   only on a valid chunk end, both cases pass and have left the listed
+   misses, and the return path unit testbench has a case for it (run record
+   "Nullable group loss"). Units other than the encoder were not searched
+   for the same use of an idle stream's data.
 3. **Nullable pages below line rate.** The unpacker walks level records one
    step at a time, at 1.016 body bytes a cycle for 64-row groups and 0.25 to
    0.69 for records of 1 to 3 bytes, against the 1.206 of line rate
