@@ -46,6 +46,7 @@ module selection_encoder
   logic        page_cut;
   logic        bits_open;
   logic [31:0] bits_left;
+  logic        bits_few;       // bits_left[31:5] is 0
 
   // Group expansion state. Heads and level slices queue as operations, codes queue as
   // items, and one operation a cycle is expanded, so a group is taken while the one
@@ -140,26 +141,37 @@ module selection_encoder
   logic [42:0] header_varint;
   logic [42:0] run_varint;
   wire         emit_header = !tail_valid && !group_busy && item_record && !run_valid;
+  wire         header_record = item_record && !run_valid;
 
-  function automatic logic [42:0] varint_of(input logic [34:0] value);
-    logic [2:0] count;
+  // Size a varint from its value's bits 34 to 7
+  function automatic logic [2:0] varint_count(input logic [27:0] high);
+    if (|high[27:21])      return 3'd5;
+    else if (|high[20:14]) return 3'd4;
+    else if (|high[13:7])  return 3'd3;
+    else if (|high[6:0])   return 3'd2;
+    else                   return 3'd1;
+  endfunction
+
+  function automatic logic [42:0] varint_sized(input logic [34:0] value, input logic [2:0] count);
     logic [39:0] bytes;
-    if (|value[34:28])      count = 3'd5;
-    else if (|value[27:21]) count = 3'd4;
-    else if (|value[20:14]) count = 3'd3;
-    else if (|value[13:7])  count = 3'd2;
-    else                    count = 3'd1;
     for (int k = 0; k < 5; k++)
       bytes[8*k +: 8] = {(3'(k) < count - 3'd1), value[7*k +: 7]};
     return {count, bytes};
   endfunction
 
+  // Size the open run's varint for both page forms as its length is loaded, so the
+  // record's byte count comes from flops
+  logic [2:0] run_count_plain;
+  logic [2:0] run_count_nullable;
+
   // Find the last step of a page header from flops alone, for the state it loads
   wire page_header_last = sel_item.kind == SEL_PAGE && bit_fill == 3'd0 && !run_valid && step == 2'd1;
 
-  assign header_varint = varint_of({2'b0, sel_item.value, 1'b1});
-  assign run_varint    = varint_of(page_nullable ? {run_length[32:0], run_bit, 1'b0} : {run_length, run_bit});
-  assign {record_count, record_bytes} = emit_header ? header_varint : run_varint;
+  assign header_varint = varint_sized({2'b0, sel_item.value, 1'b1}, varint_count({2'b0, sel_item.value[31:6]}));
+  assign run_varint    = page_nullable ? varint_sized({run_length[32:0], run_bit, 1'b0}, run_count_nullable)
+                                       : varint_sized({run_length, run_bit}, run_count_plain);
+  // Pick the header without the busy flags, which matter only where no record is sent
+  assign {record_count, record_bytes} = header_record ? header_varint : run_varint;
 
   // Rank every row of a window among its non-null rows, and count them
   function automatic logic [68:0] rank_of(input logic [15:0] value);
@@ -237,7 +249,7 @@ module selection_encoder
   // Work out the fill and the last row for both sources, then choose
   wire [4:0] window_fill = {2'b0, bit_fill} + window_count;
   wire [4:0] item_fill   = {2'b0, bit_fill} + sel_item.count;
-  wire       bits_small  = bits_open && bits_left[31:5] == 27'd0;
+  wire       bits_small  = bits_open && bits_few;
   assign joined_fill = window_pending ? window_fill : item_fill;
   assign pack_last   = bits_small && (window_pending ? bits_left[4:0] == window_count
                                                      : bits_left[4:0] == sel_item.count);
@@ -252,7 +264,9 @@ module selection_encoder
 
   // Merge a run with the held run unless the bit changes or the length would not fit
   logic [34:0] merged_length;
-  logic        run_breaks;
+  // Keep the break and both push terms as nets, so that synthesis leaves the late break
+  // for the last LUT before the output flags
+  (* keep *) logic run_breaks;
 
   assign merged_length = {1'b0, run_length} + {3'b0, sel_item.value};
   assign run_breaks    = run_valid && (run_bit != item_run_bit
@@ -268,6 +282,7 @@ module selection_encoder
   logic        emit_last;
   logic        emit_cut;
   logic        emit_record;
+  logic        run_record;
   logic        emit_pack;
   logic        flush_run;
   logic        flush_allowed;
@@ -282,19 +297,14 @@ module selection_encoder
   always_comb begin
     complete    = 1'b0;
     emit        = 1'b0;
-    emit_bytes  = '0;
-    emit_count  = 3'd0;
-    emit_last   = 1'b0;
-    emit_cut    = page_cut;
     emit_record = 1'b0;
+    run_record  = 1'b0;
     emit_pack   = 1'b0;
     flush_run   = 1'b0;
     abandon     = 1'b0;
 
     if (tail_valid) begin
-      emit       = 1'b1;
-      emit_bytes = {24'h0, tail_byte};
-      emit_count = 3'd1;
+      emit = 1'b1;
     end else if (item_group) begin
       // Queue group items while the windows before them are sent
       complete  = group_room;
@@ -313,14 +323,14 @@ module selection_encoder
         end
 
         SEL_RUN: begin
-          complete    = 1'b1;
-          emit_record = run_breaks;
+          complete   = 1'b1;
+          run_record = 1'b1;
         end
 
         SEL_LEVEL: begin
           if (item_null_run) begin
-            complete    = 1'b1;
-            emit_record = run_breaks;
+            complete   = 1'b1;
+            run_record = 1'b1;
           end else if ((item_record || item_head) && run_valid) begin
             flush_run   = 1'b1;
             emit_record = 1'b1;
@@ -334,33 +344,16 @@ module selection_encoder
 
         SEL_PAGE, SEL_CHUNK_END: begin
           if (flush_allowed && bit_fill != 3'd0) begin
-            emit       = 1'b1;
-            emit_bytes = {25'h0, bit_hold};
-            emit_count = 3'd1;
+            emit = 1'b1;
           end else if (flush_allowed && run_valid) begin
             flush_run   = 1'b1;
             emit_record = 1'b1;
           end else if (sel_item.kind == SEL_PAGE) begin
-            emit       = 1'b1;
-            emit_count = 3'd4;
-            emit_cut   = item_cut;
-            complete   = step == 2'd1;
-            if (step == 2'd0)
-              emit_bytes = {24'h0, sel_item.bits[0] ? PAGE_NULLABLE : sel_item.runs ? PAGE_RUNS : PAGE_BITS};
-            else
-              emit_bytes = wire_order(sel_item.value);
+            emit     = 1'b1;
+            complete = step == 2'd1;
           end else if (!counts_busy) begin
-            emit       = 1'b1;
-            emit_count = 3'd4;
-            emit_cut   = 1'b0;
-            complete   = step == 2'd3;
-            emit_last  = step == 2'd3;
-            case (step)
-              2'd0:    emit_bytes = {16'h0, 4'h0, sel_item.status, TRAILER_TYPE};
-              2'd1:    emit_bytes = wire_order(rows[47:16]);
-              2'd2:    emit_bytes = wire_order({rows[15:0], qualifying[47:32]});
-              default: emit_bytes = wire_order(qualifying[31:0]);
-            endcase
+            emit     = 1'b1;
+            complete = step == 2'd3;
           end
         end
 
@@ -369,32 +362,70 @@ module selection_encoder
     end
 
     // Write a group's bits record header when its turn comes
-    if (!tail_valid && window_pending && pending_header) begin
-      emit       = 1'b1;
-      emit_bytes = {16'h0, 7'h0, pending_group_rows[6], pending_group_rows[6], pending_group_rows[5:0], 1'b1};
-      emit_count = pending_group_rows[6] ? 3'd2 : 3'd1;
-    end
+    if (!tail_valid && window_pending && pending_header) emit = 1'b1;
 
     // Close a bits page or record at its last row, so its last byte never waits
-    if (emit_pack) begin
-      emit       = pack_last ? joined_fill != 5'd0 : joined_fill >= 5'd8;
+    if (emit_pack) emit = pack_last ? joined_fill != 5'd0 : joined_fill >= 5'd8;
+
+    if (emit_record) emit = 1'b1;
+  end
+
+  // Choose the output group's bytes apart from the decision to send it, from the item kind
+  // and a few flags, since the bytes are unused while out_valid is low
+  always_comb begin
+    emit_bytes = '0;
+    emit_count = 3'd0;
+    emit_last  = 1'b0;
+    emit_cut   = page_cut;
+
+    if (tail_valid) begin
+      emit_bytes = {24'h0, tail_byte};
+      emit_count = 3'd1;
+    end else if (window_pending && pending_header) begin
+      emit_bytes = {16'h0, 7'h0, pending_group_rows[6], pending_group_rows[6], pending_group_rows[5:0], 1'b1};
+      emit_count = pending_group_rows[6] ? 3'd2 : 3'd1;
+    end else if (window_pending || sel_item.kind == SEL_BITS) begin
       emit_bytes = {9'h0, joined};
       emit_count = {1'b0, joined_fill[4:3]} + {2'b0, pack_last && joined_fill[2:0] != 3'd0};
-    end
-
-    if (emit_record) begin
-      emit       = 1'b1;
+    end else if (sel_item.kind == SEL_RUN || sel_item.kind == SEL_LEVEL
+                 || (flush_allowed && bit_fill == 3'd0 && run_valid)) begin
       emit_bytes = record_bytes[31:0];
       emit_count = (record_count == 3'd5) ? 3'd4 : record_count;
+    end else if (flush_allowed && bit_fill != 3'd0) begin
+      emit_bytes = {25'h0, bit_hold};
+      emit_count = 3'd1;
+    end else if (sel_item.kind == SEL_PAGE) begin
+      emit_count = 3'd4;
+      emit_cut   = item_cut;
+      if (step == 2'd0)
+        emit_bytes = {24'h0, sel_item.bits[0] ? PAGE_NULLABLE : sel_item.runs ? PAGE_RUNS : PAGE_BITS};
+      else
+        emit_bytes = wire_order(sel_item.value);
+    end else begin
+      emit_count = 3'd4;
+      emit_cut   = 1'b0;
+      emit_last  = step == 2'd3;
+      case (step)
+        2'd0:    emit_bytes = {16'h0, 4'h0, sel_item.status, TRAILER_TYPE};
+        2'd1:    emit_bytes = wire_order(rows[47:16]);
+        2'd2:    emit_bytes = wire_order({rows[15:0], qualifying[47:32]});
+        default: emit_bytes = wire_order(qualifying[31:0]);
+      endcase
     end
   end
+
+  // Let a run's break decide only whether its record is sent, because the merged length's
+  // carry comes late
+  wire record_sent = emit_record || (run_record && run_breaks);
 
   assign sel_ready = act && !tail_valid && complete;
 
   // Register the output group. A group made while the framer holds the register waits
   // in the skid slot, so the framer's ready reaches no state but the two slots.
   wire out_free = !out_valid || out_ready;
-  wire push     = act && emit && (tail_valid || window_pending || sel_valid);
+  (* keep *) wire push_base = act && emit && (tail_valid || window_pending || sel_valid);
+  (* keep *) wire push_run  = act && run_record && sel_valid;
+  wire push     = push_base || (push_run && run_breaks);
 
   assign out_bytes = slot_bytes[0];
   assign out_count = slot_count[0];
@@ -435,7 +466,7 @@ module selection_encoder
       tail_valid <= 1'b0;
     end else if (act) begin
       if (tail_valid) tail_valid <= 1'b0;
-      else if (sel_valid && emit_record && record_count == 3'd5) tail_valid <= 1'b1;
+      else if (sel_valid && record_sent && record_count == 3'd5) tail_valid <= 1'b1;
     end
     if (!tail_valid) tail_byte <= record_bytes[39:32];
   end
@@ -552,23 +583,31 @@ module selection_encoder
     end
   end
 
-  // Count down the rows of a bits page or bits record, a group's from its header
+  // Count down the rows of a bits page or bits record, a group's from its header. Keep
+  // the test of the upper bits in a flop beside the count, off the last-row decision.
+  wire [31:0] bits_after = bits_left - {27'h0, pack_count};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       bits_open <= 1'b0;
       bits_left <= '0;
+      bits_few  <= 1'b1;
     end else if (act && !tail_valid && window_pending && pending_header) begin
       bits_open <= 1'b1;
       bits_left <= {25'h0, pending_group_rows};
+      bits_few  <= pending_group_rows[6:5] == 2'd0;
     end else if (item_direct && page_header_last) begin
       bits_open <= !sel_item.runs && !sel_item.bits[0];
       bits_left <= sel_item.value;
+      bits_few  <= sel_item.value[31:5] == 27'd0;
     end else if (item_go && emit_header) begin
       bits_open <= 1'b1;
       bits_left <= sel_item.value;
+      bits_few  <= sel_item.value[31:5] == 27'd0;
     end else if (pack_go) begin
       if (pack_last) bits_open <= 1'b0;
-      bits_left <= bits_left - {27'h0, pack_count};
+      bits_left <= bits_after;
+      bits_few  <= bits_after[31:5] == 27'd0;
     end
   end
 
@@ -588,18 +627,30 @@ module selection_encoder
   end
 
   // Merge runs, and drop the open run at a boundary once it is flushed or not wanted
+  wire [2:0] merged_count_plain    = varint_count(merged_length[33:6]);
+  wire [2:0] merged_count_nullable = varint_count(merged_length[32:5]);
+  wire [2:0] item_count_plain      = varint_count({2'b0, sel_item.value[31:6]});
+  wire [2:0] item_count_nullable   = varint_count({1'b0, sel_item.value[31:5]});
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      run_valid  <= 1'b0;
-      run_bit    <= 1'b0;
-      run_length <= '0;
+      run_valid          <= 1'b0;
+      run_bit            <= 1'b0;
+      run_length         <= '0;
+      run_count_plain    <= 3'd1;
+      run_count_nullable <= 3'd1;
     end else if (item_direct) begin
       if (item_run) begin
-        if (run_valid && !run_breaks) run_length <= merged_length[33:0];
-        else begin
-          run_valid  <= 1'b1;
-          run_bit    <= item_run_bit;
-          run_length <= {2'b0, sel_item.value};
+        if (run_valid && !run_breaks) begin
+          run_length         <= merged_length[33:0];
+          run_count_plain    <= merged_count_plain;
+          run_count_nullable <= merged_count_nullable;
+        end else begin
+          run_valid          <= 1'b1;
+          run_bit            <= item_run_bit;
+          run_length         <= {2'b0, sel_item.value};
+          run_count_plain    <= item_count_plain;
+          run_count_nullable <= item_count_nullable;
         end
       end else if (sel_item.kind == SEL_CHUNK_BEGIN || flush_run
                    || (item_boundary && !(flush_allowed && bit_fill != 3'd0))) begin
