@@ -160,6 +160,9 @@ module return_framer
   logic [3:0]  queue_count;
   logic        end_pending;
   logic [8:0]  word_index;
+  logic        word_first;     // word_index is 0
+  logic        word_split;     // word_index is SPLIT_WORD - 1
+  logic        word_flush;     // word_index allows an early close
   logic        at_split;
   logic        chunk_first;
   logic [15:0] fill_chunk;
@@ -240,8 +243,7 @@ module return_framer
   assign group_fits      = piece_lanes == group_lanes;
   assign cut_piece       = {piece_lanes[3], piece_lanes[1] & !piece_lanes[3],
                             (piece_lanes[0] & !piece_lanes[1]) | (piece_lanes[2] & !piece_lanes[3])};
-  assign tail_left       = tail_index != tail_end;
-  assign frame_empty     = word_index == 9'd0 && queue_count == 4'd2 && !end_pending;
+  assign frame_empty     = word_first && queue_count == 4'd2 && !end_pending;
 
   assign cut_fail   = fill_cut && owed_some && in_valid && !in_cut;
   assign cut_take   = fill_cut && owed_some && in_valid && in_cut;
@@ -284,7 +286,9 @@ module return_framer
   end
 
   assign write_addr = word_index;
-  assign write_data = queue[31:0];
+  // Write the two pad bytes that start a frame as zeros here rather than clearing them in
+  // the queue at the close, which keeps the close decision off the queue's flops
+  assign write_data = {queue[31:16], word_first ? 16'h0 : queue[15:0]};
   assign in_ready   = !rst && (in_cut ? group_done : (!fill_cut && ready_next_cycle));
 
   // Build both possible next queues from registers alone, then pick one late.
@@ -314,15 +318,19 @@ module return_framer
   assign shifted_count = queue_count - 4'd4;
 
   // Result header bytes 0 to 3 are the type and zeros, 4 to 6 the input's count bytes
-  always_comb begin
-    if (tail_index == 3'd0)      tail_byte = 8'h83;
-    else if (!tail_index[2])     tail_byte = 8'h00;
-    else case (2'(tail_end - 3'd1 - tail_index))
-      2'd0:    tail_byte = tail_bytes[7:0];
-      2'd1:    tail_byte = tail_bytes[15:8];
-      default: tail_byte = tail_bytes[23:16];
+  function automatic logic [7:0] header_byte(input logic [2:0] index, input logic [2:0] last,
+                                             input logic [23:0] bytes);
+    if (index == 3'd0)  return 8'h83;
+    else if (!index[2]) return 8'h00;
+    else case (2'(last - 3'd1 - index))
+      2'd0:    return bytes[7:0];
+      2'd1:    return bytes[15:8];
+      default: return bytes[23:16];
     endcase
-  end
+  endfunction
+
+  // Keep the next header byte and whether one is left in flops, loaded with the index
+  wire [7:0] entry_byte = header_byte(entry_first, entry_end, entry_bytes);
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -332,7 +340,6 @@ module return_framer
       else queue_shifted[8*i +: 8] = piece_bytes[8*((i - int'(rotation)) & 3) +: 8];
     end
     queue_next = write_full ? queue_shifted : queue_kept;
-    if (close || cut_fail) queue_next[15:0] = 16'h0;
 
     if (close_end || close_before_cut || close_cut || cut_fail) queue_next_count = 4'd2;
     else if (write_full) queue_next_count = shifted_count + added;
@@ -355,6 +362,8 @@ module return_framer
       queue_count <= 4'd2;
       end_pending <= 1'b0;
       word_index  <= '0;
+      word_first  <= 1'b1;
+      word_split  <= 1'b0;
       at_split    <= 1'b0;
       fill_select <= 1'b0;
       chunk_first <= 1'b1;
@@ -366,6 +375,8 @@ module return_framer
       owed_some   <= 1'b0;
       tail_index  <= '0;
       tail_end    <= '0;
+      tail_byte   <= 8'h83;
+      tail_left   <= 1'b0;
       tail_count  <= '0;
       head_offset <= '0;
       drop_count  <= '0;
@@ -394,7 +405,11 @@ module return_framer
         owed_cap  <= cap_after[cut_piece];
         owed_some <= some_after[cut_piece];
       end
-      if (cut_inject) tail_index <= tail_index + 3'd1;
+      if (cut_inject) begin
+        tail_index <= tail_index + 3'd1;
+        tail_byte  <= header_byte(tail_index + 3'd1, tail_end, tail_bytes);
+        tail_left  <= tail_index + 3'd1 != tail_end;
+      end
 
       if (cut_open) begin
         fill_cut    <= 1'b1;
@@ -403,6 +418,8 @@ module return_framer
         owed_some   <= entry_owed != 11'd0;
         tail_index  <= entry_first;
         tail_end    <= entry_end;
+        tail_byte   <= entry_byte;
+        tail_left   <= entry_end != entry_first;
         tail_count  <= 3'(entry_end - entry_first);
         tail_bytes  <= entry_bytes;
         chunk_first <= 1'b0;
@@ -426,12 +443,16 @@ module return_framer
       if (close || cut_fail) begin
         fill_select <= !fill_select;
         word_index  <= '0;
+        word_first  <= 1'b1;
+        word_split  <= 1'b0;
         at_split    <= 1'b0;
         fill_cut    <= 1'b0;
         if (sf_close) chunk_first <= close_end;
       end else if (write_en) begin
         word_index <= word_index + 9'd1;
-        at_split   <= word_index == SPLIT_WORD - 9'd1;
+        word_first <= 1'b0;
+        word_split <= word_index == SPLIT_WORD - 9'd2;
+        at_split   <= word_split;
       end
       if (cut_fail) begin
         owed       <= '0;
@@ -439,6 +460,8 @@ module return_framer
         owed_some  <= 1'b0;
         tail_index <= '0;
         tail_end   <= '0;
+        tail_byte  <= 8'h83;
+        tail_left  <= 1'b0;
       end
     end
   end
@@ -523,7 +546,7 @@ module return_framer
   assign end_next      = (accept_whole ? in_last : end_pending) && !close_end;
   assign flush_next    = (flush_set || flush_pending) && !close;
   assign split_next    = at_split_next || (flush_next && !end_next);
-  assign at_split_next = close ? 1'b0 : write_en ? word_index == SPLIT_WORD - 9'd1 : at_split;
+  assign at_split_next = close ? 1'b0 : write_en ? word_split : at_split;
   assign select_next   = (close || cut_fail) ? !fill_select : fill_select;
   assign writable_next = !buffer_full[select_next];
 
@@ -897,7 +920,14 @@ module return_framer
 
   assign copy_idle = !busy && buffer_full == 2'b00 && !closed;
   assign flush_set = copy_idle && wire_near_free && !flush_pending && !end_pending && !close
-                     && word_index >= FLUSH_WORDS && word_index < SPLIT_WORD - 9'd1;
+                     && word_flush;
+
+  // Compare the next word index with the early close range ahead, from the index alone
+  always_ff @(posedge clk) begin
+    if (rst || close || cut_fail) word_flush <= FLUSH_WORDS == 9'd0;
+    else if (write_en)            word_flush <= word_index + 9'd1 >= FLUSH_WORDS
+                                                && word_index + 9'd1 < SPLIT_WORD - 9'd1;
+  end
 
   // Convert the frame's byte times to cycles ahead of its last word. tx_clk and core_clk
   // come from one PLL, so a byte time is exactly 0.8 cycles, here 0.8008.

@@ -114,7 +114,7 @@ step "icarus run, framer, seed $seed" framer_run "$out/framer_icarus_run.log" vv
 
 # Planted faults in the framer, each must make its testbench fail
 framer_faults=(
-  "s/tail_byte = 8'h83;/tail_byte = 8'h84;/"
+  "s/if (index == 3'd0)  return 8'h83;/if (index == 3'd0)  return 8'h84;/"
   "s/assign close_cut   = fill_cut \&\& !owed_some \&\& !tail_left \&\& queue_count <= 4'd4;/assign close_cut   = fill_cut \&\& !owed_some \&\& queue_count <= 4'd4;/"
   "s/header_words    <= next_cut ? 4'd6 : 4'd7;/header_words    <= 4'd7;/"
   "s/else if (issue_error)   issue_type = WORD_ERROR;/else if (issue_error)   issue_type = WORD_END1;/"
