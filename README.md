@@ -107,8 +107,7 @@ Not met, each with its reason in the known issues:
 - Nullable pages lose rows in two CI cases, listed as misses (known issue 2).
 - Nullable pages below line rate, and nullable pages are store-and-forward
   (known issues 3 and 4).
-- The unpacker and the return path miss 133 MHz out of context on some seeds
-  (known issue 5).
+- The unpacker misses 133 MHz out of context on seed 2 (known issue 5).
 - The RGMII receive, flash and SPI budgets need three figures that no tool
   gives, and the data-sheet figures are assumed (known issue 6).
 - Release 1.1's closure and release run have not been made (known issue 7).
@@ -152,12 +151,17 @@ Not met, each with its reason in the known issues:
    of drift over a chunk of up to 4,096 frames. A host frame whose
    cut-through pages are split by a small page of another kind makes extra
    frames whose overhead the rate argument does not cover.
-5. **Unit timing.** Out of context at 133 MHz the unpacker reaches 134.79,
-   131.25 and 133.69 MHz on seeds 1 to 3, and the return path 124.46 to
-   130.45 MHz on six seeds, its worst paths inside the encoder (run_length to
-   run_bit to step). The framer holds the encoder two cycles at every
-   cut-through frame boundary, a listed miss of the return unit testbench.
-   The whole design still met 100 MHz on seed 2 in run 7.
+5. **Unit timing.** Out of context at 133 MHz the return path reaches
+   135.19, 134.95 and 141.12 MHz on seeds 1 to 3, which meets the aim with
+   only 1.5% in hand on two seeds, its worst paths from the bits count
+   through the last-row test into the encoder's output count. The unpacker
+   still reaches 134.79, 131.25 and 133.69 MHz, its worst paths the body
+   decision into the drop flag's enable and the level slice count into
+   group_codes. None of four restructurings of those paths met 133 MHz on
+   all three seeds (run record "Return path and unpacker after the release
+   1.1 change"). The framer holds the encoder two cycles at every cut-through
+   frame boundary, a listed miss of the return unit testbench. The whole
+   design still met 100 MHz on seed 2 in run 7.
 6. **I/O budgets need figures that no tool gives.** The receive and transmit
    budgets use the family data sheet's generic DDR X1 figures (setup and hold
    0.52 ns centred, 0.3 ns aligned), which could not be read in the stored

@@ -173,3 +173,77 @@ the page buffer's block RAM output ahead of the byte select and the bus read
 multiplexer took it from 123 and 127 MHz to above 162 MHz. On seed 2 the worst
 core_clk path runs from the port select of the register decode to the
 counters' pending read.
+
+## Return path and unpacker after the release 1.1 change
+
+The return path and the unpacker were synthesized with the same commands as
+tb/unit/return/timing.sh and the unpacker part of tb/unit/lookup/time_units.sh
+(`synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --out-of-context --placer static
+--freq 133` on seeds 1 to 3 side by side). The figures on main at 23018e7
+repeat those of the README to the last digit.
+
+| Unit | Commit | Seed 1 | Seed 2 | Seed 3 | LUT4 + CCU2C | FF |
+|---|---|---|---|---|---|---|
+| Return path, before | 23018e7 | 124.46 | 130.45 | 129.33 | 2,468 + 317 | 1,696 |
+| Return path | 87556ba | 135.19 | 134.95 | 141.12 | 2,566 + 317 | 1,715 |
+| Unpacker, unchanged | 23018e7 | 134.79 | 131.25 | 133.69 | 2,332 + 159 | 693 |
+
+Before the change every worst return path started at the open run's length,
+went through the 34-bit merge adder into the run break, and then through six
+LUTs of the output choice into the output slot's bytes or count.
+
+```
+23018e7, seed 1  8.03 ns (3.02 logic, 5.02 routing)
+                 encoder.run_length -> merge carry chain -> run_break -> 6 LUT4 -> slot_bytes
+```
+
+Commits e73a8ae and 87556ba change no cycle that the testbenches or the
+specification see:
+
+- The encoder chooses the output group's bytes and count from the item kind
+  and a few flags, apart from the decision to send them, because the bytes are
+  unused while out_valid is low. The run break now decides only the send flags
+  (push, tail_valid), and the break and both push terms are kept as nets so
+  that synthesis leaves the break for the last LUT.
+- The open run's varint byte count is sized for both page forms as its length
+  is loaded, and the test of the bits count's upper 27 bits is a flop loaded
+  beside the count.
+- The framer keeps the next cut-through header byte, the flag that one is left
+  and the word index compares (first word, split word, early-close range) in
+  flops. It writes a frame's two pad bytes as zeros at the buffer write instead
+  of clearing them in the queue at the close, which took the close decision
+  off 16 queue flops' synchronous reset.
+
+The worst return paths now run from the bits count and the group header rows
+through the last-row test into the output slot's count, with no carry chain.
+
+```
+87556ba, seed 2  7.41 ns (2.02 logic, 5.39 routing)
+                 encoder.bits_left -> 9 LUT4 (last row, byte count) -> slot_count
+87556ba, seed 1  7.40 ns (2.02 logic, 5.38 routing)
+                 encoder.bits_left -> 9 LUT4 (last row, byte count) -> slot_count
+```
+
+Seeds 1 and 2 keep only 1.5% above 133 MHz, short of the 140 MHz that would
+make the result safe from seed to seed. The
+framer's close and queue-count paths were within 0.2 ns of the worst in the
+intermediate runs (head_offset through the piece size into queue_count, 7.51
+ns, and fill_cut through the close into ready_next_cycle, 7.62 ns).
+
+The unpacker was tried four ways, none of which was committed, because each
+gave a worse lowest seed than main or left seed 2 below 133 MHz:
+
+| Unpacker attempt | Seed 1 | Seed 2 | Seed 3 | Worst path |
+|---|---|---|---|---|
+| Varint flags after every byte count kept as nets, chosen last | 135.98 | 132.59 | 133.67 | x1_field through the slice count into group_codes |
+| The above, and a slice's count added a step late | 130.26 | 133.05 | 130.45 | out_valid and narrow through the bits decision into drop's enable |
+| Body-decision drop in a flop of its own for its first cycle | 120.88 | 124.42 | 127.70 | head flags through the decision into avail, head_more and x1_kind |
+| All three | 128.68 | 123.18 | 123.82 | through the decision into x1_kind, head_stop and state |
+
+The unpacker's worst paths on main are the body decision into drop's enable
+(head_more or state through the varint and bits decode, 7.42 and 7.48 ns) and
+x1_field through the level slice count into group_codes (7.62 ns on seed 2).
+Every change to the decision moved synthesis's mapping by more than it saved,
+so the unpacker still misses on seed 2. The return unit testbench (21 steps)
+passed on the committed RTL. The lookup unit testbench was not rerun, because
+the unpacker is unchanged. Hold was not analysed.
