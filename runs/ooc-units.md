@@ -245,5 +245,7 @@ The unpacker's worst paths on main are the body decision into drop's enable
 x1_field through the level slice count into group_codes (7.62 ns on seed 2).
 Every change to the decision moved synthesis's mapping by more than it saved,
 so the unpacker still misses on seed 2. The return unit testbench (21 steps)
-passed on the committed RTL. The lookup unit testbench was not rerun, because
+passed on the committed RTL, and `python3 scripts/run_tb.py --suite ci
+--parallel 3` on 87556ba gave 52 passed, 0 failed and the 9 listed misses of
+known issues 1 and 2, in 23.4 minutes. The planted-bug check was not run. The lookup unit testbench was not rerun, because
 the unpacker is unchanged. Hold was not analysed.
