@@ -67,21 +67,25 @@ implementation() {
 }
 
 # Wall-clock limit of each full-length case in seconds, under the release's
-# own load. Release 1.0 ran string_dictionary_full (81.6 ms simulated) in
-# 1,042 s, line_rate_1bit_full in 135 s and narrow_pages_full in 101 s. The
-# release of a104bbf took string_dictionary_full only to 60.1 of its 81.7 ms
-# in 1,800 s beside the four seeds and the CI suite, 2.3 times slower, which
-# puts the whole case at about 2,450 s. Every limit is at least 1.6 times
-# the slower rate. A case without a measured time gets the largest limit
-# until it has one.
+# own load. Release 1.0 ran string_dictionary_full (81.6 ms simulated) alone
+# in 1,042 s. In a release run of 23018e7 beside the four seeds, the CI suite
+# and other simulations, nullable_strings_full took 4,455 s,
+# latency_after_longest_chunk_full 4,307 s, line_rate_1bit_full 498 s and
+# narrow_pages_full 348 s, and string_dictionary_full reached 71.2 of its
+# 81.7 ms in 4,000 s, which puts it at about 4,600 s. Every limit is at least
+# 1.6 times the slowest measured time. A case without a measured time gets
+# the largest limit until it has one.
 declare -A FULL_LIMITS=(
-  [string_dictionary_full]=4000
+  [string_dictionary_full]=7500
+  [nullable_strings_full]=7200
+  [latency_after_longest_chunk_full]=7200
   [line_rate_1bit_full]=900
   [narrow_pages_full]=900
 )
-FULL_LIMIT_UNMEASURED=4000
+FULL_LIMIT_UNMEASURED=7500
 
-# Run every full-length case as a stage of its own, longest first, three at a time
+# Run every full-length case as a stage of its own, longest first, five at a time, so
+# that the four long cases start together
 full_runs() {
   local cases name limit running=0
   cases=$(python3 scripts/run_tb.py --list | awk '$1 ~ /_full$/ {print $1}')
@@ -97,7 +101,7 @@ full_runs() {
       limit=$FULL_LIMIT_UNMEASURED
       echo "release: $name has no measured time, so it runs with the largest limit, $limit s"
     fi
-    if [ "$running" -ge 3 ]; then
+    if [ "$running" -ge 5 ]; then
       wait -n
       running=$((running - 1))
     fi
