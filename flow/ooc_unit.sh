@@ -22,13 +22,5 @@ for seed in $seeds; do
 done
 wait
 
-status=0
-for seed in $seeds; do
-  if grep -q 'Max frequency for clock' "$out/nextpnr_$seed.log"; then
-    echo "ooc: seed $seed $(grep 'Max frequency for clock' "$out/nextpnr_$seed.log" | tail -n 1 | sed 's/.*clock//')"
-  else
-    echo "ooc: seed $seed FAILED, see $out/nextpnr_$seed.log"
-    status=1
-  fi
-done
-exit $status
+# Fail when any clock misses its target on any seed
+exec bash "$root/flow/ooc_verdict.sh" $(for seed in $seeds; do echo "$out/nextpnr_$seed.log"; done)

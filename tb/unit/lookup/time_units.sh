@@ -37,3 +37,7 @@ for name in bank_gather unpack; do
   for seed in $seeds; do place_part "$name" "$seed" & done
 done
 wait
+
+# Fail when any part misses 133 MHz on any seed
+logs=$(for name in bank_gather unpack; do for seed in $seeds; do echo "$out/$name/pnr_$seed.log"; done; done)
+bash "$root/flow/ooc_verdict.sh" $logs

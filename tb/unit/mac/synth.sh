@@ -26,14 +26,5 @@ for seed in $seeds; do
 done
 wait
 
-status=0
-for seed in $seeds; do
-  if grep -q 'Max frequency for clock' "$out/nextpnr_$seed.log"; then
-    echo "synth: seed $seed"
-    grep -E 'Max frequency for clock' "$out/nextpnr_$seed.log" | tail -n 3
-  else
-    echo "synth: seed $seed FAILED, see $out/nextpnr_$seed.log"
-    status=1
-  fi
-done
-exit $status
+# Fail when any clock misses its target on any seed
+exec bash "$root/flow/ooc_verdict.sh" $(for seed in $seeds; do echo "$out/nextpnr_$seed.log"; done)

@@ -18,16 +18,10 @@ for seed in ${SEEDS:-1 2 3}; do
 done
 wait
 
-# Judge each seed by its last frequency line, and fail a seed that has none
-failed=0
 for seed in ${SEEDS:-1 2 3}; do
   echo "== nextpnr seed $seed"
-  grep -E "Max frequency for clock|Device utilisation|TRELLIS_COMB|TRELLIS_FF|DP16KD" "$out/nextpnr_$seed.log" | tail -6
-  last=$(grep -E "Max frequency for clock 'clk'" "$out/nextpnr_$seed.log" | tail -n 1)
-  case "$last" in
-    *"PASS at"*) echo "timing: seed $seed passed" ;;
-    *"FAIL at"*) echo "timing: seed $seed FAILED"; failed=1 ;;
-    *) echo "timing: seed $seed FAILED, no frequency in the nextpnr log"; failed=1 ;;
-  esac
+  grep -E "Device utilisation|TRELLIS_COMB|TRELLIS_FF|DP16KD" "$out/nextpnr_$seed.log" | tail -4
 done
-exit $failed
+
+# Fail when any seed misses 133 MHz
+bash flow/ooc_verdict.sh $(for seed in ${SEEDS:-1 2 3}; do echo "$out/nextpnr_$seed.log"; done)
