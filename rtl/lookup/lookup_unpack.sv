@@ -158,7 +158,7 @@ module lookup_unpack
   logic        flushing;
 
   // Window
-  logic [95:0] window;
+  logic [119:0] window;
   logic [3:0]  fill;
   logic [5:0]  bit_pos;
   logic [6:0]  avail;
@@ -229,7 +229,7 @@ module lookup_unpack
   assign inflight = {1'b0, x1_valid} + {1'b0, token_valid};
 
   // Funnel the next 32 window bits to the field select
-  wire [31:0] field = 32'(window >> bit_pos);
+  wire [31:0] field = 32'(window[95:0] >> bit_pos);
 
   // Varint stop and continuation flags of the four bytes under the pointer
   logic [3:0] head_stop;
@@ -821,8 +821,11 @@ module lookup_unpack
   wire [2:0] out_count_next = gear_accept ? head_count : out_count;
   wire [3:0] fill_next      = fill - {word_done, 2'b00} + {1'b0, append_bytes};
 
-  // Append only into room for a whole word, which keeps the word sizes off this path
-  wire       room           = fill_next <= 4'd8;
+  // Append only into room for a whole word, which keeps the word sizes off this path. A
+  // stride that crosses a word drops that word next cycle, so the append then has room up
+  // to 15 bytes. Only the stride take is known from flops early enough to count.
+  wire       word_next      = bit_full && {1'b0, bit_pos[4:0]} + stride >= 6'd32;
+  wire       room           = fill_next <= 4'd11 || word_next;
   wire       append_next    = !(rst || clear_pending) && room && (gear_accept || (out_valid && !append));
 
   always_ff @(posedge clk) begin
@@ -891,10 +894,10 @@ module lookup_unpack
   end
 
   // Append each word at the byte fill, so a short word leaves no gap
-  wire [95:0] window_keep  = window | (append ? (96'(out_word) << {fill, 3'b000}) : 96'd0);
-  wire [95:0] window_shift = {32'd0, window[95:32]}
-                           | (append ? (96'(out_word) << {fill - 4'd4, 3'b000}) : 96'd0);
-  wire [95:0] window_next  = word_done ? window_shift : window_keep;
+  wire [119:0] window_keep  = window | (append ? (120'(out_word) << {fill, 3'b000}) : 120'd0);
+  wire [119:0] window_shift = {32'd0, window[119:32]}
+                            | (append ? (120'(out_word) << {fill - 4'd4, 3'b000}) : 120'd0);
+  wire [119:0] window_next  = word_done ? window_shift : window_keep;
 
   // Look ahead at the varint flags for every byte count that can be consumed
   logic [3:0] head_stop_next;

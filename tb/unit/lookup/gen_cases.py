@@ -370,6 +370,12 @@ def main():
         count = write_case(f"{root}/{name}", stream, rng, full_words=True)
         print(f"wrote {name}: {count} items")
 
+    # Rate cases whose body starts with a word of 1 to 3 bytes
+    for width, lead in ((1, 1), (2, 1), (2, 2), (2, 3)):
+        name = f"rate_w{width}_lead{lead}"
+        count = write_case(f"{root}/{name}", rate_case(rng, width, 5000, 64000), rng, full_words=True, lead=lead)
+        print(f"wrote {name}: {count} items")
+
 
 if __name__ == "__main__":
     main()

@@ -284,7 +284,7 @@ def control(opcode, fields):
     return (TAG_CONTROL << 34) | (opcode << 28) | fields
 
 
-def data_words(stream, rng, full_words=False):
+def data_words(stream, rng, full_words=False, lead=0):
     words = []
     for entry in stream:
         if isinstance(entry, Skip):
@@ -299,9 +299,13 @@ def data_words(stream, rng, full_words=False):
             words.append((TAG_PARAM << 34) | (page.rows & 0xFFFFFFFF))
             if page.nullable:
                 words.append((TAG_PARAM << 34) | (page.nonnull & 0xFFFFFFFF))
+            # Start the body with a short word, as a page header ending inside a frame
+            # word leaves it, so that every later word lands across a window word
             position = 0
             while position < len(page.body):
                 size = 4 if full_words else rng.choice((1, 2, 3, 4, 4, 4))
+                if position == 0 and lead:
+                    size = lead
                 part = page.body[position:position + size]
                 position += len(part)
                 words.append((TAG_BYTES << 34) | ((len(part) - 1) << 32)
@@ -318,10 +322,10 @@ def assign_buffers(stream):
             buffer ^= 1
 
 
-def write_case(directory, stream, rng, full_words=False):
+def write_case(directory, stream, rng, full_words=False, lead=0):
     assign_buffers(stream)
     os.makedirs(directory, exist_ok=True)
-    words = data_words(stream, rng, full_words)
+    words = data_words(stream, rng, full_words, lead)
     with open(os.path.join(directory, "data.txt"), "w") as handle:
         handle.write(f"{len(words)}\n")
         for word in words:

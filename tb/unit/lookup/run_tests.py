@@ -17,7 +17,8 @@ FUNCTION_CASES = ["widths_r16", "widths_r8", "widths_r4", "widths_r2", "low_code
                   "late_abort", "malformed", "status", "nullable_bits", "nullable_runs", "nullable_malformed"]
 # Lowest lookups (or run records) per cycle that each rate case must show
 RATE_CASES = {"rate_w1_n65536": 15.9, "rate_w2_n5000": 15.9, "rate_w4_n65536": 7.9, "rate_w7_n40000": 1.98,
-              "rate_w16_n65536": 1.98, "rate_runs": 0.99}
+              "rate_w16_n65536": 1.98, "rate_runs": 0.99, "rate_w1_lead1": 15.9, "rate_w2_lead1": 15.9,
+              "rate_w2_lead2": 15.9, "rate_w2_lead3": 15.9}
 # Lowest rows per cycle of the nullable rate cases: 600 level groups of 1 to 64 rows
 # with 1-bit codes, 400 groups of 64 rows, 6,000 records of one level byte or one head
 # byte, and 3,000 NULL runs
