@@ -9,7 +9,7 @@ S5 from the line-rate arithmetic redone for the specification, row S6 from
 model checking of the chunk and credit protocol, and rows T1 to T18 from the
 flash controller, the reset and full-length tests and timing closure, each
 found with a failing case in a test or a run. Rows V1 to V5 come from the
-review of the release 1.1 change, and rows U1 to U10 from release 1.0's
+review of the release 1.1 change, and rows U1 to U11 from release 1.0's
 findings and the release 1.1 work, each with its failing case.
 
 .. list-table::
@@ -421,3 +421,14 @@ findings and the release 1.1 work, each with its failing case.
        specification.
      - Rate floors of the lookup and return unit testbenches, and case
        nullable_1bit_full (release).
+   * - U11
+     - A 2-bit page whose body starts 1 to 3 bytes into a word is unpacked at
+       10.7 or 5.3 codes a cycle, because a 12-byte window with room for a
+       word only up to a fill of 8 bytes cannot hold the 11 bytes such a
+       group needs. Its cut-through frame takes 10 a cycle and runs dry.
+     - serious
+     - The window holds 15 bytes and also takes a word when the cycle's group
+       crosses a window word, which leaves the window as the word arrives.
+     - The lookup unit testbench's rate cases rate_w2_lead1 to rate_w2_lead3,
+       and cases fcs_error, all_ports, latency_after_long_line_rate_2bit and
+       mixed_pages_line_rate (CI).

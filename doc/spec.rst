@@ -1555,7 +1555,7 @@ hands the encoder one selection item per cycle. The top module is
   layout and low-code register, and the copies of the front select beside
   every block.
 * ``lookup_unpack``: the control-word handling, the input word register, the
-  96-bit window with its funnel shifter, the run and level record decoder
+  120-bit window with its funnel shifter, the run and level record decoder
   and the per-slot field select.
 * ``lookup_gather``: the range check, the abort logic, the block and
   low-code reads, the replica select and an 8-entry selection queue.
@@ -1672,12 +1672,21 @@ Unpacker
 
 Every body word (1 to 4 bytes) is registered once and appended to the
 window at its byte fill, so a short word leaves no gap and no byte waits for
-a later word. The window holds 12 bytes (96 bits) and a pointer, and it
-takes a word only while its fill after this cycle's take is 8 bytes or less.
-A funnel shifter takes 32 bits at the pointer, and a field select cuts them
-into up to 16 slots of w bits. A consumed 32-bit word leaves the window one
-cycle after the pointer passes it, so the window multiplexer is steered by a
-flop. Codes are LSB first.
+a later word. The window holds 15 bytes (120 bits) and a pointer. A funnel
+shifter takes 32 bits at the pointer from the lower 96, and a field select
+cuts them into up to 16 slots of w bits. A consumed 32-bit word leaves the
+window one cycle after the pointer passes it, so the window multiplexer is
+steered by a flop. Codes are LSB first.
+
+The window takes a word while its fill after this cycle's take is 11 bytes or
+less, or when this cycle takes a full group whose bits run past the first
+window word, which then leaves the window as the word arrives. The parser
+starts a page body wherever the page header ends in a frame word, so the
+groups of a 2-bit page often start 1 to 3 bytes into a window word. Such a
+group needs 11 bytes in the window. When words were taken only up to a fill
+of 8 bytes, such pages gave 10.7 or 5.3 codes a cycle, below the 10 a cycle
+that a cut-through frame takes from the wire (run record "Cut-through
+underrun").
 
 The lookups per cycle (the group size K) are limited to 32 input bits and to
 the lookups that the front layout allows. Pages of 6 bits or fewer are
@@ -1828,13 +1837,20 @@ Rates
 
 The testbench measures each long page from its SEL_PAGE to its last item,
 with no stalls. The needed figures are the line-rate loads of one lane
-divided by the 100 MHz core clock.
+divided by the 100 MHz core clock. Pages of 1 and 2-bit codes need 10 rows a
+cycle instead, the 1.25 result bytes a cycle that a cut-through frame takes
+from the wire. Four of the cases start the body with a short word, so that
+every group starts inside a window word.
 
 ======================================  =================  ==========
 Page                                    Needed per cycle   Measured
 ======================================  =================  ==========
-1-bit codes, N = 65,536                 9.55               15.99
-2-bit codes, N = 5,000                  (none)             15.99
+1-bit codes, N = 65,536                 10.0               15.99
+2-bit codes, N = 5,000                  10.0               15.99
+1-bit codes, body after a 1-byte word   10.0               15.99
+2-bit codes, body after a 1-byte word   10.0               15.99
+2-bit codes, body after a 2-byte word   10.0               15.99
+2-bit codes, body after a 3-byte word   10.0               15.99
 4-bit codes, N = 65,536                 2.39               7.996
 7-bit codes, N = 40,000                 1.36               2.000
 16-bit codes, N = 65,536                0.60               1.999

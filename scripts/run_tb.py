@@ -101,20 +101,6 @@ CASES = {
 # Listed misses: cases that fail for a known reason in the design. Each one still runs and
 # is reported as a miss, and one that passes fails the suite until it leaves this list.
 LISTED_MISSES = {
-    "all_ports": ("a cut-through frame runs dry on the wire (TX underrun, inverted FCS, "
-                         "trailer status 11), cause not yet found (README, known issues)"),
-    "fcs_error": ("a cut-through frame runs dry on the wire (TX underrun, inverted FCS, "
-                         "trailer status 11), cause not yet found (README, known issues)"),
-    "edge_order_port1": ("a cut-through frame runs dry on the wire (TX underrun, inverted FCS, "
-                         "trailer status 11), cause not yet found (README, known issues)"),
-    "latency_after_long_line_rate_2bit": ("a cut-through frame runs dry on the wire (TX underrun, inverted FCS, "
-                         "trailer status 11), cause not yet found (README, known issues)"),
-    "mixed_pages_line_rate": ("a cut-through frame runs dry on the wire (TX underrun, inverted FCS, "
-                         "trailer status 11), cause not yet found (README, known issues)"),
-    "flash_protection": ("a cut-through frame runs dry on the wire (TX underrun, inverted FCS, "
-                         "trailer status 11), cause not yet found (README, known issues)"),
-    "flash_board_reset": ("a cut-through frame runs dry on the wire and another carries more "
-                          "page bytes than the model gives, cause not yet found (README, known issues)"),
 }
 
 # Cases whose log must also pass scripts/throughput_check.py, with its options

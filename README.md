@@ -84,6 +84,13 @@ Met in release 1.1's function so far:
   (latency_after_long_line_rate passes and has left the listed misses),
   against 20.3 to 26.5 us in release 1.0. cut_through_split_frame and
   chunk_frame_limit (4,096 host frames) pass.
+- Cut-through frames no longer run dry. The unpacker gives 16 codes a cycle
+  wherever a 1 or 2-bit page body starts in a word, against the 10 a cycle
+  that a cut-through frame takes from the wire (review row U11), and
+  all_ports, fcs_error, edge_order_port1, latency_after_long_line_rate_2bit
+  (short chunk within 10.02 us), mixed_pages_line_rate, flash_protection and
+  flash_board_reset pass and have left the listed misses (run record
+  "Cut-through underrun").
 - Every return frame's end is checked against the framing rules, and every
   case reads TX_CUT_SHORT and the counters after each reset.
 - DELAYG cells in SCLK_CENTERED mode before all 20 receive inputs, shown in
@@ -104,8 +111,8 @@ Met in release 1.1's function so far:
   5,224 (101.0%), and none gains an EBR.
 
 Not met, each with its reason in the known issues:
-- Cut-through frames run dry on the wire in seven CI cases, listed as misses
-  (known issue 1).
+- What the framer sends after a transmit underrun is not confirmed (known
+  issue 1).
 - Nullable pages below line rate, and nullable pages are store-and-forward
   (known issues 3 and 4).
 - The unpacker misses 133 MHz out of context on seed 2 (known issue 5).
@@ -115,20 +122,16 @@ Not met, each with its reason in the known issues:
 
 ## Known issues
 
-1. **Cut-through frames run dry.** In all_ports, fcs_error, edge_order_port1,
-   latency_after_long_line_rate_2bit, mixed_pages_line_rate, flash_protection
-   and flash_board_reset a cut-through frame's bytes stop coming before its
-   end, so MAC TX ends it with an
-   inverted FCS and the chunk ends with status 11 (3 to 7 frames a port in the
-   random-traffic cases, every frame in the 2-bit case). The short chunk of
-   the 2-bit case still leaves within 10.0 us. The unpacker no longer holds a
-   host frame's last bytes (review row U9). A trace of fcs_error shows the
-   parser's length entries and the framer's choice of entry right, and the
-   encoder delivering the frame's 253 bytes at about 0.7 bytes a cycle
-   against the wire's 1.25, while the next chunk's first frame arrives. Which
-   stage holds the encoder back is not yet found. In flash_board_reset a cut-through frame also
-   carried 339 page bytes where the model gives 110, so the framer can take
-   the wrong length entry. The seven cases are listed misses in CI.
+1. **Frames after a transmit underrun.** Before the unpacker change of
+   review row U11, a 2-bit page whose body started 1 to 3 bytes into a word
+   was unpacked at 10.7 or 5.3 codes a cycle, below the 10 a cycle that a
+   cut-through frame takes from the wire, and cut-through frames ran dry in
+   seven CI cases (run record "Cut-through underrun"). No case has an
+   underrun now. In flash_board_reset a cut-through frame after such an
+   underrun carried 339 page bytes where the model gives 110. This was not
+   traced, and no case causes an underrun on purpose, so what the framer
+   sends after an underrun, which the rate argument excludes, is not known
+   to be right.
 2. **Nullable row loss is fixed.** nullable_no_null and nullable_lane_reset
    lost one 64-row level group in one chunk each, because the selection
    encoder gave up a group that waited for its codes whenever `sel_item`
@@ -157,11 +160,15 @@ Not met, each with its reason in the known issues:
    135.19, 134.95 and 141.12 MHz on seeds 1 to 3, which meets the aim with
    only 1.5% in hand on two seeds, its worst paths from the bits count
    through the last-row test into the encoder's output count. The unpacker
-   still reaches 134.79, 131.25 and 133.69 MHz, its worst paths the body
+   reached 134.79, 131.25 and 133.69 MHz at 23018e7, its worst paths the body
    decision into the drop flag's enable and the level slice count into
    group_codes. None of four restructurings of those paths met 133 MHz on
    all three seeds (run record "Return path and unpacker after the release
-   1.1 change"). The framer holds the encoder two cycles at every cut-through
+   1.1 change"). With the larger window of review row U11 it reaches 133.58,
+   124.30 and 125.75 MHz, its worst path on every seed the level slice count
+   into group_codes. The same script on an unchanged copy of 23018e7 in
+   another folder gave 118.46, 128.63 and 128.17 MHz, so the figures move by
+   several MHz with the synthesis alone (run record "Cut-through underrun"). The framer holds the encoder two cycles at every cut-through
    frame boundary, a listed miss of the return unit testbench. The whole
    design still met 100 MHz on seed 2 in run 7.
 6. **I/O budgets need figures that no tool gives.** The receive and transmit
