@@ -1004,9 +1004,10 @@ TX_FRAMES lies between the good return frames and all return frames, those
 sent before the hosts start included. Each reset since the core reset lowers
 the lower bound by one, because an event in flight as a reset hits may be
 lost. DROPPED is at most the frames received. TX_CUT_SHORT lies between the
-cut-through frames and all frames that ended with the inverted FCS, which is
-0 in every case without a reset or abort that cuts a frame, so an underrun
-fails the case. At the end of every case RGMII_STATUS reads 0x1 on every port
+cut-through frames and all frames that ended with the inverted FCS, those
+that a reset cut below the minimum frame length included. The count is 0 in
+every case without a reset or abort that cuts a frame, so an underrun fails
+the case. At the end of every case RGMII_STATUS reads 0x1 on every port
 that received a frame, 0x3 on the port of ``edge_order_port1``, and 0 on a
 port that received none.
 

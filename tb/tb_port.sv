@@ -1120,7 +1120,7 @@ module tb_port
     logic [31:0] crc;
     logic [31:0] fcs;
     int length;
-    bit good, cut_by_abort;
+    bit good, cut_by_abort, short_inverted;
     frames_received++;
     follow_core_reset();
     tx_any++;
@@ -1151,7 +1151,22 @@ module tb_port
     if (!good) begin
       if (allowance) begin
         cut_off_frames++;
-        note($sformatf("return frame of %0d wire bytes cut off by the reset, dropped", wire_length));
+        // Count a frame cut below the minimum length with the inverted FCS, as TX_CUT_SHORT does
+        short_inverted = 0;
+        if (wire_length > 12 && wire_bytes[7] === 8'hD5 && !wire_error) begin
+          length = wire_length - 12;
+          crc = 32'hFFFFFFFF;
+          for (int i = 0; i < length; i++) crc = crc32_byte(crc, wire_bytes[8 + i]);
+          fcs = {wire_bytes[8 + length + 3], wire_bytes[8 + length + 2],
+                 wire_bytes[8 + length + 1], wire_bytes[8 + length]};
+          short_inverted = fcs === crc;
+        end
+        if (short_inverted) begin
+          tx_inverted++;
+          if (length > 15 && wire_bytes[8 + 15] == TYPE_CUT) tx_inverted_cut++;
+        end
+        note($sformatf("return frame of %0d wire bytes cut off by the reset%s, dropped", wire_length,
+                       short_inverted ? " with the inverted FCS" : ""));
       end else begin
         fail($sformatf("return frame of %0d wire bytes has a bad preamble, SFD or length", wire_length));
       end
