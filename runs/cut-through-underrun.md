@@ -95,5 +95,19 @@ which the change does not touch. Main's slowest paths ran through the
 varint flags (`head_stop`, `head_more`) to `avail`, `head_stop` and `state`.
 The unpacker missed 133 MHz before and still does (README, known issues).
 
+The whole CI suite of the top-level testbench (`scripts/run_tb.py --suite ci
+--parallel 3`, commit 47faabe) ended with `59 passed, 0 failed, 2 listed
+misses`, the two nullable row-loss cases. The lookup unit testbench ended with
+`87 passed, 0 failed, 4 listed misses` and the return path unit testbench with
+`21 passed, 0 failed`.
+
+A first run of the suite on commit 9008285 failed lane_reset_first_frame. The
+faster unpacker moved port 3's traffic, so the lane reset cut a return frame
+after 44 wire bytes, which MAC TX ended with the inverted FCS and counted in
+TX_CUT_SHORT. The PHY model dropped the frame as too short before it checked
+the FCS, so its upper bound for TX_CUT_SHORT was 0. The model now counts a
+frame cut below the minimum length with the inverted FCS, and the case
+passes.
+
 Not run: place and route of the whole device, the full-length runs, the
 planted-bug check and the gate-level smoke test.
