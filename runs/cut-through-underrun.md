@@ -86,22 +86,29 @@ static --freq 133`, seeds 1 to 3, on a machine shared with other runs:
 
 | Unpacker | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|---|---|
-| Main at 23018e7 | 2,347 | 159 | 693 | 118.46 | 128.63 | 128.17 |
-| This change | 2,397 | 159 | 717 | 133.58 | 124.30 | 125.75 |
+| Main at 23018e7, a copy in /tmp | 2,347 | 159 | 693 | 118.46 | 128.63 | 128.17 |
+| Main at 23018e7, run record "Return path and unpacker after the release 1.1 change" | 2,332 | 159 | 693 | 134.79 | 131.25 | 133.69 |
+| This change, in its worktree | 2,397 | 159 | 717 | 133.58 | 124.30 | 125.75 |
 
 On all three seeds the slowest path of this change runs from the decode
 stage (`x1_field`, `head_group`) through the slice count to `group_codes`,
 which the change does not touch. Main's slowest paths ran through the
 varint flags (`head_stop`, `head_more`) to `avail`, `head_stop` and `state`.
 The unpacker missed 133 MHz before and still does (README, known issues).
+The same RTL of 23018e7 gave 15 LUT4 more and up to 16 MHz less when it was
+synthesized from another folder, so these figures move by several MHz with
+the synthesis alone, and the change's own cost is within that spread.
 
 The whole CI suite of the top-level testbench (`scripts/run_tb.py --suite ci
---parallel 3`, commit 47faabe) ended with `59 passed, 0 failed, 2 listed
-misses`, the two nullable row-loss cases. The lookup unit testbench ended with
-`87 passed, 0 failed, 4 listed misses` and the return path unit testbench with
-`21 passed, 0 failed`.
+--parallel 3`) ended with `59 passed, 0 failed, 2 listed misses` on the
+change before it was rebased onto main at 0657398, the two misses being the
+nullable row-loss cases that main has since fixed. On the rebased change
+(commit 806a1fa) it ended with `61 passed, 0 failed, 0 listed misses` in 24
+minutes. The lookup unit testbench ended with `87 passed, 0 failed, 4 listed
+misses`, and main's rebase changed no file that it reads. The return path
+unit testbench ended with `21 passed, 0 failed` before and after the rebase.
 
-A first run of the suite on commit 9008285 failed lane_reset_first_frame. The
+The first run of the suite on this change failed lane_reset_first_frame. The
 faster unpacker moved port 3's traffic, so the lane reset cut a return frame
 after 44 wire bytes, which MAC TX ended with the inverted FCS and counted in
 TX_CUT_SHORT. The PHY model dropped the frame as too short before it checked
