@@ -110,11 +110,12 @@ module parser
   logic [1:0]  lane_low;                 // first byte left in the head word
   logic        head_valid, spare_valid;
   logic        head_pop;
+  logic        head_start, head_error;     // head word type, decoded as it loads
 
   // Head word decode
   wire [2:0] rx_type  = head_word[35:33];
-  wire       rx_start = (rx_type == WORD_START);
-  wire       rx_error = (rx_type == WORD_ERROR);
+  wire       rx_start = head_start;
+  wire       rx_error = head_error;
   wire       rx_end   = rx_type[2];
 
   // Output slots, the data slot feeds the data FIFO
@@ -396,11 +397,15 @@ module parser
       lane_low <= 2'd0;
       if (spare_valid) begin
         head_word   <= spare_word;
+        head_start  <= spare_word[35:33] == WORD_START;
+        head_error  <= spare_word[35:33] == WORD_ERROR;
         head_lanes  <= spare_lanes;
         head_valid  <= 1'b1;
         spare_valid <= 1'b0;
       end else begin
         head_word  <= rx_word;
+        head_start <= rx_word[35:33] == WORD_START;
+        head_error <= rx_word[35:33] == WORD_ERROR;
         head_lanes <= word_lanes(rx_word[35:33]);
         head_valid <= rx_valid;
       end
@@ -871,15 +876,18 @@ module parser
               if (take_any && header_extra) begin
                 nonnull_count <= {nonnull_count[23:0], head_shifted[7:0]};
               end else if (take_any) begin
-                case (available)
-                  3'd1: page_header <= {page_header[87:0], head_shifted[7:0]};
-                  3'd2: page_header <= {page_header[79:0], head_shifted[7:0], head_shifted[15:8]};
-                  3'd3: page_header <= {page_header[71:0], head_shifted[7:0], head_shifted[15:8],
-                                        head_shifted[23:16]};
-                  default: page_header <= {page_header[63:0], head_shifted[7:0],
-                                           head_shifted[15:8], head_shifted[23:16],
-                                           head_shifted[31:24]};
-                endcase
+                // Select on the thermometer take, one level ahead of its binary count
+                if (take[3]) begin
+                  page_header <= {page_header[63:0], head_shifted[7:0], head_shifted[15:8],
+                                  head_shifted[23:16], head_shifted[31:24]};
+                end else if (take[2]) begin
+                  page_header <= {page_header[71:0], head_shifted[7:0], head_shifted[15:8],
+                                  head_shifted[23:16]};
+                end else if (take[1]) begin
+                  page_header <= {page_header[79:0], head_shifted[7:0], head_shifted[15:8]};
+                end else begin
+                  page_header <= {page_header[87:0], head_shifted[7:0]};
+                end
               end
               if (take_any) begin
                 header_count <= header_count + {2'b0, available};
