@@ -237,6 +237,7 @@ module parser
   logic        page_ok_q;
   logic [2:0]  check_stage;
   logic        length_bad;
+  logic        param_blocked;  // length check running or failed, for PG_PARAM
   logic [31:0] check_rows;
   logic [4:0]  check_width;
   logic [31:0] check_body;
@@ -429,9 +430,13 @@ module parser
   // Bit-packed length check
   always_ff @(posedge clk) begin
     if (lane_reset) begin
-      check_stage <= 3'd0;
-      length_bad  <= 1'b0;
+      check_stage   <= 3'd0;
+      length_bad    <= 1'b0;
+      param_blocked <= 1'b0;
     end else begin
+      param_blocked <= (state == ST_PAGES && page_state == PG_CHECK && page_type == PAGE_BITS)
+                     || check_stage[1:0] != 2'd0
+                     || (check_stage[2] ? check_bytes != {2'b00, check_body} : length_bad);
       check_stage <= {check_stage[1:0], 1'b0};
       if (state == ST_PAGES && page_state == PG_CHECK && page_type == PAGE_BITS) begin
         check_stage <= 3'b001;
@@ -452,13 +457,12 @@ module parser
       if (check_stage[1]) check_bytes <= 34'((check_low + check_high) >> 3);
       if (check_stage[2]) length_bad <= check_bytes != {2'b00, check_body};
       if (state == ST_ACT && act_close) begin
-        check_stage <= 3'd0;
-        length_bad  <= 1'b0;
+        check_stage   <= 3'd0;
+        length_bad    <= 1'b0;
+        param_blocked <= 1'b0;
       end
     end
   end
-
-  wire check_busy = (check_stage != 3'd0);
 
   // Epoch and host address survive a lane reset
   // Adopt an epoch at the end of its start frame
@@ -950,7 +954,7 @@ module parser
 
             // Hold the row count until the bit-packed length check is done
             PG_PARAM: begin
-              if (data_free && !check_busy && !length_bad) begin
+              if (data_free && !param_blocked) begin
                 data_slot_word  <= {TAG_PARAM, 2'b00, page_count};
                 data_slot_valid <= 1'b1;
                 if (first_nullable) page_state <= PG_NONNULL;
