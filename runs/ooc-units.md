@@ -249,3 +249,79 @@ passed on the committed RTL, and `python3 scripts/run_tb.py --suite ci
 --parallel 3` on 87556ba gave 52 passed, 0 failed and the 9 listed misses of
 known issues 1 and 2, in 23.4 minutes. The planted-bug check was not run. The lookup unit testbench was not rerun, because
 the unpacker is unchanged. Hold was not analysed.
+
+## Parser after the nullable and cut-through changes
+
+On main at 80d4181 the parser with its data FIFO missed 133 MHz on seed 1.
+It was run with tb/unit/parser/ooc.sh, whose default heap placer was kept
+(`synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --out-of-context --placer heap
+--freq 133` on seeds 1 to 3 side by side). The seed 1 worst path ran from the
+head word's lane thermometer through the take and its binary count
+(available), whose net fanned out to the whole page header, into the header's
+byte shift.
+
+```
+80d4181, seed 1  7.61 ns (1.65 logic, 5.95 routing)
+                 head_lanes -> take -> available -> 4 LUT4 (header byte shift) -> page_header
+```
+
+Commit 5b04e56 selects the page header shift with the thermometer take bits
+directly, one LUT earlier than the binary count, and decodes the head word's
+start and error types into two flops as the word loads, which takes three
+inputs off the take and pop logic. The worst paths then ended at the data slot
+word's set and reset input, from the length check's stage flags or the page
+state through the PG_PARAM condition.
+
+```
+5b04e56, seed 1  7.30 ns (1.94 logic, 5.36 routing)
+                 check_stage -> 6 LUT4 (slot conditions) -> data_slot_word LSR
+5b04e56, seed 2  7.46 ns (1.94 logic, 5.52 routing)
+                 page_state -> 7 LUT4 (slot conditions) -> data_slot_word LSR
+```
+
+Commit 814b1af keeps the row count word's wait on the length check in one
+flop (param_blocked), set from the next values of the check stages and
+length_bad, instead of decoding them each cycle. Neither commit changes a
+cycle.
+
+| Parser with data FIFO | Commit | Seed 1 | Seed 2 | Seed 3 | LUTs | FF | EBR |
+|---|---|---|---|---|---|---|---|
+| Before | 80d4181 | 131.49 | 142.65 | 141.60 | 2,740 | 1,504 | 3 |
+| Header shift on the thermometer take only | | 133.16 | 139.12 | 143.37 | 2,722 | 1,504 | 3 |
+| Header shift and head type flops | 5b04e56 | 136.91 | 134.05 | 147.28 | 2,723 | 1,506 | 3 |
+| Length check wait in a flop | 814b1af | 143.99 | 139.12 | 137.01 | 2,719 | 1,507 | 3 |
+
+The LUT count stays under 2,774, 110% of release 1.0's 2,522, and no EBR is
+added. On 814b1af the worst path of seed 1 runs from the page state into the
+data slot word's set and reset, and those of seeds 2 and 3 from the page cap
+through the take and available into the 32-bit body_left subtraction.
+
+```
+814b1af, seed 1  6.95 ns (1.94 logic, 5.00 routing)
+                 page_state -> slot conditions -> data_slot_word LSR
+814b1af, seed 3  7.30 ns (2.73 logic, 4.57 routing)
+                 page_cap -> take -> available -> body_left carry chain
+```
+
+Three other changes on top of 5b04e56 were tried and not committed, because
+each left a seed below 133 MHz:
+
+| Attempt | Seed 1 | Seed 2 | Seed 3 | LUTs | Worst path |
+|---|---|---|---|---|---|
+| Load both slot words whenever the slot is free, with only the valid flags on the step's conditions | 131.30 | 131.87 | 130.99 | 2,736 | take through available into the 32-bit body_left subtraction |
+| The above, and body_left's high bits taken from a copy kept one lower | 138.95 | 130.01 | 121.48 | 2,792 | take through available (over the LUT bound) |
+| Load the row count word in PG_PARAM whenever the slot is free | 141.36 | 130.99 | 141.12 | 2,726 | page_header through the dictionary length compare into page_ok_q |
+
+Routing is two thirds to three quarters of every worst path, and the lowest
+seed keeps 3.0% above 133 MHz. On RTL that differed from 814b1af only by an
+unused wire, the same seeds gave 138.18, 139.96 and 144.15 MHz with 2,728
+LUTs, so the spread from seed to seed and from one synthesis to the next is
+about 5%.
+
+On 814b1af the parser unit testbench (tb/unit/parser/run.sh) gave 11 passed
+and 0 failed: lint, 229,618 checks in Verilator and 229,585 in Icarus without
+an error, and all seven planted faults caught. `python3 scripts/run_tb.py smoke
+all_ports fcs_error --parallel 2` gave 1 passed, 0 failed and 2 listed misses
+(all_ports and fcs_error, the cut-through frame that runs dry on the wire, in
+the README's known issues), the same result as on 5b04e56. The static placer,
+hold analysis, the full CI suite and the full device were not run.
