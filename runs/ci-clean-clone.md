@@ -1,5 +1,25 @@
 # CI on a clean clone
 
+`.ci/run` ran on a clean clone of commit d53670b with an empty HOME, on a
+machine of 15 cores that was also running the release run of 9437c08 (its
+full-length cases and gate-level smoke). It took 1,642 s and ended with
+`16 passed, 0 failed`.
+
+| Check | Outcome | Time |
+|---|---|---|
+| lint, pins, flow-settings, model, flow-scripts | passed | 92 s together |
+| unit-evaluator, unit-mac, unit-lookup, unit-return, unit-mgmt, unit-flash | passed | 25 to 167 s each |
+| synth | passed | 570 s |
+| pack | passed | 22 s |
+| unit-parser | passed | 754 s |
+| top | passed | 1,286 s, 61 passed and no listed miss |
+| planted-bugs | passed | 1,640 s |
+
+The top-level testbench has no listed miss now. The lookup unit still lists
+its four nullable rate cases and the return path unit its cut-through stall
+step (README, known issues).
+
+## Commit 5037a7c
 `.ci/run` ran on a clean clone of commit 5037a7c with an empty HOME, on a
 machine of 15 cores that was also running two place-and-route seeds. It took
 1,589 s and ended with `16 passed, 0 failed`.
