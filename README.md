@@ -11,11 +11,12 @@ gives the board controller the registers, the PHYs' MDIO and the
 configuration flash, into which it writes updates beside a golden image.
 
 Release 1.0 is commit e70a76b, built and checked by `make release` from a
-clean checkout (the run record "Release 1.0"). The tree now also holds the
-function of release 1.1: nullable columns with the IS NULL term, cut-through
-result frames for 1 and 2-bit pages, DELAYG receive cells, either DDR edge
-order, and the new port registers. Release 1.1 is not built or released yet,
-and the status below says what of it works.
+clean checkout (the run record "Release 1.0"). Version 1.1 is commit 9437c08.
+It adds nullable columns with the IS NULL term, cut-through result frames for
+1 and 2-bit pages, DELAYG receive cells, either DDR edge order and the new
+port registers. `make release` ran on it from a clean clone (the run record
+"Release 1.1"), and not every stage passed, so version 1.1 does not yet meet
+the requirements in full. The status below says what is met and what is not.
 
 | Document | Contents |
 | --- | --- |
@@ -60,65 +61,60 @@ installed, by `.ci/run`.
 
 ## Status
 
-Release 1.0's figures (timing on four seeds, coverage, full-length runs, unit
-timing) come from its release run on commit e70a76b and hold for that commit
-only. The release 1.1 figures below come from the run records "Full-device
-place and route" run 7 (commit c2e3c98, before the last unpacker, encoder and
-framer changes), "Unpacker: cut-through hold-up, level record rate and
-timing", "Selection encoder: level group rate and timing", "Parser and return
-framer for cut-through frames" and "MAC and management for release 1.1", and
-from a top-level testbench run of the CI cases on commit 140c8a2 (the
-merged tree before the framer's last change and the listed misses).
+The figures below come from the release run of commit 9437c08 (run record
+"Release 1.1") unless another record is named. Commits after 9437c08 change
+no RTL. They correct two checks (the release-limit test and the management
+block's out-of-context clock targets) and add records, and the CI figure
+comes from a clean clone of d53670b (16 passed, 0 failed in 1,642 s, run record "CI on a clean clone").
 
-Met in release 1.1's function so far:
+Met in version 1.1:
 - Nullable data pages (level runs and groups, codes bit-packed or as runs),
   nullable result pages, the IS NULL term and the NULL-result flag rules, in
-  the model (453 tests) and at the top level: the cases nullable_widths,
-  nullable_all_null, nullable_boundaries, nullable_alternating_runs (V4),
-  nullable_alternating_chunks, nullable_code_range, nullable_malformed,
-  is_null_predicates and null_flag_violations pass against the model, and
-  nullable_no_null and nullable_lane_reset pass since the encoder fix of
-  known issue 2 (run record "Nullable group loss").
-- Cut-through result frames: a short chunk behind 12, 24, 40 and 80
-  line-rate frames of 1-bit codes now leaves within 15.9 us
-  (latency_after_long_line_rate passes and has left the listed misses),
-  against 20.3 to 26.5 us in release 1.0. cut_through_split_frame and
-  chunk_frame_limit (4,096 host frames) pass.
-- Cut-through frames no longer run dry. The unpacker gives 16 codes a cycle
-  wherever a 1 or 2-bit page body starts in a word, against the 10 a cycle
-  that a cut-through frame takes from the wire (review row U11), and
-  all_ports, fcs_error, edge_order_port1, latency_after_long_line_rate_2bit
-  (short chunk within 10.02 us), mixed_pages_line_rate, flash_protection and
-  flash_board_reset pass and have left the listed misses (run record
-  "Cut-through underrun").
-- Every return frame's end is checked against the framing rules, and every
-  case reads TX_CUT_SHORT and the counters after each reset.
+  the model (453 tests) and at the top level, where every nullable case of
+  the CI suite passes against the model. nullable_strings_full (64K-entry
+  string dictionaries with NULL runs, all four ports) runs at 120.56 MB/s a
+  port with no failure.
+- Cut-through result frames: no case runs a frame dry. A short chunk leaves
+  within 15.9 us behind 12 to 80 line-rate frames of 1-bit codes, within
+  10.02 us behind 2-bit codes, and within 15.88 us behind the longest chunk
+  of 4,096 frames (latency_after_longest_chunk_full), against 20.3 to 26.5 us
+  in release 1.0 (run record "Cut-through underrun").
+- Every return frame's end is checked against the framing rules, every case
+  reads TX_CUT_SHORT and the counters after each reset, and the full-length
+  runs report the TX FIFO's peak level (84 to 253 words).
 - DELAYG cells in SCLK_CENTERED mode before all 20 receive inputs, shown in
-  the routed configuration by the delay-cell check. MAC RX finds the byte
-  boundary at the SFD in either edge order and reports it in RGMII_STATUS,
-  and MAC TX takes its order from RGMII_CONTROL (MAC unit testbench in both
-  orders, with a mutant that pairs RX_DV and RX_ER across periods).
+  the configuration of every seed by the delay-cell check. MAC RX finds the
+  byte boundary at the SFD in either edge order and reports it in
+  RGMII_STATUS, MAC TX takes its order from RGMII_CONTROL, and
+  edge_order_port1 passes.
 - A frame taken by the TX FIFO as tx_rst rises is counted in TX_RESET_DROPS.
-  The flow-settings check requires each device flag once, with its value,
-  in the nextpnr command.
-- Run 7 (seed 2 only) meets every clock, setup and hold: core_clk 103.50 MHz,
-  tx_clk 159.11 MHz, RXC 143.70 to 172.50 MHz, worst hold slack 0.327 ns,
-  13 crossings and 20 delay cells pass, and every lane region keeps 25.1% or
-  more of its LUTs free with the nullable logic placed.
-- Growth against release 1.0 by the same synthesis flow: the parser 2,740
-  against 2,522 LUTs (108.6%), the unpacker and gather 4,025 against 3,698
-  (108.8%, before the last unpacker change), the evaluator 5,275 against
-  5,224 (101.0%), and none gains an EBR.
+  The flow-settings check requires each device flag once, with its value.
+- Timing on the pins, clocks and floorplan of release 1.0: every clock meets
+  setup and hold on all four seeds (core_clk 107.69 to 111.01 MHz, tx_clk
+  152.49 to 164.26 MHz, RXC 142.11 to 175.25 MHz, worst hold slack 0.368 ns on
+  seed 2), 13 crossings pass on every seed, and every lane region keeps 24.3%
+  or more of its LUTs free.
+- Line coverage 98.1% of the RTL's lines, with the lines never run listed by
+  unit (run record "Line coverage of the RTL"). The gate-level smoke passes
+  on the synthesized netlist, and the bitstream and the two-image flash file
+  pack and pass the layout check.
+- Growth against release 1.0 by the same out-of-context scripts: the parser
+  2,719 against 2,522 LUTs (107.8%), the lookup path 5,533 against 5,090
+  (108.7%), the evaluator 6,769 against 6,726 (100.6%), and none gains an EBR.
+- Out of context at 133 MHz on three seeds: the MAC, parser, evaluator,
+  bitmap with gather, return path and management block.
 
 Not met, each with its reason in the known issues:
-- What the framer sends after a transmit underrun is not confirmed (known
-  issue 1).
-- Nullable pages below line rate, and nullable pages are store-and-forward
-  (known issues 3 and 4).
-- The unpacker misses 133 MHz out of context on seed 2 (known issue 5).
+- Nullable pages of bit-packed level groups run below line rate, so
+  nullable_1bit_full loses host frames to RX FIFO overflows (known issue 3),
+  and nullable pages are store-and-forward (known issue 4).
+- The unpacker misses 133 MHz out of context on seeds 2 and 3 (known
+  issue 5).
 - The RGMII receive, flash and SPI budgets need three figures that no tool
-  gives, and the data-sheet figures are assumed (known issue 6).
-- Release 1.1's closure and release run have not been made (known issue 7).
+  gives, so every I/O budget stage fails 11 of its 38 checks, and the
+  data-sheet figures are assumed (known issue 6).
+- The CI stage of the release run failed on a test that commit d53670b
+  corrected (known issue 7).
 
 ## Known issues
 
@@ -145,32 +141,36 @@ Not met, each with its reason in the known issues:
 3. **Nullable pages below line rate.** The unpacker walks level records one
    step at a time, at 1.016 body bytes a cycle for 64-row groups and 0.25 to
    0.69 for records of 1 to 3 bytes, against the 1.206 of line rate
-   (specification, Unpacker), so line-rate nullable chunks back up into the
-   data FIFO. The four nullable rate cases of the lookup unit testbench are
-   listed misses, and nullable_1bit_full has not been run. Level groups of 8
-   rows or fewer also need more than the one item a cycle that the selection
-   stream carries (specification, Level groups).
+   (specification, Unpacker). Two changes to the walk (commits f6ae522 and
+   4e37cce) raised it to these figures; line rate needs more than one record
+   step a cycle, and the unpacker, bitmap and gather are already at 108.7%
+   of release 1.0's LUTs against the 110% growth limit. So in
+   nullable_1bit_full (all four ports at line rate, 1-bit codes, bit-packed
+   levels about half NULL) the data FIFO backs up and the RX FIFO drops 8 or
+   9 of 770 host frames a port, and 8 chunks end with status 1 (release run
+   record). The four nullable rate cases of the lookup unit testbench are
+   listed misses. Level groups of 8 rows or fewer also need more than the one
+   item a cycle that the selection stream carries (specification, Level
+   groups). NULL runs do reach line rate: nullable_strings_full passes at
+   120.56 MB/s a port.
 4. **Nullable pages are store-and-forward**, so a short chunk behind a long
    line-rate chunk of nullable 1-bit pages can wait up to 23.7 us
    (specification, Latency), and their results build a queue at the 200 ppm
    of drift over a chunk of up to 4,096 frames. A host frame whose
    cut-through pages are split by a small page of another kind makes extra
    frames whose overhead the rate argument does not cover.
-5. **Unit timing.** Out of context at 133 MHz the return path reaches
-   135.19, 134.95 and 141.12 MHz on seeds 1 to 3, which meets the aim with
-   only 1.5% in hand on two seeds, its worst paths from the bits count
-   through the last-row test into the encoder's output count. The unpacker
-   reached 134.79, 131.25 and 133.69 MHz at 23018e7, its worst paths the body
-   decision into the drop flag's enable and the level slice count into
-   group_codes. None of four restructurings of those paths met 133 MHz on
-   all three seeds (run record "Return path and unpacker after the release
-   1.1 change"). With the larger window of review row U11 it reaches 133.58,
-   124.30 and 125.75 MHz, its worst path on every seed the level slice count
-   into group_codes. The same script on an unchanged copy of 23018e7 in
-   another folder gave 118.46, 128.63 and 128.17 MHz, so the figures move by
-   several MHz with the synthesis alone (run record "Cut-through underrun"). The framer holds the encoder two cycles at every cut-through
-   frame boundary, a listed miss of the return unit testbench. The whole
-   design still met 100 MHz on seed 2 in run 7.
+5. **Unit timing.** Out of context at 133 MHz the unpacker reaches 133.58,
+   124.30 and 125.75 MHz on seeds 1 to 3 in the release run, its worst path
+   the level slice count into group_codes. Six restructurings of its paths
+   (run records "Out-of-context timing of the units" and "Cut-through
+   underrun") did not meet 133 MHz on all three seeds, and its figures move
+   by several MHz with the synthesis folder alone (23018e7 gave 134.79,
+   131.25 and 133.69 MHz in one folder and 118.46, 128.63 and 128.17 MHz in
+   another). In the full device its worst path meets 100 MHz on all four
+   seeds (9.286 ns on seed 2). The return path (135.32 to 141.48 MHz) and the
+   parser (137.01 to 143.99 MHz) meet 133 MHz with 1.7% and 3.0% in hand on
+   their slowest seeds. The framer holds the encoder two cycles at every
+   cut-through frame boundary, a listed miss of the return unit testbench.
 6. **I/O budgets need figures that no tool gives.** The receive and transmit
    budgets use the family data sheet's generic DDR X1 figures (setup and hold
    0.52 ns centred, 0.3 ns aligned), which could not be read in the stored
@@ -180,18 +180,19 @@ Not met, each with its reason in the known issues:
    of its 38 checks and names those three figures. The bitstream carries only
    the delay code of a DELAYG, so the delay-cell check cannot tell
    SCLK_CENTERED from a user delay of 39.
-7. **Release 1.1 is not closed.** Only seed 2 of an earlier merge was placed
-   and routed, line coverage, the full-length runs (nullable_1bit_full,
-   nullable_strings_full, latency_after_longest_chunk_full), the gate-level
-   smoke, the four-state run and the out-of-context runs on the final tree
-   have not been made. A clean clone of commit 5037a7c with an empty HOME
-   passed CI with 16 passed and 0 failed in 1,589 s (26.5 minutes), the nine
-   top-level cases of known issues 1 and 2 as listed misses (run record
-   "CI on a clean clone").
-8. **Resources.** The design is 70,801 LUTs (LUT4 plus two per CCU2C) and 122
-   EBRs against the estimates' 53,400 and 118, and fills 96% of the device's
-   slices, because the encoder and framer grew from about 1,240 to 3,385 LUTs
-   per lane. Routing took 2,130 s for one seed.
+7. **Release run of 9437c08.** 17 stages passed and 7 failed (run record
+   "Release 1.1"): the four I/O budget stages (known issue 6),
+   nullable_1bit_full (known issue 3), the out-of-context stage (the
+   unpacker, known issue 5, and the management block's spi_sclk, which the
+   check judged at 133 MHz instead of its own target until commit 617554e)
+   and the CI stage, whose release-limit test still expected the limits that
+   commit 05215cb had changed, until commit d53670b. The release run was not
+   repeated after those two corrections.
+8. **Resources.** The design is 70,686 LUTs (LUT4 plus two per CCU2C) and 122
+   EBRs against the estimates' 53,400 and 118, and fills 81,229 of the
+   device's 83,640 LUT sites (97.1%), because the encoder and framer grew
+   from about 1,240 to 3,210 LUTs per lane. Each seed took 1,565 to 1,705 s
+   to place, route and check.
 9. **Edge order.** The MAC handles the two orders in which IDDRX1F gives its
    samples in time order. An IDDRX1F that gave the later sample first would
    not be found by the SFD, and no stored document says which holds.
@@ -217,9 +218,9 @@ Not met, each with its reason in the known issues:
     earlier chunk without one (Filter framing). A host that breaks them is
     detected only as credit violations or stale frames.
 15. **Floorplan**: nextpnr's static placer leaves a few held cells at a
-    region's border (three on seed 2), which the check reports without
-    failing. In run 7 every lane region keeps 25.1% or more of its LUTs
-    free, but the device as a whole is 96% full in slices.
+    region's border (1, 2, 1 and 13 in lanes 0 to 3 on seed 2), which the
+    check reports without failing. Every lane region keeps 24.3% or more of
+    its LUTs free, but the device as a whole is 97.1% full in LUT sites.
 16. **Duplicated code** reported by `duplicates`: the banked FIFO repeats
     the pointer and slot logic of the common FIFO, the per-unit
     out-of-context scripts share their structure, the Gray pointer publisher

@@ -387,3 +387,9 @@ floorplan: lane3            19680   14228  27.7%
 The I/O budget passed 27 of 38 checks. The 11 others cannot be computed
 without three figures that no tool gives: the spi_sclk and core_clk primary
 clock insertion and the USRMCLK to MCLK delay. Seeds 1, 3 and 4 were not run.
+
+## Release run of 9437c08
+
+The four seeds of the release 1.1 run are in the run record "Release 1.1":
+every clock meets setup and hold on all four, core_clk at 107.69 to 111.01
+MHz. runs/placement-seed2.png now shows seed 2 of that run.
