@@ -65,7 +65,7 @@ The figures below come from the release run of commit 9437c08 (run record
 "Release 1.1") unless another record is named. Commits after 9437c08 change
 no RTL. They correct two checks (the release-limit test and the management
 block's out-of-context clock targets) and add records, and the CI figure
-comes from a clean clone of d53670b (16 passed, 0 failed in 1,642 s, run record "CI on a clean clone").
+comes from a clean clone of 2e941c3 (16 passed, 0 failed in 1,447 s, run record "CI on a clean clone").
 
 Met in version 1.1:
 - Nullable data pages (level runs and groups, codes bit-packed or as runs),

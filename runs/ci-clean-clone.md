@@ -1,5 +1,13 @@
 # CI on a clean clone
 
+`.ci/run` ran on a clean clone of commit 2e941c3, which adds to d53670b the
+management block's out-of-context clock file and the release records, with an
+empty HOME on an otherwise idle machine of 15 cores. It took 1,447 s and ended
+with `16 passed, 0 failed`; the top-level testbench took 1,138 s. The run
+below, on d53670b, gives the times of each check.
+
+## Commit d53670b
+
 `.ci/run` ran on a clean clone of commit d53670b with an empty HOME, on a
 machine of 15 cores that was also running the release run of 9437c08 (its
 full-length cases and gate-level smoke). It took 1,642 s and ended with
