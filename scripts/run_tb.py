@@ -78,6 +78,8 @@ CASES = {
     "mixed_pages_line_rate": ("mixed_pages_line_rate", 1, R1, 5000),
     "cut_through_split_frame": ("cut_through_split_frame", 1, NOMINAL, 5000),
     "chunk_frame_limit": ("chunk_frame_limit", 1, NOMINAL, 8000),
+    # A stall of port 1's data stream that runs a cut-through frame dry
+    "tx_underrun": ("tx_underrun", 1, SPREAD, 5000),
 
     # Full-length and throughput cases
     "line_rate_1bit_full": ("line_rate_1bit_full", 1, R1, 400000),

@@ -108,6 +108,9 @@ module dpf_tb
   localparam int SPI_ATTEMPTS = 20;
   logic [31:0] lane_reset_shadow;
 
+  // Longest data stream stall, past which the stalled frame must have run dry
+  localparam real  STALL_LIMIT_NS = 30000.0;
+
   // Reset events
   localparam real  FIRST_CYCLE_NS = 5.0;
   localparam real  EVENT_DELAY_NS = 3000.0;
@@ -128,6 +131,7 @@ module dpf_tb
     logic       reset_done;
     wire [47:0] address;
     wire        address_valid;
+    wire        data_stall;
 
     wire        event_request;
     int         event_code;
@@ -165,7 +169,8 @@ module dpf_tb
       .finished      (finished[p]),
       .errors        (port_errors[p]),
       .address       (address),
-      .address_valid (address_valid)
+      .address_valid (address_valid),
+      .data_stall    (data_stall)
     );
 
     // Pulse the lane reset bit for the port, and let the host go on in the
@@ -318,6 +323,38 @@ module dpf_tb
                gray_to_count(16'(dut.lane[p].filter.mac.tx_read_gray))) & 16'((1 << TX_POINTER_BITS) - 1);
       if (x_armed && int'(level) > tx_fifo_peak) tx_fifo_peak = int'(level);
     end
+`endif
+
+`ifndef GATE_LEVEL
+`ifdef VERILATOR
+    // Stall the lane's data stream while the port asks, by holding the data FIFO's output
+    // valid low. That valid is combinational, so the FIFO keeps its words and neither side
+    // sees a transfer, as when the FIFO runs empty.
+    initial begin
+      realtime give_up;
+      forever begin
+        @(posedge data_stall);
+        force dut.lane[p].filter.data_valid = 1'b0;
+        $display("[%10.3f us] board: lane %0d data stream stalled", $realtime / 1000.0, p);
+        give_up = $realtime + STALL_LIMIT_NS;
+        while (data_stall === 1'b1 && $realtime < give_up) #10;
+        release dut.lane[p].filter.data_valid;
+        $display("[%10.3f us] board: lane %0d data stream released", $realtime / 1000.0, p);
+      end
+    end
+`else
+    // Icarus refuses a force on a variable that a port drives, so it cannot stall the stream
+    always @(posedge data_stall)
+      fail($sformatf("port %0d asks for a data stream stall, which runs in Verilator only", p));
+`endif
+
+    // Pass every transmit underrun that MAC TX reports to the port, which must expect it
+    always @(posedge dut.core_clk) begin
+      if (x_armed && dut.lane[p].filter.tx_underrun === 1'b1) port.take_underrun();
+    end
+`else
+    always @(posedge data_stall)
+      fail($sformatf("port %0d asks for a data stream stall, which the netlist cannot force", p));
 `endif
 
 `ifndef GATE_LEVEL

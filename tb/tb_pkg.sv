@@ -76,6 +76,7 @@ package tb_pkg;
   localparam int          CUT_HEADER_BYTES = 26;
   localparam int          TRAILER_BYTES   = 16;
   localparam logic [7:0]  TRAILER_TAG     = 8'h85;
+  localparam int          STATUS_UNDERRUN = 11;
 
   // Advance the Ethernet CRC-32 by one byte, reflected form
   function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] data);

@@ -35,7 +35,8 @@ module tb_port
   output logic       finished,
   output int         errors,
   output logic [47:0] address,
-  output logic       address_valid
+  output logic       address_valid,
+  output logic       data_stall
 );
 
   localparam real    TX_DELAY_NS     = 2.0;
@@ -181,6 +182,17 @@ module tb_port
   real         latency_max;
   real         latency_sum;
   real         latency_max_abort;
+
+  // Data stream stall of a G line: armed for one cut-through frame of a chunk,
+  // applied by the board from the frame's chunk field to its end on the wire
+  bit          stall_armed = 0;
+  logic [15:0] stall_chunk;
+  int          stall_index;
+  int          stall_seen;
+  bit          stall_frame = 0;
+  bit          underrun_due = 0;
+  int          underrun_frames = 0;
+  int          open_underruns;
 
   // Host frame end times of the last chunks, for the cut-through frames
   localparam int CHUNK_SLOTS = 4;
@@ -785,6 +797,7 @@ module tb_port
     releases_seen = 0;
     allowance_closing = 0;
     host_frame_pending = 0;
+    data_stall = 0;
     link_status = 1;
     rxc_stop_request = 0;
     start_frame_length = 0;
@@ -1039,6 +1052,23 @@ module tb_port
           note("reset window closed");
         end
 
+        "G": begin
+          value = read_number(HOST_CHANNEL);
+          ok = parse_ok[HOST_CHANNEL];
+          length = int'(read_number(HOST_CHANNEL));
+          ok = ok && parse_ok[HOST_CHANNEL];
+          skip_line(HOST_CHANNEL);
+          if (!ok) fail("stall line is not understood");
+          else if (stall_armed || stall_frame) fail("stall line while another stall is armed");
+          else begin
+            stall_chunk = value[15:0];
+            stall_index = length;
+            stall_seen = 0;
+            stall_armed = 1;
+            note($sformatf("data stream stall armed for cut-through frame %0d of chunk %0d", length + 1, value));
+          end
+        end
+
         "Q": begin
           skip_line(HOST_CHANNEL);
           deadline = $realtime + wait_timeout_ns;
@@ -1104,15 +1134,131 @@ module tb_port
       if (wire_length < WIRE_BYTES_MAX) wire_bytes[wire_length] = data;
       else wire_overflow = 1;
       wire_length++;
+      if (stall_armed && wire_length == 8 + 22) stall_check();
     end else begin
       if (wire_active) begin
         wire_active = 0;
         tx_seen_frame = 1;
         tx_gap = 0;
+        data_stall = 0;
         receive_frame();
+        stall_frame = 0;
       end
       if (tx_gap < 1000) tx_gap++;
     end
+  endtask
+
+  // Start the armed stall once its cut-through frame's chunk field is on the wire. The
+  // underrun that it causes is due only where the model expects the chunk's status 11.
+  task automatic stall_check();
+    if (wire_bytes[8 + 15] != TYPE_CUT || field16(20) != stall_chunk) return;
+    stall_seen++;
+    if (stall_seen != stall_index + 1) return;
+    stall_armed = 0;
+    stall_frame = 1;
+    data_stall = 1;
+    underrun_due = chunk_open && open_matched && open_chunk == stall_chunk && line_kind == "X" &&
+                   line_status == STATUS_UNDERRUN;
+    note($sformatf("data stream stalled in cut-through frame %0d of chunk %0d", stall_index + 1, stall_chunk));
+  endtask
+
+  // Take a transmit underrun that MAC TX reported, which only a stall or a reset may cause
+  task automatic take_underrun();
+    if (allowance) note("transmit underrun in a reset window");
+    else if (underrun_due) begin
+      underrun_due = 0;
+      note($sformatf("transmit underrun in the stalled frame of chunk %0d", stall_chunk));
+    end else fail("MAC TX reported a transmit underrun that no expected stall explains");
+  endtask
+
+  // Check the cut-through frame in which the data stream stalled. It must end with the
+  // inverted FCS after a whole header, in a chunk that the model expects to end with status 11.
+  task automatic check_stalled_frame();
+    logic [31:0] crc, fcs;
+    int length;
+    length = wire_length - 12;
+    for (int i = 0; i < 7; i++) if (wire_bytes[i] !== 8'h55) length = -1;
+    if (wire_bytes[7] !== 8'hD5 || wire_overflow) length = -1;
+    if (length < CUT_HEADER_BYTES) begin
+      fail($sformatf("stalled cut-through frame of chunk %0d is %0d wire bytes long, cut inside its header",
+                     stall_chunk, wire_length));
+      return;
+    end
+    crc = 32'hFFFFFFFF;
+    for (int i = 0; i < length; i++) crc = crc32_byte(crc, wire_bytes[8 + i]);
+    fcs = {wire_bytes[8 + length + 3], wire_bytes[8 + length + 2],
+           wire_bytes[8 + length + 1], wire_bytes[8 + length]};
+    if (wire_error || fcs !== crc) begin
+      fail($sformatf("stalled cut-through frame of chunk %0d ends without the inverted FCS%s", stall_chunk,
+                     fcs === ~crc ? ", whole" : ""));
+      return;
+    end
+    tx_inverted++;
+    tx_inverted_cut++;
+    if (!(chunk_open && open_matched && line_kind == "X" && line_status == STATUS_UNDERRUN))
+      fail($sformatf("cut-through frame of chunk %0d ran dry, but the chunk is not expected to end with status %0d",
+                     field16(20), STATUS_UNDERRUN));
+    pass_cut_short(length);
+  endtask
+
+  // Pass over a cut-through frame of the open chunk that ended with the inverted FCS
+  // after its header: check the header against the chunk's next T line, compare the page
+  // bytes sent, and let the expected stream pass over the rest, so that the frames after
+  // it are compared at their own place
+  task automatic pass_cut_short(input int length);
+    int entry, sent, differences;
+    underrun_frames++;
+    if (wire_bytes[8 + 15] !== TYPE_CUT || field16(20) !== open_chunk || wire_bytes[8 + 17] !== open_epoch ||
+        !chunk_open || wire_bytes[8 + 16] != 8'h80)
+      fail($sformatf("cut-short frame type 0x%02h, flags 0x%02h, chunk %0d of epoch %0d inside chunk %0d",
+                     wire_bytes[8 + 15], wire_bytes[8 + 16], field16(20), wire_bytes[8 + 17], open_chunk));
+    follow_sequence(field16(18));
+    if (!(chunk_open && open_matched && line_kind == "X" && line_cuts_known)) return;
+    if (cut_index >= line_cut_count) begin
+      fail($sformatf("cut-short frame of chunk %0d is cut-through frame %0d of %0d", open_chunk, cut_index + 1,
+                     line_cut_count));
+      return;
+    end
+    entry = line_cut_base + cut_index;
+    if (field16(24) != 16'(cut_length[entry]) || cut_offset[entry] != stream_count)
+      fail($sformatf("cut-short frame %0d of chunk %0d has %0d page bytes at byte %0d, expected %0d at %0d",
+                     cut_index + 1, open_chunk, field16(24), stream_count, cut_length[entry], cut_offset[entry]));
+
+    // Compare the page bytes sent before the cut, and pass over the rest
+    sent = length - CUT_HEADER_BYTES;
+    if (sent >= cut_length[entry])
+      fail($sformatf("cut-short frame %0d of chunk %0d carries all %0d page bytes", cut_index + 1,
+                     open_chunk, cut_length[entry]));
+    differences = 0;
+    for (int i = 0; i < cut_length[entry] && open_compare; i++) begin
+      int expected;
+      expected = read_expect_byte();
+      if (expected < 0) begin
+        fail($sformatf("chunk %0d expected stream ends inside its cut-short frame", open_chunk));
+        break;
+      end
+      if (i < sent && wire_bytes[8 + CUT_HEADER_BYTES + i] !== 8'(expected)) begin
+        if (differences == 0)
+          fail($sformatf("cut-short frame of chunk %0d differs first at page byte %0d: 0x%02h, expected 0x%02h",
+                         open_chunk, i, wire_bytes[8 + CUT_HEADER_BYTES + i], 8'(expected)));
+        differences++;
+      end
+      if (i < sent) bytes_compared++;
+    end
+    stream_count += cut_length[entry];
+    cut_index++;
+    open_underruns++;
+    note($sformatf("cut-through frame %0d of chunk %0d cut after %0d of %0d page bytes, inverted FCS, dropped",
+                   cut_index, open_chunk, sent, cut_length[entry]));
+  endtask
+
+  // Take the sequence number of a frame that the host drops but whose header is whole
+  task automatic follow_sequence(input logic [15:0] sequence_number);
+    if (have_sequence && !allowance && !allowance_closing && sequence_number !== last_sequence + 16'd1)
+      fail($sformatf("return sequence %0d after %0d", sequence_number, last_sequence));
+    have_sequence = 1;
+    last_sequence = sequence_number;
+    allowance_closing = 0;
   endtask
 
   // Check preamble, SFD and FCS of a return frame
@@ -1140,6 +1286,10 @@ module tb_port
       backlog_bytes = busy_bytes;
       backlog_frames = busy_frames;
       backlog_ns = $realtime - busy_start;
+    end
+    if (stall_frame) begin
+      check_stalled_frame();
+      return;
     end
     good = 1;
     if (wire_overflow) begin
@@ -1195,9 +1345,17 @@ module tb_port
           note("return frame cut off by the reset, dropped");
         end
       end else if (cut_by_abort) begin
-        // An abort may cut a cut-through frame of its own chunk short
+        // An abort may cut a cut-through frame of its own chunk short. Its header is whole.
+        follow_sequence(field16(18));
         note($sformatf("cut-through frame of aborted chunk %0d cut short with the inverted FCS, dropped",
                        open_chunk));
+      end else if (fcs === ~crc && !wire_error && length >= CUT_HEADER_BYTES && wire_bytes[8 + 15] == TYPE_CUT &&
+                   chunk_open && field16(20) == open_chunk) begin
+        // Pass over a cut-through frame that ran dry unasked, so that the frames after it
+        // are judged at their own place
+        fail($sformatf("cut-through frame of chunk %0d ends with the inverted FCS, which no stall, abort or reset explains",
+                       open_chunk));
+        pass_cut_short(length);
       end else begin
         fail($sformatf("return frame with %s", wire_error ? "TX_ER" : "bad FCS"));
       end
@@ -1291,11 +1449,7 @@ module tb_port
     end
 
     // Sequence numbers, with one gap allowed after a reset window closes
-    if (have_sequence && !allowance && !allowance_closing && sequence_number !== last_sequence + 16'd1)
-      fail($sformatf("return sequence %0d after %0d", sequence_number, last_sequence));
-    have_sequence = 1;
-    last_sequence = sequence_number;
-    allowance_closing = 0;
+    follow_sequence(sequence_number);
 
     // Synchronization, epoch and credit limit
     if (sync) begin
@@ -1380,6 +1534,12 @@ module tb_port
     end
   endtask
 
+  // Tell whether the expect line's stream is exact: a good chunk, or one whose stalled
+  // cut-through frame ran dry, which ends with status 11 and every other byte as in a good one
+  function automatic bit exact_status();
+    return line_status == 0 || line_status == STATUS_UNDERRUN;
+  endfunction
+
   // Reassemble a chunk's result stream
   task automatic result_pages(input logic [7:0] epoch, input logic [15:0] chunk,
                               input logic [7:0] frame_type, input logic [7:0] flags,
@@ -1407,8 +1567,9 @@ module tb_port
       first_mismatch = -1;
       expect_overrun = 0;
       length_mismatch = 0;
-      open_compare = open_matched && line_has_hex && (line_kind == "X" ? line_status == 0 : 1);
+      open_compare = open_matched && line_has_hex && (line_kind == "X" ? exact_status() : 1);
       cut_index = 0;
+      open_underruns = 0;
     end else begin
       if (!chunk_open) begin
         if (allowance) note($sformatf("result frame of chunk %0d without its start, dropped", chunk));
@@ -1446,7 +1607,7 @@ module tb_port
         if (count != 16'(cut_length[entry]))
           fail($sformatf("chunk %0d cut-through frame %0d carries %0d page bytes, expected %0d",
                          chunk, cut_index + 1, count, cut_length[entry]));
-        if (line_status == 0 && cut_offset[entry] != stream_count)
+        if (exact_status() && cut_offset[entry] != stream_count)
           fail($sformatf("chunk %0d cut-through frame %0d starts at result byte %0d, expected %0d",
                          chunk, cut_index + 1, stream_count, cut_offset[entry]));
         if (host_frame_known(chunk, cut_frame[entry])) begin
@@ -1461,7 +1622,7 @@ module tb_port
     if (frame_type == TYPE_CUT) cut_index++;
 
     // A result frame of a good chunk never carries a byte of the next cut-through frame
-    if (frame_type == TYPE_RESULT && open_compare && line_status == 0 && line_cuts_known &&
+    if (frame_type == TYPE_RESULT && open_compare && exact_status() && line_cuts_known &&
         cut_index < line_cut_count && stream_count + count > cut_offset[line_cut_base + cut_index])
       fail($sformatf("chunk %0d result frame runs to byte %0d, past the start of cut-through frame %0d at %0d",
                      chunk, stream_count + count, cut_index + 1, cut_offset[line_cut_base + cut_index]));
@@ -1531,7 +1692,7 @@ module tb_port
     chunks_judged++;
 
     // Expected result
-    if (line_kind == "X" && line_status != 0) begin
+    if (line_kind == "X" && !exact_status()) begin
       if (status != 8'(line_status))
         fail($sformatf("%s ends with status %0d, expected %0d", label, status, line_status));
       else begin
@@ -1557,11 +1718,14 @@ module tb_port
     if (line_cuts_known && cut_index != line_cut_count)
       fail($sformatf("%s came with %0d cut-through frames, expected %0d", label, cut_index,
                      line_cut_count));
-    if (status != 0)
-      fail($sformatf("%s ends with status %0d, expected 0", label, status));
+    if (status != 8'(line_status))
+      fail($sformatf("%s ends with status %0d, expected %0d", label, status, line_status));
     else if (rows != 48'(line_rows) || qualifying != 48'(line_qualifying))
       fail($sformatf("%s counts %0d rows and %0d qualifying, expected %0d and %0d",
                      label, rows, qualifying, line_rows, line_qualifying));
+    if (open_underruns != (line_status == STATUS_UNDERRUN ? 1 : 0))
+      fail($sformatf("%s has %0d cut-short cut-through frames, expected %0d", label, open_underruns,
+                     line_status == STATUS_UNDERRUN ? 1 : 0));
     if (mismatch_count != 0) begin
       if (length_mismatch)
         fail($sformatf("%s result stream of %0d bytes has the wrong length (first difference at byte %0d)",
@@ -1573,6 +1737,10 @@ module tb_port
       chunks_good++;
       note($sformatf("%s good, %0d bytes, %0d of %0d rows qualify", label, stream_count,
                      qualifying, rows));
+    end else if (status == 8'(STATUS_UNDERRUN) && open_underruns == 1) begin
+      chunks_aborted++;
+      note($sformatf("%s ends with status %0d after its underrun, every other byte and both counts as expected",
+                     label, status));
     end
     consume_line();
   endtask
@@ -1596,9 +1764,14 @@ module tb_port
       else chunks_lost++;
       consume_line();
     end
-    $display("port %0d: %0d frames sent, %0d lost on the link, %0d start repeats, %0d returned (%0d result, %0d of them cut-through, %0d credit, %0d cut off)",
+    if (stall_armed)
+      fail($sformatf("cut-through frame %0d of chunk %0d never started, so the data stream was not stalled",
+                     stall_index + 1, stall_chunk));
+    if (underrun_due)
+      fail($sformatf("the data stream stall in chunk %0d caused no transmit underrun", stall_chunk));
+    $display("port %0d: %0d frames sent, %0d lost on the link, %0d start repeats, %0d returned (%0d result, %0d of them cut-through, %0d credit, %0d cut off, %0d run dry)",
              PORT, frames_sent, frames_dropped_by_host, start_repeats, frames_received,
-             result_frames, cut_frames, credit_frames, cut_off_frames);
+             result_frames, cut_frames, credit_frames, cut_off_frames, underrun_frames);
     $display("port %0d: chunks %0d good, %0d aborted as expected, %0d lost as allowed, of %0d expected, %0d bytes compared",
              PORT, chunks_good, chunks_aborted, chunks_lost, lines_total, bytes_compared);
     if (latency_count > 0)

@@ -1,7 +1,8 @@
 # Throughput and latency cases
 
 from .constants import (BOUND_ABSENT, BOUND_INCLUSIVE, HOST_PAGE_LIMIT,
-                        KIND_INT8, KIND_INT16, KIND_STRING, MAX_CHUNK_FRAMES)
+                        KIND_INT8, KIND_INT16, KIND_STRING, MAX_CHUNK_FRAMES,
+                        STATUS_UNDERRUN)
 from .generator import (ChunkSpec, full_length_strings, long_in, long_like,
                         random_dictionary, random_nullable,
                         random_nullable_predicate, random_packed, random_runs,
@@ -11,6 +12,13 @@ from .pages import LevelRun, NullablePage, dictionary_page, predicate_page
 from .predicate import IsNullTerm, Predicate, RangeTerm, null_result_allowed
 
 PAGE_HEADER_BYTES = 12
+
+# Port registers that the underrun case reads, and the port that it stalls
+ABORT = 0x03
+CHUNKS_ABORTED = 0x0F
+TX_CUT_SHORT = 0x11
+ABORT_SEEN = 0x80000000
+STALLED_PORT = 1
 
 # Chunks per port of throughput_short_chunks: (frames, chunks), a frames
 # value below 1 being the share of one frame
@@ -206,6 +214,36 @@ def case_cut_through_split_frame(rng, ports):
         host.quiet()
 
 
+def _mixed_result_chunk(rng, entries, width, frames):
+    """A filled chunk whose upper codes qualify, so that its result bits vary with the codes."""
+    values = random_dictionary(rng, KIND_INT8, entries)
+    predicate = Predicate(KIND_INT8, [RangeTerm(BOUND_INCLUSIVE, values[entries // 2],
+                                                BOUND_ABSENT, None)], 0x2)
+    return filled_chunk(rng, KIND_INT8, entries, width, frames, predicate, values)
+
+
+def case_tx_underrun(rng, ports):
+    # Every port returns a line-rate chunk of four full frames of 1-bit codes, then a
+    # 2-bit chunk sent back to back. On one port the board stalls the lane's data stream
+    # in the second cut-through frame of the 1-bit chunk until it runs dry on the wire.
+    stimulus = _helpers()
+    for host in ports:
+        stimulus.sync(rng, host)
+        stimulus.random_traffic(rng, host, 2)
+        stalled = host.port == STALLED_PORT
+        chunk = stimulus.send(rng, host, _mixed_result_chunk(rng, 2, 1, 4), random_cuts=False,
+                              underrun=1 if stalled else None)
+        stimulus.send(rng, host, _mixed_result_chunk(rng, 4, 2, 2), random_cuts=False)
+        stimulus.random_traffic(rng, host, 3)
+        host.quiet()
+
+        # Read the counters and the abort register once every chunk has returned
+        host.check_register(TX_CUT_SHORT, 0xFFFFFFFF, 1 if stalled else 0)
+        host.check_register(CHUNKS_ABORTED, 0xFFFFFFFF, 1 if stalled else 0)
+        host.check_register(ABORT, 0xFFFFFFFF, ABORT_SEEN | STATUS_UNDERRUN << 16 | chunk if stalled else 0)
+        host.quiet()
+
+
 def even_sizes(length, frames):
     """Frame sizes that cut length bytes into frames pieces differing by at most one byte."""
     size, extra = divmod(length, frames)
@@ -285,6 +323,7 @@ CASES = {
     "latency_after_longest_chunk_full": case_latency_after_longest_chunk_full,
     "mixed_pages_line_rate": case_mixed_pages_line_rate,
     "cut_through_split_frame": case_cut_through_split_frame,
+    "tx_underrun": case_tx_underrun,
     "chunk_frame_limit": case_chunk_frame_limit,
     "nullable_1bit_full": case_nullable_1bit_full,
     "nullable_strings_full": case_nullable_strings_full,

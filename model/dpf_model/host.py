@@ -6,7 +6,7 @@ from .constants import (FLAG_END, FLAG_START, FRAME_CHUNK, FRAME_FLUSH,
                         FRAME_START, HOST_PAGE_LIMIT, MAX_CHUNK_FRAMES,
                         chunk_add, host_address, port_address)
 from .frames import build_frame
-from .port import PortModel
+from .port import PortModel, UnderrunError, underrun_answer
 
 GOOD = "good"
 LOST = "lost"
@@ -79,6 +79,7 @@ class HostPort:
         self.feeding = True
         self.event = None
         self.maybe_lost_keys = set()
+        self.underruns = {}
 
     # Frame output
     def _frame(self, frame_type, flags, epoch, chunk, page_bytes=b"", fate=GOOD,
@@ -104,6 +105,11 @@ class HostPort:
         # Match new answers to the chunks the host sent
         for answer in self.model.answers[self.consumed:]:
             key = (answer.epoch, answer.chunk)
+            if key in self.underruns:
+                try:
+                    answer = underrun_answer(answer, self.underruns.pop(key))
+                except UnderrunError as error:
+                    raise HostError(str(error)) from None
             if key in self.unanswered:
                 self.unanswered.remove(key)
             self.expectations.append(Expectation(answer.epoch, answer.chunk, answer,
@@ -133,7 +139,7 @@ class HostPort:
 
     # Chunks
     def chunk(self, stream, sizes=None, fates=None, wait_credit=True, gap=INTERFRAME_GAP,
-              number=None, lose_all=False, stop_after=None, beyond_limit=False):
+              number=None, lose_all=False, stop_after=None, beyond_limit=False, underrun=None):
         number = self.next_chunk if number is None else number
         pieces = cut_stream(stream, sizes)
 
@@ -143,6 +149,11 @@ class HostPort:
                             f"{MAX_CHUNK_FRAMES}")
         if wait_credit:
             self.wait_credit(number)
+
+        # Have the board stall the lane's data stream in one of the chunk's cut-through frames
+        if underrun is not None:
+            self.lines.append(f"G {number} {underrun}")
+            self.underruns[(self.epoch, number)] = underrun
         fates = dict(fates or {})
         if lose_all:
             fates = {index: LOST for index in range(len(pieces))}

@@ -1,6 +1,6 @@
 # Port parser, credit and answer model
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 from .chunk import ChunkParser, evaluate_chunk
 from .constants import (ETHERTYPE, FLAG_END, FLAG_START, FRAME_CHUNK,
@@ -8,8 +8,8 @@ from .constants import (ETHERTYPE, FLAG_END, FLAG_START, FRAME_CHUNK,
                         HOST_PAGE_LIMIT, MAX_CHUNK_FRAMES, STATUS_CREDIT,
                         STATUS_FLUSHED, STATUS_OK,
                         STATUS_LOST_FRAME, STATUS_MALFORMED,
-                        STATUS_SKIPPED, VERSION, chunk_add, chunk_at_or_below,
-                        chunk_distance, CHUNK_WINDOW)
+                        STATUS_SKIPPED, STATUS_UNDERRUN, TRAILER_BYTES, VERSION,
+                        chunk_add, chunk_at_or_below, chunk_distance, CHUNK_WINDOW)
 from .cut_through import cut_frames
 from .frames import parse_header
 from . import pages as page_codec
@@ -25,6 +25,33 @@ class Answer:
     qualifying: int
     input_bytes: int = 0
     cut: list = field(default_factory=list)
+
+
+# Page bytes that a stalled cut-through frame needs, so that it runs dry on the wire
+UNDERRUN_FRAME_MIN = 1000
+
+
+class UnderrunError(ValueError):
+    pass
+
+
+def underrun_answer(answer, index):
+    """The answer of a good chunk whose cut-through frame index runs dry on the wire.
+
+    The port sends every byte of the stream as before, the frame's own cut short with
+    the inverted FCS, and writes status 11 into the trailer, whose counts cover the
+    whole chunk. The host receives the stream without that frame's bytes.
+    """
+    if answer.status != STATUS_OK:
+        raise UnderrunError(f"chunk {answer.chunk} ends with status {answer.status}, not 0")
+    if not 1 <= index < len(answer.cut):
+        raise UnderrunError(f"chunk {answer.chunk} has no cut-through frame {index} after its first")
+    if answer.cut[index].length < UNDERRUN_FRAME_MIN:
+        raise UnderrunError(f"cut-through frame {index} of chunk {answer.chunk} holds "
+                            f"{answer.cut[index].length} page bytes, fewer than {UNDERRUN_FRAME_MIN}")
+    stream = bytearray(answer.stream)
+    stream[len(stream) - TRAILER_BYTES + 1] = STATUS_UNDERRUN
+    return replace(answer, status=STATUS_UNDERRUN, stream=bytes(stream))
 
 
 class OpenChunk:

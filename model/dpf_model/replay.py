@@ -6,10 +6,11 @@ import re
 from .constants import (FLAG_END, FLAG_START, FRAME_CHUNK, HEADER_BYTES,
                         port_address)
 from .frames import parse_header
-from .port import PortModel
+from .port import PortModel, underrun_answer
 
 HOST_LINE = re.compile(r"^(F \d+ [01] [0-9a-f]+|D [0-9a-f]+|S \d+|C \d+|W \d+|R|L \d+|Q|"
-                       r"A [a-z_]+ \d+|B|P|N \d+ \d+|U [01]|[VH] \d+ 0x[0-9a-f]{8} 0x[0-9a-f]{8}|K|J|Z)$")
+                       r"A [a-z_]+ \d+|B|P|N \d+ \d+|U [01]|[VH] \d+ 0x[0-9a-f]{8} 0x[0-9a-f]{8}|K|J|Z|"
+                       r"G \d+ \d+)$")
 CORE_RESET_EVENTS = ("board_reset", "pll_loss", "core_reset")
 EXPECT_LINE = re.compile(r"^(X \d+ \d+ \d+ \d+ \d+ [0-9a-f]+|M \d+ \d+|T \d+ \d+ \d+ -?\d+ \d+)$")
 
@@ -137,6 +138,20 @@ def check_expect(host_lines, expect_lines, port):
     """Compare every X line and its T lines with a replay of the host lines. Returns faults."""
     model, _ = replay(host_lines, port)
     answers = {(answer.epoch, answer.chunk): answer for answer in model.answers}
+
+    # Take a stalled chunk's answer as the port gives it after the underrun. A G line
+    # belongs to the epoch of the S line before it.
+    stalls = {}
+    epoch = None
+    for line in host_lines:
+        fields = line.split()
+        if fields[0] == "S":
+            epoch = int(fields[1])
+        elif fields[0] == "G":
+            stalls[(epoch, int(fields[1]))] = int(fields[2])
+    for key, index in stalls.items():
+        if key in answers:
+            answers[key] = underrun_answer(answers[key], index)
     faults = []
     for line, cuts in group_expect(expect_lines):
         fields = line.split()

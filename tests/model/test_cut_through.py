@@ -7,13 +7,13 @@ import pytest
 from dpf_model.constants import (CUT_HEADER_BYTES, FLAG_END, FLAG_START, FRAME_CHUNK,
                                  FRAME_CUT, FRAME_RESULT, HEADER_BYTES, KIND_INT8,
                                  MAX_CHUNK_FRAMES, RETURN_PAGE_LIMIT, STATUS_CODE_RANGE,
-                                 STATUS_MALFORMED, STATUS_OK)
+                                 STATUS_MALFORMED, STATUS_OK, STATUS_UNDERRUN, TRAILER_BYTES)
 from dpf_model.cases_full import even_sizes
 from dpf_model.cut_through import UNKNOWN
 from dpf_model.frames import build_frame, page_bytes, parse_header
 from dpf_model.generator import (ChunkSpec, random_dictionary, random_nullable, random_packed,
                                  random_runs)
-from dpf_model.host import HostError, HostPort
+from dpf_model.host import HostError, HostPort, cut_stream
 from dpf_model.pages import PackedPage, RunPage
 from dpf_model.replay import check_expect, group_expect
 from dpf_model.returns import ReturnFramer
@@ -187,3 +187,48 @@ def test_expect_file_t_lines_follow_their_x_line_and_replay():
 
 def test_header_offsets():
     assert HEADER_BYTES - CUT_HEADER_BYTES == 4
+
+
+def stalled_host(underrun, rows=8 * 1468 * 3):
+    host = HostPort(0)
+    host.start(3, 100)
+    rng = random.Random(4)
+    values = random_dictionary(rng, KIND_INT8, 2)
+    spec = ChunkSpec(simple_chunk().predicate, values, [random_packed(rng, 1, rows, 2)])
+    host.chunk(spec.stream(), underrun=underrun)
+    return host, spec
+
+
+def test_stalled_chunk_expects_status_11_and_its_whole_stream():
+    host, spec = stalled_host(1)
+    host_text, expect_text = host.finish()
+    host_lines = host_text.splitlines()
+    expect_lines = expect_text.splitlines()
+    assert "G 100 1" in host_lines
+    assert host_lines.index("G 100 1") < next(index for index, line in enumerate(host_lines)
+                                              if line.startswith("F ") and index > host_lines.index("S 3"))
+    good = answer_of(spec, [len(piece) for piece in cut_stream(spec.stream())])
+    fields = expect_lines[0].split()
+    stream = bytes.fromhex(fields[6])
+    assert int(fields[3]) == STATUS_UNDERRUN
+    assert (int(fields[4]), int(fields[5])) == (good.rows, good.qualifying)
+    assert stream[-TRAILER_BYTES + 1] == STATUS_UNDERRUN
+    assert stream[:-TRAILER_BYTES + 1] == good.stream[:-TRAILER_BYTES + 1]
+    assert stream[-TRAILER_BYTES + 2:] == good.stream[-TRAILER_BYTES + 2:]
+    assert expect_lines[1:] == [f"T 3 100 {cut.frame} {cut.offset} {cut.length}" for cut in good.cut]
+    assert check_expect(host_lines, expect_lines, 0) == []
+
+    # The replay takes the G line into account, so a status of 0 no longer matches
+    plain = [line for line in host_lines if not line.startswith("G ")]
+    assert check_expect(plain, expect_lines, 0) != []
+
+
+@pytest.mark.parametrize("underrun", [0, 5])
+def test_stall_needs_a_later_cut_through_frame(underrun):
+    with pytest.raises(HostError):
+        stalled_host(underrun)
+
+
+def test_stall_needs_a_long_frame():
+    with pytest.raises(HostError):
+        stalled_host(1, rows=8 * 1468 + 8 * 300)

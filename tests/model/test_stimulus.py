@@ -298,7 +298,12 @@ def test_r3_in_windows_all_step_in_the_last_frame(written):
         assert stream_b[12:parser.pages[0].body_end] != stream_a[12:parser.pages[0].body_end]
 
 
-def test_no_case_expects_a_transmit_underrun(written):
+def test_only_the_stall_case_expects_a_transmit_underrun(written):
     for name in CI_CASES:
-        for _, expect in load(written, name):
-            assert STATUS_UNDERRUN not in statuses(expect), name
+        for port, (host, expect) in enumerate(load(written, name)):
+            stalls = [line for line in host if line.startswith("G ")]
+            underruns = statuses(expect).count(STATUS_UNDERRUN)
+            if name == "tx_underrun" and port == 1:
+                assert len(stalls) == 1 and underruns == 1
+            else:
+                assert stalls == [] and underruns == 0, (name, port)
