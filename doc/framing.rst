@@ -268,8 +268,9 @@ bytes, or if the chunk is aborted or the lane reset while the frame is on the
 wire. It then ends the frame with an inverted frame check sequence, so your
 receiver drops it. The chunk then ends with an abort trailer, with status 11
 after a transmit underrun or the abort's own status, or, after a lane reset,
-as every chunk does at a lane reset. The port counts such frames in its
-TX_CUT_SHORT register.
+as every chunk does at a lane reset. After a transmit underrun the port still
+sends the chunk's later frames, and the trailer's counts cover the whole
+chunk. The port counts such frames in its TX_CUT_SHORT register.
 
 Result pages have an 8-byte header: page type (0x83 bits or 0x84 runs), 3
 reserved bytes and the row count (4 bytes).

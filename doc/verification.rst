@@ -54,6 +54,11 @@ Line                                       Action
                                            reset ends, and go on.
 ``Z``                                      End the reset window of a transmit
                                            reset.
+``G <chunk> <index>``                      Stall the lane's data stream in
+                                           cut-through frame ``index`` (from 0)
+                                           of ``chunk``, from the frame's
+                                           chunk field on the wire to its end,
+                                           and go on.
 =========================================  =====================================
 
 Expect file lines, one per chunk, in chunk order:
@@ -282,7 +287,7 @@ The host lines follow these rules:
   again with the next sequence number, then ``S epoch``. The port ignores the
   repeat once it has adopted the first, so both outcomes give the same state.
 * Every chunk is preceded by ``C n``, except the violating chunk of
-  ``credit_violation``.
+  ``credit_violation``. A ``G`` line for the chunk follows the ``C n``.
 * Frames are sent with a gap of 12 byte times and are cut at 1,468 page bytes
   or at random byte boundaries.
 * The host frame sequence runs on across epochs. Every epoch is new on its
@@ -297,10 +302,19 @@ Expect lines are written one per chunk, in the order in which the port
 answers:
 
 * ``X`` lines carry the whole result stream of a good chunk, trailer included.
-* For a chunk whose status is nonzero the ``X`` line carries the 16-byte
-  trailer only, and the testbench compares only the trailer's status. Its rows
-  and qualifying fields hold the model's counts, which the testbench must not
-  compare, because how far the gather got before the abort depends on timing.
+* For a chunk with a ``G`` line the ``X`` line carries status 11 and the
+  whole stream that the port makes, which is the good chunk's stream with 11
+  in the trailer's status byte and the good chunk's counts. The stalled
+  frame's ``T`` line keeps its offset and length, and the testbench passes
+  over those bytes of the stream, because the host drops the frame. The
+  writer refuses a stall of the chunk's first cut-through frame, of a frame
+  that the chunk does not have and of a frame of fewer than 1,000 page
+  bytes, which could end before the stall empties the TX FIFO.
+* For any other chunk whose status is nonzero the ``X`` line carries the
+  16-byte trailer only, and the testbench compares only the trailer's status.
+  Its rows and qualifying fields hold the model's counts, which the testbench
+  must not compare, because how far the gather got before the abort depends
+  on timing.
 * A chunk that was in flight at a lane reset or a link loss is written as
   ``M``. Any chunk answered after the last ``Q`` before the reset is in flight,
   and so is a chunk that was open or never answered.
@@ -621,6 +635,10 @@ cut_through_split_frame            Host frames holding a 1 or 2-bit page, a 9-bi
                                    cut-through frames
 chunk_frame_limit                  Chunks of 4,096 minimum-size frames (good) and of 4,097 or      4,099 to 4,101      0
                                    4,098 (status 3), each followed by a good chunk
+tx_underrun                        A 1-bit chunk of four full frames, a 2-bit chunk of two sent    23, 42, 14, 33      spread
+                                   back to back and random chunks, the data stream of port 1
+                                   stalled in the 1-bit chunk's second cut-through frame (status
+                                   11), then TX_CUT_SHORT, CHUNKS_ABORTED and ABORT read
 latency_after_longest_chunk_full   A 73-byte chunk behind a 4,096-frame chunk of 1-bit or 2-bit    4,099               R1
                                    codes in 1 to 16 pages
 nullable_1bit_full                 Eight chunks of about 96 frames of 1-bit nullable pages, level  770                 R1
@@ -641,7 +659,8 @@ The model's tests for this release are ``test_nullable`` (hand-worked pages
 and result pages, the NULL-result rules, every malformed form, the order of
 faults, and 30 random pages against a row-by-row reading), ``test_cut_through``
 (ownership at 1 and 2 bits, split frames, frame layout, return frames of a
-line-rate chunk, aborted chunks, the chunk limit and the ``T`` lines) and
+line-rate chunk, aborted chunks, the chunk limit, the ``T`` lines and the
+expect line of a stalled chunk) and
 ``test_cases_nullable`` (the property that each new case exists for, and that
 every ``T`` line fits its host frame).
 
@@ -825,9 +844,9 @@ byte, never the chunk end flag, and the page byte count and stream offset of
 the chunk's next ``T`` line. It must start after its host frame has ended. In
 a chunk that ends with an abort status, the cut-through frames must match a
 leading part of the ``T`` lines, and one of them may end with the inverted
-FCS. The first frame of a chunk, of either type, has the chunk start flag,
-and the frame that carries the last byte of the expected stream has the
-chunk end flag. A good chunk has used all its ``T`` lines when it ends. The
+FCS after a whole header with the next sequence number. The first frame of a
+chunk, of either type, has the chunk start flag, and the frame that carries
+the last byte of the expected stream has the chunk end flag. A good chunk has used all its ``T`` lines when it ends. The
 page byte count of every frame must equal the bytes it carries, with padding
 only up to the 60-byte minimum.
 
@@ -837,6 +856,61 @@ of a host frame to the start of its cut-through frame, and the board prints
 the largest TX FIFO level of each port in words, read from the FIFO's Gray
 pointers. ``scripts/full_runs_record.py`` puts these figures in the run
 record beside the rates.
+
+Transmit underrun
+~~~~~~~~~~~~~~~~~
+
+The rate argument of the specification excludes an underrun of the TX FIFO
+inside a cut-through frame, so no case meets one unless it asks for it.
+``tx_underrun`` causes one with a ``G`` line. Once the stalled frame's chunk
+field has reached the port's PHY model, the board forces the lane's
+``data_valid`` (the data FIFO's output valid, between the parser and the
+lookup path) to 0 until the frame ends on the wire, for at most 30 us. That
+valid is combinational, so neither the FIFO nor the unpacker sees a transfer,
+and the lane behaves as if the data FIFO had run empty. The synthesized logic
+is unchanged. Host frames keep arriving during the stall and wait in the data
+FIFO.
+
+MAC TX must then end the frame with the inverted FCS, and the chunk must end
+with status 11. The testbench checks the following:
+
+* The stalled frame ends with the inverted FCS after a whole header that
+  carries the chunk's number and epoch, the next sequence number, and the page
+  byte count and offset of its ``T`` line. The page bytes sent before the cut
+  match the expected stream.
+* Every other frame of the chunk, before and after the stalled one, carries
+  the expected bytes at its ``T`` line's offset. The trailer has status 11 and
+  the good chunk's row and qualifying counts.
+* MAC TX reports exactly one underrun, in the stalled frame.
+* TX_CUT_SHORT and CHUNKS_ABORTED of the stalled port read 1 and ABORT reads
+  0x800B0000 with the chunk number, while the same registers of the other
+  ports read 0.
+* Every other chunk of every port, the later chunks of the stalled port
+  included, is exact.
+
+In every other case an underrun fails. The board passes each ``tx_underrun``
+pulse of MAC TX, which is on core_clk, to its port, and the port fails the
+case unless a stall of a chunk that the model expects with status 11 is due
+or a reset window is open. A cut-through frame that ends with the inverted
+FCS outside a stall, an abort or a reset also fails the case. The port then
+passes over that frame's ``T`` line, so that the frames after it are judged
+at their own place and the chunk's other failures name real faults. Before
+that, such a frame left the next cut-through frame to be compared with the
+dropped frame's ``T`` line and the next sequence number to look like a gap
+(run record "Transmit underrun").
+
+The stall runs in Verilator only. Icarus refuses a force on a variable that a
+port drives, and the netlist names neither ``data_valid`` nor the pulse, so
+both builds fail on a ``G`` line. The gate-level build checks an underrun only
+through the inverted FCS on the wire and TX_CUT_SHORT. A stall of a chunk's
+first cut-through frame is not supported, because the host could not see that
+chunk start.
+
+On commit becffa5 the case passes in 39 s. Port 1's stalled frame runs dry
+after 110 of its 1,468 page bytes, 0.96 us into the stall, and the four
+chunks behind it on that port are exact. The case fails on each of three bad
+inputs: TX_CUT_SHORT expected 0, the stalled chunk expected with status 0,
+and the ``G`` line removed (run record "Transmit underrun").
 
 Full-length and throughput cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1006,10 +1080,10 @@ the lower bound by one, because an event in flight as a reset hits may be
 lost. DROPPED is at most the frames received. TX_CUT_SHORT lies between the
 cut-through frames and all frames that ended with the inverted FCS, those
 that a reset cut below the minimum frame length included. The count is 0 in
-every case without a reset or abort that cuts a frame, so an underrun fails
-the case. At the end of every case RGMII_STATUS reads 0x1 on every port
-that received a frame, 0x3 on the port of ``edge_order_port1``, and 0 on a
-port that received none.
+every case without a reset, abort or stall that cuts a frame, so an underrun
+fails the case (Transmit underrun). At the end of every case RGMII_STATUS
+reads 0x1 on every port that received a frame, 0x3 on the port of
+``edge_order_port1``, and 0 on a port that received none.
 
 ``edge_order_port1`` runs the DDR cell models of port 1 in the other edge
 order (``+ddr_other_order``), receive and transmit, and the board writes

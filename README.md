@@ -74,7 +74,11 @@ Met in version 1.1:
   the CI suite passes against the model. nullable_strings_full (64K-entry
   string dictionaries with NULL runs, all four ports) runs at 120.56 MB/s a
   port with no failure.
-- Cut-through result frames: no case runs a frame dry. A short chunk leaves
+- Cut-through result frames: no case runs a frame dry unasked. tx_underrun
+  stalls port 1's data stream until a cut-through frame runs dry, and the
+  frame ends with the inverted FCS, the chunk with status 11, TX_CUT_SHORT
+  reads 1 and every other byte of every port is exact (run record "Transmit
+  underrun"). A short chunk leaves
   within 15.9 us behind 12 to 80 line-rate frames of 1-bit codes, within
   10.02 us behind 2-bit codes, and within 15.88 us behind the longest chunk
   of 4,096 frames (latency_after_longest_chunk_full), against 20.3 to 26.5 us
@@ -118,16 +122,19 @@ Not met, each with its reason in the known issues:
 
 ## Known issues
 
-1. **Frames after a transmit underrun.** Before the unpacker change of
-   review row U11, a 2-bit page whose body started 1 to 3 bytes into a word
-   was unpacked at 10.7 or 5.3 codes a cycle, below the 10 a cycle that a
-   cut-through frame takes from the wire, and cut-through frames ran dry in
-   seven CI cases (run record "Cut-through underrun"). No case has an
-   underrun now. In flash_board_reset a cut-through frame after such an
-   underrun carried 339 page bytes where the model gives 110. This was not
-   traced, and no case causes an underrun on purpose, so what the framer
-   sends after an underrun, which the rate argument excludes, is not known
-   to be right.
+1. **Frames after a transmit underrun are checked.** The 339 page bytes of
+   flash_board_reset, where the model gave 110, were right. The frame of 110
+   bytes before it had run dry and was dropped, and the testbench compared
+   the next cut-through frame with the dropped frame's `T` line (run record
+   "Transmit underrun"). The testbench now passes over a cut-short frame's
+   `T` line and sequence number, fails every case on a MAC TX underrun
+   report that no stall explains, and tx_underrun causes one on purpose. The
+   stall runs in Verilator only, and no case stalls a 2-bit page or a
+   chunk's first cut-through frame. After an underrun the framer still counts
+   the cut frame's full length as owed wire time, up to about 1,200 cycles
+   (12 us) more than the wire takes, so an early close in the chunk's next
+   result frame can wait that much longer. This follows from the framer's
+   code and was not measured.
 2. **Nullable row loss is fixed.** nullable_no_null and nullable_lane_reset
    lost one 64-row level group in one chunk each, because the selection
    encoder gave up a group that waited for its codes whenever `sel_item`
