@@ -175,10 +175,25 @@ module evaluator_tb;
 `endif
   endfunction
 
+  // Idle words are random unless +poison=0. They come from a generator of their own, so
+  // that the traffic's random draws stay the same either way.
+  int          poison = 1;
+  int          poisoned = 0;
+  logic [63:0] poison_state = 64'h9E37_79B9_7F4A_7C15;
+
+  initial void'($value$plusargs("poison=%d", poison));
+
+  function automatic logic [63:0] poison_draw();
+    poison_state = poison_state ^ (poison_state << 13);
+    poison_state = poison_state ^ (poison_state >> 7);
+    poison_state = poison_state ^ (poison_state << 17);
+    return poison_state;
+  endfunction
+
   // Drive the entry stream, one word a cycle unless a gap is drawn or a reset is due
   wire reset_due = resets_done < reset_count && word_index == reset_at[resets_done];
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!entry_valid || entry_ready) begin
       if (word_index < word_count && !reset_due && $urandom_range(99) >= gap_percent) begin
         entry_word  <= words[word_index];
@@ -186,6 +201,10 @@ module evaluator_tb;
         word_index  <= word_index + 1;
       end else begin
         entry_valid <= 1'b0;
+        if (poison != 0) begin
+          entry_word <= 36'(poison_draw());
+          poisoned++;
+        end
       end
     end
   end
@@ -262,6 +281,7 @@ module evaluator_tb;
       fail($sformatf("timed out with %0d events outstanding", event_kind.size() - expect_index));
       chunks_failed++;
     end
+    $display("evaluator_tb: %0d idle cycles with a random entry_word", poisoned);
     $display("evaluator_tb: %0d cycles, %0d rate checks, %0d errors", cycle, rate_checked, errors);
     $display("%0d passed, %0d failed", chunks_passed, chunks_failed);
     $finish;

@@ -29,25 +29,36 @@ case "$SIM" in
     echo "run: unknown simulator $SIM"; exit 1 ;;
 esac
 
-# Run every seed, and fail unless each closing line reports no failure
+# Run one seed with a gap percentage, and fail unless its closing line reports no failure
 missed=""
-for seed in $SEEDS; do
-  echo "run: generating cases (seed $seed)"
-  python3 "$ROOT/tb/unit/evaluator/gen_cases.py" --seed "$seed" --random "$RANDOM_CHUNKS" \
-    --words "$OUT/words_$seed.hex" --expect "$OUT/expect_$seed.txt"
-  plusargs="+words=$OUT/words_$seed.hex +expect=$OUT/expect_$seed.txt +gaps=$GAPS"
+run_seed() {
+  seed=$1 gaps=$2 name=$3
+  shift 3
+  echo "run: generating cases (seed $seed, $gaps% gaps)"
+  python3 "$ROOT/tb/unit/evaluator/gen_cases.py" --seed "$seed" --random "$RANDOM_CHUNKS" "$@" \
+    --words "$OUT/words_$name.hex" --expect "$OUT/expect_$name.txt"
+  plusargs="+words=$OUT/words_$name.hex +expect=$OUT/expect_$name.txt +gaps=$gaps"
   if [ "$SIM" = verilator ]; then
-    "$OUT/obj/evaluator_tb" $plusargs | tee "$OUT/sim_$seed.log"
+    "$OUT/obj/evaluator_tb" $plusargs | tee "$OUT/sim_$name.log"
   else
-    vvp -n "$OUT/evaluator_tb.vvp" $plusargs | tee "$OUT/sim_$seed.log"
+    vvp -n "$OUT/evaluator_tb.vvp" $plusargs | tee "$OUT/sim_$name.log"
   fi
-  if tail -n 5 "$OUT/sim_$seed.log" | grep -Eq '^[0-9]+ passed, 0 failed$'; then
-    echo "run: seed $seed passed"
+  if tail -n 5 "$OUT/sim_$name.log" | grep -Eq '^[0-9]+ passed, 0 failed$'; then
+    echo "run: seed $seed with $gaps% gaps passed"
   else
-    echo "run: seed $seed FAILED"
-    missed="$missed $seed"
+    echo "run: seed $seed with $gaps% gaps FAILED"
+    missed="$missed $name"
   fi
+}
+
+for seed in $SEEDS; do
+  run_seed "$seed" "$GAPS" "$seed"
 done
 
-[ -z "$missed" ] || { echo "run: failing seeds:$missed"; exit 1; }
-echo "run: seeds $SEEDS passed in $SIM"
+# Run the first seed again with gaps in the entry stream, so that the testbench's random
+# idle words fall inside chunks. Gaps slow the input, so the line-rate chunks are left out.
+first=${SEEDS%% *}
+run_seed "$first" 30 "${first}_gaps" --quick
+
+[ -z "$missed" ] || { echo "run: failing runs:$missed"; exit 1; }
+echo "run: seeds $SEEDS, and seed $first with gaps, passed in $SIM"

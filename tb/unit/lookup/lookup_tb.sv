@@ -258,6 +258,39 @@ module lookup_tb;
     data_valid = 1'b0;
   endtask
 
+  // Idle fields are random unless +poison=0. They come from a generator of their own, so
+  // that the traffic's random draws stay the same either way. Draw them after every driver
+  // has set this cycle's valids.
+  int          poison = 1;
+  int          poisoned = 0;
+  logic [63:0] poison_state = 64'h9E37_79B9_7F4A_7C15;
+
+  initial void'($value$plusargs("poison=%d", poison));
+
+  function automatic logic [63:0] poison_draw();
+    poison_state = poison_state ^ (poison_state << 13);
+    poison_state = poison_state ^ (poison_state >> 7);
+    poison_state = poison_state ^ (poison_state << 17);
+    return poison_state;
+  endfunction
+
+  always @(negedge clk) begin
+    #2;
+    if (poison != 0) begin
+      logic [63:0] draw, word_draw;
+      draw      = poison_draw();
+      word_draw = poison_draw();
+      if (!data_valid) begin
+        data_word = word_draw[35:0];
+        poisoned++;
+      end
+      if (!alloc_valid) alloc_buffer = draw[0];
+      if (!layout_valid) {layout_buffer, layout_null, layout_n} = draw[19:1];
+      if (!write_valid) {write_buffer, write_bit, write_code} = draw[37:20];
+      if (!done_valid) {done_buffer, done_status} = draw[42:38];
+    end
+  end
+
   // Stall the selection stream at random
   always @(negedge clk) begin
     if (rst) sel_ready = 1'b0;
@@ -493,6 +526,7 @@ module lookup_tb;
       $display("ERROR: no hold check ran");
       errors++;
     end
+    $display("idle cycles with a random data_word %0d", poisoned);
     $display("cycles %0d items %0d errors %0d", cycle, received, errors);
     if (errors == 0) $display("PASS %s", case_dir);
     else             $display("FAIL %s", case_dir);

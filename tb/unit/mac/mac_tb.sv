@@ -114,6 +114,30 @@ module mac_tb;
   bit         rxc_run = 1'b1;
   bit         phy_link = 1'b1;
 
+  // Idle data is random unless +poison=0: tx_word while tx_valid is low, and the in-band
+  // speed and duplex bits of RXD between frames. The link bit stays, on both edges, as RGMII
+  // repeats it. The draws come from a generator of their own, so that the traffic's random
+  // draws stay the same either way.
+  int          poison = 1;
+  int          poisoned = 0;
+  logic [63:0] poison_state = 64'h9E37_79B9_7F4A_7C15;
+
+  initial void'($value$plusargs("poison=%d", poison));
+
+  function automatic logic [63:0] poison_draw();
+    poison_state = poison_state ^ (poison_state << 13);
+    poison_state = poison_state ^ (poison_state >> 7);
+    poison_state = poison_state ^ (poison_state << 17);
+    return poison_state;
+  endfunction
+
+  function automatic logic [9:0] idle_symbol();
+    logic [63:0] draw;
+    if (poison == 0) return {2'b00, 4'b1101, 3'b110, phy_link};
+    draw = poison_draw();
+    return {2'b00, draw[5:3], phy_link, draw[2:0], phy_link};
+  endfunction
+
   always begin
     logic [9:0] symbol;
     if (!rxc_run) begin
@@ -121,7 +145,7 @@ module mac_tb;
       wait (rxc_run);
     end
     if (rx_symbols.size() > 0) symbol = rx_symbols.pop_front();
-    else symbol = {2'b00, 4'b1101, 3'b110, phy_link};
+    else symbol = idle_symbol();
     rgmii_rxd    = symbol[3:0];
     rgmii_rx_ctl = symbol[9];
     #(rx_quarter) rgmii_rxc = 1'b1;
@@ -152,7 +176,7 @@ module mac_tb;
     fcs = crc_of(bytes, length - 4);
     if (!good_fcs) fcs = fcs ^ 32'h0000_0100;
     for (int i = 0; i < 4; i++) bytes[length - 4 + i] = fcs[8 * i +: 8];
-    for (int i = 0; i < 12; i++) rx_symbols.push_back({2'b00, 4'b1101, 3'b110, phy_link});
+    for (int i = 0; i < 12; i++) rx_symbols.push_back(idle_symbol());
     for (int i = 0; i < preamble; i++) rx_symbols.push_back({2'b10, 8'h55});
     rx_symbols.push_back({2'b10, 8'hD5});
     for (int i = 0; i < length; i++) rx_symbols.push_back({1'b1, i == error_at, bytes[i]});
@@ -297,6 +321,15 @@ module mac_tb;
     tx_valid = 1'b0;
     tx_sends_done++;
   endtask
+
+  // Poison tx_word once every driver has set this cycle's tx_valid
+  always @(negedge core_clk) begin
+    #2;
+    if (!tx_valid && poison != 0) begin
+      tx_word = 36'(poison_draw());
+      poisoned++;
+    end
+  end
 
   // ------------------------------------------------------------------
   // PHY transmit model: samples each TXC edge after the PHY's internal delay
@@ -821,7 +854,7 @@ module mac_tb;
     // Check that back-to-back frames leave exactly the 12-byte gap, since one more byte
     // costs the return side more than its margin over the input
     check(tx_gap_least == 12, $sformatf("shortest TX gap between frames is %0d bytes", tx_gap_least));
-    $display("mac_tb: %0d checks, %0d failed", checks, errors);
+    $display("mac_tb: %0d idle cycles with a random tx_word, %0d checks, %0d failed", poisoned, checks, errors);
     if (errors == 0) $display("mac_tb: PASS");
     else $display("mac_tb: FAIL");
     $finish;

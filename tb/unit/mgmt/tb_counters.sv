@@ -127,6 +127,23 @@ module tb_counters;
     end
   end
 
+  // The bus fields are random unless +poison=0 in every cycle but an access cycle and the
+  // cycle after it, in which mgmt_regs takes them. The draws come from a generator of their
+  // own, so that the traffic's random draws stay the same either way.
+  int          poison = 1;
+  int          poisoned = 0;
+  logic [63:0] poison_state = 64'h9E37_79B9_7F4A_7C15;
+  logic        access_last = 1'b0;
+
+  initial void'($value$plusargs("poison=%d", poison));
+
+  function automatic logic [63:0] poison_draw();
+    poison_state = poison_state ^ (poison_state << 13);
+    poison_state = poison_state ^ (poison_state >> 7);
+    poison_state = poison_state ^ (poison_state << 17);
+    return poison_state;
+  endfunction
+
   // Random events, with stretches where one counter fires every cycle
   initial begin
     for (int n = 0; n < LANES; n++) for (int c = 0; c < COUNTERS; c++) reference[n][c] = 0;
@@ -157,13 +174,21 @@ module tb_counters;
         end
         gap = 3;
       end
+      if (!bus_valid && !access_last && poison != 0) begin
+        logic [63:0] draw;
+        draw = poison_draw();
+        {bus_write, bus_address, bus_write_data} = draw[48:0];
+        poisoned++;
+      end
+      access_last = bus_valid;
     end
     @(negedge clk);
     bus_valid = 1'b0;
     event_bits = '0;
     repeat (100) @(negedge clk);
 
-    $display("tb_counters: %0d reads, %0d clears, %0d events", reads, clears, events_seen);
+    $display("tb_counters: %0d reads, %0d clears, %0d events, %0d cycles with random bus fields",
+             reads, clears, events_seen, poisoned);
     check("every counter read matches the reference", mismatches == 0 && reads > CYCLES / 20);
     check("every read completed", expected.size() == 0);
     $display("tb_counters: %0d passed, %0d failed", passed, failed);

@@ -108,6 +108,36 @@ module tb_mgmt;
     .led_link             (led_link)
   );
 
+  // Idle data is random unless +poison=0: the abort reason and chunk of a lane while its
+  // abort_valid is low, and MOSI while CS_N is high or where a transfer sends no bits. The
+  // draws come from a generator of their own, so that the traffic's random draws stay the
+  // same either way.
+  int          poison = 1;
+  int          poisoned = 0;
+  logic [63:0] poison_state = 64'h9E37_79B9_7F4A_7C15;
+
+  initial void'($value$plusargs("poison=%d", poison));
+
+  function automatic logic [63:0] poison_draw();
+    poison_state = poison_state ^ (poison_state << 13);
+    poison_state = poison_state ^ (poison_state >> 7);
+    poison_state = poison_state ^ (poison_state << 17);
+    return poison_state;
+  endfunction
+
+  always @(negedge core_clk) begin
+    #2;
+    if (poison != 0) begin
+      logic [63:0] draw;
+      draw = poison_draw();
+      for (int n = 0; n < LANES; n++) begin
+        if (!abort_valid[n]) {abort_reason[n], abort_chunk[n]} = draw[20 * n +: 20];
+      end
+      if (spi_cs_n) spi_mosi = draw[63];
+      poisoned++;
+    end
+  end
+
   // Count writes that reach the registers
   always @(posedge core_clk) begin
     if (dut.bus_valid && dut.bus_write) bus_writes++;
@@ -177,6 +207,12 @@ module tb_mgmt;
     if (bits > 0) count = bits;
     out_bits = (command == WRITE) ? {command, address, data_in, 8'h00} :
                                     {command, address, 8'h00, 32'h0};
+    if (poison != 0) begin
+      logic [63:0] draw;
+      draw = poison_draw();
+      if (command == WRITE) out_bits[7:0] = draw[7:0];
+      else out_bits[39:0] = draw[39:0];
+    end
     in_bits = '0;
     spi_mosi = out_bits[63];
     spi_cs_n = 1'b0;
@@ -549,6 +585,7 @@ module tb_mgmt;
     check("MDIO read returns the PHY's data", value == {16'h0000, 5'd7, 5'd1, 6'h2A});
     check("command written while busy was ignored", phy_writes == 1 && write_value == 16'hA55A);
 
+    $display("tb_mgmt: %0d cycles with random idle data", poisoned);
     $display("tb_mgmt: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_mgmt: failures");
     $finish;

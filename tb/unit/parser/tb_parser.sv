@@ -94,6 +94,21 @@ module tb_parser;
   int rx_gap_percent = 0;
   logic rx_hold;
 
+  // Idle words are random unless +poison=0. They come from a generator of their own, so
+  // that the traffic's random draws stay the same either way.
+  int          poison = 1;
+  int          poisoned = 0;
+  logic [63:0] poison_state = 64'h9E37_79B9_7F4A_7C15;
+
+  initial void'($value$plusargs("poison=%d", poison));
+
+  function automatic logic [63:0] poison_draw();
+    poison_state = poison_state ^ (poison_state << 13);
+    poison_state = poison_state ^ (poison_state >> 7);
+    poison_state = poison_state ^ (poison_state << 17);
+    return poison_state;
+  endfunction
+
   // Present the head word between clock edges
   always @(posedge clk) if (rx_valid && rx_ready) void'(rx_queue.pop_front());
   always @(negedge clk) begin
@@ -101,6 +116,10 @@ module tb_parser;
     rx_valid = rx_queue.size() != 0 && !rx_hold;
     rx_word  = 36'd0;
     if (rx_queue.size() != 0) rx_word = rx_queue[0];
+    if (!rx_valid && poison != 0) begin
+      rx_word = 36'(poison_draw());
+      poisoned++;
+    end
   end
 
   // Refuse every RX word while either reset is high
@@ -1500,6 +1519,7 @@ module tb_parser;
     retire_chunk(0);
     cut_check = 0;
 
+    $display("%0d idle cycles with a random rx_word", poisoned);
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0) $display("PASS parser unit testbench");
     else $display("FAIL parser unit testbench");

@@ -93,9 +93,27 @@ module framer_tb;
   bit          resume = 1'b0;
   int          groups_taken = 0;
 
+  // Idle groups and entries are random unless +poison=0. They come from a generator of
+  // their own, so that the traffic's random draws stay the same either way.
+  int          poison = 1;
+  int          poisoned = 0;
+  logic [63:0] poison_state = 64'h9E37_79B9_7F4A_7C15;
+
+  initial void'($value$plusargs("poison=%d", poison));
+
+  function automatic logic [63:0] poison_draw();
+    poison_state = poison_state ^ (poison_state << 13);
+    poison_state = poison_state ^ (poison_state >> 7);
+    poison_state = poison_state ^ (poison_state << 17);
+    return poison_state;
+  endfunction
+
   always @(posedge clk) begin
+    logic offered;
+    offered = in_valid && !in_ready;
     if (rst) begin
       in_valid <= 1'b0;
+      offered = 1'b0;
     end else begin
       if (in_valid && in_ready) groups_taken++;
       if (resume) paused <= 1'b0;
@@ -109,9 +127,14 @@ module framer_tb;
         group = 53'(group_queue.pop_front());
         {in_cut, in_last, in_chunk, in_count, in_bytes} <= group;
         in_valid <= 1'b1;
+        offered = 1'b1;
       end else if (in_valid && in_ready) begin
         in_valid <= 1'b0;
       end
+    end
+    if (!offered && poison != 0) begin
+      {in_cut, in_last, in_chunk, in_count, in_bytes} <= 53'(poison_draw());
+      poisoned++;
     end
   end
 
@@ -125,6 +148,8 @@ module framer_tb;
       {cut_chunk, cut_length, cut_header_first, cut_header_end, cut_header_bytes}
         <= entry_queue.pop_front();
       cut_valid <= 1'b1;
+    end else if (poison != 0) begin
+      {cut_chunk, cut_length, cut_header_first, cut_header_end, cut_header_bytes} <= 57'(poison_draw());
     end
   end
 
@@ -612,6 +637,7 @@ module framer_tb;
     expect_status[77] = ABORT_TX_UNDERRUN;
     finish_test();
 
+    $display("%0d idle cycles with a random group", poisoned);
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0) $display("PASS framer unit testbench");
     else $display("FAIL framer unit testbench");

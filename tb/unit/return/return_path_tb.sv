@@ -29,6 +29,9 @@ module return_path_tb;
   logic        cut_valid = 1'b0;
   logic [15:0] cut_chunk = 16'd0;
   logic [10:0] cut_length = 11'd0;
+  logic [2:0]  cut_header_first = 3'd0;
+  logic [2:0]  cut_header_end = 3'd0;
+  logic [23:0] cut_header_bytes = 24'd0;
 
   return_path #(.CREDIT_INTERVAL(CREDIT_INTERVAL)) dut (
     .clk           (clk),
@@ -46,9 +49,9 @@ module return_path_tb;
     .cut_ready     (cut_ready),
     .cut_chunk     (cut_chunk),
     .cut_length    (cut_length),
-    .cut_header_first (3'd0),
-    .cut_header_end   (3'd0),
-    .cut_header_bytes (24'd0),
+    .cut_header_first (cut_header_first),
+    .cut_header_end   (cut_header_end),
+    .cut_header_bytes (cut_header_bytes),
     .tx_word       (tx_word),
     .tx_valid      (tx_valid),
     .tx_ready      (tx_ready),
@@ -548,6 +551,27 @@ module return_path_tb;
     null_run_close();
   endtask
 
+  // Idle items and length entries are random unless +poison=0. They come from a generator
+  // of their own, so that the traffic's random draws stay the same either way.
+  int          poison = 1;
+  int          poisoned = 0;
+  logic [63:0] poison_state = 64'h9E37_79B9_7F4A_7C15;
+
+  initial void'($value$plusargs("poison=%d", poison));
+
+  function automatic logic [63:0] poison_draw();
+    poison_state = poison_state ^ (poison_state << 13);
+    poison_state = poison_state ^ (poison_state >> 7);
+    poison_state = poison_state ^ (poison_state << 17);
+    return poison_state;
+  endfunction
+
+  function automatic sel_item_t poison_item();
+    logic [$bits(sel_item_t)-1:0] draw;
+    draw = $bits(sel_item_t)'(poison_draw());
+    return draw;
+  endfunction
+
   // Input driver. With show_stale set, an idle cycle shows stale_item, as the gather shows
   // its next queue slot while it has no item.
   logic      release_now = 1'b0;
@@ -555,14 +579,20 @@ module return_path_tb;
   sel_item_t stale_item = '0;
 
   always @(posedge clk) begin
-    if (rst && !release_now) sel_valid <= 1'b0;
-    else if (!sel_valid || sel_ready || release_now) begin
+    if (rst && !release_now) begin
+      sel_valid <= 1'b0;
+      if (poison != 0) sel_item <= poison_item();
+    end else if (!sel_valid || sel_ready || release_now) begin
       if (item_queue.size() != 0 && ($urandom % 100) < valid_percent) begin
         sel_item  <= item_queue.pop_front();
         sel_valid <= 1'b1;
       end else begin
         sel_valid <= 1'b0;
         if (show_stale) sel_item <= stale_item;
+        else if (poison != 0) begin
+          sel_item <= poison_item();
+          poisoned++;
+        end
       end
     end
   end
@@ -571,9 +601,14 @@ module return_path_tb;
   always @(posedge clk) begin
     cut_valid <= 1'b0;
     if (!rst && cut_ready && entry_length.size() != 0) begin
-      cut_length <= 11'(entry_length.pop_front());
-      cut_chunk  <= 16'(entry_chunk.pop_front());
-      cut_valid  <= 1'b1;
+      cut_length       <= 11'(entry_length.pop_front());
+      cut_chunk        <= 16'(entry_chunk.pop_front());
+      cut_header_first <= 3'd0;
+      cut_header_end   <= 3'd0;
+      cut_header_bytes <= 24'd0;
+      cut_valid        <= 1'b1;
+    end else if (poison != 0) begin
+      {cut_chunk, cut_length, cut_header_first, cut_header_end, cut_header_bytes} <= 57'(poison_draw());
     end
   end
 
@@ -1438,6 +1473,7 @@ module return_path_tb;
 
     $display("%0d result frames, %0d credit frames, %0d chunks, %0d pages size-checked",
              frames_result, frames_credit, chunks_checked, pages_checked);
+    $display("%0d idle cycles with a random selection item", poisoned);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
