@@ -9,7 +9,7 @@ S5 from the line-rate arithmetic redone for the specification, row S6 from
 model checking of the chunk and credit protocol, and rows T1 to T18 from the
 flash controller, the reset and full-length tests and timing closure, each
 found with a failing case in a test or a run. Rows V1 to V5 come from the
-review of the release 1.1 change, and rows U1 to U11 from release 1.0's
+review of the release 1.1 change, and rows U1 to U12 from release 1.0's
 findings and the release 1.1 work, each with its failing case.
 
 .. list-table::
@@ -432,3 +432,17 @@ findings and the release 1.1 work, each with its failing case.
      - The lookup unit testbench's rate cases rate_w2_lead1 to rate_w2_lead3,
        and cases fcs_error, all_ports, latency_after_long_line_rate_2bit and
        mixed_pages_line_rate (CI).
+   * - U12
+     - The selection encoder gave up a level group that waited for its codes
+       on a stale aborted chunk end, which the idle gather shows on
+       ``sel_item`` while ``sel_valid`` is low, and 64 rows were lost. The
+       unit testbenches held a stream's data steady while its valid was low,
+       which hides such a fault, and no other unit had been searched for it.
+     - serious
+     - The encoder acts on ``sel_item`` only with ``sel_valid``. Every
+       consumer of a stream between units was read for state or output that
+       follows the data while valid is low, and no other was found.
+     - Each unit testbench drives random data on the streams that it feeds
+       while their valid is low, and fails on a consumer broken to act on it
+       (run record "Idle stream data"). The return path testbench's case of a
+       group whose codes come late beside a stale aborted chunk end.

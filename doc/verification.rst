@@ -5,6 +5,11 @@ The reference model in ``model/`` defines every selection vector. It writes
 stimulus and expected results for the top-level testbench, which drives the
 four RGMII ports through PHY models and compares every result it receives.
 
+Each unit testbench in ``tb/unit`` drives random data on the streams that it
+feeds in every cycle in which their valid is low, so that a unit that acts on
+idle data fails there, and ``+poison=0`` turns this off (run record "Idle
+stream data").
+
 Stimulus files
 --------------
 

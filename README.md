@@ -136,8 +136,12 @@ Not met, each with its reason in the known issues:
    and after an aborted chunk may hold its end item. The encoder now acts
    only on a valid chunk end, both cases pass and have left the listed
    misses, and the return path unit testbench has a case for it (run record
-   "Nullable group loss"). Units other than the encoder were not searched
-   for the same use of an idle stream's data.
+   "Nullable group loss"). Every other consumer of a stream between units
+   was since read for the same use of an idle stream's data, and none was
+   found. Every unit testbench now drives random data on the streams that it
+   feeds while their valid is low (run record "Idle stream data"). The
+   return path testbench has no time limit of its own, so a design that
+   stalls it is stopped only by the CI's limit for a unit.
 3. **Nullable pages below line rate.** The unpacker walks level records one
    step at a time, at 1.016 body bytes a cycle for 64-row groups and 0.25 to
    0.69 for records of 1 to 3 bytes, against the 1.206 of line rate
@@ -226,4 +230,5 @@ Not met, each with its reason in the known issues:
     out-of-context scripts share their structure, the Gray pointer publisher
     is written twice in the MAC, and several testbenches repeat the lane's
     port lists. Release 1.1 adds repeated blocks in the parser unit
-    testbench's cases and in the framer and return-path testbench set-ups.
+    testbench's cases and in the framer and return-path testbench set-ups,
+    and nine unit testbenches repeat the generator of their random idle data.
