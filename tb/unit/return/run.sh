@@ -22,11 +22,16 @@ step() {
 # It still runs and is reported, and its passing fails the step until it leaves here.
 listed_miss="sustained two bytes a cycle in cut-through frames"
 
+# Stop a run that hangs, since the testbenches have no cycle limit of their own. Each run
+# takes under a minute, so ten minutes is far above it.
+RUN_LIMIT=${RUN_LIMIT:-600}
+
 # Run a testbench binary and require its own closing line with no failure but the listed miss
 run_bench() {
   local log=$1; shift
-  "$@" > "$log" 2>&1
+  timeout "$RUN_LIMIT" "$@" > "$log" 2>&1
   local rc=$?
+  [ $rc -eq 124 ] && echo "stopped after the limit of $RUN_LIMIT s"
   grep -E '^(PASS|FAIL|ERROR|  )' "$log"
   local closing
   closing=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
@@ -63,7 +68,7 @@ step "verilator run, seed $seed" run_bench "$out/verilator_run.log" "$out/verila
 
 # Plant a wrong cut-through expectation once, which the testbench must reject
 planted_cut() {
-  "$out/verilator/return_path_tb" +seed=$seed +plant_cut=1 > "$out/verilator_planted.log" 2>&1
+  timeout "$RUN_LIMIT" "$out/verilator/return_path_tb" +seed=$seed +plant_cut=1 > "$out/verilator_planted.log" 2>&1
   grep -q 'out_cut 1, expected 0' "$out/verilator_planted.log" && grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$' "$out/verilator_planted.log"
 }
 step "testbench rejects a planted cut-through flag" planted_cut
@@ -94,7 +99,7 @@ build_framer() {
 
 framer_run() {
   local log=$1; shift
-  "$@" > "$log" 2>&1
+  timeout "$RUN_LIMIT" "$@" > "$log" 2>&1 || echo "exit $?"
   grep -E '^(FAIL|PASS)|checks' "$log" | head -20
   grep -q '^PASS framer unit testbench' "$log"
 }

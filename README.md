@@ -147,8 +147,8 @@ Not met, each with its reason in the known issues:
    was since read for the same use of an idle stream's data, and none was
    found. Every unit testbench now drives random data on the streams that it
    feeds while their valid is low (run record "Idle stream data"). The
-   return path testbench has no time limit of its own, so a design that
-   stalls it is stopped only by the CI's limit for a unit.
+   return path testbench, which has no cycle limit of its own, is stopped
+   and failed by its script after 600 s, against under a minute a run.
 3. **Nullable pages below line rate.** The unpacker walks level records one
    step at a time, at 1.016 body bytes a cycle for 64-row groups and 0.25 to
    0.69 for records of 1 to 3 bytes, against the 1.206 of line rate

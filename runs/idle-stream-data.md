@@ -131,7 +131,9 @@ keeps the fields for two cycles, less than the contract's hold until
 `bus_done`, so it checks the registers' sampling but not the contract. CI runs
 the evaluator and flash controller testbenches in Verilator only, as before,
 and the Icarus evaluator runs above were run by hand. `return_path_tb` has no
-time limit of its own, so the R1 copy hung until it was stopped, and in CI only
-the per-unit time limit stops such a run. Random draws find a consumer that
+time limit of its own, so the R1 copy hung until it was stopped. Its script
+tb/unit/return/run.sh now stops and fails every testbench run after 600 s
+(`RUN_LIMIT`); with a limit of 1 s it failed the two Icarus runs, 19 passed,
+2 failed. Random draws find a consumer that
 acts on idle data only as often as the idle value that triggers it comes up,
 which for the copies above is one draw in 4 to 64.
