@@ -39,7 +39,6 @@ module lookup_unpack
   localparam logic [1:0] RUN_CODE   = 2'd0;
   localparam logic [1:0] RUN_LENGTH = 2'd1;
   localparam logic [1:0] RUN_FIFTH  = 2'd2;
-  localparam logic [1:0] RUN_LEVELS = 2'd3;
 
   // Pieces between the decode stage and the field select
   localparam logic [3:0] PIECE_BEGIN      = 4'd0;
@@ -58,20 +57,16 @@ module lookup_unpack
   localparam logic [3:0] PIECE_LEVELS     = 4'd13;
 
   // Level record steps of a nullable page, one-hot. Other pages stay in the codes step.
-  localparam int HEAD        = 0;
-  localparam int WAIT_HEAD   = 1;
-  localparam int LEVELS      = 2;
-  localparam int WAIT_LEVELS = 3;
-  localparam int CODES       = 4;
-  localparam int ALIGN       = 5;
-  localparam int HEAD_TAKE   = 7;
-  localparam logic [7:0] RECORD_HEAD        = 8'(1 << HEAD);
-  localparam logic [7:0] RECORD_WAIT_HEAD   = 8'(1 << WAIT_HEAD);
-  localparam logic [7:0] RECORD_LEVELS      = 8'(1 << LEVELS);
-  localparam logic [7:0] RECORD_WAIT_LEVELS = 8'(1 << WAIT_LEVELS);
-  localparam logic [7:0] RECORD_CODES       = 8'(1 << CODES);
-  localparam logic [7:0] RECORD_ALIGN       = 8'(1 << ALIGN);
-  localparam logic [7:0] RECORD_HEAD_TAKE   = 8'(1 << HEAD_TAKE);
+  localparam int HEAD      = 0;
+  localparam int WAIT_HEAD = 1;
+  localparam int LEVELS    = 2;
+  localparam int START     = 3;
+  localparam int CODES     = 4;
+  localparam logic [4:0] RECORD_HEAD      = 5'(1 << HEAD);
+  localparam logic [4:0] RECORD_WAIT_HEAD = 5'(1 << WAIT_HEAD);
+  localparam logic [4:0] RECORD_LEVELS    = 5'(1 << LEVELS);
+  localparam logic [4:0] RECORD_START     = 5'(1 << START);
+  localparam logic [4:0] RECORD_CODES     = 5'(1 << CODES);
 
   // Lookups per cycle for a width and a front layout
   function automatic logic [4:0] lanes_for(input logic [4:0] width, input logic [3:0] layout);
@@ -143,6 +138,7 @@ module lookup_unpack
   logic [7:0]  last_need;
   logic [4:0]  short_rows;
   logic        short_some;
+  logic        short_fresh;
   logic        recount;
 
   // Window fill compared against the next consumption, registered
@@ -183,26 +179,24 @@ module lookup_unpack
   logic [20:0] held_code;
   logic [27:0] held_length;
 
-  // Level record state, the counts written by the decode stage
+  // Level record state
   // Start the level record steps one-hot, because the step list below is a unique case
   /* verilator lint_off PROCASSINIT */
-  logic [7:0]  record = RECORD_CODES;
+  logic [4:0]  record = RECORD_CODES;
   /* verilator lint_on PROCASSINIT */
-  logic [7:0]  record_next;
-  logic [3:0]  varint_bytes;
-  logic [1:0]  varint_last;
+  logic [4:0]  record_next;
   logic        record_start;
   logic        record_bad;
-  logic        record_group;
-  logic        record_level;
   logic [31:0] record_rows;
   logic [6:0]  group_left;
   logic [6:0]  group_codes;
-  logic [3:0]  level_bytes_left;
-  logic [4:0]  slice_rows;
-  logic [15:0] slice_mask;
+  logic        level_ok;
+  logic [15:0] level_next;
   logic        rows_over;
   logic        x1_nullable;
+  logic [4:0]  x1_ones;
+  logic [4:0]  x1_slice_rows;
+  logic [15:0] x1_mask;
 
   // Head word fields
   wire [1:0] head_tag    = data_word[35:34];
@@ -228,8 +222,10 @@ module lookup_unpack
 
   assign inflight = {1'b0, x1_valid} + {1'b0, token_valid};
 
-  // Funnel the next 32 window bits to the field select
-  wire [31:0] field = 32'(window[95:0] >> bit_pos);
+  // Funnel the next 32 window bits to the field select, whole bytes first. Level records
+  // start on a byte, so their steps read the bytes under the pointer from the first stage.
+  wire [38:0] bytes_at = 39'(window[95:0] >> {bit_pos[5:3], 3'b000});
+  wire [31:0] field    = 32'(bytes_at >> bit_pos[2:0]);
 
   // Varint stop and continuation flags of the four bytes under the pointer
   logic [3:0] head_stop;
@@ -322,29 +318,21 @@ module lookup_unpack
         end
       end
 
-      RUN_FIFTH: begin
+      // Fifth length byte
+      default: begin
         run_piece = PIECE_RUN_FIFTH;
         if (stop[0])      run_bytes = 4'b0001;
         else if (more[0]) run_bad   = 1'b1;
         else              run_stall = 1'b1;
       end
-
-      // Take a group's level bytes through the same steering, two at a time
-      default: begin
-        run_piece       = PIECE_LEVELS;
-        run_state_after = (level_bytes_left <= 4'd2) ? RUN_CODE : RUN_LEVELS;
-        if (level_bytes_left == 4'd1) run_bytes = (stop[0] || more[0]) ? 4'b0001 : 4'b0000;
-        else                          run_bytes = (stop[1] || more[1]) ? 4'b0010 : 4'b0000;
-      end
     endcase
   end
 
-  // Decode a level varint, or the level bytes of a group, from the flags alone
+  // Decode a level varint from the flags alone
   logic [3:0] level_bytes;
   logic [1:0] level_last;
   logic       level_long;
   logic       level_stall;
-  logic       levels_fit;
 
   always_comb begin
     level_bytes = 4'd0;
@@ -367,11 +355,13 @@ module lookup_unpack
     end else begin
       level_stall = 1'b1;
     end
-    levels_fit = (level_bytes_left == 4'd1) ? (stop[0] || more[0]) : (stop[1] || more[1]);
   end
 
-  // Size the next level varint here when the flags are fresh and it is whole
-  wire [7:0] next_head = (level_bytes != 4'd0) ? RECORD_HEAD_TAKE : RECORD_HEAD;
+  // Take a group's levels two bytes at a time, the last slice one byte when it has 8 rows or fewer
+  wire [3:0] byte_present = stop | more;
+  wire       one_byte     = group_left[6:4] == 3'd0 && (!group_left[3] || group_left[2:0] == 3'd0);
+  wire       last_slice   = group_left[6:5] == 2'd0 && (!group_left[4] || group_left[3:0] == 4'd0);
+  wire       levels_fit   = one_byte ? byte_present[0] : byte_present[1];
 
   // Decide this cycle's step
   logic        consume;
@@ -493,7 +483,8 @@ module lookup_unpack
 
           if (!record[CODES]) begin
             unique case (1'b1)
-              // Close the page, stop on a broken level varint, or size it for the next step
+              // Close the page, stop on a broken level varint, or take it whole. The flags
+              // are fresh in this step, and the record's kind is read from the window.
               record[HEAD]: begin
                 if (record_bad) begin
                   malformed = 1'b1;
@@ -501,37 +492,21 @@ module lookup_unpack
                   page_done = space_ok;
                 end else if (level_long || (level_stall && ended)) begin
                   malformed = 1'b1;
-                end else if (level_bytes != 4'd0) begin
-                  record_next = RECORD_HEAD_TAKE;
-                end
-              end
-
-              // Take the level varint, sized a cycle earlier, so its bytes steer from flops
-              record[HEAD_TAKE]: begin
-                if (record_bad) begin
-                  malformed = 1'b1;
-                end else if (space_ok) begin
+                end else if (level_bytes != 4'd0 && space_ok) begin
                   take            = 1'b1;
                   issue           = 1'b1;
                   issue_kind      = PIECE_LEVEL;
-                  issue_last_byte = varint_last;
-                  record_next     = RECORD_WAIT_HEAD;
+                  issue_last_byte = level_last;
+                  if (bytes_at[0])      record_next = RECORD_LEVELS;
+                  else if (bytes_at[1]) record_next = RECORD_WAIT_HEAD;
                 end
               end
 
-              // Leave a group or a NULL run as soon as its head is in the decode stage. The
-              // next step stops on a bad head, which is known by then.
+              // Start the codes of a value run once its length is out of the decode stage
               record[WAIT_HEAD]: begin
-                if (x1_valid) begin
-                  if (x1_field[0])       record_next = RECORD_LEVELS;
-                  else if (!x1_field[1]) record_next = next_head;
-                end else begin
+                if (!x1_valid) begin
                   if (record_bad) begin
                     malformed = 1'b1;
-                  end else if (record_group) begin
-                    record_next = RECORD_LEVELS;
-                  end else if (!record_level) begin
-                    record_next = RECORD_HEAD;
                   end else begin
                     record_start = 1'b1;
                     record_next  = RECORD_CODES;
@@ -539,38 +514,33 @@ module lookup_unpack
                 end
               end
 
-              // Take a group's level bytes, two at a time
+              // Take a group's level slices. A bad head stops the group here a cycle late,
+              // and the gather passes nothing of the chunk after its abort.
               record[LEVELS]: begin
                 if (record_bad) begin
                   malformed = 1'b1;
-                end else if (levels_fit) begin
+                end else if (level_ok) begin
                   if (space_ok) begin
-                    take             = 1'b1;
-                    issue            = 1'b1;
-                    issue_kind       = PIECE_LEVELS;
-                    issue_code_bytes = (level_bytes_left == 4'd1) ? 2'd1 : 2'd2;
-                    if (level_bytes_left <= 4'd2) record_next = RECORD_WAIT_LEVELS;
+                    take       = 1'b1;
+                    issue      = 1'b1;
+                    issue_kind = PIECE_LEVELS;
+                    if (last_slice) record_next = RECORD_START;
                   end
-                end else if (ended) begin
+                end else if (ended && !levels_fit) begin
                   malformed = 1'b1;
                 end
               end
 
-              record[WAIT_LEVELS]: begin
-                if (!x1_valid) begin
-                  if (group_codes == 7'd0) begin
-                    record_next = next_head;
-                  end else begin
-                    record_start = 1'b1;
-                    record_next  = RECORD_CODES;
-                  end
+              // Start the codes while the last slice is in the decode stage
+              record[START]: begin
+                if (record_bad) begin
+                  malformed = 1'b1;
+                end else if (group_codes == 7'd0 && x1_ones == 5'd0) begin
+                  record_next = RECORD_HEAD;
+                end else begin
+                  record_start = 1'b1;
+                  record_next  = RECORD_CODES;
                 end
-              end
-
-              // Skip the pad bits after bit-packed codes. The varint flags follow as after a byte take.
-              record[ALIGN]: begin
-                take        = bit_pos[2:0] != 3'd0;
-                record_next = RECORD_HEAD;
               end
 
               default: record_next = RECORD_HEAD;
@@ -599,7 +569,7 @@ module lookup_unpack
             // Take the next group of codes
             if (page_complete) begin
               if (nullable) begin
-                record_next = (bit_pos[2:0] != 3'd0) ? RECORD_ALIGN : RECORD_HEAD;
+                record_next = RECORD_HEAD;
               end else if (settled) begin
                 if (out_valid || fits_byte) malformed = 1'b1;
                 else if (ended) page_done = 1'b1;
@@ -607,7 +577,7 @@ module lookup_unpack
             end else if (rows_ge_lanes && fits_stride) begin
               take        = space_ok;
               issue_count = lanes;
-            end else if (!rows_ge_lanes && (narrow ? settled : settled_twice) && fits_last) begin
+            end else if (!rows_ge_lanes && (narrow ? settled || short_fresh : settled_twice) && fits_last) begin
               take        = space_ok;
               issue_count = short_rows;
             end else if (settled_twice && short_take) begin
@@ -625,6 +595,9 @@ module lookup_unpack
             issue      = take;
             issue_kind = PIECE_BITS;
             if (page_done) next_state = STATE_IDLE;
+
+            // Skip the pad bits of a record's last code byte as the record closes
+            if (page_complete && nullable) take = bit_pos[2:0] != 3'd0;
           end
 
           // Close a run or nullable page with its end token
@@ -666,26 +639,33 @@ module lookup_unpack
   wire       bit_full   = bit_go && rows_ge_lanes && fits_stride;
   wire       bit_end    = bit_go && settled_twice && !(rows_ge_lanes && fits_stride)
                           && ((!rows_ge_lanes && fits_last) || short_take);
-  wire       bit_tail   = bit_go && !rows_ge_lanes && settled && narrow && fits_last;
+  wire       bit_tail   = bit_go && !rows_ge_lanes && (settled || short_fresh) && narrow && fits_last;
   wire       bit_last   = bit_end || bit_tail;
   wire       bit_single = bit_go && ended && settled_twice && !(rows_ge_lanes ? fits_stride : fits_last)
                           && !short_take && !narrow && fits_width;
   wire       run_open   = codes_go && !(nullable && (x1_valid || token_valid || rows_over || page_complete));
-  wire [3:0] run_go     = {4{body_go && ((runs && run_open) || (record[LEVELS] && !record_bad))}} & run_bytes;
-  wire [3:0] head_go    = {4{body_go && record[HEAD_TAKE] && !record_bad}} & varint_bytes;
-  wire [3:0] levels_go  = {4{body_go && record[LEVELS] && !record_bad}} & run_bytes;
-  wire       align_go   = state == STATE_BODY && record[ALIGN]
+  wire [3:0] run_go     = {4{body_go && runs && run_open}} & run_bytes;
+  wire [3:0] head_go    = {4{body_go && record[HEAD] && !record_bad}} & level_bytes;
+  wire [3:0] levels_go  = {4{body_go && record[LEVELS] && !record_bad && level_ok}} & {2'b00, !one_byte, one_byte};
+  wire       align_go   = state == STATE_BODY && codes_go && nullable && !runs && page_complete
                           && bit_pos[2:0] != 3'd0;
-  wire [6:0] consume_onehot = {run_go | head_go, bit_single || align_go, bit_last, bit_full};
+  wire [6:0] consume_onehot = {run_go | head_go | levels_go, bit_single || align_go, bit_last, bit_full};
   wire       taking     = consume_onehot != 7'd0;
+  wire       group_taken = head_go != 4'd0 && bytes_at[0];
 
-  // Skip a record's pad bits through the single-code candidate, which a nullable page never uses then
-  // Register the single-code amount, the pad bits in the align step. Nothing is taken in
-  // the step before it, so the pointer then is the pointer in the align step.
+  // Skip a record's pad bits through the single-code candidate, which a nullable page never
+  // uses then. Register the pad bits after every code take, since the record closes in the
+  // next cycle, and the width otherwise. A single code is taken only after two idle cycles.
+  function automatic logic [5:0] pad_after(input logic [2:0] position, input logic [2:0] amount);
+    return {3'd0, 3'd0 - (position + amount)};
+  endfunction
+
   logic [5:0] align_width;
   always_ff @(posedge clk) begin
-    if (nullable && record[CODES] && page_complete) align_width <= {3'd0, 3'd0 - bit_pos[2:0]};
-    else                                            align_width <= {1'b0, width};
+    if (consume_onehot[CONSUME_STRIDE])     align_width <= pad_after(bit_pos[2:0], stride[2:0]);
+    else if (consume_onehot[CONSUME_LAST])  align_width <= pad_after(bit_pos[2:0], last_need[2:0]);
+    else if (consume_onehot[CONSUME_WIDTH]) align_width <= pad_after(bit_pos[2:0], align_width[2:0]);
+    else                                    align_width <= {1'b0, width};
   end
 
   // Recognize the chunk end apart from the body decode, which is deep
@@ -720,11 +700,6 @@ module lookup_unpack
   end
 
   // Step through the level records
-  always_ff @(posedge clk) begin
-    varint_bytes <= level_bytes;
-    varint_last  <= level_last;
-  end
-
   always_ff @(posedge clk) begin
     if (rst)                     record <= RECORD_CODES;
     else if (page_start)         record <= nullable ? RECORD_HEAD : RECORD_CODES;
@@ -765,17 +740,32 @@ module lookup_unpack
 
   // Count the rows of a bit-packed page, or the codes of a level record
   // Compare both row sources before the late choice between them
-  wire [31:0] start_rows = record_group ? {25'd0, group_codes} : record_rows;
-  wire        start_ge   = record_group ? group_codes >= {2'd0, lanes}
-                                        : (record_rows[31:5] != 27'd0 || record_rows[4:0] >= lanes);
+  wire [6:0]  group_total = group_codes + {2'd0, x1_ones};
+  wire [31:0] start_rows  = record[START] ? {25'd0, group_total} : record_rows;
+  wire        record_starting = record[START] || record[WAIT_HEAD];
+  wire        start_ge    = record[START] ? group_total >= {2'd0, lanes}
+                                          : (record_rows[31:5] != 27'd0 || record_rows[4:0] >= lanes);
   wire        page_ge    = data_word[31:5] != 27'd0 || data_word[4:0] >= lanes;
   always_ff @(posedge clk) begin
     settled       <= !taking;
     settled_twice <= !taking && settled;
     recount       <= consume_onehot[CONSUME_LAST];
-    short_rows    <= narrow ? short_codes : rows_left[4:0];
     short_some    <= short_codes != 5'd0;
-    last_need     <= narrow ? {2'b0, short_bits} : {2'b0, product(rows_left[3:0], width, 1'b0)};
+    short_fresh   <= narrow && (consume_onehot[CONSUME_STRIDE] || record_starting);
+
+    // Size the short group behind a stride of 1 or 2-bit codes as that stride is taken. Its
+    // fill check (the rows left against the codes before the stride) holds then too. Size a
+    // record's first group as its codes start, checked against a full stride then.
+    if (consume_onehot[CONSUME_STRIDE] && narrow) begin
+      short_rows <= {1'b0, rows_left[3:0]};
+      last_need  <= width[0] ? {4'b0, rows_left[3:0]} : {3'b0, rows_left[3:0], 1'b0};
+    end else if (record_starting && narrow) begin
+      short_rows <= start_rows[4:0];
+      last_need  <= width[0] ? {3'b0, start_rows[4:0]} : {2'b0, start_rows[4:0], 1'b0};
+    end else begin
+      short_rows <= narrow ? short_codes : rows_left[4:0];
+      last_need  <= narrow ? {2'b0, short_bits} : {2'b0, product(rows_left[3:0], width, 1'b0)};
+    end
     if (page_start || record_start) rows_over <= 1'b0;
     else if (token_run && rows_after[32]) rows_over <= 1'b1;
     if (page_start || record_start) begin
@@ -888,7 +878,8 @@ module lookup_unpack
   always_ff @(posedge clk) begin
     if (rst || clear_pending || page_start) fits_stride <= 1'b0;
     else                                 fits_stride <= stride_after;
-    fits_last  <= narrow ? codes_in >= {2'b0, rows_left[4:0]} : {1'b0, avail_in} >= last_need;
+    fits_last  <= narrow ? (record_starting ? stride_after : codes_in >= {2'b0, rows_left[4:0]})
+                         : {1'b0, avail_in} >= last_need;
     fits_width <= avail_in >= {2'b0, width};
     fits_byte  <= avail_in >= 7'd8;
   end
@@ -945,8 +936,7 @@ module lookup_unpack
       fill      <= fill_next;
       bit_pos   <= pointer_sum;
       avail     <= avail_next;
-      if (record[WAIT_HEAD] && record_next[LEVELS]) run_state <= RUN_LEVELS;
-      else if (run_go != 4'd0)                      run_state <= run_state_after;
+      if (run_go != 4'd0) run_state <= run_state_after;
     end
   end
 
@@ -969,60 +959,92 @@ module lookup_unpack
     x1_nullable      <= nullable;
   end
 
-  // Size each level record and count a group's non-null rows
+  // Size each level record in the decode stage
   wire [27:0] level_value = varint_value(x1_field, 2'd0, x1_last_byte);
   wire [6:0]  head_rows   = level_value[7:1];
   wire        head_group  = level_value[0];
-  wire [6:0]  group_rest  = (group_left[6:4] != 3'd0) ? group_left - 7'd16 : 7'd0;
-  wire [15:0] slice_bits  = x1_field[15:0] & slice_mask;
+  wire [15:0] slice_bits  = x1_field[15:0] & x1_mask;
   wire        head_bad    = head_group ? (level_value[27:8] != 20'd0 || level_value[7:1] == 7'd0
                                           || (level_value[7] && level_value[6:1] != 6'd0))
                                        : level_value[27:2] == 26'd0;
 
-  // Count the levels set as four nibble counts and a small adder tree
-  logic [4:0] slice_ones;
+  // Keep a bad head sticky until the page ends, so a later head cannot hide it
+  always_ff @(posedge clk) begin
+    if (page_start) record_bad <= 1'b0;
+    else if (x1_valid && x1_kind == PIECE_LEVEL && head_bad) record_bad <= 1'b1;
+    if (x1_valid && x1_kind == PIECE_LEVEL) begin
+      record_rows <= {6'd0, level_value[27:2]};
+      group_codes <= 7'd0;
+    end
+    if (x1_valid && x1_kind == PIECE_LEVELS) group_codes <= group_total;
+  end
+
+  // Size a group from its head in the window as the head is taken. A head of two bytes
+  // or more sets bit 7, and a longer or bad head is aborted from the decode stage.
+  wire [6:0] window_rows = {bytes_at[7] & bytes_at[8], bytes_at[6:1]};
+  wire [6:0] group_rest  = (group_left[6:4] != 3'd0) ? group_left - 7'd16 : 7'd0;
+
+  always_ff @(posedge clk) begin
+    if (group_taken)            group_left <= window_rows;
+    else if (levels_go != 4'd0) group_left <= group_rest;
+  end
+
+  // Hold the next slice's bytes: behind the head, two bytes on after a slice, or under the
+  // pointer after a wait. Mark them present only when the window held them.
+  always_ff @(posedge clk) begin
+    if (record[HEAD]) begin
+      level_next <= level_last[0] ? bytes_at[31:16] : bytes_at[23:8];
+      level_ok   <= level_last[0] ? byte_present[3] : byte_present[2];
+    end else if (levels_go != 4'd0) begin
+      level_next <= bytes_at[31:16];
+      level_ok   <= byte_present[2] && (group_rest[6:4] == 3'd0 && (!group_rest[3] || group_rest[2:0] == 3'd0)
+                                        || byte_present[3]);
+    end else begin
+      level_next <= bytes_at[15:0];
+      level_ok   <= levels_fit;
+    end
+  end
+
+  // Mark the rows of a slice as a thermometer, from a table of the low four bits
+  function automatic logic [15:0] mask_of(input logic [6:0] rows);
+    logic [15:0] low;
+    case (rows[3:0])
+      4'd0:  low = 16'h0000;
+      4'd1:  low = 16'h0001;
+      4'd2:  low = 16'h0003;
+      4'd3:  low = 16'h0007;
+      4'd4:  low = 16'h000f;
+      4'd5:  low = 16'h001f;
+      4'd6:  low = 16'h003f;
+      4'd7:  low = 16'h007f;
+      4'd8:  low = 16'h00ff;
+      4'd9:  low = 16'h01ff;
+      4'd10: low = 16'h03ff;
+      4'd11: low = 16'h07ff;
+      4'd12: low = 16'h0fff;
+      4'd13: low = 16'h1fff;
+      4'd14: low = 16'h3fff;
+      default: low = 16'h7fff;
+    endcase
+    return (rows[6:4] != 3'd0) ? 16'hffff : low;
+  endfunction
+
+  // Count each slice's levels as it is taken, from flops, as four nibble counts and a small adder tree
+  wire [15:0] slice_mask = mask_of(group_left);
+  wire [15:0] level_bits = level_next & slice_mask;
+  logic [4:0] level_ones;
   always_comb begin
     logic [2:0] nibble [4];
     for (int n = 0; n < 4; n++)
-      nibble[n] = {2'd0, slice_bits[4*n]} + {2'd0, slice_bits[4*n+1]} + {2'd0, slice_bits[4*n+2]}
-                + {2'd0, slice_bits[4*n+3]};
-    slice_ones = ({2'd0, nibble[0]} + {2'd0, nibble[1]}) + ({2'd0, nibble[2]} + {2'd0, nibble[3]});
+      nibble[n] = {2'd0, level_bits[4*n]} + {2'd0, level_bits[4*n+1]} + {2'd0, level_bits[4*n+2]}
+                + {2'd0, level_bits[4*n+3]};
+    level_ones = ({2'd0, nibble[0]} + {2'd0, nibble[1]}) + ({2'd0, nibble[2]} + {2'd0, nibble[3]});
   end
 
-  // Size the next slice of levels a step ahead, so the count starts from flops
-  // Mark the rows of a slice as a thermometer of constant compares
-  function automatic logic [15:0] mask_of(input logic [6:0] rows);
-    for (int i = 0; i < 16; i++) mask_of[i] = rows > 7'(i);
-  endfunction
-
-  function automatic logic [4:0] slice_of(input logic [6:0] rows);
-    return (rows >= 7'd16) ? 5'd16 : rows[4:0];
-  endfunction
-
   always_ff @(posedge clk) begin
-    if (page_start) record_bad <= 1'b0;
-    if (x1_valid && x1_kind == PIECE_LEVEL) begin
-      record_bad   <= head_bad;
-      record_group <= head_group;
-      record_level <= level_value[1];
-      record_rows  <= {6'd0, level_value[27:2]};
-      group_left   <= head_rows;
-      group_codes  <= 7'd0;
-      slice_rows   <= slice_of(head_rows);
-      slice_mask   <= mask_of(head_rows);
-    end
-    if (x1_valid && x1_kind == PIECE_LEVELS) begin
-      group_codes <= group_codes + {2'd0, slice_ones};
-      group_left  <= group_rest;
-      slice_rows  <= slice_of(group_rest);
-      slice_mask  <= mask_of(group_rest);
-    end
-  end
-
-  // Load a group's level byte count in the decode stage, count it down as bytes are taken
-  always_ff @(posedge clk) begin
-    if (x1_valid && x1_kind == PIECE_LEVEL) level_bytes_left <= 4'((head_rows + 7'd7) >> 3);
-    else if (levels_go != 4'd0) level_bytes_left <= level_bytes_left - ((level_bytes_left == 4'd1) ? 4'd1 : 4'd2);
+    x1_ones       <= level_ones;
+    x1_slice_rows <= last_slice ? group_left[4:0] : 5'd16;
+    x1_mask       <= slice_mask;
   end
 
   // Select the code fields of every slot
@@ -1109,8 +1131,8 @@ module lookup_unpack
         token.runs      <= 1'b0;
         token.low       <= !x1_runs;
         token.mask      <= slice_bits;
-        token.code_high <= slice_rows;
-        token.value     <= {27'd0, slice_ones};
+        token.code_high <= x1_slice_rows;
+        token.value     <= {27'd0, x1_ones};
       end
       default: begin
         token.kind      <= TOKEN_RUN;
