@@ -139,6 +139,8 @@ module lookup_unpack
   logic [4:0]  short_rows;
   logic        short_some;
   logic        short_fresh;
+  logic        short_closes;
+  logic        close_take;
   logic        recount;
 
   // Window fill compared against the next consumption, registered
@@ -595,6 +597,7 @@ module lookup_unpack
             issue      = take;
             issue_kind = PIECE_BITS;
             if (page_done) next_state = STATE_IDLE;
+            if (close_take) record_next = RECORD_HEAD;
 
             // Skip the pad bits of a record's last code byte as the record closes
             if (page_complete && nullable) take = bit_pos[2:0] != 3'd0;
@@ -651,6 +654,15 @@ module lookup_unpack
                           && bit_pos[2:0] != 3'd0;
   wire [6:0] consume_onehot = {run_go | head_go | levels_go, bit_single || align_go, bit_last, bit_full};
   wire       taking     = consume_onehot != 7'd0;
+
+  // Close a record of 1 or 2-bit codes with its last take where that take ends on a byte.
+  // Its codes start on a byte and strides keep it there, so a last stride ends on one, and a
+  // short group sized fresh is taken with its pad bits. The flags then follow as after a byte take.
+  wire       close_stride = nullable && narrow && bit_pos[2:0] == 3'd0 && rows_left == 32'd16;
+  assign     close_take   = (bit_full && close_stride) || (bit_last && short_closes);
+  wire [3:0] close_bytes  = bit_full ? (width[0] ? 4'b0010 : 4'b1000)
+                                     : {last_need[5:3] == 3'd4, last_need[5:3] == 3'd3,
+                                        last_need[5:3] == 3'd2, last_need[5:3] == 3'd1};
   wire       group_taken = head_go != 4'd0 && bytes_at[0];
 
   // Skip a record's pad bits through the single-code candidate, which a nullable page never
@@ -738,11 +750,19 @@ module lookup_unpack
   wire [4:0] short_codes = (codes_in >= {2'b0, rows_cap}) ? rows_cap : codes_in[4:0];
   wire [5:0] short_bits  = width[0] ? {1'b0, short_codes} : {short_codes, 1'b0};
 
+  // Round a record's last group up to its last byte, so the take skips the pad bits
+  wire record_starting = record[START] || record[WAIT_HEAD];
+  wire short_closing   = nullable && narrow && (record_starting
+                       || (consume_onehot[CONSUME_STRIDE] && bit_pos[2:0] == 3'd0));
+
+  function automatic logic [7:0] whole_bytes(input logic [6:0] bits, input logic round);
+    return {1'b0, round ? {bits[6:3] + {3'd0, bits[2:0] != 3'd0}, 3'b000} : bits};
+  endfunction
+
   // Count the rows of a bit-packed page, or the codes of a level record
   // Compare both row sources before the late choice between them
   wire [6:0]  group_total = group_codes + {2'd0, x1_ones};
   wire [31:0] start_rows  = record[START] ? {25'd0, group_total} : record_rows;
-  wire        record_starting = record[START] || record[WAIT_HEAD];
   wire        start_ge    = record[START] ? group_total >= {2'd0, lanes}
                                           : (record_rows[31:5] != 27'd0 || record_rows[4:0] >= lanes);
   wire        page_ge    = data_word[31:5] != 27'd0 || data_word[4:0] >= lanes;
@@ -752,16 +772,17 @@ module lookup_unpack
     recount       <= consume_onehot[CONSUME_LAST];
     short_some    <= short_codes != 5'd0;
     short_fresh   <= narrow && (consume_onehot[CONSUME_STRIDE] || record_starting);
+    short_closes  <= short_closing;
 
     // Size the short group behind a stride of 1 or 2-bit codes as that stride is taken. Its
     // fill check (the rows left against the codes before the stride) holds then too. Size a
     // record's first group as its codes start, checked against a full stride then.
     if (consume_onehot[CONSUME_STRIDE] && narrow) begin
       short_rows <= {1'b0, rows_left[3:0]};
-      last_need  <= width[0] ? {4'b0, rows_left[3:0]} : {3'b0, rows_left[3:0], 1'b0};
+      last_need  <= whole_bytes(width[0] ? {3'b0, rows_left[3:0]} : {2'b0, rows_left[3:0], 1'b0}, short_closing);
     end else if (record_starting && narrow) begin
       short_rows <= start_rows[4:0];
-      last_need  <= width[0] ? {3'b0, start_rows[4:0]} : {2'b0, start_rows[4:0], 1'b0};
+      last_need  <= whole_bytes(width[0] ? {2'b0, start_rows[4:0]} : {1'b0, start_rows[4:0], 1'b0}, short_closing);
     end else begin
       short_rows <= narrow ? short_codes : rows_left[4:0];
       last_need  <= narrow ? {2'b0, short_bits} : {2'b0, product(rows_left[3:0], width, 1'b0)};
@@ -906,7 +927,8 @@ module lookup_unpack
         position = int'(bit_pos[4:3]) + d + k;
         terminal = !window_next[8 * position + 7];
         present  = int'(bytes_in) >= d + k + 1;
-        if (d == 0 ? !(|consume_onehot[6:CONSUME_BYTES]) && !align_go : consume_onehot[CONSUME_BYTES + d - 1]) begin
+        if (d == 0 ? !(|consume_onehot[6:CONSUME_BYTES]) && !align_go && !close_take
+                   : consume_onehot[CONSUME_BYTES + d - 1] || (close_take && close_bytes[d - 1])) begin
           head_stop_next[k] = head_stop_next[k] | (terminal & present);
           head_more_next[k] = head_more_next[k] | (!terminal & present);
         end

@@ -180,8 +180,6 @@ def check_overlap(text):
 # Listed misses: checks that fail for a known reason in the design. Each still runs and is
 # reported as a miss, and one that passes fails the run until it leaves this list.
 LISTED_MISSES = {
-    "verilator rate_nullable_w1": "the walk spends a cycle to close each level group with codes, below the "
-                                  "line rate of groups of 1 to 64 rows (specification, Unpacker)",
     "verilator rate_nullable_short": "records of 1 or 2 bytes give more than one selection item a cycle "
                                      "at line rate, and the selection stream carries one (specification, Unpacker)",
 }
