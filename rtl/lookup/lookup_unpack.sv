@@ -90,12 +90,26 @@ module lookup_unpack
   endfunction
 
   // Multiply by shifts and adds, keeping the small products out of the DSP blocks
-  function automatic logic [5:0] product(input logic [3:0] count, input logic [4:0] width,
-                                         input logic sixteen);
+  function automatic logic [5:0] product(input logic [3:0] count, input logic [4:0] width);
     logic [8:0] sum;
-    sum = sixteen ? {width, 4'b0000} : 9'd0;
+    sum = 9'd0;
     for (int i = 0; i < 4; i++) if (count[i]) sum = sum + (9'(width) << i);
     product = sum[5:0];
+  endfunction
+
+  // Bits of a full group for a width, from a table, as the product is deep
+  function automatic logic [5:0] stride_for(input logic [4:0] width, input logic two_lanes);
+    case (width)
+      5'd1:         stride_for = 6'd16;
+      5'd2, 5'd4:   stride_for = 6'd32;
+      5'd3, 5'd5,
+      5'd6:         stride_for = 6'd30;
+      5'd7:         stride_for = two_lanes ? 6'd14 : 6'd28;
+      5'd8:         stride_for = two_lanes ? 6'd16 : 6'd32;
+      5'd9:         stride_for = two_lanes ? 6'd18 : 6'd27;
+      5'd10:        stride_for = two_lanes ? 6'd20 : 6'd30;
+      default:      stride_for = {width, 1'b0};
+    endcase
   endfunction
 
   // Value of a little-endian group of varint bytes
@@ -371,10 +385,7 @@ module lookup_unpack
   logic        issue;
   logic [3:0]  issue_kind;
   logic [4:0]  issue_count;
-  logic [1:0]  issue_code_bytes;
-  logic [1:0]  issue_last_byte;
   logic [31:0] issue_value;
-  logic [3:0]  issue_status;
   logic [3:0]  issue_buffer_status;
   logic        issue_has_buffer;
   logic [1:0]  next_state;
@@ -389,10 +400,7 @@ module lookup_unpack
     issue               = 1'b0;
     issue_kind          = PIECE_BITS;
     issue_count         = 5'd0;
-    issue_code_bytes    = 2'd0;
-    issue_last_byte     = 2'd0;
     issue_value         = data_word[31:0];
-    issue_status        = 4'd0;
     issue_buffer_status = 4'd0;
     issue_has_buffer    = 1'b0;
     next_state          = state;
@@ -430,7 +438,6 @@ module lookup_unpack
                     issue               = 1'b1;
                     issue_kind          = PIECE_END;
                     issue_value         = {16'd0, chunk_number};
-                    issue_status        = data_word[3:0];
                     issue_buffer_status = chunk_buffer_status;
                     issue_has_buffer    = in_chunk;
                   end
@@ -453,12 +460,11 @@ module lookup_unpack
 
         STATE_SKIP: begin
           if (data_valid && space_ok) begin
-            consume      = 1'b1;
-            issue        = 1'b1;
-            issue_kind   = PIECE_END;
-            issue_value  = {16'd0, data_word[15:0]};
-            issue_status = data_word[19:16];
-            next_state   = STATE_IDLE;
+            consume     = 1'b1;
+            issue       = 1'b1;
+            issue_kind  = PIECE_END;
+            issue_value = {16'd0, data_word[15:0]};
+            next_state  = STATE_IDLE;
           end
         end
 
@@ -473,10 +479,9 @@ module lookup_unpack
                 next_state = STATE_BODY;
               end
             end else begin
-              consume      = head_param;
-              issue_kind   = PIECE_ABORT;
-              issue_status = ABORT_MALFORMED;
-              enter_drop   = 1'b1;
+              consume    = head_param;
+              issue_kind = PIECE_ABORT;
+              enter_drop = 1'b1;
             end
           end
         end
@@ -495,10 +500,9 @@ module lookup_unpack
                 end else if (level_long || (level_stall && ended)) begin
                   malformed = 1'b1;
                 end else if (level_bytes != 4'd0 && space_ok) begin
-                  take            = 1'b1;
-                  issue           = 1'b1;
-                  issue_kind      = PIECE_LEVEL;
-                  issue_last_byte = level_last;
+                  take       = 1'b1;
+                  issue      = 1'b1;
+                  issue_kind = PIECE_LEVEL;
                   if (bytes_at[0])      record_next = RECORD_LEVELS;
                   else if (bytes_at[1]) record_next = RECORD_WAIT_HEAD;
                 end
@@ -561,11 +565,9 @@ module lookup_unpack
             end else if (run_bad || (run_stall && ended)) begin
               malformed = 1'b1;
             end else if (space_ok && run_bytes != 4'd0) begin
-              take             = 1'b1;
-              issue            = 1'b1;
-              issue_kind       = run_piece;
-              issue_code_bytes = run_code_bytes;
-              issue_last_byte  = run_last_byte;
+              take       = 1'b1;
+              issue      = 1'b1;
+              issue_kind = run_piece;
             end
           end else begin
             // Take the next group of codes
@@ -612,11 +614,10 @@ module lookup_unpack
 
           // Note that no branch that finds a malformed body also takes bits
           if (malformed) begin
-            page_done   = 1'b0;
-            issue       = space_ok;
-            issue_kind  = PIECE_ABORT;
-            issue_status = ABORT_MALFORMED;
-            enter_drop  = space_ok;
+            page_done  = 1'b0;
+            issue      = space_ok;
+            issue_kind = PIECE_ABORT;
+            enter_drop = space_ok;
           end
         end
       endcase
@@ -732,7 +733,7 @@ module lookup_unpack
       lanes     <= lanes_for(data_word[4:0], front_layout);
       for (int w = 1; w <= 16; w++) width_onehot[w - 1] <= data_word[4:0] == 5'(w);
     end
-    if (state == STATE_PARAM) stride <= product(lanes[3:0], width, lanes[4]);
+    if (state == STATE_PARAM) stride <= stride_for(width, lanes == 5'd2);
   end
 
   // Count a nullable page's code runs off the record from the token register, and share
@@ -766,27 +767,23 @@ module lookup_unpack
   wire        start_ge    = record[START] ? group_total >= {2'd0, lanes}
                                           : (record_rows[31:5] != 27'd0 || record_rows[4:0] >= lanes);
   wire        page_ge    = data_word[31:5] != 27'd0 || data_word[4:0] >= lanes;
+
+  // Size the short group behind a stride of 1 or 2-bit codes as that stride is taken. Its
+  // fill check (the rows left against the codes before the stride) holds then too. Size a
+  // record's first group as its codes start, checked against a full stride then.
+  wire       fresh      = consume_onehot[CONSUME_STRIDE] || record_starting;
+  wire [4:0] fresh_rows = consume_onehot[CONSUME_STRIDE] ? {1'b0, rows_left[3:0]} : start_rows[4:0];
+  wire [7:0] fresh_need = whole_bytes(width[0] ? {2'b0, fresh_rows} : {1'b0, fresh_rows, 1'b0}, short_closing);
+
   always_ff @(posedge clk) begin
     settled       <= !taking;
     settled_twice <= !taking && settled;
     recount       <= consume_onehot[CONSUME_LAST];
     short_some    <= short_codes != 5'd0;
-    short_fresh   <= narrow && (consume_onehot[CONSUME_STRIDE] || record_starting);
+    short_fresh   <= narrow && fresh;
     short_closes  <= short_closing;
-
-    // Size the short group behind a stride of 1 or 2-bit codes as that stride is taken. Its
-    // fill check (the rows left against the codes before the stride) holds then too. Size a
-    // record's first group as its codes start, checked against a full stride then.
-    if (consume_onehot[CONSUME_STRIDE] && narrow) begin
-      short_rows <= {1'b0, rows_left[3:0]};
-      last_need  <= whole_bytes(width[0] ? {3'b0, rows_left[3:0]} : {2'b0, rows_left[3:0], 1'b0}, short_closing);
-    end else if (record_starting && narrow) begin
-      short_rows <= start_rows[4:0];
-      last_need  <= whole_bytes(width[0] ? {2'b0, start_rows[4:0]} : {1'b0, start_rows[4:0], 1'b0}, short_closing);
-    end else begin
-      short_rows <= narrow ? short_codes : rows_left[4:0];
-      last_need  <= narrow ? {2'b0, short_bits} : {2'b0, product(rows_left[3:0], width, 1'b0)};
-    end
+    short_rows    <= narrow ? (fresh ? fresh_rows : short_codes) : rows_left[4:0];
+    last_need     <= narrow ? (fresh ? fresh_need : {2'b0, short_bits}) : {2'b0, product(rows_left[3:0], width)};
     if (page_start || record_start) rows_over <= 1'b0;
     else if (token_run && rows_after[32]) rows_over <= 1'b1;
     if (page_start || record_start) begin
@@ -899,7 +896,7 @@ module lookup_unpack
   always_ff @(posedge clk) begin
     if (rst || clear_pending || page_start) fits_stride <= 1'b0;
     else                                 fits_stride <= stride_after;
-    fits_last  <= narrow ? (record_starting ? stride_after : codes_in >= {2'b0, rows_left[4:0]})
+    fits_last  <= narrow ? (record_starting ? avail >= {1'b0, stride} : codes_in >= {2'b0, rows_left[4:0]})
                          : {1'b0, avail_in} >= last_need;
     fits_width <= avail_in >= {2'b0, width};
     fits_byte  <= avail_in >= 7'd8;
@@ -962,17 +959,20 @@ module lookup_unpack
     end
   end
 
-  // Register the decode stage
+  // Register the decode stage. The varint sizes and the status are registered whatever the
+  // step, because only the pieces that read them are sized by them: a chunk end takes the
+  // status word's field, and every abort of this unit is a malformed body.
   always_ff @(posedge clk) begin
     if (rst) x1_valid <= 1'b0;
     else     x1_valid <= issue;
     x1_kind          <= issue_kind;
     x1_field         <= field;
     x1_count         <= issue_count;
-    x1_code_bytes    <= issue_code_bytes;
-    x1_last_byte     <= issue_last_byte;
+    x1_code_bytes    <= run_code_bytes;
+    x1_last_byte     <= record[HEAD] ? level_last : run_last_byte;
     x1_value         <= issue_value;
-    x1_status        <= issue_status;
+    x1_status        <= (state == STATE_SKIP) ? data_word[19:16]
+                      : (state == STATE_IDLE) ? data_word[3:0] : ABORT_MALFORMED;
     x1_buffer_status <= issue_buffer_status;
     x1_has_buffer    <= issue_has_buffer;
     x1_runs          <= runs;
