@@ -154,6 +154,7 @@ module lookup_unpack
   logic        short_some;
   logic        short_fresh;
   logic        short_closes;
+  logic        rows_small;
   logic        close_take;
   logic        recount;
 
@@ -659,7 +660,7 @@ module lookup_unpack
   // Close a record of 1 or 2-bit codes with its last take where that take ends on a byte.
   // Its codes start on a byte and strides keep it there, so a last stride ends on one, and a
   // short group sized fresh is taken with its pad bits. The flags then follow as after a byte take.
-  wire       close_stride = nullable && narrow && bit_pos[2:0] == 3'd0 && rows_left == 32'd16;
+  wire       close_stride = nullable && narrow && rows_small && bit_pos[2:0] == 3'd0 && rows_left[6:0] == 7'd16;
   assign     close_take   = (bit_full && close_stride) || (bit_last && short_closes);
   wire [3:0] close_bytes  = bit_full ? (width[0] ? 4'b0010 : 4'b1000)
                                      : {last_need[5:3] == 3'd4, last_need[5:3] == 3'd3,
@@ -784,6 +785,7 @@ module lookup_unpack
     short_closes  <= short_closing;
     short_rows    <= narrow ? (fresh ? fresh_rows : short_codes) : rows_left[4:0];
     last_need     <= narrow ? (fresh ? fresh_need : {2'b0, short_bits}) : {2'b0, product(rows_left[3:0], width)};
+    if (record_start) rows_small <= record[START] || record_rows[31:7] == 25'd0;
     if (page_start || record_start) rows_over <= 1'b0;
     else if (token_run && rows_after[32]) rows_over <= 1'b1;
     if (page_start || record_start) begin
@@ -1011,16 +1013,18 @@ module lookup_unpack
     else if (levels_go != 4'd0) group_left <= group_rest;
   end
 
-  // Hold the next slice's bytes: behind the head, two bytes on after a slice, or under the
-  // pointer after a wait. Mark them present only when the window held them.
+  // Hold the next slice's bytes: behind the head (of two bytes when its first byte goes on),
+  // two bytes on after a slice, or under the pointer after a wait. Mark them present only
+  // when the window held them. Select the bytes from flops alone, so a slice that was ready
+  // but not taken is marked absent and held again from under the pointer.
   always_ff @(posedge clk) begin
     if (record[HEAD]) begin
-      level_next <= level_last[0] ? bytes_at[31:16] : bytes_at[23:8];
-      level_ok   <= level_last[0] ? byte_present[3] : byte_present[2];
-    end else if (levels_go != 4'd0) begin
+      level_next <= more[0] ? bytes_at[31:16] : bytes_at[23:8];
+      level_ok   <= more[0] ? byte_present[3] : byte_present[2];
+    end else if (level_ok) begin
       level_next <= bytes_at[31:16];
-      level_ok   <= byte_present[2] && (group_rest[6:4] == 3'd0 && (!group_rest[3] || group_rest[2:0] == 3'd0)
-                                        || byte_present[3]);
+      level_ok   <= levels_go != 4'd0 && byte_present[2]
+                    && (group_rest[6:4] == 3'd0 && (!group_rest[3] || group_rest[2:0] == 3'd0) || byte_present[3]);
     end else begin
       level_next <= bytes_at[15:0];
       level_ok   <= levels_fit;
