@@ -961,9 +961,9 @@ module lookup_unpack
     end
   end
 
-  // Register the decode stage. The varint sizes and the status are registered whatever the
-  // step, because only the pieces that read them are sized by them: a chunk end takes the
-  // status word's field, and every abort of this unit is a malformed body.
+  // Register the decode stage. Register the varint sizes and the status whatever the step,
+  // since only the pieces that use them read them. A chunk end takes the status word's
+  // field, and every abort of this unit is a malformed body.
   always_ff @(posedge clk) begin
     if (rst) x1_valid <= 1'b0;
     else     x1_valid <= issue;
