@@ -1673,10 +1673,10 @@ Unpacker
 Every body word (1 to 4 bytes) is registered once and appended to the
 window at its byte fill, so a short word leaves no gap and no byte waits for
 a later word. The window holds 15 bytes (120 bits) and a pointer. A funnel
-shifter takes 32 bits at the pointer from the lower 96, and a field select
-cuts them into up to 16 slots of w bits. A consumed 32-bit word leaves the
-window one cycle after the pointer passes it, so the window multiplexer is
-steered by a flop. Codes are LSB first.
+shifter takes 32 bits at the pointer from the lower 96, whole bytes first
+and then bits, and a field select cuts them into up to 16 slots of w bits.
+A consumed 32-bit word leaves the window one cycle after the pointer passes
+it, so the window multiplexer is steered by a flop. Codes are LSB first.
 
 The window takes a word while its fill after this cycle's take is 11 bytes or
 less, or when this cycle takes a full group whose bits run past the first
@@ -1706,10 +1706,11 @@ Width      R = 16     R = 8      R = 4      R = 2
 =========  =========  =========  =========  =========
 
 A page of r rows gives SEL_BITS items of K rows, and a last item of the
-remaining rows. The last item waits one idle cycle after the item before it
-for 1 and 2-bit codes and two for wider codes, so every page costs one or
-two cycles beyond its groups. Exactly r codes are taken and the pad bits of
-the last byte are ignored.
+remaining rows. For 1 and 2-bit codes the last item follows the item before
+it at once, because its size is set from the row count as that item is
+taken. Wider codes wait two idle cycles before the last item, so such a page
+costs two cycles beyond its groups. Exactly r codes are taken and the pad
+bits of the last byte are ignored.
 
 Codes of 1 and 2 bits are never held for later input, because their results
 leave in cut-through frames (Cut-through frames). When the window holds
@@ -1722,32 +1723,64 @@ frame with a word of 1 to 4 bytes, and such a word may fall anywhere in a
 page. Wider codes wait for a full group or the page end, which only delays
 store-and-forward results.
 
-Level records of a nullable page are walked one step at a time. A level
-varint is sized from its flags in one cycle and taken in the next, and the
-record's kind is read from the decode stage a cycle later. A group's level
-bytes are taken two a cycle (16 levels per SEL_LEVEL item), and its non-null
-count is summed in the decode stage. The codes follow as on a bit-packed or
-run page, and the pad bits of the last code byte are skipped in their own
-cycle. A NULL run or a group with no level set goes straight to the next
-varint take when that varint is already whole in the window.
+Level records of a nullable page start on a byte, so the walk reads the
+bytes under the pointer from the funnel's first stage. The varint flags of
+the four bytes under the pointer are registered in every cycle for the
+pointer that the cycle's take leaves, so they are fresh after any take of
+whole bytes. The walk has three steps of its own besides the codes step.
+
+==========  ==============  ==================================================
+Step        Cycles          Action
+==========  ==============  ==================================================
+Head        1               Takes the level varint once it is whole in the
+                            window, sized from the flags. The record's kind
+                            and a group's row count are read from the bytes
+                            under the pointer. A NULL run stays in this step,
+                            a value run waits two cycles for its length from
+                            the decode stage, and a group goes on.
+Levels      ceil(g / 16)    Takes a group's levels two bytes a cycle, one for
+                            a last slice of 8 rows or fewer, as SEL_LEVEL
+                            items of up to 16 levels. Each slice's set levels
+                            are counted as it is taken, from its bytes held a
+                            cycle earlier.
+Start       1               Starts the codes while the last slice is in the
+                            decode stage, or goes back to the head step when
+                            no level is set.
+Codes       ceil(k / 16)    Takes the k codes as on a bit-packed or run page.
+==========  ==============  ==================================================
+
+A bad group head is found in the decode stage, a cycle after the levels step
+has begun, and that step then stops the page. The gather passes nothing of
+the chunk after the abort but its SEL_CHUNK_END, so the level bytes taken in
+that cycle never reach the selection stream.
+
+With codes of 1 and 2 bits the last take of a record ends on a byte. The
+codes start on a byte, a stride of 16 codes keeps them there, and a short
+group that is sized as its record starts or as the stride before it is taken
+is taken with the pad bits of its last byte. The varint flags then follow
+that take as they follow a byte take, so the next head is taken in the next
+cycle. Wider codes, and a short group cut by a short input, skip the pad
+bits in a cycle of their own that sees the record complete.
 
 =========================================  =========  =========  ==============
 Record, 1-bit codes                        Bytes      Cycles     Bytes a cycle
 =========================================  =========  =========  ==============
-NULL run, after another NULL run           1          2          0.50
-Value run of 1 row and its code byte       2          8          0.25
-Group of 1 row with one code               3          10         0.30
-Group of 64 rows, 32 codes (2-byte head)   14         14         1.0
+NULL run of up to 31 rows                  1          1          1.00
+Value run of 1 row and its code byte       2          4          0.50
+Group of 1 row with one code               3          4          0.75
+Group of 64 rows, 32 codes (2-byte head)   14         8          1.75
+Group of 64 NULL rows (2-byte head)        10         6          1.67
 =========================================  =========  =========  ==============
 
-The cycles in the table are counted from these steps, and the 64-row figure
-matches the measured rate (Rates). Line rate needs 1.206 bytes a cycle for
-every mix of records, so the walk is
-below line rate for every record kind. The worst case is a value run of one
-row followed by its code byte, at a fifth of line rate. A chunk of such pages
-backs up into the data FIFO, which then drops frames. Reaching line rate
-needs more than one record per cycle and SEL_LEVEL items that carry a
-group's head and levels together.
+The cycles in the table were counted in a trace of the unit testbench. A
+group of g rows with k codes takes 2 + ceil(g / 16) + ceil(k / 16) cycles
+for 1 + ceil(g / 16) + ceil(k / 16) items, so the start step is its only
+cycle without an item. Line rate needs 1.206 bytes a cycle. NULL runs, groups
+of 64 rows and pages of groups of 1 to 64 rows are above it (Rates). Records
+of 1 or 2 bytes are below it, because a group of 8 rows or fewer, or a
+value run with its codes, gives more items at line rate than the one a
+cycle that the selection stream carries (Level groups). A chunk made only of
+such records backs up into the data FIFO, which then drops frames.
 
 A run page is a list of records, varint(code) varint(length), in unsigned
 LEB128. The decoder looks at four bytes per cycle. A record of 2 to 4 bytes
@@ -1840,7 +1873,8 @@ with no stalls. The needed figures are the line-rate loads of one lane
 divided by the 100 MHz core clock. Pages of 1 and 2-bit codes need 10 rows a
 cycle instead, the 1.25 result bytes a cycle that a cut-through frame takes
 from the wire. Four of the cases start the body with a short word, so that
-every group starts inside a window word.
+every group starts inside a window word. The nullable figures come from the
+run record "Nullable walk at line rate".
 
 ======================================  =================  ==========
 Page                                    Needed per cycle   Measured
@@ -1855,14 +1889,16 @@ Page                                    Needed per cycle   Measured
 7-bit codes, N = 40,000                 1.36               2.000
 16-bit codes, N = 65,536                0.60               1.999
 Runs of 2-byte records                  0.60 records       1.000
-Nullable, groups of 1 to 64 rows        1.206 bytes        0.600
-Nullable, groups of 64 rows             1.206 bytes        1.016
-Nullable, records of 1 or 2 bytes       1.206 bytes        0.373
-Nullable, NULL runs                     1.206 bytes        0.693
+Nullable, groups of 1 to 64 rows        1.206 bytes        1.250
+Nullable, groups of 64 rows             1.206 bytes        1.705
+Nullable, records of 1 or 2 bytes       1.206 bytes        0.785
+Nullable, NULL runs                     1.206 bytes        1.386
 ======================================  =================  ==========
 
-The four nullable rows are misses. The nullable cases have 1-bit codes and
-are measured in body bytes, from the page's SEL_PAGE to its last item.
+The row of records of 1 or 2 bytes is a miss, for the reason given in the
+walk above, and the testbench lists it as one. The nullable cases have 1-bit
+codes and are measured in body bytes, from the page's SEL_PAGE to its last
+item.
 
 Verification
 ~~~~~~~~~~~~

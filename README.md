@@ -62,10 +62,13 @@ installed, by `.ci/run`.
 ## Status
 
 The figures below come from the release run of commit 9437c08 (run record
-"Release 1.1") unless another record is named. Commits after 9437c08 change
-no RTL. They correct two checks (the release-limit test and the management
-block's out-of-context clock targets) and add records, and the CI figure
-comes from a clean clone of 2e941c3 (16 passed, 0 failed in 1,447 s, run record "CI on a clean clone").
+"Release 1.1") unless another record is named. Commits after 9437c08 correct
+two checks (the release-limit test and the management block's out-of-context
+clock targets), add records, and change one unit: the unpacker now walks
+nullable level records at line rate (run record "Nullable walk at line
+rate"), and the figures for the unpacker and for nullable_1bit_full come
+from that record. The CI figure comes from a clean clone of 2e941c3 (16
+passed, 0 failed in 1,447 s, run record "CI on a clean clone").
 
 Met in version 1.1:
 - Nullable data pages (level runs and groups, codes bit-packed or as runs),
@@ -99,17 +102,19 @@ Met in version 1.1:
   on the synthesized netlist, and the bitstream and the two-image flash file
   pack and pass the layout check.
 - Growth against release 1.0 by the same out-of-context scripts: the parser
-  2,719 against 2,522 LUTs (107.8%), the lookup path 5,533 against 5,090
-  (108.7%), the evaluator 6,769 against 6,726 (100.6%), and none gains an EBR.
+  2,719 against 2,522 LUTs (107.8%), the lookup path 5,327 against 5,090
+  (104.7%, run record "Nullable walk at line rate"), the evaluator 6,769
+  against 6,726 (100.6%), and none gains an EBR.
 - Out of context at 133 MHz on three seeds: the MAC, parser, evaluator,
-  bitmap with gather, return path and management block.
+  bitmap with gather, return path and management block, and the unpacker
+  after the walk change (134.25, 133.51 and 140.96 MHz, known issue 5).
+- nullable_1bit_full (all four ports at line rate, 1-bit codes, bit-packed
+  level groups about half NULL) passes after the walk change, with
+  RX_FRAMES 770 and DROPPED 0 on every port.
 
 Not met, each with its reason in the known issues:
-- Nullable pages of bit-packed level groups run below line rate, so
-  nullable_1bit_full loses host frames to RX FIFO overflows (known issue 3),
-  and nullable pages are store-and-forward (known issue 4).
-- The unpacker misses 133 MHz out of context on seeds 2 and 3 (known
-  issue 5).
+- Nullable records of 1 or 2 bytes run below line rate (known issue 3), and
+  nullable pages are store-and-forward (known issue 4).
 - The RGMII receive, flash and SPI budgets need three figures that no tool
   gives, so every I/O budget stage fails 11 of its 38 checks, and the
   data-sheet figures are assumed (known issue 6).
@@ -138,36 +143,40 @@ Not met, each with its reason in the known issues:
    misses, and the return path unit testbench has a case for it (run record
    "Nullable group loss"). Units other than the encoder were not searched
    for the same use of an idle stream's data.
-3. **Nullable pages below line rate.** The unpacker walks level records one
-   step at a time, at 1.016 body bytes a cycle for 64-row groups and 0.25 to
-   0.69 for records of 1 to 3 bytes, against the 1.206 of line rate
-   (specification, Unpacker). Two changes to the walk (commits f6ae522 and
-   4e37cce) raised it to these figures; line rate needs more than one record
-   step a cycle, and the unpacker, bitmap and gather are already at 108.7%
-   of release 1.0's LUTs against the 110% growth limit. So in
-   nullable_1bit_full (all four ports at line rate, 1-bit codes, bit-packed
-   levels about half NULL) the data FIFO backs up and the RX FIFO drops 8 or
-   9 of 770 host frames a port, and 8 chunks end with status 1 (release run
-   record). The four nullable rate cases of the lookup unit testbench are
-   listed misses. Level groups of 8 rows or fewer also need more than the one
-   item a cycle that the selection stream carries (specification, Level
-   groups). NULL runs do reach line rate: nullable_strings_full passes at
-   120.56 MB/s a port.
+3. **Nullable records of 1 or 2 bytes below line rate.** The unpacker
+   walks a level group of g rows with k codes of 1 or 2 bits in
+   2 + ceil(g / 16) + ceil(k / 16) cycles and a NULL run in one, so groups of
+   64 rows run at 1.705 body bytes a cycle, groups of 1 to 64 rows at 1.250
+   and NULL runs at 1.386, against the 1.206 of line rate, and
+   nullable_1bit_full passes (run record "Nullable walk at line rate").
+   Records of 1 or 2 bytes run at 0.785: a level group of 8 rows or fewer,
+   or a value run with its codes, gives more items at line rate than the one
+   item a cycle that the selection stream carries (specification, Unpacker
+   and Level groups), so a chunk made only of such records backs up into the
+   data FIFO, which then drops frames. Their rate case is a listed miss of
+   the lookup unit testbench. A value run waits two cycles for its length
+   where a group has one start step, and a record of codes wider than 2 bits
+   spends up to three cycles more on its last group and pad bits. The rate
+   cases measure neither.
 4. **Nullable pages are store-and-forward**, so a short chunk behind a long
    line-rate chunk of nullable 1-bit pages can wait up to 23.7 us
    (specification, Latency), and their results build a queue at the 200 ppm
    of drift over a chunk of up to 4,096 frames. A host frame whose
    cut-through pages are split by a small page of another kind makes extra
    frames whose overhead the rate argument does not cover.
-5. **Unit timing.** Out of context at 133 MHz the unpacker reaches 133.58,
-   124.30 and 125.75 MHz on seeds 1 to 3 in the release run, its worst path
-   the level slice count into group_codes. Six restructurings of its paths
-   (run records "Out-of-context timing of the units" and "Cut-through
-   underrun") did not meet 133 MHz on all three seeds, and its figures move
-   by several MHz with the synthesis folder alone (23018e7 gave 134.79,
-   131.25 and 133.69 MHz in one folder and 118.46, 128.63 and 128.17 MHz in
-   another). In the full device its worst path meets 100 MHz on all four
-   seeds (9.286 ns on seed 2). The return path (135.32 to 141.48 MHz) and the
+5. **Unit timing.** Out of context at 133 MHz the unpacker reached 133.58,
+   124.30 and 125.75 MHz on seeds 1 to 3 in the release run. After the walk
+   change it reaches 134.25, 133.51 and 140.96 MHz (run record "Nullable
+   walk at line rate"), with 0.4% in hand on seed 2. Its figures move by
+   several MHz with small edits of the source alone: moving one wire
+   declaration a few lines gave 131.27, 130.74 and 132.63 MHz, and 23018e7
+   gave 134.79, 131.25 and 133.69 MHz in one folder and 118.46, 128.63 and
+   128.17 MHz in another. Its slowest paths, from the varint flags and the
+   window fill to the next flags and the group size, take 7.09 to 7.49 ns of
+   the 7.52 ns period, so a later change can miss 133 MHz again. In
+   the full device its worst path met 100 MHz on all four seeds in the
+   release run (9.286 ns on seed 2), and the full device was not placed again
+   after the walk change. The return path (135.32 to 141.48 MHz) and the
    parser (137.01 to 143.99 MHz) meet 133 MHz with 1.7% and 3.0% in hand on
    their slowest seeds. The framer holds the encoder two cycles at every
    cut-through frame boundary, a listed miss of the return unit testbench.
