@@ -21,20 +21,30 @@ which a host frame never has, so this specification uses 120.6 MB/s. The core
 clock is 100 MHz, and every unit behind the parser must run faster than the
 input, with no unit below a margin of 1.45.
 
-=============================================  ===========  =================  ======
-Load on one lane at line rate                  Need         Capacity           Margin
-=============================================  ===========  =================  ======
-Page bytes into the parser                     120.6 MB/s   4 bytes per cycle  3.32
-Lookups, 1-bit codes, low-code register        965 M/s      16 per cycle       1.66
-Lookups, 4-bit codes                           241 M/s      8 per cycle        3.32
-Lookups, 7-bit codes, N over 32,768            138 M/s      2 per cycle        1.45
-Lookups, 16-bit codes, N = 65,536              60 M/s       2 per cycle        3.32
-Run records of 2 bytes                         60 M/s       1 per cycle        1.66
-Dictionary bytes into the evaluator            120.6 MB/s   2 bytes per cycle  1.66
-Level groups of 64 rows, half NULL, 1-bit      551 M rows/s 914 M rows/s       1.66
-Level groups of 64 NULL rows                   772 M rows/s 1,280 M rows/s     1.66
-Return page bytes                              as input     1,484 per frame    0.9997
-=============================================  ===========  =================  ======
+=========================================  ============  =================  ======
+Load on one lane at line rate              Need          Capacity           Margin
+=========================================  ============  =================  ======
+Page bytes into the parser                 120.6 MB/s    4 bytes per cycle  3.32
+Lookups, 1-bit codes, low-code register    965 M/s       16 per cycle       1.66
+Lookups, 4-bit codes                       241 M/s       8 per cycle        3.32
+Lookups, 7-bit codes, N over 32,768        138 M/s       2 per cycle        1.45
+Lookups, 16-bit codes, N = 65,536          60 M/s        2 per cycle        3.32
+Run records of 2 bytes                     60 M/s        1 per cycle        1.66
+Dictionary bytes into the evaluator        120.6 MB/s    2 bytes per cycle  1.66
+Level groups of 64 rows, half NULL, 1-bit  551 M rows/s  914 M rows/s       1.66
+Level groups of 64 NULL rows               772 M rows/s  1,280 M rows/s     1.66
+Level walk, groups of 64 rows, 1-bit       120.6 MB/s    170.5 MB/s         1.41
+Level walk, groups of 1 to 64 rows, 1-bit  120.6 MB/s    125.0 MB/s         1.04
+Level walk, NULL runs                      120.6 MB/s    138.6 MB/s         1.15
+Level walk, records of 1 or 2 bytes        120.6 MB/s    78.5 MB/s          0.65
+Return page bytes                          as input      1,484 per frame    0.9997
+=========================================  ============  =================  ======
+
+The level groups rows are the encoder's expansion (Level groups) and the
+level walk rows the unpacker's walk of nullable pages of 1-bit codes, measured
+in the lookup unit testbench (Rates). Every mix of level records stays below the
+margin of 1.45, and records of 1 or 2 bytes stay below line rate, because
+they give more than the one selection item a cycle that the stream carries.
 
 The unpacker reads at most 32 input bits per cycle, so codes of w bits give
 min(16, floor(32 / w)) lookups per cycle before the bitmap layout limits them

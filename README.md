@@ -168,7 +168,10 @@ Not met, each with its reason in the known issues:
    the lookup unit testbench. A value run waits two cycles for its length
    where a group has one start step, and a record of codes wider than 2 bits
    spends up to three cycles more on its last group and pad bits. The rate
-   cases measure neither.
+   cases measure neither. The walk's margins over line rate, 1.41 for groups
+   of 64 rows, 1.04 for groups of 1 to 64 rows and 1.15 for NULL runs, are
+   below the margin of 1.45 that the specification sets for every unit
+   behind the parser (specification, Rates and margins).
 4. **Nullable pages are store-and-forward**, so a short chunk behind a long
    line-rate chunk of nullable 1-bit pages can wait up to 23.7 us
    (specification, Latency), and their results build a queue at the 200 ppm
