@@ -172,8 +172,9 @@ Not met, each with its reason in the known issues:
    of 64 rows, 1.04 for groups of 1 to 64 rows and 1.15 for NULL runs, are
    below the margin of 1.45 that the specification sets for every unit
    behind the parser (specification, Rates and margins).
-4. **Nullable pages are store-and-forward**, where the plan sends the
-   results of 1 and 2-bit pages cut-through whether nullable or not. A
+4. **Nullable pages are store-and-forward**, where the document "Dictionary
+   predicate filter architecture" (section Release 1.1) sends the results of
+   1 and 2-bit pages cut-through whether nullable or not. A
    cut-through frame's length must be known when it opens, and the length
    of a nullable result page depends on its level records, which only the
    unpacker walks, and on which neighbouring result runs merge (Filter
