@@ -110,8 +110,7 @@ The bitmap with the gather is unchanged at 2,620 LUTs (149.95 to 163.35
 MHz), so the lookup path is 2,707 + 2,620 = 5,327 LUTs, 104.7% of release
 1.0's 5,090 and below the 5,599 of the growth limit, with no EBR added. Most
 of the saving, 113 LUTs in one step, came from the funnel's byte stage. Both
-rows 13b660b and f995952 were synthesized in
-/var/cache/coarising-dpf/build-walk-rate/lookup/timing, and aac0cf8, which
+rows 13b660b and f995952 were synthesized in one build folder, and aac0cf8, which
 changes only a comment, gives the same figures as f995952;
 f995952 gave the same figures from the worktree's own build folder and from
 a copy of the sources in another folder. The slowest paths of f995952 run
@@ -151,5 +150,7 @@ port 0: 1121042 page bytes in 9299.2 us, 120.55 MB/s, 0.0 us waiting for credit
 In the release run of 9437c08 the same case gave RX_FRAMES 761 or 762 of
 770, and 8 chunks a port ended with status 1.
 
-Not run: place and route of the whole device, the planted-bug check, the
-gate-level smoke test, line coverage and the other full-length runs.
+Not run with this change: place and route of the whole device, the
+planted-bug check, the gate-level smoke test, line coverage and the other
+full-length runs. The release run of the merge a7b7ea0 runs them (run record
+"Release 1.1").
