@@ -175,20 +175,8 @@ module evaluator_tb;
 `endif
   endfunction
 
-  // Idle words are random unless +poison=0. They come from a generator of their own, so
-  // that the traffic's random draws stay the same either way.
-  int          poison = 1;
-  int          poisoned = 0;
-  logic [63:0] poison_state = 64'h9E37_79B9_7F4A_7C15;
-
-  initial void'($value$plusargs("poison=%d", poison));
-
-  function automatic logic [63:0] poison_draw();
-    poison_state = poison_state ^ (poison_state << 13);
-    poison_state = poison_state ^ (poison_state >> 7);
-    poison_state = poison_state ^ (poison_state << 17);
-    return poison_state;
-  endfunction
+  // Idle words are random unless +poison=0
+  `include "idle_poison.svh"
 
   // Drive the entry stream, one word a cycle unless a gap is drawn or a reset is due
   wire reset_due = resets_done < reset_count && word_index == reset_at[resets_done];

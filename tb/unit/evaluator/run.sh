@@ -17,12 +17,13 @@ case "$SIM" in
   verilator)
     echo "run: building with Verilator"
     verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module evaluator_tb \
+      -I$ROOT/tb/unit \
       --Mdir "$OUT/obj" -o evaluator_tb $SOURCES > "$OUT/build.log" 2>&1 || { cat "$OUT/build.log"; exit 1; }
     ;;
   icarus)
     echo "run: building with Icarus"
     rm -f "$OUT/evaluator_tb.vvp"
-    iverilog -g2012 -o "$OUT/evaluator_tb.vvp" -s evaluator_tb $SOURCES > "$OUT/build.log" 2>&1 \
+    iverilog -g2012 -I$ROOT/tb/unit -o "$OUT/evaluator_tb.vvp" -s evaluator_tb $SOURCES > "$OUT/build.log" 2>&1 \
       || { grep -v "sorry: constant selects" "$OUT/build.log"; exit 1; }
     ;;
   *)

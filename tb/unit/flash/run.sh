@@ -16,7 +16,7 @@ run_bench() {
 
   # Run in Verilator
   echo "flash: $bench in verilator"
-  if verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
+  if verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" -Itb/unit \
        -Mdir "$out/$bench-verilator" -o "$bench" $sources > "$out/$bench-verilator-build.log" 2>&1; then
     "$out/$bench-verilator/$bench" > "$out/$bench-verilator.log" 2>&1
     grep -E "^FAIL|passed|started" "$out/$bench-verilator.log"
@@ -28,7 +28,7 @@ run_bench() {
 
   # Compile in Icarus, which the top-level testbench also uses
   echo "flash: $bench in icarus (compile only)"
-  if ! iverilog -g2012 -o "$out/$bench.vvp" -s "$bench" $sources > "$out/$bench-icarus-build.log" 2>&1; then
+  if ! iverilog -g2012 -Itb/unit -o "$out/$bench.vvp" -s "$bench" $sources > "$out/$bench-icarus-build.log" 2>&1; then
     tail -n 20 "$out/$bench-icarus-build.log"
     failures=$((failures + 1))
   fi

@@ -70,22 +70,10 @@ module tb_flash_controller;
   always #5 clk = !clk;
   always @(posedge clk) cycle++;
 
+  `include "idle_poison.svh"
+
   // write_data and buffer_index are random unless +poison=0 in every cycle without a
-  // register strobe. The draws come from a generator of their own, so that the traffic's
-  // random draws stay the same either way.
-  int          poison = 1;
-  int          poisoned = 0;
-  logic [63:0] poison_state = 64'h9E37_79B9_7F4A_7C15;
-
-  initial void'($value$plusargs("poison=%d", poison));
-
-  function automatic logic [63:0] poison_draw();
-    poison_state = poison_state ^ (poison_state << 13);
-    poison_state = poison_state ^ (poison_state >> 7);
-    poison_state = poison_state ^ (poison_state << 17);
-    return poison_state;
-  endfunction
-
+  // register strobe.
   always @(negedge clk) begin
     #2;
     if (poison != 0 && !(address_write || command_write || status_write || buffer_write || buffer_read)) begin

@@ -258,22 +258,10 @@ module lookup_tb;
     data_valid = 1'b0;
   endtask
 
-  // Idle fields are random unless +poison=0. They come from a generator of their own, so
-  // that the traffic's random draws stay the same either way. Draw them after every driver
-  // has set this cycle's valids.
-  int          poison = 1;
-  int          poisoned = 0;
-  logic [63:0] poison_state = 64'h9E37_79B9_7F4A_7C15;
+  `include "idle_poison.svh"
 
-  initial void'($value$plusargs("poison=%d", poison));
-
-  function automatic logic [63:0] poison_draw();
-    poison_state = poison_state ^ (poison_state << 13);
-    poison_state = poison_state ^ (poison_state >> 7);
-    poison_state = poison_state ^ (poison_state << 17);
-    return poison_state;
-  endfunction
-
+  // Idle fields are random unless +poison=0. Draw them after every driver has set this
+  // cycle's valids.
   always @(negedge clk) begin
     #2;
     if (poison != 0) begin

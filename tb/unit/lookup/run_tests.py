@@ -59,9 +59,10 @@ def main():
 
     rtl = [os.path.join(ROOT, path) for path in RTL]
     tb = os.path.join(HERE, "lookup_tb.sv")
+    include = "-I" + os.path.dirname(HERE)
     print("building Verilator testbench", flush=True)
     code, text = run(["verilator", "--binary", "--timing", "-O2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                      os.path.join(HERE, "lint.vlt")] + rtl + [tb, "--top-module", "lookup_tb", "-Mdir",
+                      os.path.join(HERE, "lint.vlt")] + rtl + [tb, include, "--top-module", "lookup_tb", "-Mdir",
                       os.path.join(out, "obj"), "-o", "lookup_tb"], out, os.path.join(out, "verilator.log"))
     verilator_ok = code == 0
     record("verilator build", verilator_ok)
@@ -141,7 +142,8 @@ def main():
     if not args.no_icarus:
         print("building Icarus testbench", flush=True)
         vvp = os.path.join(out, "lookup_tb.vvp")
-        code, text = run(["iverilog", "-g2012", "-o", vvp] + rtl + [tb], out, os.path.join(out, "iverilog.log"))
+        code, text = run(["iverilog", "-g2012", include, "-o", vvp] + rtl + [tb], out,
+                         os.path.join(out, "iverilog.log"))
         errors = [line for line in text.splitlines() if "error" in line.lower()]
         icarus_ok = code == 0 and not errors
         record("icarus build", icarus_ok)

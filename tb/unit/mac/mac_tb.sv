@@ -114,23 +114,11 @@ module mac_tb;
   bit         rxc_run = 1'b1;
   bit         phy_link = 1'b1;
 
+  `include "idle_poison.svh"
+
   // Idle data is random unless +poison=0: tx_word while tx_valid is low, and the in-band
   // speed and duplex bits of RXD between frames. The link bit stays, on both edges, as RGMII
-  // repeats it. The draws come from a generator of their own, so that the traffic's random
-  // draws stay the same either way.
-  int          poison = 1;
-  int          poisoned = 0;
-  logic [63:0] poison_state = 64'h9E37_79B9_7F4A_7C15;
-
-  initial void'($value$plusargs("poison=%d", poison));
-
-  function automatic logic [63:0] poison_draw();
-    poison_state = poison_state ^ (poison_state << 13);
-    poison_state = poison_state ^ (poison_state >> 7);
-    poison_state = poison_state ^ (poison_state << 17);
-    return poison_state;
-  endfunction
-
+  // repeats it.
   function automatic logic [9:0] idle_symbol();
     logic [63:0] draw;
     if (poison == 0) return {2'b00, 4'b1101, 3'b110, phy_link};

@@ -21,7 +21,7 @@ plant() {
   python3 -c "import sys; p, a, b = sys.argv[1:]; s = open(p).read(); open(p, 'w').write(s.replace(a, b, 1))" \
     "$dir/$file" "$before" "$after"
   cd "$dir"
-  verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module mac_tb -Mdir obj -o mac_tb \
+  verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module mac_tb -Itb/unit -Mdir obj -o mac_tb \
     tb/ecp5_cells.sv $(cat tb/unit/mac/sources.txt) tb/unit/mac/mac_tb.sv > build.log 2>&1
   if [ ! -x obj/mac_tb ]; then
     echo "mac mutants: $name does not build, see $dir/build.log"

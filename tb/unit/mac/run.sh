@@ -40,7 +40,7 @@ run_setting() {
 }
 
 echo "mac unit: Verilator build"
-verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module mac_tb \
+verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module mac_tb -Itb/unit \
   -Mdir "$out/obj" -o mac_tb $cells $sources tb/unit/mac/mac_tb.sv > "$out/verilator_build.log" 2>&1
 build=$?
 result $build "Verilator build"
@@ -51,7 +51,7 @@ run_setting Verilator $build -100 100 0 "$out/obj/mac_tb"
 run_setting Verilator $build -100 100 1 "$out/obj/mac_tb"
 
 echo "mac unit: Icarus build"
-iverilog -g2012 -o "$out/mac_tb.vvp" -s mac_tb $cells $sources tb/unit/mac/mac_tb.sv > "$out/icarus_build.log" 2>&1
+iverilog -g2012 -Itb/unit -o "$out/mac_tb.vvp" -s mac_tb $cells $sources tb/unit/mac/mac_tb.sv > "$out/icarus_build.log" 2>&1
 build=$?
 grep -v 'sorry: constant selects' "$out/icarus_build.log"
 result $build "Icarus build"

@@ -13,7 +13,7 @@ run_bench() {
   local sources="$* tb/unit/mgmt/$bench.sv"
 
   echo "mgmt: $bench in verilator"
-  if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
+  if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" -Itb/unit \
        -Mdir "$out/$bench-verilator" -o "$bench" $sources > "$out/$bench-verilator-build.log" 2>&1; then
     "$out/$bench-verilator/$bench" > "$out/$bench-verilator.log" 2>&1
     grep -E "^FAIL|passed" "$out/$bench-verilator.log"
@@ -24,7 +24,7 @@ run_bench() {
   fi
 
   echo "mgmt: $bench in icarus"
-  if iverilog -g2012 $icarus_options -o "$out/$bench.vvp" -s "$bench" $sources > "$out/$bench-icarus-build.log" 2>&1; then
+  if iverilog -g2012 -Itb/unit $icarus_options -o "$out/$bench.vvp" -s "$bench" $sources > "$out/$bench-icarus-build.log" 2>&1; then
     vvp -n "$out/$bench.vvp" > "$out/$bench-icarus.log" 2>&1
     grep -E "^FAIL|passed" "$out/$bench-icarus.log"
     grep -q "^$bench: [0-9]* passed, 0 failed" "$out/$bench-icarus.log" || failures=$((failures + 1))

@@ -127,22 +127,11 @@ module tb_counters;
     end
   end
 
+  `include "idle_poison.svh"
+
   // The bus fields are random unless +poison=0 in every cycle but an access cycle and the
-  // cycle after it, in which mgmt_regs takes them. The draws come from a generator of their
-  // own, so that the traffic's random draws stay the same either way.
-  int          poison = 1;
-  int          poisoned = 0;
-  logic [63:0] poison_state = 64'h9E37_79B9_7F4A_7C15;
-  logic        access_last = 1'b0;
-
-  initial void'($value$plusargs("poison=%d", poison));
-
-  function automatic logic [63:0] poison_draw();
-    poison_state = poison_state ^ (poison_state << 13);
-    poison_state = poison_state ^ (poison_state >> 7);
-    poison_state = poison_state ^ (poison_state << 17);
-    return poison_state;
-  endfunction
+  // cycle after it, in which mgmt_regs takes them.
+  logic access_last = 1'b0;
 
   // Random events, with stretches where one counter fires every cycle
   initial begin

@@ -108,23 +108,10 @@ module tb_mgmt;
     .led_link             (led_link)
   );
 
+  `include "idle_poison.svh"
+
   // Idle data is random unless +poison=0: the abort reason and chunk of a lane while its
-  // abort_valid is low, and MOSI while CS_N is high or where a transfer sends no bits. The
-  // draws come from a generator of their own, so that the traffic's random draws stay the
-  // same either way.
-  int          poison = 1;
-  int          poisoned = 0;
-  logic [63:0] poison_state = 64'h9E37_79B9_7F4A_7C15;
-
-  initial void'($value$plusargs("poison=%d", poison));
-
-  function automatic logic [63:0] poison_draw();
-    poison_state = poison_state ^ (poison_state << 13);
-    poison_state = poison_state ^ (poison_state >> 7);
-    poison_state = poison_state ^ (poison_state << 17);
-    return poison_state;
-  endfunction
-
+  // abort_valid is low, and MOSI while CS_N is high or where a transfer sends no bits.
   always @(negedge core_clk) begin
     #2;
     if (poison != 0) begin

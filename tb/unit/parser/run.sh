@@ -47,10 +47,10 @@ simulate() {
   mkdir -p "$dir"
   if [ "$simulator" = verilator ]; then
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $waivers $rtl "$source" "$tb" \
-      --top-module tb_parser -Mdir "$dir/obj" -o tb_parser > "$dir/build.log" 2>&1 &&
+      --top-module tb_parser -I$root/tb/unit -Mdir "$dir/obj" -o tb_parser > "$dir/build.log" 2>&1 &&
       timeout 600 "$dir/obj/tb_parser" > "$dir/run.log" 2>&1
   else
-    iverilog -g2012 -o "$dir/tb_parser.vvp" $rtl "$source" "$tb" > "$dir/build.log" 2>&1 &&
+    iverilog -g2012 -I$root/tb/unit -o "$dir/tb_parser.vvp" $rtl "$source" "$tb" > "$dir/build.log" 2>&1 &&
       timeout 600 vvp -n "$dir/tb_parser.vvp" > "$dir/run.log" 2>&1
   fi
   grep -q "^PASS parser unit testbench" "$dir/run.log" 2> /dev/null

@@ -94,20 +94,8 @@ module tb_parser;
   int rx_gap_percent = 0;
   logic rx_hold;
 
-  // Idle words are random unless +poison=0. They come from a generator of their own, so
-  // that the traffic's random draws stay the same either way.
-  int          poison = 1;
-  int          poisoned = 0;
-  logic [63:0] poison_state = 64'h9E37_79B9_7F4A_7C15;
-
-  initial void'($value$plusargs("poison=%d", poison));
-
-  function automatic logic [63:0] poison_draw();
-    poison_state = poison_state ^ (poison_state << 13);
-    poison_state = poison_state ^ (poison_state >> 7);
-    poison_state = poison_state ^ (poison_state << 17);
-    return poison_state;
-  endfunction
+  // Idle words are random unless +poison=0
+  `include "idle_poison.svh"
 
   // Present the head word between clock edges
   always @(posedge clk) if (rx_valid && rx_ready) void'(rx_queue.pop_front());

@@ -93,21 +93,9 @@ module framer_tb;
   bit          resume = 1'b0;
   int          groups_taken = 0;
 
-  // Idle groups and entries are random unless +poison=0. They come from a generator of
-  // their own, so that the traffic's random draws stay the same either way.
-  int          poison = 1;
-  int          poisoned = 0;
-  logic [63:0] poison_state = 64'h9E37_79B9_7F4A_7C15;
+  `include "idle_poison.svh"
 
-  initial void'($value$plusargs("poison=%d", poison));
-
-  function automatic logic [63:0] poison_draw();
-    poison_state = poison_state ^ (poison_state << 13);
-    poison_state = poison_state ^ (poison_state >> 7);
-    poison_state = poison_state ^ (poison_state << 17);
-    return poison_state;
-  endfunction
-
+  // Draw idle groups and entries unless +poison=0
   always @(posedge clk) begin
     logic offered;
     offered = in_valid && !in_ready;

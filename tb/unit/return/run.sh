@@ -59,7 +59,7 @@ step "yosys read_slang" \
 
 build_verilator() {
   verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-BLKSEQ -Wno-INITIALDLY -Wno-PROCASSINIT \
-    tb/unit/return/lint.vlt $rtl $tb --top-module return_path_tb \
+    tb/unit/return/lint.vlt -Itb/unit $rtl $tb --top-module return_path_tb \
     -Mdir "$out/verilator" -o return_path_tb -j 4 > "$out/verilator_build.log" 2>&1 \
     || { tail -20 "$out/verilator_build.log"; return 1; }
 }
@@ -74,7 +74,7 @@ planted_cut() {
 step "testbench rejects a planted cut-through flag" planted_cut
 
 build_icarus() {
-  iverilog -g2012 -o "$out/return_path_tb.vvp" -s return_path_tb $rtl $tb > "$out/icarus_build.log" 2>&1 \
+  iverilog -g2012 -Itb/unit -o "$out/return_path_tb.vvp" -s return_path_tb $rtl $tb > "$out/icarus_build.log" 2>&1 \
     || { grep -v '^.*sorry: constant selects' "$out/icarus_build.log" | tail -20; return 1; }
 }
 step "icarus build" build_icarus
@@ -92,7 +92,7 @@ build_framer() {
   local dir=$1 source=$2
   mkdir -p "$dir"
   verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-BLKSEQ -Wno-INITIALDLY -Wno-PROCASSINIT \
-    tb/unit/return/lint.vlt rtl/dpf_pkg.sv rtl/common/ram_sdp.sv "$source" $framer_tb --top-module framer_tb \
+    tb/unit/return/lint.vlt rtl/dpf_pkg.sv rtl/common/ram_sdp.sv "$source" $framer_tb -Itb/unit --top-module framer_tb \
     -Mdir "$dir" -o framer_tb -j 4 > "$dir/build.log" 2>&1 \
     || { tail -20 "$dir/build.log"; return 1; }
 }
@@ -111,7 +111,7 @@ for framer_seed in $seed $((seed + 1)) $((seed + 2)); do
 done
 
 build_framer_icarus() {
-  iverilog -g2012 -o "$out/framer_tb.vvp" -s framer_tb $framer_rtl $framer_tb > "$out/framer_icarus_build.log" 2>&1 \
+  iverilog -g2012 -Itb/unit -o "$out/framer_tb.vvp" -s framer_tb $framer_rtl $framer_tb > "$out/framer_icarus_build.log" 2>&1 \
     || { grep -v '^.*sorry: constant selects' "$out/framer_icarus_build.log" | tail -20; return 1; }
 }
 step "icarus build, framer" build_framer_icarus
