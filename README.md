@@ -255,5 +255,6 @@ Not met, each with its reason in the known issues:
     out-of-context scripts share their structure, the Gray pointer publisher
     is written twice in the MAC, and several testbenches repeat the lane's
     port lists. Release 1.1 adds repeated blocks in the parser unit
-    testbench's cases and in the framer and return-path testbench set-ups,
-    and nine unit testbenches repeat the generator of their random idle data.
+    testbench's cases and in the framer and return-path testbench set-ups.
+    The unpacker and the selection encoder each build the same 16-entry
+    thermometer mask in a function of their own.
