@@ -1,5 +1,26 @@
 # CI on a clean clone
 
+`.ci/run` ran on a clean clone of commit a3f296b, which holds the level
+walk from the window, the tx_underrun case and the unit testbenches' idle-data
+poisoning, with an empty HOME, on a machine of 15 cores that was also running
+the release run of a7b7ea0. It took 1,685 s and ended with `16 passed, 0
+failed`.
+
+| Check | Outcome | Time |
+|---|---|---|
+| lint, pins, flow-settings, model, flow-scripts | passed | 97 s together |
+| unit-evaluator, unit-mac, unit-lookup, unit-return, unit-mgmt, unit-flash | passed | 25 to 188 s each |
+| synth | passed | 560 s |
+| pack | passed | 24 s |
+| unit-parser | passed | 794 s |
+| top | passed | 1,296 s, 62 passed and no listed miss |
+| planted-bugs | passed | 1,683 s, 8 caught, 0 missed |
+
+The lookup unit lists one nullable rate case, records of 1 or 2 bytes, and
+the return path unit its cut-through stall step (README, known issues).
+
+## Commit 2e941c3
+
 `.ci/run` ran on a clean clone of commit 2e941c3, which adds to d53670b the
 management block's out-of-context clock file and the release records, with an
 empty HOME on an otherwise idle machine of 15 cores. It took 1,447 s and ended
