@@ -11,12 +11,14 @@ gives the board controller the registers, the PHYs' MDIO and the
 configuration flash, into which it writes updates beside a golden image.
 
 Release 1.0 is commit e70a76b, built and checked by `make release` from a
-clean checkout (the run record "Release 1.0"). Version 1.1 is commit 9437c08.
-It adds nullable columns with the IS NULL term, cut-through result frames for
-1 and 2-bit pages, DELAYG receive cells, either DDR edge order and the new
-port registers. `make release` ran on it from a clean clone (the run record
-"Release 1.1"), and not every stage passed, so version 1.1 does not yet meet
-the requirements in full. The status below says what is met and what is not.
+clean checkout (the run record "Release 1.0"). Version 1.1 adds nullable
+columns with the IS NULL term, cut-through result frames for 1 and 2-bit
+pages, DELAYG receive cells, either DDR edge order and the new port
+registers. Its latest release run is of commit a7b7ea0 (the run record
+"Release 1.1, run of a7b7ea0"), which walks nullable level records at line
+rate. The first run, of 9437c08, is the run record "Release 1.1". Not every
+stage passes, so version 1.1 does not yet meet the requirements in full. The
+status below says what is met and what is not.
 
 | Document | Contents |
 | --- | --- |
@@ -61,22 +63,22 @@ installed, by `.ci/run`.
 
 ## Status
 
-The figures below come from the release run of commit 9437c08 (run record
-"Release 1.1") unless another record is named. Commits after 9437c08 correct
-two checks (the release-limit test and the management block's out-of-context
-clock targets), add records, and change one unit: the unpacker now walks
-nullable level records at line rate (run record "Nullable walk at line
-rate"), and the figures for the unpacker and for nullable_1bit_full come
-from that record. The CI figure comes from a clean clone of 2e941c3 (16
-passed, 0 failed in 1,447 s, run record "CI on a clean clone").
+The figures below come from the release run of commit a7b7ea0 (run record
+"Release 1.1, run of a7b7ea0") unless another record is named. Commits after
+a7b7ea0 change no RTL: they give the unit testbenches one shared idle-data
+generator, stop a hung return path testbench, set a wall limit and add
+records. The CI figure comes from a clean clone of a3f296b (16 passed, 0
+failed in 1,685 s, run record "CI on a clean clone").
 
 Met in version 1.1:
 - Nullable data pages (level runs and groups, codes bit-packed or as runs),
   nullable result pages, the IS NULL term and the NULL-result flag rules, in
-  the model (453 tests) and at the top level, where every nullable case of
-  the CI suite passes against the model. nullable_strings_full (64K-entry
-  string dictionaries with NULL runs, all four ports) runs at 120.56 MB/s a
-  port with no failure.
+  the model and at the top level, where every nullable case of the CI suite
+  passes against the model. nullable_1bit_full (all four ports at line rate,
+  1-bit codes, bit-packed level groups about half NULL) passes with
+  RX_FRAMES 770 and DROPPED 0 on every port at 120.55 to 120.56 MB/s, and
+  nullable_strings_full (64K-entry string dictionaries with NULL runs)
+  runs at 120.56 MB/s a port with no failure.
 - Cut-through result frames: no case runs a frame dry unasked. tx_underrun
   stalls port 1's data stream until a cut-through frame runs dry, and the
   frame ends with the inverted FCS, the chunk with status 11, TX_CUT_SHORT
@@ -88,7 +90,7 @@ Met in version 1.1:
   in release 1.0 (run record "Cut-through underrun").
 - Every return frame's end is checked against the framing rules, every case
   reads TX_CUT_SHORT and the counters after each reset, and the full-length
-  runs report the TX FIFO's peak level (84 to 253 words).
+  runs report the TX FIFO's peak level (72 to 253 words).
 - DELAYG cells in SCLK_CENTERED mode before all 20 receive inputs, shown in
   the configuration of every seed by the delay-cell check. MAC RX finds the
   byte boundary at the SFD in either edge order and reports it in
@@ -97,33 +99,33 @@ Met in version 1.1:
 - A frame taken by the TX FIFO as tx_rst rises is counted in TX_RESET_DROPS.
   The flow-settings check requires each device flag once, with its value.
 - Timing on the pins, clocks and floorplan of release 1.0: every clock meets
-  setup and hold on all four seeds (core_clk 107.69 to 111.01 MHz, tx_clk
-  152.49 to 164.26 MHz, RXC 142.11 to 175.25 MHz, worst hold slack 0.368 ns on
-  seed 2), 13 crossings pass on every seed, and every lane region keeps 24.3%
-  or more of its LUTs free.
-- Line coverage 98.1% of the RTL's lines, with the lines never run listed by
-  unit (run record "Line coverage of the RTL"). The gate-level smoke passes
-  on the synthesized netlist, and the bitstream and the two-image flash file
-  pack and pass the layout check.
+  setup and hold on all four seeds (core_clk 104.57 to 112.18 MHz, tx_clk
+  157.83 to 168.29 MHz, RXC 131.93 to 168.92 MHz, worst hold slack 0.327 ns),
+  13 crossings pass on every seed, and every lane region keeps 25.5% or more
+  of its LUTs free.
+- Line coverage 98.4% of the RTL's lines (the lines never run are listed by
+  unit in the run record "Line coverage of the RTL" for the run of 9437c08).
+  The gate-level smoke passes on the synthesized netlist, and the bitstream
+  and the two-image flash file pack and pass the layout check.
 - Growth against release 1.0 by the same out-of-context scripts: the parser
   2,719 against 2,522 LUTs (107.8%), the lookup path 5,327 against 5,090
   (104.7%, run record "Nullable walk at line rate"), the evaluator 6,769
   against 6,726 (100.6%), and none gains an EBR.
-- Out of context at 133 MHz on three seeds: the MAC, parser, evaluator,
-  bitmap with gather, return path and management block, and the unpacker
-  after the walk change (134.25, 133.51 and 140.96 MHz, known issue 5).
-- nullable_1bit_full (all four ports at line rate, 1-bit codes, bit-packed
-  level groups about half NULL) passes after the walk change, with
-  RX_FRAMES 770 and DROPPED 0 on every port.
+- Out of context on three seeds, every unit meets its target, 133 MHz for
+  core_clk: the MAC, parser, evaluator, bitmap with gather, unpacker (134.25,
+  133.51 and 140.96 MHz, known issue 5), return path and management block.
 
 Not met, each with its reason in the known issues:
 - Nullable records of 1 or 2 bytes run below line rate (known issue 3), and
-  nullable pages are store-and-forward (known issue 4).
+  nullable pages are store-and-forward, so a short chunk behind a long
+  line-rate chunk of nullable 1-bit pages can wait up to 23.7 us against the
+  20 us limit (known issue 4). No case measures that wait.
 - The RGMII receive, flash and SPI budgets need three figures that no tool
   gives, so every I/O budget stage fails 11 of its 38 checks, and the
   data-sheet figures are assumed (known issue 6).
-- The CI stage of the release run failed on a test that commit d53670b
-  corrected (known issue 7).
+- The walk of nullable level records runs below the specification's margin
+  of 1.45 for every mix of records (known issue 3).
+
 
 ## Known issues
 
@@ -184,19 +186,15 @@ Not met, each with its reason in the known issues:
    of drift over a chunk of up to 4,096 frames. A host frame whose
    cut-through pages are split by a small page of another kind makes extra
    frames whose overhead the rate argument does not cover.
-5. **Unit timing.** Out of context at 133 MHz the unpacker reached 133.58,
-   124.30 and 125.75 MHz on seeds 1 to 3 in the release run. After the walk
-   change it reaches 134.25, 133.51 and 140.96 MHz (run record "Nullable
-   walk at line rate"), with 0.4% in hand on seed 2. Its figures move by
+5. **Unit timing margins are thin.** Out of context at 133 MHz the unpacker
+   reaches 134.25, 133.51 and 140.96 MHz on seeds 1 to 3 (run record
+   "Nullable walk at line rate"), with 0.4% in hand on seed 2, against
+   133.58, 124.30 and 125.75 MHz in the run of 9437c08. Its figures move by
    several MHz with small edits of the source alone: moving one wire
-   declaration a few lines gave 131.27, 130.74 and 132.63 MHz, and 23018e7
-   gave 134.79, 131.25 and 133.69 MHz in one folder and 118.46, 128.63 and
-   128.17 MHz in another. Its slowest paths, from the varint flags and the
-   window fill to the next flags and the group size, take 7.09 to 7.49 ns of
-   the 7.52 ns period, so a later change can miss 133 MHz again. In
-   the full device its worst path met 100 MHz on all four seeds in the
-   release run (9.286 ns on seed 2), and the full device was not placed again
-   after the walk change. The return path (135.32 to 141.48 MHz) and the
+   declaration a few lines gave 131.27, 130.74 and 132.63 MHz. Its slowest
+   paths, from the varint flags and the window fill to the next flags and the
+   group size, take 7.09 to 7.49 ns of the 7.52 ns period, so a later change
+   can miss 133 MHz again. The return path (135.32 to 141.48 MHz) and the
    parser (137.01 to 143.99 MHz) meet 133 MHz with 1.7% and 3.0% in hand on
    their slowest seeds. The framer holds the encoder two cycles at every
    cut-through frame boundary, a listed miss of the return unit testbench.
@@ -209,18 +207,15 @@ Not met, each with its reason in the known issues:
    of its 38 checks and names those three figures. The bitstream carries only
    the delay code of a DELAYG, so the delay-cell check cannot tell
    SCLK_CENTERED from a user delay of 39.
-7. **Release run of 9437c08.** 17 stages passed and 7 failed (run record
-   "Release 1.1"): the four I/O budget stages (known issue 6),
-   nullable_1bit_full (known issue 3), the out-of-context stage (the
-   unpacker, known issue 5, and the management block's spi_sclk, which the
-   check judged at 133 MHz instead of its own target until commit 617554e)
-   and the CI stage, whose release-limit test still expected the limits that
-   commit 05215cb had changed, until commit d53670b. The release run was not
-   repeated after those two corrections.
-8. **Resources.** The design is 70,686 LUTs (LUT4 plus two per CCU2C) and 122
-   EBRs against the estimates' 53,400 and 118, and fills 81,229 of the
-   device's 83,640 LUT sites (97.1%), because the encoder and framer grew
-   from about 1,240 to 3,210 LUTs per lane. Each seed took 1,565 to 1,705 s
+7. **Release run of a7b7ea0.** 20 stages passed and 4 failed (run record
+   "Release 1.1, run of a7b7ea0"): the four I/O budget stages (known issue
+   6). The run of 9437c08 (run record "Release 1.1") had also failed
+   nullable_1bit_full, the out-of-context stage and the CI stage, which pass
+   now.
+8. **Resources.** The design is 69,962 LUTs (LUT4 plus two per CCU2C) and 122
+   EBRs against the estimates' 53,400 and 118, and fills 80,281 of the
+   device's 83,640 LUT sites (96.0%), because the encoder and framer grew
+   from about 1,240 to 3,200 LUTs per lane. Each seed took 1,317 to 1,449 s
    to place, route and check.
 9. **Edge order.** The MAC handles the two orders in which IDDRX1F gives its
    samples in time order. An IDDRX1F that gave the later sample first would
@@ -247,9 +242,9 @@ Not met, each with its reason in the known issues:
     earlier chunk without one (Filter framing). A host that breaks them is
     detected only as credit violations or stale frames.
 15. **Floorplan**: nextpnr's static placer leaves a few held cells at a
-    region's border (1, 2, 1 and 13 in lanes 0 to 3 on seed 2), which the
-    check reports without failing. Every lane region keeps 24.3% or more of
-    its LUTs free, but the device as a whole is 97.1% full in LUT sites.
+    region's border (0, 0, 3 and 27 in lanes 0 to 3 on seed 2), which the
+    check reports without failing. Every lane region keeps 25.5% or more of
+    its LUTs free, but the device as a whole is 96.0% full in LUT sites.
 16. **Duplicated code** reported by `duplicates`: the banked FIFO repeats
     the pointer and slot logic of the common FIFO, the per-unit
     out-of-context scripts share their structure, the Gray pointer publisher
