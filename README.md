@@ -67,8 +67,9 @@ The figures below come from the release run of commit a7b7ea0 (run record
 "Release 1.1, run of a7b7ea0") unless another record is named. Commits after
 a7b7ea0 change no logic: they reword one comment of the unpacker, give the
 unit testbenches one shared idle-data generator, stop a hung return path
-testbench, set a wall limit and add records. The CI figure comes from a clean clone of a3f296b (16 passed, 0
-failed in 1,685 s, run record "CI on a clean clone").
+testbench, set a wall limit and add records. The CI figure comes from a
+clean clone of a3f296b (16 passed, 0 failed in 1,685 s, run record "CI on a
+clean clone").
 
 Met in version 1.1:
 - Nullable data pages (level runs and groups, codes bit-packed or as runs),
@@ -125,7 +126,6 @@ Not met, each with its reason in the known issues:
   data-sheet figures are assumed (known issue 6).
 - The walk of nullable level records runs below the specification's margin
   of 1.45 for every mix of records (known issue 3).
-
 
 ## Known issues
 
