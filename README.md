@@ -68,7 +68,7 @@ The figures below come from the release run of commit a7b7ea0 (run record
 a7b7ea0 change no logic: they reword one comment of the unpacker, give the
 unit testbenches one shared idle-data generator, stop a hung return path
 testbench, set a wall limit and add records. The CI figure comes from a
-clean clone of a3f296b (16 passed, 0 failed in 1,685 s, run record "CI on a
+clean clone of 253cc20 (16 passed, 0 failed in 1,462 s, run record "CI on a
 clean clone").
 
 Met in version 1.1:

@@ -1,5 +1,13 @@
 # CI on a clean clone
 
+`.ci/run` ran on a clean clone of commit 253cc20, which adds to a3f296b the
+release records, the README and the wall limit of nullable_1bit_full in
+flow/release.sh, with an empty HOME on an otherwise idle machine of 15 cores.
+It took 1,462 s and ended with `16 passed, 0 failed`; the top-level testbench
+took 1,152 s. The run below, on a3f296b, gives the times of each check.
+
+## Commit a3f296b
+
 `.ci/run` ran on a clean clone of commit a3f296b, which holds the level
 walk from the window, the tx_underrun case and the unit testbenches' idle-data
 poisoning, with an empty HOME, on a machine of 15 cores that was also running
