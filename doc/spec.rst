@@ -2148,6 +2148,16 @@ time is exactly 0.8 core cycles and the count never drifts. The open frame is
 closed early when the count is at most the number of page words written plus
 18 cycles, so its last word reaches the TX FIFO about when the wire runs dry.
 
+A ``tx_underrun`` pulse means that MAC TX has cut the frame on the wire and
+owes it only the inverted FCS and the gap, about 14 cycles, while it drops the
+frame's remaining words as the framer writes them. The framer then lowers its
+count to 20 cycles if it is higher, so that the next early close is not
+held back by the part of the cut frame that never went out. The pulse arrives
+a few cycles after the cut, so when a frame cut at its last word is followed at
+once by a cut-through frame, that frame's time can be lost from the count. The
+next early close then comes too soon by at most that frame's time, which costs
+a smaller frame and no data.
+
 Each frame is written to the TX FIFO as whole words, from the destination
 address to the last padding byte:
 
