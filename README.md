@@ -183,9 +183,17 @@ Not met, each with its reason in the known issues:
    framing, Result pages). So a short chunk behind a long
    line-rate chunk of nullable 1-bit pages can wait up to 23.7 us
    (specification, Latency), and their results build a queue at the 200 ppm
-   of drift over a chunk of up to 4,096 frames. A host frame whose
-   cut-through pages are split by a small page of another kind makes extra
-   frames whose overhead the rate argument does not cover.
+   of drift over a chunk of up to 4,096 frames. A result form whose length
+   follows from the input alone, such as one result bit in place of each
+   code bit and zero bits elsewhere, would fix the length when the frame
+   opens. Such a frame can still leave no faster than the level walk makes
+   its bytes, and records of 1 or 2 bytes are walked at 0.785 bytes a cycle
+   against the wire's 1.25 (known issue 3), so the frame would run dry
+   unless it first waited for about 37% of its bytes, up to 7 us. Nullable
+   cut-through therefore needs a walk that stays above the wire's rate for
+   every kind of record. A host frame whose cut-through pages are split by a
+   small page of another kind makes extra frames whose overhead the rate
+   argument does not cover.
 5. **Unit timing margins are thin.** Out of context at 133 MHz the unpacker
    reaches 134.25, 133.51 and 140.96 MHz on seeds 1 to 3 (run record
    "Nullable walk at line rate"), with 0.4% in hand on seed 2, against
