@@ -946,6 +946,10 @@ module return_framer
   // Count the wire time down, and add each frame as its last word is issued, or a
   // cut-through frame as it starts, since MAC TX sends it while it is written. The add
   // skips that cycle's decrement and saturates, so the count errs towards a busy wire.
+  // An underrun lowers the count to 20 cycles, the cut frame's inverted FCS and gap, and
+  // wins over an add. Its pulse comes a few cycles after the cut, so it can also drop a
+  // cut-through frame started since, which only makes the next early frame smaller. The
+  // test for a count above 20 is written in bits to avoid a carry chain.
   logic [BACKLOG_WIDTH:0] wire_sum;
 
   assign wire_sum = {1'b0, wire_backlog} + {1'b0, wire_cycles}
@@ -956,7 +960,10 @@ module return_framer
       wire_backlog   <= '0;
       wire_near_free <= 1'b0;
     end else begin
-      if (issue && (copy_cut ? issue_index == 9'd2 : issue_last))
+      if (tx_underrun && (wire_backlog[11:5] != '0
+                          || (wire_backlog[4] && (wire_backlog[3] || (wire_backlog[2] && wire_backlog[1:0] != '0)))))
+        wire_backlog <= BACKLOG_WIDTH'(20);
+      else if (issue && (copy_cut ? issue_index == 9'd2 : issue_last))
         wire_backlog <= wire_sum[BACKLOG_WIDTH] ? '1 : wire_sum[BACKLOG_WIDTH-1:0];
       else if (wire_backlog != '0) wire_backlog <= wire_backlog - BACKLOG_WIDTH'(1);
       wire_near_free <= wire_backlog <= BACKLOG_WIDTH'(word_index) + COPY_LEAD;
