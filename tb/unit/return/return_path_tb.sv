@@ -32,6 +32,7 @@ module return_path_tb;
   logic [2:0]  cut_header_first = 3'd0;
   logic [2:0]  cut_header_end = 3'd0;
   logic [23:0] cut_header_bytes = 24'd0;
+  logic        tx_underrun = 1'b0;
 
   return_path #(.CREDIT_INTERVAL(CREDIT_INTERVAL)) dut (
     .clk           (clk),
@@ -55,7 +56,7 @@ module return_path_tb;
     .tx_word       (tx_word),
     .tx_valid      (tx_valid),
     .tx_ready      (tx_ready),
-    .tx_underrun   (1'b0),
+    .tx_underrun   (tx_underrun),
     .chunk_done    (chunk_done),
     .chunk_aborted (chunk_aborted),
     .abort_reason  (abort_reason),
@@ -639,6 +640,23 @@ module return_path_tb;
   int           frames_cut = 0;
   int           frames_full = 0;
 
+  // Cut one cut-through frame when armed. MAC TX cuts it at the first data word that is not
+  // in its FIFO when the wire needs it, then owes only the inverted FCS and the gap, and
+  // reports the underrun on core_clk after its event synchronizer.
+  localparam int UNDERRUN_DELAY = 5;
+  localparam int CROSSING_CYCLES = 3;
+  // A frame of 32 page bytes behind a cut frame closes early at once, since 20 cycles of
+  // count is below its 8 words plus 18. Its bytes take 16 cycles (page header and 12 items
+  // of 16 rows, two cycles held at the frame boundary), and the close and start take no
+  // more than the 24 cycles of the chunk end latency case.
+  localparam int UNDERRUN_CLOSE_BOUND = 16 + 24;
+  int           underrun_armed = 0;
+  int           underruns = 0;
+  bit           frame_dropped = 1'b0;
+  real          frame_wire_start = 0.0;
+  longint       underrun_pulse_cycle = -1;
+
+  always @(posedge clk) tx_underrun <= !rst && cycle == underrun_pulse_cycle;
 
   task automatic check_pages(input int chunk_index_pages);
     int position;
@@ -819,6 +837,16 @@ module return_path_tb;
     if (rst) begin
       word_number <= 0;
       frame.delete();
+      frame_dropped = 1'b0;
+    end else if (underrun_armed != 0 && !frame_dropped && word_number >= 7 && frame[15] == 8'h83
+                 && !(tx_valid && tx_ready)
+                 && real'(cycle) > (frame_wire_start + 4.0 * word_number) / 1.25 - CROSSING_CYCLES) begin
+      $display("  MAC TX model cuts the cut-through frame at word %0d, cycle %0d", word_number, cycle);
+      frame_dropped = 1'b1;
+      underrun_armed = 0;
+      underruns++;
+      wire_free = real'(cycle) * 1.25 + 17.0;
+      underrun_pulse_cycle = cycle + UNDERRUN_DELAY;
     end else if (tx_valid && tx_ready) begin
       if (tx_word[35:33] == WORD_ERROR) fail("error end written");
       if (tx_word[32] != 1'b0) fail("bit 32 set");
@@ -826,6 +854,7 @@ module return_path_tb;
       if (word_number == 0) begin
         frame_start_cycle = cycle;
         credit_start_cycle = cycle;
+        frame_wire_start = (wire_free > real'(cycle) * 1.25) ? wire_free : real'(cycle) * 1.25 + 8.0;
       end
       if (word_number == 4) begin
         stamp_epoch  = epoch;
@@ -841,6 +870,7 @@ module return_path_tb;
         for (int k = 0; k <= int'(tx_word[34:33]); k++) frame.push_back(tx_word[8 * k +: 8]);
         check_frame();
         frame.delete();
+        frame_dropped = 1'b0;
         word_number <= 0;
       end else begin
         for (int k = 0; k < 4; k++) frame.push_back(tx_word[8 * k +: 8]);
@@ -1434,6 +1464,43 @@ module return_path_tb;
     if (end_frame_cycle - cut_end_cycle > longint'(SETTLE_CYCLES + 4))
       fail("chunk end frame is slow behind a cut-through frame");
     finish_phase("latency of the chunk end frame");
+
+    // Run a cut-through frame of 1,408 page bytes dry on the wire, then time the early
+    // close of the result frame behind it
+    valid_percent = 100;
+    ready_percent = 100;
+    wait_cycles(2_000);
+    begin_chunk();
+    bits_page(16 * 700, 1, 50, 16 * 700, 16);
+    bits_page(16 * 2_000, 4, 50, 16 * 2_000, 16);
+    end_chunk(0);
+
+    // Expect the trailer with status 11 and the chunk reported as aborted
+    expect_bytes[expect_bytes.size() - 15] = 8'(ABORT_TX_UNDERRUN);
+    event_status[event_status.size() - 1] = ABORT_TX_UNDERRUN;
+
+    // Stall the input once the frame has 12 words out
+    underrun_armed = 1;
+    frames_before = frames_cut;
+    result_before = frames_early;
+    pulse_cycle = cycle;
+    while (!(word_number >= 12 && frame[15] == 8'h83) && cycle - pulse_cycle < 20_000) @(negedge clk);
+    valid_percent = 0;
+    wait_cycles(150);
+    valid_percent = 100;
+
+    // Measure from the cut frame's last word to the next frame's start word
+    while (frames_cut == frames_before && cycle - pulse_cycle < 20_000) @(negedge clk);
+    pulse_cycle = cut_end_cycle;
+    while (frame_start_cycle <= pulse_cycle && cycle - pulse_cycle < 20_000) @(negedge clk);
+    gap = frame_start_cycle - pulse_cycle;
+    $display("  first frame starts %0d cycles after the cut frame's last word, bound %0d", gap,
+             UNDERRUN_CLOSE_BOUND);
+    if (underruns != 1) fail("the MAC TX model cut no frame");
+    if (gap > UNDERRUN_CLOSE_BOUND) fail("early close held back after a transmit underrun");
+    drain("underrun");
+    if (frames_early == result_before) fail("no frame closed early after the underrun");
+    finish_phase("early close after a transmit underrun");
 
     // Reset in mid-traffic, then an item in the first cycle after it
     valid_percent = 80;
