@@ -65,11 +65,13 @@ installed, by `.ci/run`.
 
 The figures below come from the release run of commit a7b7ea0 (run record
 "Release 1.1, run of a7b7ea0") unless another record is named. Commits after
-a7b7ea0 change no logic: they reword one comment of the unpacker, give the
-unit testbenches one shared idle-data generator, stop a hung return path
-testbench, set a wall limit and add records. The CI figure comes from a
-clean clone of 253cc20 (16 passed, 0 failed in 1,462 s, run record "CI on a
-clean clone").
+a7b7ea0 reword one comment of the unpacker, give the unit testbenches one
+shared idle-data generator, stop a hung return path testbench, set a wall
+limit and add records, and one of them lowers the framer's owed wire time
+after a transmit underrun, which no release run has covered yet (run record
+"Owed wire time after an underrun"). The CI figure comes from a clean clone
+of 253cc20 (16 passed, 0 failed in 1,462 s, run record "CI on a clean
+clone").
 
 Met in version 1.1:
 - Nullable data pages (level runs and groups, codes bit-packed or as runs),
@@ -137,11 +139,12 @@ Not met, each with its reason in the known issues:
    `T` line and sequence number, fails every case on a MAC TX underrun
    report that no stall explains, and tx_underrun causes one on purpose. The
    stall runs in Verilator only, and no case stalls a 2-bit page or a
-   chunk's first cut-through frame. After an underrun the framer still counts
-   the cut frame's full length as owed wire time, up to about 1,200 cycles
-   (12 us) more than the wire takes, so an early close in the chunk's next
-   result frame can wait that much longer. This follows from the framer's
-   code and was not measured.
+   chunk's first cut-through frame. After an underrun the framer now lowers
+   its count of owed wire time to 20 cycles. In the return path unit
+   testbench the result frame behind a cut frame of 1,408 page bytes starts
+   19 cycles after the cut frame's last word, where the old framer took 212
+   (run record "Owed wire time after an underrun"). The top-level case
+   tx_underrun was not rerun on this change.
 2. **Nullable row loss is fixed.** nullable_no_null and nullable_lane_reset
    lost one 64-row level group in one chunk each, because the selection
    encoder gave up a group that waited for its codes whenever `sel_item`
@@ -194,10 +197,16 @@ Not met, each with its reason in the known issues:
    declaration a few lines gave 131.27, 130.74 and 132.63 MHz. Its slowest
    paths, from the varint flags and the window fill to the next flags and the
    group size, take 7.09 to 7.49 ns of the 7.52 ns period, so a later change
-   can miss 133 MHz again. The return path (135.32 to 141.48 MHz) and the
-   parser (137.01 to 143.99 MHz) meet 133 MHz with 1.7% and 3.0% in hand on
-   their slowest seeds. The framer holds the encoder two cycles at every
-   cut-through frame boundary, a listed miss of the return unit testbench.
+   can miss 133 MHz again. The return path (138.87 to 141.34 MHz) and the
+   parser (137.01 to 143.99 MHz) meet 133 MHz with 4.4% and 3.0% in hand on
+   their slowest seeds. The return path's figure follows placement more than
+   its logic: on seeds 1 to 15 it misses 133 MHz on two seeds (130.75 MHz at
+   worst), the RTL before the underrun change on three (125.52 MHz at
+   worst), and equal forms of that change gave 127.75 to 141.76 MHz on
+   seeds 1 to 3, mostly on encoder paths that the change does not touch
+   (run record "Owed wire time after an underrun"). The framer holds the
+   encoder two cycles at every cut-through frame boundary, a listed miss of
+   the return unit testbench.
 6. **I/O budgets need figures that no tool gives.** The receive and transmit
    budgets use the family data sheet's generic DDR X1 figures (setup and hold
    0.52 ns centred, 0.3 ns aligned), which could not be read in the stored
