@@ -144,7 +144,7 @@ Not met, each with its reason in the known issues:
    testbench the result frame behind a cut frame of 1,408 page bytes starts
    19 cycles after the cut frame's last word, where the old framer took 212
    (run record "Owed wire time after an underrun"). The top-level case
-   tx_underrun was not rerun on this change.
+   tx_underrun passes on this change, and the CI suite was not rerun.
 2. **Nullable row loss is fixed.** nullable_no_null and nullable_lane_reset
    lost one 64-row level group in one chunk each, because the selection
    encoder gave up a group that waited for its codes whenever `sel_item`

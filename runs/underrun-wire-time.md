@@ -55,9 +55,12 @@ the fixed one:
 | Return path testbench | 20 passed, 2 failed (the new case and the listed miss) | 21 passed, 1 failed (the listed miss) |
 | `tb/unit/return/run.sh` | 19 passed, 2 failed | 21 passed, 0 failed |
 | `make lint` | not run | clean |
+| Top-level case tx_underrun (`scripts/run_tb.py tx_underrun`, Verilator, model seed 1) | not run | passes in 39 s |
 
 The listed miss, sustained two bytes a cycle in cut-through frames, fails as
-before in both simulators.
+before in both simulators. In tx_underrun the largest latency of port 1, the
+port with the cut frame, is 6.321 us, the same as in the run record
+"Transmit underrun".
 
 ## Timing
 
@@ -95,8 +98,7 @@ output slot count path from `bits_left` through the last-row test. It missed
 
 ## Not run
 
-The top-level case tx_underrun and the CI suite were not rerun. The
-underrun model of the unit testbench cuts only a frame that it was armed for,
+The CI suite and the release run were not rerun. The underrun model of the unit testbench cuts only a frame that it was armed for,
 and no case covers a frame cut at its last word and followed at once by a
 cut-through frame, which the specification allows to lose that frame's time
 from the count.
