@@ -244,6 +244,52 @@ def case_tx_underrun(rng, ports):
         host.quiet()
 
 
+# Page bytes of the 3-bit page in the stalled host frame, and after it
+WIDE_BYTES_STALLED = 120
+WIDE_BYTES_AFTER = 2068
+
+
+def underrun_close_chunk(rng):
+    """A 1-bit page that fills the chunk's first host frame and all but 132 bytes of
+    its second, then a 3-bit page that starts there and runs for 1.4 more frames.
+
+    The second frame's cut-through frame carries 1,336 page bytes, and the 3-bit page's
+    first 48 result bytes follow it in a result frame that can only close early.
+    """
+    entries = 8
+    values = random_dictionary(rng, KIND_INT8, entries)
+    predicate = Predicate(KIND_INT8, [RangeTerm(BOUND_INCLUSIVE, values[1], BOUND_INCLUSIVE,
+                                                values[5])], 0x2)
+    head = len(predicate_page(predicate)) + len(dictionary_page(KIND_INT8, values)) + PAGE_HEADER_BYTES
+    narrow = 2 * HOST_PAGE_LIMIT - head - PAGE_HEADER_BYTES - WIDE_BYTES_STALLED
+    wide_rows = (WIDE_BYTES_STALLED + WIDE_BYTES_AFTER) * 8 // 3
+    spec = ChunkSpec(predicate, values, [random_packed(rng, 1, narrow * 8, entries),
+                                         random_packed(rng, 3, wide_rows, entries)])
+    if len(spec.stream()) - 2 * HOST_PAGE_LIMIT != WIDE_BYTES_AFTER:
+        raise ValueError("the 3-bit page must run on past the stalled host frame")
+    return spec
+
+
+def case_underrun_early_close(rng, ports):
+    # Every port returns the chunk of underrun_close_chunk between random chunks. On one
+    # port the board stalls the data stream in its second cut-through frame, and the
+    # testbench times the 3-bit page's first result frame from the cut frame's end.
+    stimulus = _helpers()
+    for host in ports:
+        stimulus.sync(rng, host)
+        stimulus.random_traffic(rng, host, 2)
+        stalled = host.port == STALLED_PORT
+        chunk = stimulus.send(rng, host, underrun_close_chunk(rng), random_cuts=False,
+                              underrun=1 if stalled else None)
+        stimulus.random_traffic(rng, host, 2)
+        host.quiet()
+
+        # Read the counters and the abort register once every chunk has returned
+        host.check_register(TX_CUT_SHORT, 0xFFFFFFFF, 1 if stalled else 0)
+        host.check_register(CHUNKS_ABORTED, 0xFFFFFFFF, 1 if stalled else 0)
+        host.check_register(ABORT, 0xFFFFFFFF, ABORT_SEEN | STATUS_UNDERRUN << 16 | chunk if stalled else 0)
+        host.quiet()
+
 def even_sizes(length, frames):
     """Frame sizes that cut length bytes into frames pieces differing by at most one byte."""
     size, extra = divmod(length, frames)
@@ -324,6 +370,7 @@ CASES = {
     "mixed_pages_line_rate": case_mixed_pages_line_rate,
     "cut_through_split_frame": case_cut_through_split_frame,
     "tx_underrun": case_tx_underrun,
+    "underrun_early_close": case_underrun_early_close,
     "chunk_frame_limit": case_chunk_frame_limit,
     "nullable_1bit_full": case_nullable_1bit_full,
     "nullable_strings_full": case_nullable_strings_full,

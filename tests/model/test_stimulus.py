@@ -303,7 +303,33 @@ def test_only_the_stall_case_expects_a_transmit_underrun(written):
         for port, (host, expect) in enumerate(load(written, name)):
             stalls = [line for line in host if line.startswith("G ")]
             underruns = statuses(expect).count(STATUS_UNDERRUN)
-            if name == "tx_underrun" and port == 1:
+            if name in ("tx_underrun", "underrun_early_close") and port == 1:
                 assert len(stalls) == 1 and underruns == 1
             else:
                 assert stalls == [] and underruns == 0, (name, port)
+
+
+def test_early_close_case_stalls_a_long_frame_before_a_3bit_page(written):
+    for port, (host, expect) in enumerate(load(written, "underrun_early_close")):
+        stalls = [line for line in host if line.startswith("G ")]
+        chunk = int(stalls[0].split()[1]) if stalls else None
+        streams = dict(chunk_streams(host))
+        assert (len(stalls) == 1) == (port == 1)
+        if chunk is None:
+            continue
+
+        # The stalled frame is the second cut-through frame, 1,336 page bytes long
+        cuts = [line.split() for line in expect if line.startswith("T ") and int(line.split()[2]) == chunk]
+        assert stalls[0].split()[2] == "1" and len(cuts) == 2
+        assert (cuts[1][3], cuts[1][5]) == ("1", "1336")
+
+        # The 3-bit page starts in that host frame and runs on past it
+        parser = ChunkParser()
+        parser.feed(streams[chunk])
+        narrow, wide = parser.pages[2:]
+        assert (narrow.parameter, wide.parameter) == (1, 3)
+        assert wide.header_start // HOST_PAGE_LIMIT == 1 == narrow.body_end // HOST_PAGE_LIMIT
+        assert wide.body_end > 2 * HOST_PAGE_LIMIT
+
+        # Its rows in that frame give the 8-byte result header and at least 32 bytes more
+        assert (2 * HOST_PAGE_LIMIT - wide.body_start) * 8 // 3 >= 8 * 32
