@@ -80,6 +80,8 @@ CASES = {
     "chunk_frame_limit": ("chunk_frame_limit", 1, NOMINAL, 8000),
     # A stall of port 1's data stream that runs a cut-through frame dry
     "tx_underrun": ("tx_underrun", 1, SPREAD, 5000),
+    # The same stall in a long frame, then a result frame that only an early close sends
+    "underrun_early_close": ("underrun_early_close", 1, SPREAD, 5000),
 
     # Full-length and throughput cases
     "line_rate_1bit_full": ("line_rate_1bit_full", 1, R1, 400000),
@@ -119,6 +121,7 @@ PLUSARGS = {
     "flash_board_reset": ["+flash=board_reset"] + FLASH_TIMES,
     "flash_protection": ["+flash=protection"] + FLASH_TIMES,
     "edge_order_port1": ["+edge_order_port=1", "+ddr_other_order=lane[1]."],
+    "underrun_early_close": ["+underrun_close"],
 }
 
 # Planted faults that the testbench must report: (model case, seed, fault,
@@ -493,7 +496,8 @@ def run_case(name, simulator, image, case_dir, clocks, limit_us, verbose, wall_l
             verdict = f"no verdict, exit code {process.returncode}"
     failures = [line for line in lines if " FAIL" in line]
     details = failures[:12]
-    details += [line for line in lines if line.startswith("port ") and "latency" in line]
+    details += [line for line in lines if line.startswith("port ") and
+                ("latency" in line or "early close" in line)]
     return verdict, elapsed, details, failures, log_path
 
 

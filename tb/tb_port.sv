@@ -194,6 +194,17 @@ module tb_port
   int          underrun_frames = 0;
   int          open_underruns;
 
+  // Early close after the stalled frame (+underrun_close): the next result frame must
+  // start within the bound of Verification, Early close after an underrun
+  localparam real CLOSE_FIXED_NS = 816.0;
+  localparam real CLOSE_BYTE_NS  = 5.0;
+  bit          close_check = 0;
+  bit          close_pending = 0;
+  realtime     close_cut_end;
+  real         close_bound;
+  int          close_rest;
+  real         close_waited = -1.0;
+
   // Host frame end times of the last chunks, for the cut-through frames
   localparam int CHUNK_SLOTS = 4;
   bit          slot_valid [CHUNK_SLOTS];
@@ -820,6 +831,7 @@ module tb_port
     latency_max_abort = 0.0;
 
     quiet = $test$plusargs("quiet");
+    close_check = $test$plusargs("underrun_close");
     start_repeat_ns = 30000.0;
     void'($value$plusargs("start_repeat_ns=%f", start_repeat_ns));
     wait_timeout_ns = 2000000.0;
@@ -1198,7 +1210,37 @@ module tb_port
     if (!(chunk_open && open_matched && line_kind == "X" && line_status == STATUS_UNDERRUN))
       fail($sformatf("cut-through frame of chunk %0d ran dry, but the chunk is not expected to end with status %0d",
                      field16(20), STATUS_UNDERRUN));
+    close_rest = -1;
     pass_cut_short(length);
+
+    // Time the next result frame from this frame's end
+    if (close_check) begin
+      if (close_rest < 0)
+        fail($sformatf("stalled frame of chunk %0d has no T line, so its early close cannot be timed",
+                       stall_chunk));
+      else begin
+        close_pending = 1;
+        close_cut_end = $realtime;
+        close_bound = CLOSE_FIXED_NS + close_rest * CLOSE_BYTE_NS;
+      end
+    end
+  endtask
+
+  // Judge the wait from the stalled frame's end to the start of the next frame other
+  // than a credit frame, which must be a result frame of the same chunk that closed early
+  task automatic close_timing(input logic [7:0] frame_type, input logic [7:0] flags,
+                              input logic [15:0] chunk);
+    close_pending = 0;
+    close_waited = wire_start - close_cut_end;
+    if (frame_type != TYPE_RESULT || flags[FLAG_END] || chunk != stall_chunk)
+      fail($sformatf("frame after the stalled frame of chunk %0d has type 0x%02h, flags 0x%02h and chunk %0d, not an early close of that chunk",
+                     stall_chunk, frame_type, flags, chunk));
+    else if (close_waited > close_bound)
+      fail($sformatf("result frame of chunk %0d starts %0.3f us after the stalled frame's end, above the bound of %0.3f us for %0d unsent page bytes",
+                     chunk, close_waited / 1000.0, close_bound / 1000.0, close_rest));
+    else
+      note($sformatf("result frame of chunk %0d starts %0.3f us after the stalled frame's end, bound %0.3f us for %0d unsent page bytes",
+                     chunk, close_waited / 1000.0, close_bound / 1000.0, close_rest));
   endtask
 
   // Pass over a cut-through frame of the open chunk that ended with the inverted FCS
@@ -1226,6 +1268,7 @@ module tb_port
 
     // Compare the page bytes sent before the cut, and pass over the rest
     sent = length - CUT_HEADER_BYTES;
+    close_rest = cut_length[entry] - sent;
     if (sent >= cut_length[entry])
       fail($sformatf("cut-short frame %0d of chunk %0d carries all %0d page bytes", cut_index + 1,
                      open_chunk, cut_length[entry]));
@@ -1406,6 +1449,7 @@ module tb_port
       fail($sformatf("return frame type 0x%02h", frame_type));
       return;
     end
+    if (close_pending && frame_type != TYPE_CREDIT) close_timing(frame_type, flags, chunk);
     if ((flags & 8'h7C) != 0)
       fail($sformatf("return frame flags 0x%02h", flags));
     if (frame_type != TYPE_CUT && (field16(26) !== 16'd0 || field16(28) !== 16'd0))
@@ -1769,6 +1813,11 @@ module tb_port
                      stall_index + 1, stall_chunk));
     if (underrun_due)
       fail($sformatf("the data stream stall in chunk %0d caused no transmit underrun", stall_chunk));
+    if (close_pending)
+      fail($sformatf("no result frame followed the stalled frame of chunk %0d", stall_chunk));
+    if (close_check && close_waited >= 0.0)
+      $display("port %0d: early close %0.3f us after the stalled frame's end, bound %0.3f us",
+               PORT, close_waited / 1000.0, close_bound / 1000.0);
     $display("port %0d: %0d frames sent, %0d lost on the link, %0d start repeats, %0d returned (%0d result, %0d of them cut-through, %0d credit, %0d cut off, %0d run dry)",
              PORT, frames_sent, frames_dropped_by_host, start_repeats, frames_received,
              result_frames, cut_frames, credit_frames, cut_off_frames, underrun_frames);
