@@ -644,6 +644,11 @@ tx_underrun                        A 1-bit chunk of four full frames, a 2-bit ch
                                    back to back and random chunks, the data stream of port 1
                                    stalled in the 1-bit chunk's second cut-through frame (status
                                    11), then TX_CUT_SHORT, CHUNKS_ABORTED and ABORT read
+underrun_early_close               A chunk of a 1-bit page that fills one host frame and all but   12, 26, 21, 16      spread
+                                   132 bytes of the next, then a 3-bit page over 1.4 more frames,
+                                   between random chunks. Port 1's data stream is stalled in the
+                                   second cut-through frame (1,336 page bytes, status 11), then
+                                   TX_CUT_SHORT, CHUNKS_ABORTED and ABORT read
 latency_after_longest_chunk_full   A 73-byte chunk behind a 4,096-frame chunk of 1-bit or 2-bit    4,099               R1
                                    codes in 1 to 16 pages
 nullable_1bit_full                 Eight chunks of about 96 frames of 1-bit nullable pages, level  770                 R1
@@ -916,6 +921,57 @@ after 110 of its 1,468 page bytes, 0.96 us into the stall, and the four
 chunks behind it on that port are exact. The case fails on each of three bad
 inputs: TX_CUT_SHORT expected 0, the stalled chunk expected with status 0,
 and the ``G`` line removed (run record "Transmit underrun").
+
+Early close after an underrun
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+When a transmit underrun cuts a cut-through frame, the framer lowers its count
+of owed wire time to 20 cycles (Selection encoder and return framer, Return
+frames). The result frame that follows must then close early once it holds 32
+page bytes, and not wait for the wire time of the part of the cut frame that
+never went out. ``underrun_early_close`` checks this. Its stalled frame carries
+1,336 page bytes of a 1-bit page, and the rest of that host frame holds the
+start of a 3-bit page, whose 320 rows give the 8-byte result header and 40
+bytes of bits. The page runs on for 1.4 more host frames, so the result frame
+can close neither on the chunk end nor at 1,484 bytes before the next host frame
+arrives 12.2 us later.
+
+The runner passes ``+underrun_close``, and port 1 then measures the time from
+the stalled frame's end on the wire, where the board releases the data stream,
+to the start of the next frame other than a credit frame. That frame must be a
+result frame of the same chunk without the chunk end flag, and it must start
+within
+
+   B = 0.816 us + (m - s) x 5 ns
+
+where m is the page byte count of the stalled frame's ``T`` line and s the page
+bytes that it sent before the cut. The terms come from the specification:
+
+======================================================  ==============
+Step                                                    Time
+======================================================  ==============
+Rest of the cut frame at 2 bytes a cycle                (m - s) x 5 ns
+Owed wire time left after the pulse, at most 20 cycles  0.2 us
+Gather, encoder and frame close (Latency)               0.5 us
+Start of the result frame in the TX FIFO (Latency)      0.1 us
+From MAC TX to the PHY model's pins                     0.016 us
+======================================================  ==============
+
+The framer writes the rest of the cut frame, which MAC TX drops, before the
+next page's results, and the gather makes 16 rows of 1 or 2 bits a cycle
+(Behind cut-through results). The 20 cycles run down while that rest is
+written, and B adds them all the same, so that it does not depend on when the
+pulse arrives. A framer that still counts the whole cut frame waits instead
+until about 0.8 x (m + 51) cycles after the frame started, which for
+m = 1,336 and an early cut is more than 2 us past B.
+
+On commit bba5ca3 the stalled frame is cut after 126 of its 1,336 page bytes,
+so B is 6.866 us, and the result frame starts 9.195 us after the cut frame's
+end. The case is a listed miss until the framer lowers its count. A copy of
+the framer that only lowers the count to 20 cycles on the pulse gives 6.594
+us, and the case passes with it (run record "Early close after an underrun").
+Every other byte of every port is compared as in ``tx_underrun``, and the case
+takes about 30 s.
 
 Full-length and throughput cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -126,6 +126,8 @@ Not met, each with its reason in the known issues:
   data-sheet figures are assumed (known issue 6).
 - The walk of nullable level records runs below the specification's margin
   of 1.45 for every mix of records (known issue 3).
+- After a transmit underrun the next early close waits for the cut frame's
+  whole wire time, so underrun_early_close is a listed miss (known issue 1).
 
 ## Known issues
 
@@ -138,10 +140,13 @@ Not met, each with its reason in the known issues:
    report that no stall explains, and tx_underrun causes one on purpose. The
    stall runs in Verilator only, and no case stalls a 2-bit page or a
    chunk's first cut-through frame. After an underrun the framer still counts
-   the cut frame's full length as owed wire time, up to about 1,200 cycles
-   (12 us) more than the wire takes, so an early close in the chunk's next
-   result frame can wait that much longer. This follows from the framer's
-   code and was not measured.
+   the cut frame's full length as owed wire time, where the specification
+   lowers the count to 20 cycles, so the chunk's next result frame closes
+   early only once the whole frame's time has run out. underrun_early_close
+   measures it: after a 1,336-byte frame cut at 126 bytes, the next result
+   frame starts 9.195 us after the cut frame's end against a bound of
+   6.866 us, and the case is a listed miss (run record "Early close after an
+   underrun").
 2. **Nullable row loss is fixed.** nullable_no_null and nullable_lane_reset
    lost one 64-row level group in one chunk each, because the selection
    encoder gave up a group that waited for its codes whenever `sel_item`
