@@ -80,6 +80,8 @@ CASES = {
     "chunk_frame_limit": ("chunk_frame_limit", 1, NOMINAL, 8000),
     # A stall of port 1's data stream that runs a cut-through frame dry
     "tx_underrun": ("tx_underrun", 1, SPREAD, 5000),
+    # The same stall in a long frame, then a result frame that only an early close sends
+    "underrun_early_close": ("underrun_early_close", 1, SPREAD, 5000),
 
     # Full-length and throughput cases
     "line_rate_1bit_full": ("line_rate_1bit_full", 1, R1, 400000),
@@ -103,6 +105,10 @@ CASES = {
 # Listed misses: cases that fail for a known reason in the design. Each one still runs and
 # is reported as a miss, and one that passes fails the suite until it leaves this list.
 LISTED_MISSES = {
+    # The framer keeps the whole stalled frame in its count of owed wire time after the
+    # underrun, so the next result frame starts 9.195 us after the cut frame's end against
+    # a bound of 6.866 us (commit bba5ca3). A copy of the framer that lowers it to 20 cycles gives 6.594 us.
+    "underrun_early_close": "framer does not lower its owed wire time on a transmit underrun",
 }
 
 # Cases whose log must also pass scripts/throughput_check.py, with its options
@@ -119,6 +125,7 @@ PLUSARGS = {
     "flash_board_reset": ["+flash=board_reset"] + FLASH_TIMES,
     "flash_protection": ["+flash=protection"] + FLASH_TIMES,
     "edge_order_port1": ["+edge_order_port=1", "+ddr_other_order=lane[1]."],
+    "underrun_early_close": ["+underrun_close"],
 }
 
 # Planted faults that the testbench must report: (model case, seed, fault,
@@ -493,7 +500,8 @@ def run_case(name, simulator, image, case_dir, clocks, limit_us, verbose, wall_l
             verdict = f"no verdict, exit code {process.returncode}"
     failures = [line for line in lines if " FAIL" in line]
     details = failures[:12]
-    details += [line for line in lines if line.startswith("port ") and "latency" in line]
+    details += [line for line in lines if line.startswith("port ") and
+                ("latency" in line or "early close" in line)]
     return verdict, elapsed, details, failures, log_path
 
 
