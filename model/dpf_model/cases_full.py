@@ -2,16 +2,22 @@
 
 from .constants import (BOUND_ABSENT, BOUND_INCLUSIVE, HOST_PAGE_LIMIT,
                         KIND_INT8, KIND_INT16, KIND_STRING, MAX_CHUNK_FRAMES,
-                        STATUS_UNDERRUN)
+                        NULLABLE_HEADER_BYTES, STATUS_UNDERRUN)
 from .generator import (ChunkSpec, full_length_strings, long_in, long_like,
-                        random_dictionary, random_nullable,
-                        random_nullable_predicate, random_packed, random_runs,
-                        truth_table)
+                        random_codes, random_dictionary, random_levels,
+                        random_nullable, random_nullable_predicate,
+                        random_packed, random_runs, truth_table)
 from .host import cut_stream
-from .pages import LevelRun, NullablePage, dictionary_page, predicate_page
+from .pages import (LevelGroup, LevelRun, NullablePage, dictionary_page,
+                    predicate_page)
 from .predicate import IsNullTerm, Predicate, RangeTerm, null_result_allowed
 
 PAGE_HEADER_BYTES = 12
+
+# Body bytes of the value run that fills a nullable page exactly: 64 to 4,088
+# rows, whose level and result varints both take 2 bytes
+FILL_LEAST = 10
+FILL_MOST = 513
 
 # Port registers that the underrun case reads, and the port that it stalls
 ABORT = 0x03
@@ -124,6 +130,80 @@ def case_latency_after_long_line_rate(rng, ports):
 
 def case_latency_after_long_line_rate_2bit(rng, ports):
     _short_behind_long(rng, ports, 4, 2)
+
+
+def _value_run(rng, rows):
+    return LevelRun(1, rows, random_codes(rng, rows, 2))
+
+
+def _null_group():
+    return LevelGroup([0] * 64)
+
+
+def _wire_record(rng):
+    """A record of 1-bit codes whose result record is exactly as long: a value
+    run of 64 to 2,048 rows, or, three times as often, a 64-row group of NULL rows."""
+    if rng.random() < 0.25:
+        return _value_run(rng, rng.randint(64, 2048))
+    return _null_group()
+
+
+def _half_null_group(rng):
+    levels = random_levels(rng, 64, 0.5)
+    return LevelGroup(levels, random_codes(rng, sum(levels), 2))
+
+
+def exact_nullable_page(rng, draw, body_bytes):
+    """A nullable page of 1-bit codes whose body is exactly body_bytes long.
+    Records come from draw, after a value run at the front that takes up the
+    rest, so that the page's last bytes keep the drawn mix."""
+    page = NullablePage(1, [])
+    records = []
+    left = body_bytes
+    while left > FILL_MOST:
+        record = draw(rng)
+        size = len(page.record_bytes(record))
+        if left - size >= FILL_LEAST:
+            records.append(record)
+            left -= size
+    if left < FILL_LEAST:
+        raise ValueError(f"a body of {body_bytes} bytes is too short to fill")
+    page.records = [_value_run(rng, 8 * (left - 2))] + records
+    if len(page.body()) != body_bytes:
+        raise ValueError("the filled page body misses its length")
+    return page
+
+
+def nullable_line_rate_chunk(rng, draw, frames):
+    """A chunk of one nullable 1-bit page that fills exactly the given number of full frames."""
+    values = random_dictionary(rng, KIND_INT8, 2)
+    predicate = random_nullable_predicate(rng, KIND_INT8, values, terms=2)
+    head = len(predicate_page(predicate)) + len(dictionary_page(KIND_INT8, values))
+    body = frames * HOST_PAGE_LIMIT - head - NULLABLE_HEADER_BYTES
+    return ChunkSpec(predicate, values, [exact_nullable_page(rng, draw, body)])
+
+
+def _short_behind_nullable(rng, ports, draw, frames=(12, 24, 40, 80)):
+    # One nullable line-rate chunk a port, then a 73-byte chunk
+    stimulus = _helpers()
+    for host in ports:
+        stimulus.sync(rng, host)
+        stimulus.send(rng, host, nullable_line_rate_chunk(rng, draw, frames[host.port]),
+                      random_cuts=False)
+        stimulus.send(rng, host, filled_chunk(rng, KIND_INT8, 4, 2, 0.05), random_cuts=False)
+        host.quiet()
+
+
+def case_latency_after_long_line_rate_nullable(rng, ports):
+    _short_behind_nullable(rng, ports, _wire_record)
+
+
+def case_latency_after_long_line_rate_nullable_groups(rng, ports):
+    _short_behind_nullable(rng, ports, _half_null_group)
+
+
+def case_latency_after_long_nullable_full(rng, ports):
+    _short_behind_nullable(rng, ports, _wire_record, (100, 200, 300, 400))
 
 
 def longest_chunk(rng, width, pages):
@@ -320,7 +400,11 @@ CASES = {
     "latency_after_line_rate": case_latency_after_line_rate,
     "latency_after_long_line_rate": case_latency_after_long_line_rate,
     "latency_after_long_line_rate_2bit": case_latency_after_long_line_rate_2bit,
+    "latency_after_long_line_rate_nullable": case_latency_after_long_line_rate_nullable,
+    "latency_after_long_line_rate_nullable_groups":
+        case_latency_after_long_line_rate_nullable_groups,
     "latency_after_longest_chunk_full": case_latency_after_longest_chunk_full,
+    "latency_after_long_nullable_full": case_latency_after_long_nullable_full,
     "mixed_pages_line_rate": case_mixed_pages_line_rate,
     "cut_through_split_frame": case_cut_through_split_frame,
     "tx_underrun": case_tx_underrun,

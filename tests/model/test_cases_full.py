@@ -5,8 +5,12 @@ from collections import Counter
 
 import pytest
 
+from dpf_model import varint
 from dpf_model.cases_full import SHORT_CHUNKS
-from dpf_model.constants import HOST_PAGE_LIMIT, KIND_STRING, MAX_IN_STRINGS, MAX_PATTERN, MAX_STRING
+from dpf_model.chunk import ChunkParser
+from dpf_model.constants import (HOST_PAGE_LIMIT, KIND_STRING, MAX_IN_STRINGS, MAX_PATTERN,
+                                 MAX_STRING, PAGE_NULLABLE_PACKED, RESULT_HEADER_BYTES,
+                                 TRAILER_BYTES)
 from dpf_model.generator import full_length_strings, long_in, long_like, truth_table
 from dpf_model.like import match, parse_pattern
 from dpf_model.predicate import InTerm, LikeTerm, decode_predicate
@@ -15,6 +19,12 @@ from dpf_model.stimulus import CASES, _full_string_predicate, build_case, write_
 from dpf_model.values import compare
 
 FULL_SHARE = 0.5
+
+# Page bytes a core cycle that a port delivers at line rate (specification, Rates and margins)
+LINE_RATE = 1.206
+NULLABLE_LATENCY_CASES = ["latency_after_long_line_rate_nullable",
+                          "latency_after_long_line_rate_nullable_groups"]
+LONG_FRAMES = (12, 24, 40, 80)
 
 
 @pytest.fixture(scope="module")
@@ -127,3 +137,65 @@ def test_short_chunks_have_one_shape_per_port(tmp_path):
 def test_full_cases_build_quickly_enough_to_inspect():
     ports = build_case("throughput_short_chunks", 2)
     assert all(host.frames_sent > 0 for host in ports)
+
+
+def walk_records(body):
+    """(bytes, walk cycles, rows, result bytes) of every record of a nullable
+    1-bit page body, by the unpacker's steps (specification, Unpacker)."""
+    records = []
+    position = 0
+    while position < len(body):
+        start = position
+        head, position = varint.decode(body, position)
+        if head & 1:
+            rows = head >> 1
+            levels = int.from_bytes(body[position:position + (rows + 7) // 8], "little")
+            position += (rows + 7) // 8
+            present = bin(levels).count("1")
+            cycles = 2 + -(-rows // 16) + -(-present // 16)
+            result = len(varint.encode(rows << 1 | 1)) + (rows + 7) // 8
+        else:
+            rows = head >> 2
+            present = rows if head >> 1 & 1 else 0
+            cycles = 3 + -(-rows // 16) if present else 1
+            result = len(varint.encode(rows << 1 | 1)) + (rows + 7) // 8 if present else None
+        position += (present + 7) // 8
+        records.append((position - start, cycles, rows, result))
+    if position != len(body):
+        raise ValueError("records run past the page body")
+    return records
+
+
+@pytest.mark.parametrize("name", NULLABLE_LATENCY_CASES)
+def test_nullable_latency_chunks_fill_their_frames_at_line_rate(tmp_path, name):
+    write_case(name, 1, str(tmp_path), report=lambda line: None)
+    for port, frames in enumerate(LONG_FRAMES):
+        host, expect = read_case(str(tmp_path), port)
+        (_, long_stream), (_, short_stream) = chunk_streams(host)
+        assert len(long_stream) == frames * HOST_PAGE_LIMIT
+        assert len(short_stream) == 73
+
+        # One nullable page of 1-bit codes, no result in a cut-through frame
+        parser = ChunkParser()
+        assert not parser.feed(long_stream) and not parser.finish()
+        (page,) = parser.pages[2:]
+        assert (page.page_type, page.parameter) == (PAGE_NULLABLE_PACKED, 1)
+        lines = [line for line in expect if line[0] in "XT"]
+        assert lines[0][0] == "X" and lines[1][0] == "X", lines[:2]
+
+        # Every record walks faster than the line rate
+        records = walk_records(long_stream[page.body_start:page.body_end])
+        slowest = min(size / cycles for size, cycles, _, _ in records)
+        total = sum(size for size, _, _, _ in records) / sum(cycles for _, cycles, _, _ in records)
+        print(f"{name} port {port}: {len(records)} records, walk {total:.3f} bytes a cycle, "
+              f"slowest record {slowest:.3f}")
+        assert slowest > LINE_RATE
+
+        # Results as long as their records where the case wants the wire full
+        result = bytes.fromhex(lines[0].split()[6])
+        body = len(result) - RESULT_HEADER_BYTES - TRAILER_BYTES
+        assert body == sum(answer or 0 for _, _, _, answer in records)
+        if name == "latency_after_long_line_rate_nullable":
+            assert body == page.body_length
+        else:
+            assert body < 0.8 * page.body_length
