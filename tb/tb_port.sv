@@ -55,6 +55,7 @@ module tb_port
   real    rx_ppm;
   real    rx_half;
   bit     quiet;
+  bit     frame_trace;
   real    start_repeat_ns;
   real    wait_timeout_ns;
 
@@ -820,6 +821,7 @@ module tb_port
     latency_max_abort = 0.0;
 
     quiet = $test$plusargs("quiet");
+    frame_trace = $test$plusargs("frame_trace");
     start_repeat_ns = 30000.0;
     void'($value$plusargs("start_repeat_ns=%f", start_repeat_ns));
     wait_timeout_ns = 2000000.0;
@@ -1271,6 +1273,12 @@ module tb_port
     follow_core_reset();
     tx_any++;
     tx_last_end = $realtime;
+
+    // Trace every return frame on the wire, for the latency derivations
+    if (frame_trace && wire_length > 8 + 26)
+      $display("port %0d: return frame type 0x%02h, %0d page bytes, %0d wire bytes, %0.3f to %0.3f us%s",
+               PORT, wire_bytes[8 + 15], {wire_bytes[8 + 24], wire_bytes[8 + 25]}, wire_length,
+               wire_start / 1000.0, $realtime / 1000.0, wire_back_to_back ? ", back to back" : "");
 
     // Measure the longest run of frames sent at the minimum gap, during which the
     // transmit side always had its next frame waiting
