@@ -13,9 +13,12 @@ from throughput_check import check_port, parse_log  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LOGS = os.path.join(ROOT, "build", "testbench", "logs")
 CASES = ["line_rate_1bit_full", "string_dictionary_full", "narrow_pages_full",
-         "latency_after_longest_chunk_full", "nullable_1bit_full", "nullable_strings_full",
+         "latency_after_longest_chunk_full", "latency_after_long_nullable_full",
+         "nullable_1bit_full", "nullable_strings_full",
          "throughput_early_third", "throughput_short_chunks", "latency_after_line_rate",
-         "latency_after_long_line_rate", "latency_after_long_line_rate_2bit", "mixed_pages_line_rate"]
+         "latency_after_long_line_rate", "latency_after_long_line_rate_2bit",
+         "latency_after_long_line_rate_nullable", "latency_after_long_line_rate_nullable_groups",
+         "mixed_pages_line_rate"]
 THROUGHPUT = {"throughput_early_third": ["--single-stall"], "throughput_short_chunks": []}
 BEGIN = "<!-- Tables written by scripts/full_runs_record.py from the run logs; do not edit by hand -->"
 END = "<!-- End of the written tables -->"

@@ -90,7 +90,11 @@ CASES = {
     "latency_after_line_rate": ("latency_after_line_rate", 1, NOMINAL, 2000),
     "latency_after_long_line_rate": ("latency_after_long_line_rate", 1, NOMINAL, 3000),
     "latency_after_long_line_rate_2bit": ("latency_after_long_line_rate_2bit", 1, R1, 3000),
+    "latency_after_long_line_rate_nullable": ("latency_after_long_line_rate_nullable", 1, R1, 3000),
+    "latency_after_long_line_rate_nullable_groups": ("latency_after_long_line_rate_nullable_groups",
+                                                     1, R1, 3000),
     "latency_after_longest_chunk_full": ("latency_after_longest_chunk_full", 1, R1, 80000),
+    "latency_after_long_nullable_full": ("latency_after_long_nullable_full", 1, R1, 8000),
     "nullable_1bit_full": ("nullable_1bit_full", 1, R1, 40000),
     "nullable_strings_full": ("nullable_strings_full", 1, NOMINAL, 100000),
 
