@@ -109,10 +109,11 @@ CASES = {
 # Listed misses: cases that fail for a known reason in the design. Each one still runs and
 # is reported as a miss, and one that passes fails the suite until it leaves this list.
 LISTED_MISSES = {
-    # The framer keeps the whole stalled frame in its count of owed wire time after the
-    # underrun, so the next result frame starts 9.195 us after the cut frame's end against
-    # a bound of 6.866 us (commit bba5ca3). A copy of the framer that lowers it to 20 cycles gives 6.594 us.
-    "underrun_early_close": "framer does not lower its owed wire time on a transmit underrun",
+    # Nullable pages are store-and-forward: a 73-byte chunk behind 24 to 400 line-rate
+    # frames of one nullable 1-bit page, whose results are as long as its input, leaves
+    # 20.736 to 24.635 us after its last frame (run record "Nullable latency")
+    "latency_after_long_line_rate_nullable": "nullable pages are store-and-forward",
+    "latency_after_long_nullable_full": "nullable pages are store-and-forward",
 }
 
 # Cases whose log must also pass scripts/throughput_check.py, with its options
