@@ -269,9 +269,31 @@ so chunk n + 1's frame starts 11.0 us after T, and 1-bit pages are the worst
 case. The bound
 covers host frames of 1 and 2-bit pages. A host frame that also holds other
 pages sends their results in result frames between its cut-through frames, and
-those wait as in release 1.0. Nullable pages are store-and-forward in this
-release (Rates and margins, Chunk frame limit), so a short chunk behind a long
-line-rate chunk of nullable 1-bit pages still waits up to 23.7 us.
+those wait as in release 1.0.
+
+Nullable pages are store-and-forward in this release (Rates and margins,
+Chunk frame limit), and the bound above does not cover them. Their wait
+depends on how long their results are. A 73-byte chunk behind one nullable
+page of 1-bit codes at line rate, under the R1 clocks, measures (run record
+"Nullable latency", one model seed a case):
+
+==============  =========================  ==========================
+Long chunk      Results as long as input   Level groups at half NULL
+==============  =========================  ==========================
+12 frames       19.004 us                  11.171 us
+24 frames       20.736 us                  11.151 us
+40 frames       24.102 us                  11.789 us
+80 frames       23.414 us                  11.733 us
+100-400 frames  24.133 to 24.635 us        not measured
+==============  =========================  ==========================
+
+Results as long as their input, which value runs and 64-row NULL groups of
+1-bit codes give, miss 20 us from 24 frames on. The result frames closed
+early at the chunk's start carry 54 byte times of overhead each, which the
+wire wins back only at its margin over the input's rate, and at the chunk's
+end one full result frame is on the wire and another waits for it. The
+figure stops growing once the result frames are full. Level groups at half
+NULL return less than they take in, and their results catch up.
 
 Throughput limit
 ----------------

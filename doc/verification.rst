@@ -604,59 +604,65 @@ The frame counts are those of seed 1, per port 0 to 3. The clock offsets are
 what each case is written for. The latency cases use R1, as the design
 review's finding V1 asks.
 
-=================================  ==============================================================  ==================  ========
-Case                               Contents                                                        Frames per port     Clocks
-=================================  ==============================================================  ==================  ========
-nullable_widths                    0x05 and 0x06 pages at widths 1 to 16 with N = 2^(w-1) + 1,     7, 7, 13, 125       spread
-                                   mixed level groups and runs, IS NULL predicates
-nullable_all_null                  All-NULL pages as one run, several runs and groups, under IS    5, 5, 5, 5          spread
-                                   NULL, IS NOT NULL, IS NULL OR, IS NULL AND and an always-true
-                                   comparison
-nullable_no_null                   Nullable pages whose every level is 1, as runs and groups       7, 6, 15, 15        spread
-nullable_alternating_runs          64-row groups of alternating levels whose 32 codes are one      65, 27, 100, 14     0
-                                   code run, at N up to 65,536, in full frames
-nullable_boundaries                NULL runs and groups at page ends and starts, frames cut every  28, 30, 30, 29      spread
-                                   1 to 200 bytes inside headers and records
-is_null_predicates                 IS NULL, IS NOT NULL, IS NULL OR, IS NULL AND and an            12, 14, 12, 14      0
-                                   always-true comparison (NULL must not qualify)
-null_flag_violations               Six NULL-result violations (status 3), each followed by a good  36, 23, 37, 23      0
-                                   chunk
-nullable_alternating_chunks        Nullable chunks with NULL result 1 and 0 and non-nullable       34, 42, 52, 29      0
-                                   chunks alternating back to back across the buffer swap
-nullable_code_range                A code at or above N in the last record of a 0x05 and a 0x06    18, 20, 18, 23      0
-                                   page (status 6), each followed at once by a good chunk
-nullable_malformed                 Every malformed nullable form (status 3): counts, body fill,    14, 14, 17, 18      0
-                                   groups of 0 and 65 rows, runs of 0 rows, code runs that miss
-                                   the non-null rows, bad parameters
-nullable_lane_reset                Lane reset of port 0 inside the second of two nullable chunks   12, 8, 11, 8        spread
-                                   in flight, then a new epoch
-latency_after_long_line_rate_2bit  A 73-byte chunk behind 12, 24, 40 and 80 line-rate frames of    15, 27, 43, 83      R1
-                                   2-bit codes
-mixed_pages_line_rate              1-bit, 2-bit, 16-bit and run pages meeting inside full host     127, 145, 147, 144  R1
-                                   frames, N = 40,000, port 0 with a 4,000-row 1-bit page before
-                                   a 16-bit page, then a 73-byte chunk
-cut_through_split_frame            Host frames holding a 1 or 2-bit page, a 9-bit or run page and  8, 10, 11, 7        0
-                                   another 1 or 2-bit page, so that one host frame makes several
-                                   cut-through frames
-chunk_frame_limit                  Chunks of 4,096 minimum-size frames (good) and of 4,097 or      4,099 to 4,101      0
-                                   4,098 (status 3), each followed by a good chunk
-tx_underrun                        A 1-bit chunk of four full frames, a 2-bit chunk of two sent    23, 42, 14, 33      spread
-                                   back to back and random chunks, the data stream of port 1
-                                   stalled in the 1-bit chunk's second cut-through frame (status
-                                   11), then TX_CUT_SHORT, CHUNKS_ABORTED and ABORT read
-underrun_early_close               A chunk of a 1-bit page that fills one host frame and all but   12, 26, 21, 16      spread
-                                   132 bytes of the next, then a 3-bit page over 1.4 more frames,
-                                   between random chunks. Port 1's data stream is stalled in the
-                                   second cut-through frame (1,336 page bytes, status 11), then
-                                   TX_CUT_SHORT, CHUNKS_ABORTED and ABORT read
-latency_after_longest_chunk_full   A 73-byte chunk behind a 4,096-frame chunk of 1-bit or 2-bit    4,099               R1
-                                   codes in 1 to 16 pages
-nullable_1bit_full                 Eight chunks of about 96 frames of 1-bit nullable pages, level  770                 R1
-                                   groups at half NULL, N = 2, 3, 1,000 and 65,536
-nullable_strings_full              Two chunks of 65,536 strings of up to 64 bytes (51% at 64),     about 4,460         0
-                                   with LIKE, IN and IS NULL terms and long NULL runs in 16-bit,
-                                   1-bit and run pages
-=================================  ==============================================================  ==================  ========
+=============================================  ==============================================================  ==================  ========
+Case                                           Contents                                                        Frames per port     Clocks
+=============================================  ==============================================================  ==================  ========
+nullable_widths                                0x05 and 0x06 pages at widths 1 to 16 with N = 2^(w-1) + 1,     7, 7, 13, 125       spread
+                                               mixed level groups and runs, IS NULL predicates
+nullable_all_null                              All-NULL pages as one run, several runs and groups, under IS    5, 5, 5, 5          spread
+                                               NULL, IS NOT NULL, IS NULL OR, IS NULL AND and an always-true
+                                               comparison
+nullable_no_null                               Nullable pages whose every level is 1, as runs and groups       7, 6, 15, 15        spread
+nullable_alternating_runs                      64-row groups of alternating levels whose 32 codes are one      65, 27, 100, 14     0
+                                               code run, at N up to 65,536, in full frames
+nullable_boundaries                            NULL runs and groups at page ends and starts, frames cut every  28, 30, 30, 29      spread
+                                               1 to 200 bytes inside headers and records
+is_null_predicates                             IS NULL, IS NOT NULL, IS NULL OR, IS NULL AND and an            12, 14, 12, 14      0
+                                               always-true comparison (NULL must not qualify)
+null_flag_violations                           Six NULL-result violations (status 3), each followed by a good  36, 23, 37, 23      0
+                                               chunk
+nullable_alternating_chunks                    Nullable chunks with NULL result 1 and 0 and non-nullable       34, 42, 52, 29      0
+                                               chunks alternating back to back across the buffer swap
+nullable_code_range                            A code at or above N in the last record of a 0x05 and a 0x06    18, 20, 18, 23      0
+                                               page (status 6), each followed at once by a good chunk
+nullable_malformed                             Every malformed nullable form (status 3): counts, body fill,    14, 14, 17, 18      0
+                                               groups of 0 and 65 rows, runs of 0 rows, code runs that miss
+                                               the non-null rows, bad parameters
+nullable_lane_reset                            Lane reset of port 0 inside the second of two nullable chunks   12, 8, 11, 8        spread
+                                               in flight, then a new epoch
+latency_after_long_line_rate_2bit              A 73-byte chunk behind 12, 24, 40 and 80 line-rate frames of    15, 27, 43, 83      R1
+                                               2-bit codes
+latency_after_long_line_rate_nullable          A 73-byte chunk behind 12, 24, 40 and 80 line-rate frames of    15, 27, 43, 83      R1
+                                               one nullable 1-bit page of value runs and NULL groups, whose
+                                               results are as long as the page
+latency_after_long_line_rate_nullable_groups   As above, with 64-row level groups at about half NULL           15, 27, 43, 83      R1
+mixed_pages_line_rate                          1-bit, 2-bit, 16-bit and run pages meeting inside full host     127, 145, 147, 144  R1
+                                               frames, N = 40,000, port 0 with a 4,000-row 1-bit page before
+                                               a 16-bit page, then a 73-byte chunk
+cut_through_split_frame                        Host frames holding a 1 or 2-bit page, a 9-bit or run page and  8, 10, 11, 7        0
+                                               another 1 or 2-bit page, so that one host frame makes several
+                                               cut-through frames
+chunk_frame_limit                              Chunks of 4,096 minimum-size frames (good) and of 4,097 or      4,099 to 4,101      0
+                                               4,098 (status 3), each followed by a good chunk
+tx_underrun                                    A 1-bit chunk of four full frames, a 2-bit chunk of two sent    23, 42, 14, 33      spread
+                                               back to back and random chunks, the data stream of port 1
+                                               stalled in the 1-bit chunk's second cut-through frame (status
+                                               11), then TX_CUT_SHORT, CHUNKS_ABORTED and ABORT read
+underrun_early_close                           A chunk of a 1-bit page that fills one host frame and all but   12, 26, 21, 16      spread
+                                               132 bytes of the next, then a 3-bit page over 1.4 more frames,
+                                               between random chunks. Port 1's data stream is stalled in the
+                                               second cut-through frame (1,336 page bytes, status 11), then
+                                               TX_CUT_SHORT, CHUNKS_ABORTED and ABORT read
+latency_after_longest_chunk_full               A 73-byte chunk behind a 4,096-frame chunk of 1-bit or 2-bit    4,099               R1
+                                               codes in 1 to 16 pages
+latency_after_long_nullable_full               As latency_after_long_line_rate_nullable, behind 100, 200,      103, 203, 303, 403  R1
+                                               300 and 400 frames
+nullable_1bit_full                             Eight chunks of about 96 frames of 1-bit nullable pages, level  770                 R1
+                                               groups at half NULL, N = 2, 3, 1,000 and 65,536
+nullable_strings_full                          Two chunks of 65,536 strings of up to 64 bytes (51% at 64),     about 4,460         0
+                                               with LIKE, IN and IS NULL terms and long NULL runs in 16-bit,
+                                               1-bit and run pages
+=============================================  ==============================================================  ==================  ========
 
 ``nullable_1bit_full`` takes about four minutes to write,
 ``nullable_strings_full`` about two and a half and
@@ -965,13 +971,32 @@ pulse arrives. A framer that still counts the whole cut frame waits instead
 until about 0.8 x (m + 51) cycles after the frame started, which for
 m = 1,336 and an early cut is more than 2 us past B.
 
-On commit bba5ca3 the stalled frame is cut after 126 of its 1,336 page bytes,
-so B is 6.866 us, and the result frame starts 9.195 us after the cut frame's
-end. The case is a listed miss until the framer lowers its count. A copy of
-the framer that only lowers the count to 20 cycles on the pulse gives 6.594
-us, and the case passes with it (run record "Early close after an underrun").
-Every other byte of every port is compared as in ``tx_underrun``, and the case
-takes about 30 s.
+The stalled frame is cut after 126 of its 1,336 page bytes, so B is 6.866 us.
+On the framer of commit ceaeee7, which kept the whole frame in its count, the
+result frame started 9.195 us after the cut frame's end and the case failed.
+On the framer of commit f87ca8d, which lowers the count, it starts 6.594 us
+after, and the case passes and is not a listed miss (run record "Early close
+after an underrun"). Every other byte of every port is compared as in
+``tx_underrun``, and the case takes about 30 s alone.
+
+Nullable latency
+^^^^^^^^^^^^^^^^
+
+``latency_after_long_line_rate_nullable``,
+``latency_after_long_line_rate_nullable_groups`` and
+``latency_after_long_nullable_full`` put a 73-byte chunk behind one nullable
+page of 1-bit codes that fills 12 to 400 host frames exactly, sent at line
+rate under R1. Each port checks every byte against the model and the 20 us
+limit of every chunk, as in every case. The model's test
+``test_nullable_latency_chunks_fill_their_frames_at_line_rate`` checks that
+each long chunk fills its frames, has no cut-through result and is walked
+above line rate record by record, and that its results are exactly as long as
+the page in the first case and under 80% of it in the second. Nullable pages
+are store-and-forward, and the first and third cases miss 20 us at 20.736 to
+24.635 us from 24 frames on; both are listed misses. The second passes at
+11.151 to 11.789 us (specification, Latency; run record "Nullable
+latency"). ``+frame_trace`` prints every return frame's type, page bytes,
+wire bytes and wire times, from which the record takes the cause apart.
 
 Full-length and throughput cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

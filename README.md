@@ -120,9 +120,10 @@ Met in version 1.1:
 
 Not met, each with its reason in the known issues:
 - Nullable records of 1 or 2 bytes run below line rate (known issue 3), and
-  nullable pages are store-and-forward, so a short chunk behind a long
-  line-rate chunk of nullable 1-bit pages can wait up to 23.7 us against the
-  20 us limit (known issue 4). No case measures that wait.
+  nullable pages are store-and-forward, so a 73-byte chunk behind 24 to 400
+  line-rate frames of one nullable 1-bit page whose results are as long as
+  its input waits 20.736 to 24.635 us against the 20 us limit. Its two
+  cases are listed misses (known issue 4).
 - The RGMII receive, flash and SPI budgets need three figures that no tool
   gives, so every I/O budget stage fails 11 of its 38 checks, and the
   data-sheet figures are assumed (known issue 6).
@@ -143,8 +144,12 @@ Not met, each with its reason in the known issues:
    its count of owed wire time to 20 cycles. In the return path unit
    testbench the result frame behind a cut frame of 1,408 page bytes starts
    19 cycles after the cut frame's last word, where the old framer took 212
-   (run record "Owed wire time after an underrun"). The top-level case
-   tx_underrun passes on this change, and the CI suite was not rerun.
+   (run record "Owed wire time after an underrun"). At the top level,
+   underrun_early_close times the first result frame after a cut frame of
+   1,336 page bytes against its bound: it starts 6.594 us after the cut
+   frame's end against 6.866 us, where the old framer took 9.195 us (run
+   record "Early close after an underrun"). tx_underrun passes on this
+   change too.
 2. **Nullable row loss is fixed.** nullable_no_null and nullable_lane_reset
    lost one 64-row level group in one chunk each, because the selection
    encoder gave up a group that waited for its codes whenever `sel_item`
@@ -183,10 +188,18 @@ Not met, each with its reason in the known issues:
    cut-through frame's length must be known when it opens, and the length
    of a nullable result page depends on its level records, which only the
    unpacker walks, and on which neighbouring result runs merge (Filter
-   framing, Result pages). So a short chunk behind a long
-   line-rate chunk of nullable 1-bit pages can wait up to 23.7 us
-   (specification, Latency), and their results build a queue at the 200 ppm
-   of drift over a chunk of up to 4,096 frames. A result form whose length
+   framing, Result pages). Three cases measure the wait under the R1
+   clocks (run record "Nullable latency", one model seed each). Behind one
+   nullable 1-bit page whose results are as long as its input, a 73-byte
+   chunk waits 19.004 us after 12 frames and 20.736 to 24.635 us after 24
+   to 400 frames, so latency_after_long_line_rate_nullable and
+   latency_after_long_nullable_full are listed misses. Behind level groups
+   at half NULL it waits at most 11.789 us and passes. The result frames
+   closed early at the chunk's start add frame overhead that results as
+   long as their input win back only at the wire's small margin, and at the
+   chunk's end one full result frame waits behind another. The figure stops
+   growing once the frames are full; a chunk of the 4,096 frames that the
+   specification allows was not run with nullable pages. A result form whose length
    follows from the input alone, such as one result bit in place of each
    code bit and zero bits elsewhere, would fix the length when the frame
    opens. Such a frame can still leave no faster than the level walk makes

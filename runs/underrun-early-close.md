@@ -65,10 +65,19 @@ frame takes 6.05 us at 2 bytes a cycle. The lowered count closes more frames
 early, five more on port 1. The case takes 25 to 31 s of wall time.
 tx_underrun still passes with the new testbench (42 s).
 
-## Not checked
+## On the design's fixed framer
 
-- The design's own change to the framer was not run. The copy above is the
-  only run with the count lowered.
+The framer of commit f87ca8d lowers the count on the pulse (run record "Owed
+wire time after an underrun"). `scripts/run_tb.py underrun_early_close` on the
+merged tree of c3f8ab4's parent, Verilator, model seed 1:
+
+    port 1: early close 6.594 us after the stalled frame's end, bound 6.866 us
+
+The runner reported "listed miss now passes", and the case was then taken off
+the listed misses in c3f8ab4. Every byte of every port matched the model. The
+run took 123 s beside four other simulations.
+
+## Not checked
 - One seed and one cut point. The fixed term of B reuses the worst-case steps
   of the specification's Latency table and was not measured for this page.
 - The specification's hazard of a frame cut at its last word and followed at
