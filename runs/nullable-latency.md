@@ -77,7 +77,14 @@ figure stays between 24.1 and 24.7 us from 40 to 400 frames. Half-NULL
 groups return less than they take in, so their results catch up and the short
 chunk waits 11.2 to 11.8 us.
 
-A cut-through frame would remove the store-and-forward step and the full
+The model's test puts the walk of these pages at 1.88 bytes a cycle (1.38 for
+the slowest record), so the last host frame's 1,468 page bytes take about
+7.8 us to walk after it is committed, and the last result frame (1,196 page
+bytes) was complete about 7 us before the wire took it. Without the queue it
+would still leave only when complete and take up to 12.3 us on the wire as a
+full frame, so by the same steps a store-and-forward frame behind such a page
+can make the short chunk wait about 8 + 12.3 = 20.3 us. This is derived from
+the steps, not measured. A cut-through frame would remove the store-and-forward step and the full
 frame waiting behind it, but the length of a nullable result page is known
 only after its level records are walked (README, known issues).
 
