@@ -283,3 +283,9 @@ Not met, each with its reason in the known issues:
     testbench's cases and in the framer and return-path testbench set-ups.
     The unpacker and the selection encoder each build the same 16-entry
     thermometer mask in a function of their own.
+17. **Testbench folder.** `scripts/run_tb.py` and `scripts/full_runs_record.py`
+    write and read the top-level testbench's files under the checkout's own
+    `build/testbench`, whatever `BUILD` names, so `make release BUILD=DIR`
+    leaves those runs in the checkout and not in DIR. The planted-bug check
+    runs each mutant in a copy of the tree and relies on each copy having a
+    folder of its own, so this was left as it is.
