@@ -9,7 +9,7 @@ S5 from the line-rate arithmetic redone for the specification, row S6 from
 model checking of the chunk and credit protocol, and rows T1 to T18 from the
 flash controller, the reset and full-length tests and timing closure, each
 found with a failing case in a test or a run. Rows V1 to V5 come from the
-review of the release 1.1 change, and rows U1 to U12 from release 1.0's
+review of the release 1.1 change, and rows U1 to U13 from release 1.0's
 findings and the release 1.1 work, each with its failing case.
 
 .. list-table::
@@ -446,3 +446,14 @@ findings and the release 1.1 work, each with its failing case.
        while their valid is low, and fails on a consumer broken to act on it
        (run record "Idle stream data"). The return path testbench's case of a
        group whose codes come late beside a stale aborted chunk end.
+   * - U13
+     - After a transmit underrun cut a cut-through frame, the framer still
+       counted the frame's whole wire time as owed, up to about 1,200 cycles,
+       so the next result frame closed early only once that time had run
+       out, 9.195 us after the cut frame's end against a bound of 6.866 us.
+     - minor
+     - A ``tx_underrun`` pulse lowers the owed wire time to 20 cycles if it
+       is higher, the cut frame's inverted FCS and gap.
+     - The return path unit testbench's case of an early close after a
+       transmit underrun (19 cycles against a bound of 40), and case
+       underrun_early_close (CI, 6.594 us against 6.866 us).
