@@ -36,9 +36,17 @@ module mac_tx_writer
     .binary (read_ptr)
   );
 
+  // Registered space flag, so that the framer's pop does not wait for the pointer
+  // subtraction. It is a cycle old, so it is set only where the count was at most
+  // DEPTH - 2 a cycle earlier, and with at most one push since, the count is at most
+  // DEPTH - 1 when the push that it allows comes.
   logic [AW:0] used;
-  assign used  = write_ptr - read_ptr;
-  assign space = !used[AW];
+  assign used = write_ptr - read_ptr;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) space <= 1'b0;
+    else     space <= used < (AW + 1)'(DEPTH - 1);
+  end
 
   // Classify the word
   logic is_start, is_end, is_error;

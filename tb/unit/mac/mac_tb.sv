@@ -264,6 +264,17 @@ module mac_tb;
     tx_ready_last = tx_ready;
   end
 
+  // Fail a TX FIFO write that finds every word in use, and record the fullest the
+  // FIFO gets, which the end of the run checks to show that the test reached it
+  int tx_used_most = 0;
+  always @(posedge core_clk) begin
+    if (!dut.tx_write_rst) begin
+      if (int'(dut.tx_writer.used) > tx_used_most) tx_used_most = int'(dut.tx_writer.used);
+      if (dut.tx_writer.write_en && int'(dut.tx_writer.used) >= dut.TX_DEPTH)
+        check(1'b0, $sformatf("TX FIFO written with %0d of %0d words in use", dut.tx_writer.used, dut.TX_DEPTH));
+    end
+  end
+
   // Write one frame. With cut_word set, either end it with an error word in
   // place of that word, or pause for pause_ns before writing that word.
   task automatic framer_send(input int length, input bit expect_frame = 1'b1, input int cut_word = -1,
@@ -842,6 +853,9 @@ module mac_tb;
     // Check that back-to-back frames leave exactly the 12-byte gap, since one more byte
     // costs the return side more than its margin over the input
     check(tx_gap_least == 12, $sformatf("shortest TX gap between frames is %0d bytes", tx_gap_least));
+    check(tx_used_most >= dut.TX_DEPTH - 1,
+          $sformatf("TX FIFO held at most %0d of %0d words, so it never filled", tx_used_most, dut.TX_DEPTH));
+    $display("mac_tb: TX FIFO held at most %0d of %0d words", tx_used_most, dut.TX_DEPTH);
     $display("mac_tb: %0d idle cycles with a random tx_word, %0d checks, %0d failed", poisoned, checks, errors);
     if (errors == 0) $display("mac_tb: PASS");
     else $display("mac_tb: FAIL");
