@@ -706,7 +706,11 @@ Transmit path
 
 The framer writes frames into the TX FIFO (512 words, one EBR), and MAC TX
 may send a frame while it is being written. The write side accepts a word
-whenever ``tx_ready`` is 1 and handles it by type:
+whenever ``tx_ready`` is 1 and handles it by type. ``tx_ready`` comes from a
+register set when at most 510 words were in use the cycle before, so that
+the framer's pop starts at a flip-flop and not at the pointer subtraction;
+with at most one word written since, a write that it allows always finds a
+free word, and the FIFO still fills to all 512:
 
 =========  ===================================================================
 Word type  Action
