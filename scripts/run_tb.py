@@ -97,6 +97,7 @@ CASES = {
                                                      1, R1, 3000),
     "latency_after_longest_chunk_full": ("latency_after_longest_chunk_full", 1, R1, 80000),
     "latency_after_long_nullable_full": ("latency_after_long_nullable_full", 1, R1, 8000),
+    "latency_after_longest_nullable_full": ("latency_after_longest_nullable_full", 1, R1, 80000),
     "nullable_1bit_full": ("nullable_1bit_full", 1, R1, 40000),
     "nullable_strings_full": ("nullable_strings_full", 1, NOMINAL, 100000),
 

@@ -206,6 +206,11 @@ def case_latency_after_long_nullable_full(rng, ports):
     _short_behind_nullable(rng, ports, _wire_record, (100, 200, 300, 400))
 
 
+def case_latency_after_longest_nullable_full(rng, ports):
+    # The longest chunk that the specification allows, 4,096 full frames, on every port
+    _short_behind_nullable(rng, ports, _wire_record, (MAX_CHUNK_FRAMES,) * 4)
+
+
 def longest_chunk(rng, width, pages):
     """A chunk of exactly 4,096 full frames of 1 or 2-bit pages."""
     entries = 1 << width
@@ -451,6 +456,7 @@ CASES = {
         case_latency_after_long_line_rate_nullable_groups,
     "latency_after_longest_chunk_full": case_latency_after_longest_chunk_full,
     "latency_after_long_nullable_full": case_latency_after_long_nullable_full,
+    "latency_after_longest_nullable_full": case_latency_after_longest_nullable_full,
     "mixed_pages_line_rate": case_mixed_pages_line_rate,
     "cut_through_split_frame": case_cut_through_split_frame,
     "tx_underrun": case_tx_underrun,
