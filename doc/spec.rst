@@ -285,6 +285,7 @@ Long chunk      Results as long as input   Level groups at half NULL
 40 frames       24.102 us                  11.789 us
 80 frames       23.414 us                  11.733 us
 100-400 frames  24.133 to 24.635 us        not measured
+4,096 frames    24.115 to 24.265 us        not measured
 ==============  =========================  ==========================
 
 Results as long as their input, which value runs and 64-row NULL groups of
@@ -292,7 +293,8 @@ Results as long as their input, which value runs and 64-row NULL groups of
 early at the chunk's start carry 54 byte times of overhead each, which the
 wire wins back only at its margin over the input's rate, and at the chunk's
 end one full result frame is on the wire and another waits for it. The
-figure stops growing once the result frames are full. Level groups at half
+figure stops growing once the result frames are full, up to the 4,096
+frames of the chunk frame limit. Level groups at half
 NULL return less than they take in, and their results catch up.
 
 Throughput limit

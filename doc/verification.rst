@@ -657,6 +657,7 @@ latency_after_longest_chunk_full               A 73-byte chunk behind a 4,096-fr
                                                codes in 1 to 16 pages
 latency_after_long_nullable_full               As latency_after_long_line_rate_nullable, behind 100, 200,      103, 203, 303, 403  R1
                                                300 and 400 frames
+latency_after_longest_nullable_full            As latency_after_long_line_rate_nullable, behind 4,096 frames   4,099               R1
 nullable_1bit_full                             Eight chunks of about 96 frames of 1-bit nullable pages, level  770                 R1
                                                groups at half NULL, N = 2, 3, 1,000 and 65,536
 nullable_strings_full                          Two chunks of 65,536 strings of up to 64 bytes (51% at 64),     about 4,460         0
@@ -983,17 +984,18 @@ Nullable latency
 ^^^^^^^^^^^^^^^^
 
 ``latency_after_long_line_rate_nullable``,
-``latency_after_long_line_rate_nullable_groups`` and
-``latency_after_long_nullable_full`` put a 73-byte chunk behind one nullable
-page of 1-bit codes that fills 12 to 400 host frames exactly, sent at line
+``latency_after_long_line_rate_nullable_groups``,
+``latency_after_long_nullable_full`` and
+``latency_after_longest_nullable_full`` put a 73-byte chunk behind one
+nullable page of 1-bit codes that fills 12 to 4,096 host frames exactly, sent at line
 rate under R1. Each port checks every byte against the model and the 20 us
 limit of every chunk, as in every case. The model's test
 ``test_nullable_latency_chunks_fill_their_frames_at_line_rate`` checks that
 each long chunk fills its frames, has no cut-through result and is walked
 above line rate record by record, and that its results are exactly as long as
 the page in the first case and under 80% of it in the second. Nullable pages
-are store-and-forward, and the first and third cases miss 20 us at 20.736 to
-24.635 us from 24 frames on; both are listed misses. The second passes at
+are store-and-forward, and the first, third and fourth cases miss 20 us at
+20.736 to 24.635 us from 24 frames on; all three are listed misses. The second passes at
 11.151 to 11.789 us (specification, Latency; run record "Nullable
 latency"). ``+frame_trace`` prints every return frame's type, page bytes,
 wire bytes and wire times, from which the record takes the cause apart.

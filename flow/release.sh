@@ -74,13 +74,16 @@ implementation() {
 # narrow_pages_full 348 s, and string_dictionary_full reached 71.2 of its
 # 81.7 ms in 4,000 s, which puts it at about 4,600 s. In the release run of
 # a7b7ea0 nullable_1bit_full took 1,314 s. latency_after_long_nullable_full took
-# 443 s beside a CI run and four other simulations. Every limit is at least 1.6 times
+# 443 s beside a CI run and four other simulations, and
+# latency_after_longest_nullable_full 5,035 s beside the release run of c3f8ab4.
+# Every limit is at least 1.6 times
 # the slowest measured time. A case without a measured time gets the largest
 # limit until it has one.
 declare -A FULL_LIMITS=(
   [string_dictionary_full]=7500
   [nullable_1bit_full]=2400
   [latency_after_long_nullable_full]=1500
+  [latency_after_longest_nullable_full]=8100
   [nullable_strings_full]=7200
   [latency_after_longest_chunk_full]=7200
   [line_rate_1bit_full]=900

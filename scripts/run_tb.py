@@ -110,11 +110,12 @@ CASES = {
 # Listed misses: cases that fail for a known reason in the design. Each one still runs and
 # is reported as a miss, and one that passes fails the suite until it leaves this list.
 LISTED_MISSES = {
-    # Nullable pages are store-and-forward: a 73-byte chunk behind 24 to 400 line-rate
+    # Nullable pages are store-and-forward: a 73-byte chunk behind 24 to 4,096 line-rate
     # frames of one nullable 1-bit page, whose results are as long as its input, leaves
     # 20.736 to 24.635 us after its last frame (run record "Nullable latency")
     "latency_after_long_line_rate_nullable": "nullable pages are store-and-forward",
     "latency_after_long_nullable_full": "nullable pages are store-and-forward",
+    "latency_after_longest_nullable_full": "nullable pages are store-and-forward",
 }
 
 # Cases whose log must also pass scripts/throughput_check.py, with its options

@@ -120,10 +120,10 @@ Met in version 1.1:
 
 Not met, each with its reason in the known issues:
 - Nullable records of 1 or 2 bytes run below line rate (known issue 3), and
-  nullable pages are store-and-forward, so a 73-byte chunk behind 24 to 400
-  line-rate frames of one nullable 1-bit page whose results are as long as
-  its input waits 20.736 to 24.635 us against the 20 us limit. Its two
-  cases are listed misses (known issue 4).
+  nullable pages are store-and-forward, so a 73-byte chunk behind 24 to
+  4,096 line-rate frames of one nullable 1-bit page whose results are as
+  long as its input waits 20.736 to 24.635 us against the 20 us limit. Its
+  three cases are listed misses (known issue 4).
 - The RGMII receive, flash and SPI budgets need three figures that no tool
   gives, so every I/O budget stage fails 11 of its 38 checks, and the
   data-sheet figures are assumed (known issue 6).
@@ -198,8 +198,9 @@ Not met, each with its reason in the known issues:
    closed early at the chunk's start add frame overhead that results as
    long as their input win back only at the wire's small margin, and at the
    chunk's end one full result frame waits behind another. The figure stops
-   growing once the frames are full; a chunk of the 4,096 frames that the
-   specification allows was not run with nullable pages. A result form whose length
+   growing once the frames are full: behind the 4,096 frames that the
+   specification allows, latency_after_longest_nullable_full measures 24.115
+   to 24.265 us and is a listed miss too. A result form whose length
    follows from the input alone, such as one result bit in place of each
    code bit and zero bits elsewhere, would fix the length when the frame
    opens. Such a frame can still leave no faster than the level walk makes

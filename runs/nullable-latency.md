@@ -26,6 +26,9 @@ input (`assert 12318 == 17564`).
   half NULL, whose results are under 80% of the page.
 - `latency_after_long_nullable_full`: as the first, behind 100, 200, 300 and
   400 frames. It is in the full suite.
+- `latency_after_longest_nullable_full`: as the first, behind 4,096 frames on
+  every port, the longest chunk that the specification allows (Chunk frame
+  limit). It is in the full suite.
 
 ## Results
 
@@ -44,12 +47,16 @@ frame, against the limit of 20 us.
 | 200 frames | 24.133 us | not run |
 | 300 frames | 24.159 us | not run |
 | 400 frames | 24.289 us | not run |
+| 4,096 frames, ports 0 to 3 | 24.117, 24.115, 24.250, 24.265 us | not run |
 
 Every byte of every port matched the model, and no port ran dry or was cut.
-`latency_after_long_line_rate_nullable` and `latency_after_long_nullable_full`
-fail only on the 20 us limit and are listed misses in `scripts/run_tb.py`;
-`latency_after_long_line_rate_nullable_groups` passes. Wall times, beside a
-CI run and other simulations: 283 s, 443 s and 269 s.
+`latency_after_long_line_rate_nullable`, `latency_after_long_nullable_full`
+and `latency_after_longest_nullable_full` fail only on the 20 us limit and are
+listed misses in `scripts/run_tb.py`; `latency_after_long_line_rate_nullable_groups`
+passes. Wall times, beside a CI run, a release run and other simulations:
+283 s, 443 s, 5,035 s and 269 s. The 4,096-frame case ran on the RTL of
+c3f8ab4 with the model of 57d6f6b, and the release run of c3f8ab4 ran
+`latency_after_long_nullable_full` again with the same figures.
 
 ## Cause
 
@@ -73,7 +80,8 @@ the 1-bit pages of release 1.0. From 437 us on, every frame is full and the wire
 frame ends, one full result frame is still on the wire and the next one is
 queued, and the short chunk's first result frame starts 24.102 us after its
 own last frame. The queue stops growing once the frames are full, and the
-figure stays between 24.1 and 24.7 us from 40 to 400 frames. Half-NULL
+figure stays between 24.1 and 24.7 us from 40 to 4,096 frames: the 200 ppm of
+drift under R1 builds no measurable queue over 50 ms. Half-NULL
 groups return less than they take in, so their results catch up and the short
 chunk waits 11.2 to 11.8 us.
 
@@ -90,7 +98,6 @@ only after its level records are walked (README, known issues).
 
 ## Not checked
 
-- One model seed per case. The longest chunk that the specification allows
-  (4,096 frames) was not run with nullable pages, so a growth of the queue at
-  the 200 ppm of drift over a longer chunk is not measured.
+- One model seed per case. Level groups at half NULL were run behind 12 to
+  80 frames only.
 - The frame trace was read for port 2 of the first case only.
