@@ -76,7 +76,8 @@ implementation() {
 # a7b7ea0 nullable_1bit_full took 1,314 s. latency_after_long_nullable_full took
 # 443 s beside a CI run and four other simulations, and
 # latency_after_longest_nullable_full 5,035 s beside the release run of c3f8ab4.
-# Every limit is at least 1.6 times
+# That run stopped line_rate_1bit_full at its limit of 900 s, and on 52ad55b,
+# beside a CI run, it took 1,089 s and narrow_pages_full 779 s. Every limit is at least 1.6 times
 # the slowest measured time. A case without a measured time gets the largest
 # limit until it has one.
 declare -A FULL_LIMITS=(
@@ -86,8 +87,8 @@ declare -A FULL_LIMITS=(
   [latency_after_longest_nullable_full]=8100
   [nullable_strings_full]=7200
   [latency_after_longest_chunk_full]=7200
-  [line_rate_1bit_full]=900
-  [narrow_pages_full]=900
+  [line_rate_1bit_full]=1800
+  [narrow_pages_full]=1300
 )
 FULL_LIMIT_UNMEASURED=7500
 

@@ -14,11 +14,14 @@ Release 1.0 is commit e70a76b, built and checked by `make release` from a
 clean checkout (the run record "Release 1.0"). Version 1.1 adds nullable
 columns with the IS NULL term, cut-through result frames for 1 and 2-bit
 pages, DELAYG receive cells, either DDR edge order and the new port
-registers. Its latest release run is of commit a7b7ea0 (the run record
-"Release 1.1, run of a7b7ea0"), which walks nullable level records at line
-rate. The first run, of 9437c08, is the run record "Release 1.1". Not every
-stage passes, so version 1.1 does not yet meet the requirements in full. The
-status below says what is met and what is not.
+registers. Its latest release run is of commit c3f8ab4 (the run record
+"Release 1.1, run of c3f8ab4"), whose seeds 1 and 2 missed core_clk on a
+path from the TX FIFO's space flag into the framer. Commit 52ad55b registers
+that flag, and all four seeds then meet every clock (run record "Registered
+TX FIFO space"); the release was not run again on it. The earlier runs, of
+9437c08 and a7b7ea0, are the run records "Release 1.1" and "Release 1.1, run
+of a7b7ea0". Not every stage passes, so version 1.1 does not yet meet the
+requirements in full. The status below says what is met and what is not.
 
 | Document | Contents |
 | --- | --- |
@@ -63,15 +66,12 @@ installed, by `.ci/run`.
 
 ## Status
 
-The figures below come from the release run of commit a7b7ea0 (run record
-"Release 1.1, run of a7b7ea0") unless another record is named. Commits after
-a7b7ea0 reword one comment of the unpacker, give the unit testbenches one
-shared idle-data generator, stop a hung return path testbench, set a wall
-limit and add records, and one of them lowers the framer's owed wire time
-after a transmit underrun, which no release run has covered yet (run record
-"Owed wire time after an underrun"). The CI figure comes from a clean clone
-of 253cc20 (16 passed, 0 failed in 1,462 s, run record "CI on a clean
-clone").
+The figures below come from the release run of commit c3f8ab4 (run record
+"Release 1.1, run of c3f8ab4") and, for place and route, the bitstream and
+the flash image, from commit 52ad55b (run record "Registered TX FIFO
+space"), unless another run or record is named. 52ad55b changes only the TX
+FIFO's space flag against c3f8ab4, and the commits after it change only
+documents, records, one full-length case and release wall limits. CIFIG
 
 Met in version 1.1:
 - Nullable data pages (level runs and groups, codes bit-packed or as runs),
@@ -93,7 +93,8 @@ Met in version 1.1:
   in release 1.0 (run record "Cut-through underrun").
 - Every return frame's end is checked against the framing rules, every case
   reads TX_CUT_SHORT and the counters after each reset, and the full-length
-  runs report the TX FIFO's peak level (72 to 253 words).
+  runs report the TX FIFO's peak level (72 to 253 words in the run of
+  a7b7ea0).
 - DELAYG cells in SCLK_CENTERED mode before all 20 receive inputs, shown in
   the configuration of every seed by the delay-cell check. MAC RX finds the
   byte boundary at the SFD in either edge order and reports it in
@@ -101,15 +102,18 @@ Met in version 1.1:
   edge_order_port1 passes.
 - A frame taken by the TX FIFO as tx_rst rises is counted in TX_RESET_DROPS.
   The flow-settings check requires each device flag once, with its value.
-- Timing on the pins, clocks and floorplan of release 1.0: every clock meets
-  setup and hold on all four seeds (core_clk 104.57 to 112.18 MHz, tx_clk
-  157.83 to 168.29 MHz, RXC 131.93 to 168.92 MHz, worst hold slack 0.327 ns),
-  13 crossings pass on every seed, and every lane region keeps 25.5% or more
-  of its LUTs free.
-- Line coverage 98.4% of the RTL's lines (the lines never run are listed by
-  unit in the run record "Line coverage of the RTL" for the run of 9437c08).
-  The gate-level smoke passes on the synthesized netlist, and the bitstream
-  and the two-image flash file pack and pass the layout check.
+- Timing on the pins, clocks and floorplan of release 1.0, on commit
+  52ad55b (run record "Registered TX FIFO space"): every clock meets setup
+  and hold on all four seeds (core_clk 112.02 to 114.93 MHz, tx_clk 156.03
+  to 162.65 MHz, slowest RXC 142.03 to 155.71 MHz, worst hold slack
+  0.327 ns), 13 crossings and 20 SCLK_CENTERED delay cells pass on every
+  seed, and every lane region keeps 25.2% or more of its LUTs free. The
+  bitstream and the two-image flash file of seed 2 pack and pass the layout
+  check.
+- Line coverage 98.4% of the RTL's lines in the release run of c3f8ab4 (the
+  lines never run are listed by unit in the run record "Line coverage of the
+  RTL" for the run of 9437c08), and the gate-level smoke passes on the
+  synthesized netlist of c3f8ab4. Neither was rerun on 52ad55b.
 - Growth against release 1.0 by the same out-of-context scripts: the parser
   2,719 against 2,522 LUTs (107.8%), the lookup path 5,327 against 5,090
   (104.7%, run record "Nullable walk at line rate"), the evaluator 6,769
@@ -238,16 +242,24 @@ Not met, each with its reason in the known issues:
    of its 38 checks and names those three figures. The bitstream carries only
    the delay code of a DELAYG, so the delay-cell check cannot tell
    SCLK_CENTERED from a user delay of 39.
-7. **Release run of a7b7ea0.** 20 stages passed and 4 failed (run record
-   "Release 1.1, run of a7b7ea0"): the four I/O budget stages (known issue
-   6). The run of 9437c08 (run record "Release 1.1") had also failed
-   nullable_1bit_full, the out-of-context stage and the CI stage, which pass
-   now.
-8. **Resources.** The design is 69,962 LUTs (LUT4 plus two per CCU2C) and 122
-   EBRs against the estimates' 53,400 and 118, and fills 80,281 of the
-   device's 83,640 LUT sites (96.0%), because the encoder and framer grew
-   from about 1,240 to 3,200 LUTs per lane. Each seed took 1,317 to 1,449 s
-   to place, route and check.
+7. **Release run of c3f8ab4.** Seeds 1 and 2 missed core_clk at 98.43 and
+   95.88 MHz, so the bitstream and flash image stages failed with them, on
+   a path from the TX FIFO's write pointer through the subtraction that made
+   `tx_ready` into the framer's pop, issue and buffer release logic. 52ad55b
+   registers the space flag and all four seeds pass, but the release was
+   not run again on it. In the same run line_rate_1bit_full hit its release
+   wall limit of 900 s, and the CI stage failed because its planted-bug
+   check was stopped after 279 s when the processes of an older CI run on
+   the same machine were stopped by a name that matched the release's own
+   (run record "Release 1.1, run of c3f8ab4"). The four I/O budget stages
+   fail as before (known issue 6). The run of a7b7ea0 had passed 20 stages
+   and failed only the four I/O budget stages.
+8. **Resources.** The design is 70,069 LUTs (LUT4 plus two per CCU2C) and 122
+   EBRs against the estimates' 53,400 and 118, and fills 80,452 of the
+   device's 83,640 LUT sites (96.2%) on commit 52ad55b, because the encoder
+   and framer grew from about 1,240 to 3,200 LUTs per lane. Each seed took
+   2,364 to 2,513 s to place, route and check, four side by side, against
+   1,317 to 1,449 s for a7b7ea0 on an earlier machine.
 9. **Edge order.** The MAC handles the two orders in which IDDRX1F gives its
    samples in time order. An IDDRX1F that gave the later sample first would
    not be found by the SFD, and no stored document says which holds.
@@ -273,9 +285,10 @@ Not met, each with its reason in the known issues:
     earlier chunk without one (Filter framing). A host that breaks them is
     detected only as credit violations or stale frames.
 15. **Floorplan**: nextpnr's static placer leaves a few held cells at a
-    region's border (0, 0, 3 and 27 in lanes 0 to 3 on seed 2), which the
-    check reports without failing. Every lane region keeps 25.5% or more of
-    its LUTs free, but the device as a whole is 96.0% full in LUT sites.
+    region's border (0, 3, 0 and 9 in lanes 0 to 3 on seed 2 of 52ad55b),
+    which the check reports without failing. Every lane region keeps 25.2%
+    or more of its LUTs free, but the device as a whole is 96.2% full in LUT
+    sites.
 16. **Duplicated code** reported by `duplicates`: the banked FIFO repeats
     the pointer and slot logic of the common FIFO, the per-unit
     out-of-context scripts share their structure, the Gray pointer publisher

@@ -59,6 +59,17 @@ and tx_clk 196.35, 196.97 and 183.92 MHz against 166.7.
 `scripts/run_tb.py --suite ci` on the change: 64 passed, 0 failed, 1 listed
 miss (latency_after_long_line_rate_nullable, README known issues).
 
+Two full-length runs, beside a CI run on the same machine:
+
+| Case | Outcome | Figures |
+|---|---|---|
+| line_rate_1bit_full | passed, 1,089 s | RX_FRAMES 698 and DROPPED 0 on every port, 120.56 to 120.57 MB/s a port, no credit wait, TX FIFO peak 203 to 253 words, short chunks within 11.685 us |
+| narrow_pages_full | passed, 779 s | 120.55 to 120.56 MB/s a port, no credit wait, TX FIFO peak 148 to 200 words, within 11.980 us |
+
+The release run of c3f8ab4 had stopped line_rate_1bit_full at its wall limit
+of 900 s. Its limit is now 1,800 s and that of narrow_pages_full 1,300 s, at
+least 1.6 times these times.
+
 ## Not run
 
 The release was not run again on this commit. Coverage, the gate-level smoke,
