@@ -71,7 +71,8 @@ The figures below come from the release run of commit c3f8ab4 (run record
 the flash image, from commit 52ad55b (run record "Registered TX FIFO
 space"), unless another run or record is named. 52ad55b changes only the TX
 FIFO's space flag against c3f8ab4, and the commits after it change only
-documents, records, one full-length case and release wall limits. CIFIG
+documents, records, one full-length case, release wall limits and their
+test. The CI figure is in the run record "CI on a clean clone".
 
 Met in version 1.1:
 - Nullable data pages (level runs and groups, codes bit-packed or as runs),
@@ -296,7 +297,10 @@ Not met, each with its reason in the known issues:
     port lists. Release 1.1 adds repeated blocks in the parser unit
     testbench's cases and in the framer and return-path testbench set-ups.
     The unpacker and the selection encoder each build the same 16-entry
-    thermometer mask in a function of their own.
+    thermometer mask in a function of their own. The model cases tx_underrun
+    and underrun_early_close repeat the same loop over the ports, which was
+    left as it is because a shared helper could change the order of their
+    random draws and with it the measured case.
 17. **Testbench folder.** `scripts/run_tb.py` and `scripts/full_runs_record.py`
     write and read the top-level testbench's files under the checkout's own
     `build/testbench`, whatever `BUILD` names, so `make release BUILD=DIR`
