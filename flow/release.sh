@@ -77,11 +77,13 @@ implementation() {
 # 443 s beside a CI run and four other simulations, and
 # latency_after_longest_nullable_full 5,035 s beside the release run of c3f8ab4.
 # That run stopped line_rate_1bit_full at its limit of 900 s, and on 52ad55b,
-# beside a CI run, it took 1,089 s and narrow_pages_full 779 s. Every limit is at least 1.6 times
+# beside a CI run, it took 1,089 s and narrow_pages_full 779 s. The same run
+# stopped string_dictionary_full at its limit of 7,500 s with 71.9 of its
+# 81.7 ms simulated, which puts it at about 8,500 s. Every limit is at least 1.6 times
 # the slowest measured time. A case without a measured time gets the largest
 # limit until it has one.
 declare -A FULL_LIMITS=(
-  [string_dictionary_full]=7500
+  [string_dictionary_full]=13700
   [nullable_1bit_full]=2400
   [latency_after_long_nullable_full]=1500
   [latency_after_longest_nullable_full]=8100
@@ -90,7 +92,7 @@ declare -A FULL_LIMITS=(
   [line_rate_1bit_full]=1800
   [narrow_pages_full]=1300
 )
-FULL_LIMIT_UNMEASURED=7500
+FULL_LIMIT_UNMEASURED=13700
 
 # Run every full-length case as a stage of its own, longest first, five at a time, so
 # that the four long cases start together

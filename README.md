@@ -72,7 +72,10 @@ the flash image, from commit 52ad55b (run record "Registered TX FIFO
 space"), unless another run or record is named. 52ad55b changes only the TX
 FIFO's space flag against c3f8ab4, and the commits after it change only
 documents, records, one full-length case, release wall limits and their
-test. The CI figure is in the run record "CI on a clean clone".
+test. The CI figure comes from a clean clone of 57d6f6b: 16 passed, 0 failed
+in 4,396 s on a machine that was also running the end of the release run
+(run record "CI on a clean clone"), longer than the 60 minutes aimed at
+(known issue 18).
 
 Met in version 1.1:
 - Nullable data pages (level runs and groups, codes bit-packed or as runs),
@@ -307,3 +310,10 @@ Not met, each with its reason in the known issues:
     leaves those runs in the checkout and not in DIR. The planted-bug check
     runs each mutant in a copy of the tree and relies on each copy having a
     folder of its own, so this was left as it is.
+18. **CI time.** The last clean-clone CI took 4,396 s, over the 60 minutes
+    aimed at, beside other runs on a new machine where synthesis, the
+    place-and-route seeds and the full-length cases also ran 1.3 to 2.2
+    times as long as before. Its longest check is the planted-bug check
+    (4,392 s), which runs the top-level suite once per mutant. CI was not
+    timed on an idle machine of this kind; on the earlier machine, idle, it
+    took 1,462 s.

@@ -1,5 +1,33 @@
 # CI on a clean clone
 
+## Commit 57d6f6b
+
+`.ci/run` ran on a clean clone of commit 57d6f6b, which holds the registered
+TX FIFO space flag, the nullable latency cases and underrun_early_close, with
+an empty HOME, on a Debian 13 machine of 15 cores that was also running the
+last stages of the release run of c3f8ab4 (string_dictionary_full, the
+four-state run and the out-of-context stage) and two full-length runs. It
+took 4,396 s and ended with `16 passed, 0 failed`.
+
+| Check | Outcome | Time |
+|---|---|---|
+| flow-settings, pins, lint, flow-scripts, model | passed | 355 s together |
+| unit-evaluator, unit-mac, unit-lookup, unit-return, unit-flash, unit-mgmt | passed | 47 to 498 s each |
+| synth | passed | 905 s |
+| pack | passed | 19 s |
+| unit-parser | passed | 1,275 s |
+| top | passed | 2,963 s, 64 passed and 1 listed miss |
+| planted-bugs | passed | 4,392 s, 8 caught, 0 missed |
+
+The listed miss is latency_after_long_line_rate_nullable (README, known
+issues). The run is longer than the 60 minutes that the work aims at. The
+planted-bug check, which runs the top-level suite once per mutant until a
+case fails, three mutants at a time, is the longest check. How much of the
+time the other load took was not measured: no run on an idle machine of this
+kind was made. The commits after 57d6f6b change documents, records, the
+release's wall limits and their flow test, which passed alone
+(`tests/flow/test_release_limits.py`, 3 passed); CI was not run on them.
+
 `.ci/run` ran on a clean clone of commit 253cc20, which adds to a3f296b the
 release records, the README and the wall limit of nullable_1bit_full in
 flow/release.sh, with an empty HOME on an otherwise idle machine of 15 cores.

@@ -25,10 +25,17 @@ part of the time (run record "Nullable latency"). The outcome of every stage:
 | full-latency_after_longest_chunk_full | passed | 4,097 cut-through frames a port at 120.58 MB/s, short chunk within 15.884 us, 5,431 s |
 | full-latency_after_long_nullable_full | passed as a listed miss | short chunk 24.133 to 24.635 us behind 100 to 400 nullable frames, 515 s |
 | full-nullable_strings_full | passed | 120.56 MB/s a port, short chunks within 1.720 us, 5,550 s |
-| full-string_dictionary_full | see below | |
+| full-string_dictionary_full | FAILED | wall-clock time-out after its limit of 7,500 s, with 71.9 of its 81.7 ms simulated, 5,891 frames sent a port and no failure up to then |
 | coverage | passed | 98.4% of the RTL's lines (4,016 of 4,082) |
 | gate-smoke | passed | Icarus on the synthesized netlist, 3,247 s |
-| four-state, ooc | see below | |
+| four-state | passed | Icarus smoke case, no unknown control output after reset |
+| ooc | passed | every unit meets its target on three seeds (below) |
+
+Against the run of a7b7ea0, the two place-and-route seeds, the bitstream and
+flash image that depend on seed 2, two full-length wall limits and the CI
+stage failed; the I/O budget stages fail as before. The machine was slower
+than the one of that run: each seed took 2,385 to 2,427 s against 1,317 to
+1,449 s, and the full-length cases 1.3 to 2.2 times as long.
 
 ## Worst path
 
@@ -54,6 +61,34 @@ release's own mutants. Mutant P1 then failed with a build folder removed
 under it, and the check was stopped with status -15 after 279 s. The
 outcome says nothing about the design. The check passed in the clean-clone
 CI run named in the README.
+
+## Units out of context
+
+`flow/ooc.sh`, three seeds a unit at 133 MHz (the MAC's receive and transmit
+clocks at 166.7 MHz, the management block's spi_sclk at 33.3 MHz):
+
+| Unit | Seeds 1, 2, 3 (MHz) |
+|---|---|
+| MAC, core_clk | 171.41, 170.94, 174.03 |
+| MAC, rgmii_rxc | 174.03, 188.32, 182.85 |
+| MAC, tx_clk | 197.24, 192.05, 185.01 |
+| Parser with data FIFO | 143.99, 139.12, 137.01 (2,719 LUTs, 3 EBRs) |
+| Evaluator | 139.31, 134.92, 137.57 |
+| Bitmap with gather | 163.35, 151.91, 149.95 |
+| Unpacker | 134.25, 133.51, 140.96 |
+| Return path | 139.72, 141.34, 138.87 |
+| Management, clk | 165.76, 168.18, 163.69 |
+| Management, spi_sclk | 109.72, 99.54, 110.08 |
+
+The parser's figures are from its log, in a form that the stage's summary
+does not print.
+
+## Wall limits
+
+The release limits are now 13,700 s for string_dictionary_full (and any case
+without a measured time), 1,800 s for line_rate_1bit_full and 1,300 s for
+narrow_pages_full, each at least 1.6 times the longest time seen on this
+machine (run record "Registered TX FIFO space" for the other two).
 
 ## Not run or not finished
 
