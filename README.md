@@ -302,7 +302,7 @@ Not met, each with its reason in the known issues:
     The unpacker and the selection encoder each build the same 16-entry
     thermometer mask in a function of their own. The model cases tx_underrun
     and underrun_early_close repeat the same loop over the ports, which was
-    left as it is because a shared helper could change the order of their
+    left as it is because a common function could change the order of their
     random draws and with it the measured case.
 17. **Testbench folder.** `scripts/run_tb.py` and `scripts/full_runs_record.py`
     write and read the top-level testbench's files under the checkout's own
