@@ -157,6 +157,23 @@ NEGATIVE = {
 for name, (model_case, seed, _, _, _) in NEGATIVE.items():
     CASES[name] = (model_case, seed, NOMINAL, 2000)
 
+# The longest CI cases, started before the rest so that the last of them does
+# not run alone at the end of the suite, and so that a planted bug found only
+# by a flash case is found sooner. Seconds are those of the clean-clone CI of
+# b30929a (run record "Clean-clone CI"); the other cases took 160 s or less.
+START_FIRST = {
+    "flash_board_reset": 958,
+    "flash_update": 530,
+    "flash_protection": 486,
+    "r10_layouts": 403,
+    "widths": 327,
+    "chunk_frame_limit": 310,
+    "long_runs": 307,
+    "mixed_pages_line_rate": 251,
+    "planted_edge_order": 189,
+    "nullable_alternating_runs": 177,
+}
+
 SUITES = {
     "ci": [name for name in CASES if not name.endswith("_full")],
     "full": [name for name in CASES if name.endswith("_full")],
@@ -614,7 +631,8 @@ def main():
                 log(f"generated {name} (model case {model_case}, seed {seed})")
                 jobs.append((name, folder, (model_case, seed, clocks, limit)))
 
-        # Run
+        # Run, the longest cases first
+        jobs.sort(key=lambda job: -START_FIRST.get(job[0], 0))
         coverage_dir = os.path.abspath(arguments.coverage) if arguments.coverage else None
         if coverage_dir:
             os.makedirs(coverage_dir, exist_ok=True)

@@ -143,6 +143,23 @@
     if (differences > 1) fail($sformatf("%s: %0d buffer words differ", what, differences));
   endtask
 
+  // One process runs the boot model, so that Verilator builds its code once
+  // rather than once at each place that calls it. Inlined at every call, the
+  // boot model made one C++ function of about 160,000 lines, whose compile
+  // took most of the testbench build. Only the flash_board process asks for
+  // a boot, one at a time, and the boot takes no simulated time.
+  bit          boot_pending = 1'b0;
+  int          boot_found;
+  logic [31:0] boot_code;
+  string       boot_detail;
+  initial begin : boot_server
+    forever begin
+      wait (boot_pending);
+      boot(boot_found, boot_code, boot_detail);
+      boot_pending = 1'b0;
+    end
+  end
+
   // Take a snapshot as a power loss would leave the flash and boot from it
   task automatic flash_expect_boot(input int outcome, input logic [31:0] usercode,
                                    input string when);
@@ -153,7 +170,11 @@
     int found;
     logic [31:0] code;
     flash.take_snapshot(state);
-    boot(found, code, detail);
+    boot_pending = 1'b1;
+    wait (!boot_pending);
+    found = boot_found;
+    code = boot_code;
+    detail = boot_detail;
     flash_snapshots++;
     found_name = "nothing";
     if (found == BOOT_PRIMARY) found_name = "primary";

@@ -8,6 +8,8 @@ mkdir -p "$out"
 
 passed=0
 failed=0
+declare -A pid_sim
+declare -a pid_fault
 rtl="$root/rtl/dpf_pkg.sv $root/rtl/common/ram_sdp.sv $root/rtl/parser/banked_fifo.sv $root/rtl/common/skid_buffer.sv"
 tb=$root/tb/unit/parser/tb_parser.sv
 waivers=$root/tb/unit/parser/lint.vlt
@@ -56,12 +58,11 @@ simulate() {
   grep -q "^PASS parser unit testbench" "$dir/run.log" 2> /dev/null
 }
 
+# Every build and run below is independent, so they run side by side and are
+# reported in order
 for simulator in verilator iverilog; do
-  echo "unit: testbench in $simulator"
-  simulate "$simulator" "$root/rtl/parser/parser.sv" "$simulator"
-  result=$?
-  summary=$(grep -E "checks, [0-9]+ errors" "$out/$simulator/run.log" 2> /dev/null)
-  report $result "testbench in $simulator: ${summary:-no result}"
+  simulate "$simulator" "$root/rtl/parser/parser.sv" "$simulator" &
+  pid_sim[$simulator]=$!
 done
 
 # Planted faults, each must make the testbench fail
@@ -77,13 +78,30 @@ faults=(
 index=0
 for fault in "${faults[@]}"; do
   index=$((index + 1))
-  echo "unit: planted fault $index"
   sed "$fault" "$root/rtl/parser/parser.sv" > "$out/parser_fault$index.sv"
   if cmp -s "$out/parser_fault$index.sv" "$root/rtl/parser/parser.sv"; then
+    pid_fault[$index]=none
+  else
+    simulate "fault$index" "$out/parser_fault$index.sv" verilator &
+    pid_fault[$index]=$!
+  fi
+done
+
+for simulator in verilator iverilog; do
+  echo "unit: testbench in $simulator"
+  wait "${pid_sim[$simulator]}"
+  result=$?
+  summary=$(grep -E "checks, [0-9]+ errors" "$out/$simulator/run.log" 2> /dev/null)
+  report $result "testbench in $simulator: ${summary:-no result}"
+done
+
+for index in $(seq 1 ${#faults[@]}); do
+  echo "unit: planted fault $index"
+  if [ "${pid_fault[$index]}" = none ]; then
     report 1 "planted fault $index: pattern no longer matches the RTL"
     continue
   fi
-  if simulate "fault$index" "$out/parser_fault$index.sv" verilator; then
+  if wait "${pid_fault[$index]}"; then
     report 1 "planted fault $index not caught"
   else
     first=$(grep -m1 "^FAIL" "$out/fault$index/run.log")
