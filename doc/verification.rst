@@ -714,8 +714,12 @@ Running it
 
 Run ``python3 scripts/run_tb.py`` from the repository root. It writes each
 case's stimulus with ``python3 -m dpf_model.stimulus --case NAME --seed S
---out DIR``, builds the testbench once, runs the cases side by side and prints
-one line per case, followed by a closing ``N passed, N failed`` line. The exit
+--out DIR``, builds the testbench once, runs the cases side by side, the
+longest first, and prints one line per case, followed by a closing ``N
+passed, N failed`` line. The longest cases are named in ``START_FIRST`` in
+the script with the seconds that a named CI run took; they start first so
+that the suite does not end with one long case running alone, and so that a
+planted bug that only a flash case finds is found sooner. The exit
 code is 0 only when every case passed. A missing tool, a model error, a build
 error, a missing verdict or a wall-clock time-out fails the case.
 
@@ -765,7 +769,12 @@ apart. A listed miss that passes fails the suite until it leaves the list, so
 the list never hides a change. ``flow/checks.py`` prints every listed miss
 after its summary. ``--fail-fast`` stops every running case at the first
 failure, which the planted-bug check uses, because a mutant needs only one
-failing case to count as caught.
+failing case to count as caught. With it, a case also stops at its own first
+failure line (``board FAIL:`` or ``port N FAIL:``), since every such line
+counts as an error and the case can then only fail; a listed miss and a
+planted testbench fault still run to their end, because their verdicts need
+the whole run. ``tests/flow/test_run_tb_first_failure.py`` runs the stop with
+a stand-in simulator.
 
 Verilator builds with ``--x-assign unique --x-initial unique`` and every run
 passes ``+verilator+rand+reset+2`` with a seed fixed per case, so a design
@@ -1642,7 +1651,10 @@ its sources are in the specification, section Flash update and dual boot.
 ``make_image`` builds the synthetic images: a real comment section, preamble,
 the commands of an uncompressed bitstream and frames of 142 bytes with their
 CRC16, but only 8 to 29 frames of pseudo-random data instead of 13,294. The
-boot model accepts any frame count, which the device would not.
+boot model accepts any frame count, which the device would not. One process
+of the testbench, ``boot_server`` in ``tb/flash_board.svh``, runs the boot
+model for every power-loss point in turn, so that Verilator builds its code
+once instead of at every place that asks for a boot.
 
 The same rule is written in Python in ``scripts/check_flash_image.py``, which
 the flash image flow runs on real bitstreams.

@@ -471,8 +471,12 @@ def delay_probes(folder):
             stream.write("".join(line + "\n" for line in delayed))
 
 
+# A failure line of the board or of a port testbench; each one counts as an error
+FAILURE_LINE = re.compile(r"^\[\s*[0-9.]+ us\] (board|port [0-9]) FAIL: ")
+
+
 def run_case(name, simulator, image, case_dir, clocks, limit_us, verbose, wall_limit, seed,
-             extra, label, coverage_dir=None):
+             extra, label, coverage_dir=None, stop_at_failure=False):
     osc, *rx = clocks
     # Put the extra plusargs first, because the first match of a name wins
     plusargs = extra + [f"+case={case_dir}", f"+osc_ppm={osc}", f"+timeout_us={limit_us}"]
@@ -507,6 +511,11 @@ def run_case(name, simulator, image, case_dir, clocks, limit_us, verbose, wall_l
                 if STOP.is_set():
                     process.kill()
                     verdict = "stopped after another case failed"
+                    break
+                # Every failure line counts as an error, so the case can only fail from here
+                if stop_at_failure and FAILURE_LINE.match(line):
+                    process.kill()
+                    verdict = f"stopped at its first failure: {line.rstrip()}"
                     break
             process.wait(timeout=60)
         except subprocess.TimeoutExpired:
@@ -562,7 +571,8 @@ def main():
     parser.add_argument("--coverage", metavar="DIR",
                         help="build with line coverage and write each case's counts to DIR")
     parser.add_argument("--fail-fast", action="store_true",
-                        help="stop every case at the first failure, as the planted-bug check needs")
+                        help="stop every case at the first failing case, and a case at its first "
+                             "failure line unless it must fail, as the planted-bug check needs")
     parser.add_argument("--list", action="store_true")
     arguments = parser.parse_args()
     if arguments.coverage and (arguments.sim != "verilator" or arguments.gate):
@@ -643,9 +653,13 @@ def main():
                 extra = ["+" + item for item in arguments.plusarg] + PLUSARGS.get(name, [])
                 if name in NEGATIVE:
                     extra += NEGATIVE[name][3]
+                # With --fail-fast a case that must fail, a listed miss or a planted fault,
+                # runs to its end; any other case stops at its first failure
+                stop_at_failure = arguments.fail_fast and name not in NEGATIVE and \
+                    name not in LISTED_MISSES
                 futures[pool.submit(run_case, name, arguments.sim, image, folder, clocks, limit,
                                     arguments.verbose, arguments.wall_limit, seed_value,
-                                    extra, label, coverage_dir)] = name
+                                    extra, label, coverage_dir, stop_at_failure)] = name
                 log(f"started {name}, clocks {clocks} ppm, limit {limit} us")
             for future in concurrent.futures.as_completed(futures):
                 name = futures[future]
