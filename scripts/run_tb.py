@@ -159,8 +159,8 @@ for name, (model_case, seed, _, _, _) in NEGATIVE.items():
 
 # The longest CI cases, started before the rest so that the last of them does
 # not run alone at the end of the suite, and so that a planted bug found only
-# by a flash case is found sooner. Seconds are those of the clean-clone CI of
-# b30929a (run record "Clean-clone CI"); the other cases took 160 s or less.
+# by a flash case is found sooner. Seconds are those of the CI run of b30929a
+# (run record "CI on a clean clone"); every other case took 160 s or less.
 START_FIRST = {
     "flash_board_reset": 958,
     "flash_update": 530,
