@@ -72,10 +72,8 @@ the flash image, from commit 52ad55b (run record "Registered TX FIFO
 space"), unless another run or record is named. 52ad55b changes only the TX
 FIFO's space flag against c3f8ab4, and the commits after it change only
 documents, records, one full-length case, release wall limits and their
-test. The CI figure comes from a clean clone of 57d6f6b: 16 passed, 0 failed
-in 4,396 s on a machine that was also running the end of the release run
-(run record "CI on a clean clone"), longer than the 60 minutes aimed at
-(known issue 18).
+test. The CI figure comes from a clean clone of 4b825a9 on an idle machine:
+16 passed, 0 failed in 1,153 s (run record "CI on a clean clone").
 
 Met in version 1.1:
 - Nullable data pages (level runs and groups, codes bit-packed or as runs),
@@ -122,6 +120,8 @@ Met in version 1.1:
   2,719 against 2,522 LUTs (107.8%), the lookup path 5,327 against 5,090
   (104.7%, run record "Nullable walk at line rate"), the evaluator 6,769
   against 6,726 (100.6%), and none gains an EBR.
+- CI on a clean clone with an empty HOME passes in 1,153 s on an idle
+  machine of 15 cores, on 4b825a9 (run record "CI on a clean clone").
 - Out of context on three seeds, every unit meets its target, 133 MHz for
   core_clk: the MAC, parser, evaluator, bitmap with gather, unpacker (134.25,
   133.51 and 140.96 MHz, known issue 5), return path and management block.
@@ -310,10 +310,8 @@ Not met, each with its reason in the known issues:
     leaves those runs in the checkout and not in DIR. The planted-bug check
     runs each mutant in a copy of the tree and relies on each copy having a
     folder of its own, so this was left as it is.
-18. **CI time.** The last clean-clone CI took 4,396 s, over the 60 minutes
-    aimed at, beside other runs on a new machine where synthesis, the
-    place-and-route seeds and the full-length cases also ran 1.3 to 2.2
-    times as long as before. Its longest check is the planted-bug check
-    (4,392 s), which runs the top-level suite once per mutant. CI was not
-    timed on an idle machine of this kind; on the earlier machine, idle, it
-    took 1,462 s.
+18. **Case start order.** The top-level suite starts the cases named in
+    `START_FIRST` in `scripts/run_tb.py` first, longest first, by the
+    seconds of one CI run of b30929a. The table is not updated by any run,
+    so when cases change it can fall out of date. That would only lengthen
+    CI; it changes no verdict.

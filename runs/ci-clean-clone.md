@@ -1,5 +1,59 @@
 # CI on a clean clone
 
+## Commit 4b825a9
+
+`.ci/run` ran on a clean clone of commit 4b825a9 with an empty HOME, on the
+Debian 13 machine of 15 cores with nothing else running. It took 1,153 s and
+ended with `16 passed, 0 failed`.
+
+| Check | Outcome | Time |
+|---|---|---|
+| flow-settings, pins, lint, flow-scripts, model | passed | 232 s together |
+| unit-evaluator, unit-mac, unit-parser, unit-mgmt, unit-flash, unit-lookup, unit-return | passed | 45 to 527 s each (parser 155 s) |
+| synth | passed | 883 s |
+| pack | passed | 16 s |
+| top | passed | 1,151 s, 64 passed and 1 listed miss; testbench build 226 s, flash_board_reset 889 s |
+| planted-bugs | passed | 701 s, 8 caught, 0 missed, each testbench mutant in 294 to 381 s |
+
+Against the run of b30929a below, three changes took the time down:
+
+- The boot model was inlined at every call of the flash cases' power-loss
+  check into one C++ coroutine of about 161,000 lines. Its compile took
+  1,484 of the 1,510 s of the testbench build in the run of 57d6f6b, and the
+  build ran once for the suite and once for each of six testbench mutants.
+  One process of the testbench now runs the boot model for every caller
+  (`boot_server` in `tb/flash_board.svh`), and the build takes 226 to 299 s.
+- The longest cases start first (`START_FIRST` in `scripts/run_tb.py`, with
+  the seconds of the run of b30929a), where flash_board_reset had started
+  55th of 66.
+- With `--fail-fast`, which only the planted-bug check uses, a case stops at
+  its first failure line instead of running to its end.
+
+The parser unit's nine builds and runs now run side by side (155 to 171 s
+against 1,275 to 1,364 s). The listed misses are the same as in the run of
+57d6f6b.
+
+## Commit 9b46a47
+
+`.ci/run` ran on a clean clone of commit 9b46a47, which has the first two
+changes above but not the stop at a case's first failure, with an empty
+HOME on the same machine with nothing else running. It took 2,093 s and
+ended with `16 passed, 0 failed`. The top-level testbench took 1,811 s
+(build 292 s, flash_board_reset 1,484 s among the other long cases) and the
+planted-bug check 2,089 s, whose testbench mutants took 626 to 1,425 s each
+because each failing case ran to its end.
+
+## Commit b30929a
+
+`.ci/run` ran on a clean clone of commit b30929a with an empty HOME on the
+same machine, beside one build and four cases (smoke and the three flash
+cases) of the top-level testbench and one run of the parser unit checks,
+which were the trials of the changes above. It was stopped by hand after
+3,756 s, with 15 checks passed and the planted-bug check still running its
+last mutant (P6). The top-level testbench took 3,243 s, of which 1,554 s
+were its build, and flash_board_reset took 958 s after starting 55th of 66
+cases. These are the case times that `START_FIRST` holds.
+
 ## Commit 57d6f6b
 
 `.ci/run` ran on a clean clone of commit 57d6f6b, which holds the registered
