@@ -132,23 +132,25 @@ simulation() {
 mkdir -p "$build/release"
 stage lint make -s lint BUILD="$build"
 
-# Run the CI suite through the CI entry point, which installs the Python
-# packages that the model and script tests need, in a build folder of its own
-# and at a lower priority, so that its synthesis does not race the implementation's
-stage test env CI_BUILD="$build/ci" nice -n 10 bash .ci/run &
-test_pid=$!
-
-# The two groups share the machine: four seeds, three full-length runs and the
-# coverage and gate-level runs take about twelve cores together
-implementation &
+# Run the implementation, then the CI suite through the CI entry point, which
+# installs the Python packages that the model and script tests need, in a
+# build folder of its own and at a lower priority. Run beside the seeds, the
+# coverage run and the full-length runs in the release run of 4b825a9, the
+# CI suite's flash cases, its lookup and return units and its synthesis hit
+# their wall limits.
+{
+  implementation
+  stage test env CI_BUILD="$build/ci" nice -n 10 bash .ci/run
+} &
 implementation_pid=$!
+# Run the simulations beside the implementation
 simulation &
 simulation_pid=$!
 script_stage coverage flow/coverage.sh bash flow/coverage.sh "$build" &
 coverage_pid=$!
 wait "$coverage_pid"
 script_stage gate-smoke scripts/run_tb.py python3 scripts/run_tb.py --gate --sim icarus smoke --wall-limit 3600
-wait "$implementation_pid" "$simulation_pid" "$test_pid"
+wait "$implementation_pid" "$simulation_pid"
 
 failed=0
 total=0
