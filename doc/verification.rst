@@ -745,7 +745,7 @@ Option                      Effect
 ``--case-dir DIR``          Run an existing stimulus folder.
 ``--seed S``                Model seed for every case.
 ``--parallel N``            Cases run at once.
-``--wall-limit S``          Wall-clock limit per case, 1,800 s by default.
+``--wall-limit S``          Wall-clock limit per case, 2,700 s by default.
 ``--plusarg X``             Pass ``+X`` to the simulator.
 ``--verbose``               Copy the testbench output to the console.
 ``--list``                  Print the case table.
@@ -1051,8 +1051,8 @@ carries 9.8 MB of page bytes per port and runs 81.6 ms of simulated time. With
 the three full-length cases side by side it took 866 s at 95 us of simulated
 time per second, and the whole full suite about 20 minutes with the 4 minutes
 that the stimulus takes to write (the run record "Full-length runs", commit
-c6dce7e). That leaves room under the runner's default wall-clock limit of
-1,800 s per case on a machine that runs at 60 to 70 us/s (1,170 to 1,360 s).
+c6dce7e). The release gives each full-length case a wall-clock limit of its
+own, set in ``flow/release.sh`` from the times that its runs have taken.
 The model's tests check the share at 64 bytes, the spread, the order, the LIKE
 and IN terms and the case structure, but they do not write the whole case.
 

@@ -9,14 +9,12 @@ import sys
 import threading
 import time
 
-# Time-out of each check in seconds. CI alone took at most 14 s for lint,
-# 23 s for the model tests, 65 s for the flow scripts, 156 s for a unit
-# testbench other than the parser's (589 s), 618 s for synthesis, 1,752 s for
-# the top-level testbench and 3,573 s for the planted bugs, and the release's
-# load slows each by up to 1.7 times. Every other limit is at least three
-# times the time of CI alone. The top-level testbench and the planted bugs
-# keep 90 minutes, although the planted bugs took 3,573 s before they stopped
-# at the first failing case, and a check without a figure gets the same.
+# Time-out of each check in seconds. CI alone on a clean clone of 4b825a9
+# took 13 s for lint, 116 s for the model tests, 102 s for the flow scripts,
+# 527 s for the slowest unit testbench (the lookup path's), 883 s for
+# synthesis, 1,151 s for the top-level testbench and 701 s for the planted
+# bugs. Every limit is at least three times the time of CI alone, and a check
+# without a figure gets the largest.
 TIMEOUT = 90 * 60
 TIMEOUTS = {
     "lint": 600,
@@ -27,10 +25,10 @@ TIMEOUTS = {
     "top": TIMEOUT,
     "planted-bugs": TIMEOUT,
     "unit-parser": 40 * 60,
-    "synth": 40 * 60,
+    "synth": 45 * 60,
     "pack": 600,
 }
-UNIT_TIMEOUT = 20 * 60
+UNIT_TIMEOUT = 30 * 60
 lock = threading.Lock()
 
 

@@ -562,7 +562,8 @@ def main():
     parser.add_argument("--case-dir", help="run a stimulus folder that already exists")
     parser.add_argument("--seed", type=int, help="model seed for every case")
     parser.add_argument("--parallel", type=int, default=max(1, min(8, (os.cpu_count() or 2) - 1)))
-    parser.add_argument("--wall-limit", type=int, default=1800, help="seconds per case")
+    # flash_board_reset, the longest CI case, took 889 s alone and 1,484 s beside the rest of CI
+    parser.add_argument("--wall-limit", type=int, default=2700, help="seconds per case")
     parser.add_argument("--verbose", action="store_true", help="show the testbench output")
     parser.add_argument("--plusarg", action="append", default=[],
                         help="extra simulator plusarg, without the +")
