@@ -149,7 +149,8 @@ simulation_pid=$!
 script_stage coverage flow/coverage.sh bash flow/coverage.sh "$build" &
 coverage_pid=$!
 wait "$coverage_pid"
-script_stage gate-smoke scripts/run_tb.py python3 scripts/run_tb.py --gate --sim icarus smoke --wall-limit 3600
+# Give the gate-level smoke 1.6 times the 3,376 s of its run in the release of 4b825a9
+script_stage gate-smoke scripts/run_tb.py python3 scripts/run_tb.py --gate --sim icarus smoke --wall-limit 5400
 wait "$implementation_pid" "$simulation_pid"
 
 failed=0
