@@ -14,14 +14,16 @@ Release 1.0 is commit e70a76b, built and checked by `make release` from a
 clean checkout (the run record "Release 1.0"). Version 1.1 adds nullable
 columns with the IS NULL term, cut-through result frames for 1 and 2-bit
 pages, DELAYG receive cells, either DDR edge order and the new port
-registers. Its latest release run is of commit c3f8ab4 (the run record
-"Release 1.1, run of c3f8ab4"), whose seeds 1 and 2 missed core_clk on a
-path from the TX FIFO's space flag into the framer. Commit 52ad55b registers
-that flag, and all four seeds then meet every clock (run record "Registered
-TX FIFO space"); the release was not run again on it. The earlier runs, of
-9437c08 and a7b7ea0, are the run records "Release 1.1" and "Release 1.1, run
-of a7b7ea0". Not every stage passes, so version 1.1 does not yet meet the
-requirements in full. The status below says what is met and what is not.
+registers. Its latest release run is of commit 4b825a9 (the run record
+"Release 1.1, run of 4b825a9"), whose RTL is that of 52ad55b. All four seeds
+meet every clock there and the bitstream and flash image pass. Its CI stage
+failed only on wall-clock time-outs, beside the rest of the release. CI of
+the same code passed on its own, and the release now runs its CI stage after
+the implementation. The earlier runs, of 9437c08, a7b7ea0 and c3f8ab4, are
+the run records "Release 1.1", "Release 1.1, run of a7b7ea0" and "Release
+1.1, run of c3f8ab4". Not every stage passes, so version 1.1 does not yet
+meet the requirements in full. The status below says what is met and what is
+not.
 
 | Document | Contents |
 | --- | --- |
@@ -66,14 +68,12 @@ installed, by `.ci/run`.
 
 ## Status
 
-The figures below come from the release run of commit c3f8ab4 (run record
-"Release 1.1, run of c3f8ab4") and, for place and route, the bitstream and
-the flash image, from commit 52ad55b (run record "Registered TX FIFO
-space"), unless another run or record is named. 52ad55b changes only the TX
-FIFO's space flag against c3f8ab4, and the commits after it change only
-documents, records, one full-length case, release wall limits and their
-test. The CI figure comes from a clean clone of 4b825a9 on an idle machine:
-16 passed, 0 failed in 1,153 s (run record "CI on a clean clone").
+The figures below come from the release run of commit 4b825a9 (run record
+"Release 1.1, run of 4b825a9"), unless another run or record is named. The
+commits after it change only CI and release time limits, the release's
+stage order, documents and records. The CI figure comes from a clean clone
+of 4b825a9 on an idle machine: 16 passed, 0 failed in 1,153 s (run record
+"CI on a clean clone").
 
 Met in version 1.1:
 - Nullable data pages (level runs and groups, codes bit-packed or as runs),
@@ -104,18 +104,16 @@ Met in version 1.1:
   edge_order_port1 passes.
 - A frame taken by the TX FIFO as tx_rst rises is counted in TX_RESET_DROPS.
   The flow-settings check requires each device flag once, with its value.
-- Timing on the pins, clocks and floorplan of release 1.0, on commit
-  52ad55b (run record "Registered TX FIFO space"): every clock meets setup
+- Timing on the pins, clocks and floorplan of release 1.0: every clock meets setup
   and hold on all four seeds (core_clk 112.02 to 114.93 MHz, tx_clk 156.03
   to 162.65 MHz, slowest RXC 142.03 to 155.71 MHz, worst hold slack
   0.327 ns), 13 crossings and 20 SCLK_CENTERED delay cells pass on every
   seed, and every lane region keeps 25.2% or more of its LUTs free. The
   bitstream and the two-image flash file of seed 2 pack and pass the layout
   check.
-- Line coverage 98.4% of the RTL's lines in the release run of c3f8ab4 (the
-  lines never run are listed by unit in the run record "Line coverage of the
-  RTL" for the run of 9437c08), and the gate-level smoke passes on the
-  synthesized netlist of c3f8ab4. Neither was rerun on 52ad55b.
+- Line coverage 98.4% of the RTL's lines (the lines never run are listed by
+  unit in the run record "Line coverage of the RTL" for the run of 9437c08),
+  and the gate-level smoke passes on the synthesized netlist.
 - Growth against release 1.0 by the same out-of-context scripts: the parser
   2,719 against 2,522 LUTs (107.8%), the lookup path 5,327 against 5,090
   (104.7%, run record "Nullable walk at line rate"), the evaluator 6,769
@@ -236,7 +234,13 @@ Not met, each with its reason in the known issues:
    seeds 1 to 3, mostly on encoder paths that the change does not touch
    (run record "Owed wire time after an underrun"). The framer holds the
    encoder two cycles at every cut-through frame boundary, a listed miss of
-   the return unit testbench.
+   the return unit testbench. A cut-through frame closes in the cycle after
+   its last piece, and the next one opens in the cycle after that, because
+   it needs the fill flag clear and an empty frame, and neither cycle takes
+   a group. A form that opens the next frame in the closing cycle took the
+   unit case from 33 stalls to 1 in a trial, at 141.46 to 143.25 MHz out of
+   context, but it was neither run at the top level nor placed in the whole
+   design, so it is not in the design.
 6. **I/O budgets need figures that no tool gives.** The receive and transmit
    budgets use the family data sheet's generic DDR X1 figures (setup and hold
    0.52 ns centred, 0.3 ns aligned), which could not be read in the stored
@@ -246,24 +250,26 @@ Not met, each with its reason in the known issues:
    of its 38 checks and names those three figures. The bitstream carries only
    the delay code of a DELAYG, so the delay-cell check cannot tell
    SCLK_CENTERED from a user delay of 39.
-7. **Release run of c3f8ab4.** Seeds 1 and 2 missed core_clk at 98.43 and
-   95.88 MHz, so the bitstream and flash image stages failed with them, on
-   a path from the TX FIFO's write pointer through the subtraction that made
-   `tx_ready` into the framer's pop, issue and buffer release logic. 52ad55b
-   registers the space flag and all four seeds pass, but the release was
-   not run again on it. In the same run line_rate_1bit_full hit its release
-   wall limit of 900 s, and the CI stage failed because its planted-bug
-   check was stopped after 279 s when the processes of an older CI run on
-   the same machine were stopped by a name that matched the release's own
-   (run record "Release 1.1, run of c3f8ab4"). The four I/O budget stages
-   fail as before (known issue 6). The run of a7b7ea0 had passed 20 stages
-   and failed only the four I/O budget stages.
+7. **Release run of 4b825a9.** The CI stage failed on wall-clock time-outs
+   alone: run at low priority beside the four seeds, the coverage run and
+   five full-length runs, the lookup and return unit checks, synthesis and
+   the flash cases flash_board_reset and flash_update ran past their
+   limits, while every case and check that finished passed. The release now
+   starts its CI stage after the implementation, and every CI time-out is at
+   least three times its idle time. CI of 3f2be0c, run the same way beside
+   the rest of that release, passed in 1,895 s. The release as changed has
+   not been run in full. The gate-level smoke took 3,376 s of its 3,600 s
+   limit, now 5,400 s. The four I/O budget stages fail as before (known
+   issue 6). In the run of c3f8ab4 seeds 1 and 2 had missed core_clk on the
+   TX FIFO's space flag, which 52ad55b registers (run records "Release 1.1,
+   run of 4b825a9" and "Release 1.1, run of c3f8ab4").
 8. **Resources.** The design is 70,069 LUTs (LUT4 plus two per CCU2C) and 122
    EBRs against the estimates' 53,400 and 118, and fills 80,452 of the
    device's 83,640 LUT sites (96.2%) on commit 52ad55b, because the encoder
    and framer grew from about 1,240 to 3,200 LUTs per lane. Each seed took
    2,364 to 2,513 s to place, route and check, four side by side, against
-   1,317 to 1,449 s for a7b7ea0 on an earlier machine.
+   1,317 to 1,449 s for a7b7ea0 on an earlier machine, and 2,656 to 2,813 s
+   beside the rest of the release run of 4b825a9.
 9. **Edge order.** The MAC handles the two orders in which IDDRX1F gives its
    samples in time order. An IDDRX1F that gave the later sample first would
    not be found by the SFD, and no stored document says which holds.

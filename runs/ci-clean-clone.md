@@ -1,5 +1,22 @@
 # CI on a clean clone
 
+## Commit 3f2be0c
+
+`.ci/run` ran on a clean clone of commit 3f2be0c with an empty HOME, at
+`nice -n 10`, beside the last stages of the release run of 4b825a9 (the
+gate-level smoke and the four longest full-length runs) and a return path
+trial on up to three cores, the load under which the release now runs its
+CI stage. It took 1,895 s and ended with `16 passed, 0 failed`. 3f2be0c
+differs from 4b825a9 only in the release script.
+
+| Check | Time | Limit before 1f8be0e |
+|---|---|---|
+| unit-lookup | 991 s | 1,200 s |
+| unit-return | 893 s | 1,200 s |
+| synth | 1,580 s | 2,400 s |
+| top | 1,891 s, flash_board_reset 1,273 s, build 558 s | 5,400 s, 1,800 s a case |
+| planted-bugs | 1,422 s, 8 caught | 5,400 s |
+
 ## Commit 4b825a9
 
 `.ci/run` ran on a clean clone of commit 4b825a9 with an empty HOME, on the
