@@ -135,6 +135,9 @@ Not met, each with its reason in the known issues:
   data-sheet figures are assumed (known issue 6).
 - The walk of nullable level records runs below the specification's margin
   of 1.45 for every mix of records (known issue 3).
+- The release run's CI stage failed on wall-clock time-outs beside the rest
+  of the release, and the changed release has not been run in full (known
+  issue 7).
 
 ## Known issues
 
