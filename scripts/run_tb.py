@@ -495,7 +495,8 @@ def run_case(name, simulator, image, case_dir, clocks, limit_us, verbose, wall_l
     started = time.time()
     verdict = None
     lines = []
-    with open(log_path, "w") as log_stream:
+    # Write the log a line at a time, so a long run shows its progress there
+    with open(log_path, "w", buffering=1) as log_stream:
         process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                    text=True, cwd=ROOT)
         try:
