@@ -71,9 +71,10 @@ installed, by `.ci/run`.
 The figures below come from the release run of commit 4b825a9 (run record
 "Release 1.1, run of 4b825a9"), unless another run or record is named. The
 commits after it change only CI and release time limits, the release's
-stage order, documents and records. The CI figure comes from a clean clone
-of 4b825a9 on an idle machine: 16 passed, 0 failed in 1,153 s (run record
-"CI on a clean clone").
+stage order, the buffering of the case logs, documents and records. The CI
+figure comes from a clean clone of 4b825a9 on an idle machine: 16 passed, 0
+failed in 1,153 s. CI of 069bdf2 passed in 1,292 s beside one full-length
+run (run record "CI on a clean clone").
 
 Met in version 1.1:
 - Nullable data pages (level runs and groups, codes bit-packed or as runs),

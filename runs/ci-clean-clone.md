@@ -1,5 +1,15 @@
 # CI on a clean clone
 
+## Commit 069bdf2
+
+`.ci/run` ran on a clean clone of commit 069bdf2, which adds to 4b825a9 the
+new CI time-outs, the release's stage order and limits and line-buffered case
+logs, with an empty HOME, beside the last full-length run of the release of
+4b825a9 (string_dictionary_full, one core). It took 1,292 s and ended with
+`16 passed, 0 failed`: the top-level testbench 1,289 s with its 1 listed
+miss, the planted-bug check 783 s with 8 caught, synthesis 951 s and the
+lookup unit 580 s.
+
 ## Commit 3f2be0c
 
 `.ci/run` ran on a clean clone of commit 3f2be0c with an empty HOME, at
