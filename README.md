@@ -85,6 +85,10 @@ Met in version 1.1:
   RX_FRAMES 770 and DROPPED 0 on every port at 120.55 to 120.56 MB/s, and
   nullable_strings_full (64K-entry string dictionaries with NULL runs)
   runs at 120.56 MB/s a port with no failure.
+- Every full-length run passes or fails only as its listed miss, among them
+  string_dictionary_full (81.7 ms of string dictionaries of about 3.25 MB at
+  120.56 MB/s a port, DROPPED 0), which the release run of c3f8ab4 had
+  stopped at its wall limit.
 - Cut-through result frames: no case runs a frame dry unasked. tx_underrun
   stalls port 1's data stream until a cut-through frame runs dry, and the
   frame ends with the inverted FCS, the chunk with status 11, TX_CUT_SHORT

@@ -30,10 +30,10 @@ every stage:
 | full-latency_after_long_nullable_full | passed as a listed miss | short chunk 24.133 to 24.635 us behind 100 to 400 nullable frames, 432 s |
 | full-latency_after_longest_nullable_full | passed as a listed miss | short chunk 24.115 to 24.265 us behind 4,096 nullable frames, 5,514 s |
 | full-nullable_strings_full | passed | 120.56 MB/s a port, short chunks within 1.720 us, 5,998 s |
-| full-string_dictionary_full | STRING_RESULT | STRING_FIGURES |
+| full-string_dictionary_full | passed | 81.7 ms simulated, 120.56 MB/s a port, RX_FRAMES 6,684 to 6,689 and DROPPED 0, short chunks within 2.089 us, 8,763 s of its 13,700 s limit |
 | coverage | passed | 98.4% of the RTL's lines (4,019 of 4,085) |
 | gate-smoke | passed | Icarus on the synthesized netlist, 3,376 s of its 3,600 s limit |
-| four-state | FOUR_STATE_RESULT | FOUR_STATE_FIGURES |
+| four-state | passed | Icarus smoke case, no unknown control output after reset |
 | ooc | OOC_RESULT | OOC_FIGURES |
 
 Every seed meets setup and hold on every clock, with 0 hold violations
