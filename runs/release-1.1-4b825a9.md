@@ -34,13 +34,36 @@ every stage:
 | coverage | passed | 98.4% of the RTL's lines (4,019 of 4,085) |
 | gate-smoke | passed | Icarus on the synthesized netlist, 3,376 s of its 3,600 s limit |
 | four-state | passed | Icarus smoke case, no unknown control output after reset |
-| ooc | OOC_RESULT | OOC_FIGURES |
+| ooc | passed | every unit meets its target on three seeds (below), 374 s |
 
 Every seed meets setup and hold on every clock, with 0 hold violations
 listed by nextpnr, 13 crossings and 20 of 20 receive inputs with the
 SCLK_CENTERED delay. The timing figures of all four seeds are the same as
 those of 52ad55b, whose RTL and flow they share. The design takes 75,853 of
 83,640 LUT4s in nextpnr's count and 122 of 208 EBRs.
+
+## Units out of context
+
+`flow/ooc.sh`, three seeds a unit at 133 MHz (the MAC's receive and transmit
+clocks at 166.7 MHz, the management block's spi_sclk at 33.3 MHz). Only the
+MAC's figures differ from the release run of c3f8ab4, because only its RTL
+changed:
+
+| Unit | Seeds 1, 2, 3 (MHz) |
+|---|---|
+| MAC, core_clk | 179.12, 167.67, 180.05 |
+| MAC, rgmii_rxc | 181.98, 186.92, 184.03 |
+| MAC, tx_clk | 196.35, 196.97, 183.92 |
+| Parser with data FIFO | 143.99, 139.12, 137.01 (2,719 LUTs, 3 EBRs) |
+| Evaluator | 139.31, 134.92, 137.57 |
+| Bitmap with gather | 163.35, 151.91, 149.95 |
+| Unpacker | 134.25, 133.51, 140.96 |
+| Return path | 139.72, 141.34, 138.87 |
+| Management, clk | 165.76, 168.18, 163.69 |
+| Management, spi_sclk | 109.72, 99.54, 110.08 |
+
+The run ended at 19:47 with `21 passed, 5 failed`: the CI stage and the four
+I/O budget stages.
 
 ## The CI stage
 
@@ -70,5 +93,6 @@ unit 991 s and synthesis 1,580 s, all under the new limits.
 ## Not run or not finished
 
 The CI stage of this run failed, and the passing CI run described above is
-a separate run. The I/O budget stages fail as before. The return path trial
+a separate run. The release with its CI stage after the implementation has
+not been run in full. The I/O budget stages fail as before. The return path trial
 beside this run was not part of it, and its RTL is not in 4b825a9.
