@@ -172,13 +172,15 @@ in stream order wins.
 =========  ==========================================================  ======
 Unit       Check                                                       Status
 =========  ==========================================================  ======
-parser     Sequence gap inside the chunk, or a chunk start while       1
-           the chunk is open
-parser     Page order (one predicate, one dictionary, then data        3
-           pages), valid kind, predicate count 0, dictionary kind
-           equal to the predicate's, N from 1 to 65,536, width
-           1 to 16, rows at least 1, bit-packed body length
-           exactly ceil(rows x w / 8), run page parameter 0
+parser     Sequence gap inside the chunk, a chunk start while the      1
+           chunk is open, or a chunk frame with fewer bytes than its
+           page byte count
+parser     Reserved header bytes 0, page order (one predicate, one     3
+           dictionary, then data pages), valid kind, predicate
+           count 0, dictionary kind equal to the predicate's, N
+           from 1 to 65,536, width 1 to 16, rows at least 1,
+           bit-packed body length exactly ceil(rows x w / 8), run
+           page parameter 0
 parser     Stream ends inside a page, or before the dictionary         3
            page header, in the frame with the chunk end flag
 parser     Chunk number of a frame without the start flag              3
@@ -220,9 +222,11 @@ lost frame never reach it.
 Event                                     Action
 ========================================  ====================================================
 Frame with another destination, another   Dropped and counted. The expected sequence number
-EtherType, version or type, a page byte   does not move.
-count above 1,468 or above the bytes in
-the frame
+EtherType, version or type, or a page     does not move.
+byte count above 1,468
+Chunk frame with fewer bytes than its     Dropped and counted, after its header and bytes
+page byte count                           have acted as below. It then closes its chunk
+                                          (status 1) and leaves no cut-through line.
 Frame other than a start frame while      Dropped and counted.
 unsynchronized
 Start frame while unsynchronized          Adopted: epoch, first chunk C0, expected sequence

@@ -23,6 +23,7 @@ class Page:
     body_length: int
     count: int
     present: int = 0
+    reserved: int = 0
 
     @property
     def body_end(self):
@@ -60,7 +61,8 @@ class ChunkParser:
             page = Page(header[0], header[1], self.position + size,
                         int.from_bytes(header[4:8], "big"),
                         int.from_bytes(header[8:12], "big"),
-                        int.from_bytes(header[12:16], "big"))
+                        int.from_bytes(header[12:16], "big"),
+                        int.from_bytes(header[2:4], "big"))
             status = self._check(page)
             if status:
                 return status
@@ -75,6 +77,8 @@ class ChunkParser:
 
     def _check(self, page):
         index = len(self.pages)
+        if page.reserved:
+            return STATUS_MALFORMED
         if index == 0:
             if page.page_type != PAGE_PREDICATE or not valid_kind(page.parameter):
                 return STATUS_MALFORMED

@@ -157,7 +157,8 @@ class PortModel:
         elif header.frame_type == FRAME_FLUSH:
             self._flush(header.chunk)
         else:
-            self._chunk_frame(header, frame[HEADER_BYTES:HEADER_BYTES + header.page_count])
+            data = frame[HEADER_BYTES:HEADER_BYTES + header.page_count]
+            self._chunk_frame(header, data, short=len(data) < header.page_count)
 
     def _accept(self, frame, header):
         if header is None or header.destination != self.address:
@@ -166,11 +167,21 @@ class PortModel:
             return False
         if header.frame_type not in (FRAME_CHUNK, FRAME_START, FRAME_FLUSH):
             return False
-        if header.page_count > min(HOST_PAGE_LIMIT, len(frame) - HEADER_BYTES):
+        if header.page_count > HOST_PAGE_LIMIT:
+            return False
+        short = header.page_count > len(frame) - HEADER_BYTES
+        if short and header.frame_type != FRAME_CHUNK:
             return False
         if not self.synchronized:
             return header.frame_type == FRAME_START
-        return header.frame_type == FRAME_START or header.epoch == self.epoch
+        if header.frame_type != FRAME_START and header.epoch != self.epoch:
+            return False
+
+        # A chunk frame shorter than its count acts on its header and bytes, then aborts
+        if short:
+            self.dropped += 1
+            self.events.append(("short frame", header.chunk))
+        return True
 
     def _adopt(self, header):
         self._unsynchronize()
@@ -204,7 +215,7 @@ class PortModel:
             self.last_seen = chunk_add(self.last_seen, 1)
             self._answer(self.last_seen, STATUS_SKIPPED)
 
-    def _chunk_frame(self, header, data):
+    def _chunk_frame(self, header, data, short=False):
         if header.flags & FLAG_START:
             if self.open is not None:
                 self._close(STATUS_LOST_FRAME)
@@ -237,6 +248,9 @@ class PortModel:
         status = self.open.parser.feed(data)
         if status:
             self._close(status)
+            return
+        if short:
+            self._close(STATUS_LOST_FRAME)
             return
         self.open.walked += 1
         if header.flags & FLAG_END:

@@ -146,7 +146,7 @@ def test_other_frames_are_dropped():
         changed[offset] = value
         wire.model.receive(bytes(changed))
     oversize = bytearray(frame)
-    oversize[24:26] = (len(frame) - 29).to_bytes(2, "big")
+    oversize[24:26] = (1469).to_bytes(2, "big")
     wire.model.receive(bytes(oversize))
     assert wire.model.dropped == 6
     assert wire.statuses() == []
@@ -155,6 +155,18 @@ def test_other_frames_are_dropped():
     # Dropped frames used sequence numbers, so the next one shows a gap
     wire.chunk(10, STREAM)
     assert wire.statuses() == [(10, STATUS_OK)]
+
+
+def test_short_chunk_frame_starts_and_aborts_its_chunk():
+    # The frame is dropped and counted, but its header and bytes have acted
+    wire = synced()
+    frame = bytearray(wire.frame(FRAME_CHUNK, FLAG_START | FLAG_END, 10, STREAM, deliver=False))
+    frame[24:26] = (len(frame) - 29).to_bytes(2, "big")
+    wire.model.receive(bytes(frame))
+    assert wire.model.dropped == 1
+    assert wire.statuses() == [(10, STATUS_LOST_FRAME)]
+    wire.chunk(11, STREAM)
+    assert wire.statuses() == [(10, STATUS_LOST_FRAME), (11, STATUS_OK)]
 
 
 def test_chunk_number_change_inside_a_chunk_is_malformed():
