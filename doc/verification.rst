@@ -657,6 +657,27 @@ underrun_early_close                           A chunk of a 1-bit page that fill
                                                between random chunks. Port 1's data stream is stalled in the
                                                second cut-through frame (1,336 page bytes, status 11), then
                                                TX_CUT_SHORT, CHUNKS_ABORTED and ABORT read
+cut_through_short_frame                        Chunk 100 of a 1-bit page over three line-rate host frames,     6, 6, 4, 4          0
+                                               the first (port 0) or second (port 1) frame 100 page bytes
+                                               short of its count (status 1), and a 1 or 2-bit page of 20
+                                               rows followed in the same frame by a run page with reserved
+                                               byte 1 (ports 2 and 3, status 3). Each is followed by a
+                                               73-byte chunk 101
+cut_through_closes                             As above with the last frame short (port 0), the second frame   6, 6, 5, 5          0
+                                               lost (port 1), a flush (port 2, status 8) and a start frame
+                                               with a new epoch, which is not adopted (port 3), after the
+                                               first frame of a 1 or 2-bit chunk
+cut_through_small_pages                        Chunks of one full host frame of 13 to 18-byte pages: 2-bit     4, 4, 4, 4          0
+                                               pages of 4 rows, 1-bit of 8, 2-bit of 8 and 12, 2-bit of 24
+                                               and 4, two chunks a port, then TX_CUT_SHORT read
+nullable_long_level_varints                    A nullable page of one NULL level run whose varint takes 5      4, 4, 4, 6          0
+                                               bytes: 2^27 rows (0x05), 2^32 - 1 rows (0x06), and 1 row
+                                               written in 5 bytes (0x05 and 0x06), then a 4-byte run of
+                                               2^26 - 1 rows on port 3, each followed by a good chunk
+latency_after_run_pages                        A 73-byte chunk behind 40 line-rate frames of run pages of      43, 0, 0, 0         0
+                                               2-byte records, codes 0 and 1 alternating with lengths of 64
+                                               to 127, code 0 qualifying, so the results are as long as the
+                                               input (port 0 only)
 latency_after_longest_chunk_full               A 73-byte chunk behind a 4,096-frame chunk of 1-bit or 2-bit    4,099               R1
                                                codes in 1 to 16 pages
 latency_after_long_nullable_full               As latency_after_long_line_rate_nullable, behind 100, 200,      103, 203, 303, 403  R1
@@ -667,6 +688,7 @@ nullable_1bit_full                             Eight chunks of about 96 frames o
 nullable_strings_full                          Two chunks of 65,536 strings of up to 64 bytes (51% at 64),     about 4,460         0
                                                with LIKE, IN and IS NULL terms and long NULL runs in 16-bit,
                                                1-bit and run pages
+latency_after_run_pages_full                   As latency_after_run_pages, behind 12, 24, 40 and 60 frames     15, 27, 43, 63      0
 =============================================  ==============================================================  ==================  ========
 
 ``nullable_1bit_full`` takes about four minutes to write,
@@ -684,6 +706,55 @@ line-rate chunk, aborted chunks, the chunk limit, the ``T`` lines and the
 expect line of a stalled chunk) and
 ``test_cases_nullable`` (the property that each new case exists for, and that
 every ``T`` line fits its host frame).
+
+Closes next to cut-through bytes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A chunk can close inside a host frame whose cut-through bytes the parser has
+already passed on. Every such byte must then either leave in a cut-through
+frame or be dropped with its chunk, and the trailer must follow.
+``cut_through_short_frame`` and ``cut_through_closes`` check this for a short
+frame, a malformed page, a lost frame, a flush and a start frame with a new
+epoch, each followed by a chunk that must be answered. The host file sends a
+short frame as an ``F`` line whose page byte count is 100 above the bytes
+that follow, with a good FCS. The model acts on its header and bytes and then
+closes the chunk with status 1, as the specification's Frame acceptance
+section does, and writes no ``T`` line for the frame in which a chunk closes.
+A start or error word inside a frame comes only from a receive reset, which
+also resets the lane, so no case makes one. The 4,097th frame closes its
+chunk before any of its bytes are passed on and is checked by
+``chunk_frame_limit``.
+
+``cut_through_small_pages`` sends the smallest 1 and 2-bit pages at line
+rate, which give the fewest result bytes per cycle, and the cut-through frames
+must not run dry. ``nullable_long_level_varints`` sends level varints of 5
+bytes. ``latency_after_run_pages`` and ``latency_after_run_pages_full`` hold
+the 20 us latency limit for a short chunk behind run pages whose results are
+as long as their input and leave in result frames.
+
+On the RTL of commit 2dfefc1 these cases fail. The results below are of that
+commit with nominal clocks:
+
+=============================  ======================================================================
+Case                           Result on 2dfefc1
+=============================  ======================================================================
+cut_through_short_frame        Ports 0 and 1 return no trailer for chunk 100 (``chunk 100 of epoch
+                               192 never returned``, ``result frame of chunk 101 inside chunk 100``).
+                               Ports 2 and 3 send a cut-through frame of 48 wire bytes (``bad
+                               preamble, SFD or length``) and TX_CUT_SHORT reads 1
+cut_through_closes             Port 0 (last frame short) returns no trailer for chunk 100. Ports 1
+                               to 3 pass
+cut_through_small_pages        Every port's cut-through frames run dry (``MAC TX reported a transmit
+                               underrun``, ``return frame with bad FCS``)
+nullable_long_level_varints    Every 5-byte level varint ends its chunk with status 3. The 4-byte
+                               run of port 3 passes
+latency_after_run_pages        The 73-byte chunk leaves 23.209 us after its last frame
+latency_after_run_pages_full   20.297, 23.752, 23.238 and 22.573 us behind 12, 24, 40 and 60 frames
+=============================  ======================================================================
+
+The model's test ``test_cases_edges`` checks the 5-byte level varints, the
+reserved byte, the short frames, that the small pages fill one frame, and that
+the run pages fill their frames and give results as long as their input.
 
 Top-level testbench
 -------------------

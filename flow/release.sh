@@ -80,8 +80,9 @@ implementation() {
 # beside a CI run, it took 1,089 s and narrow_pages_full 779 s. The same run
 # stopped string_dictionary_full at its limit of 7,500 s with 71.9 of its
 # 81.7 ms simulated, which puts it at about 8,500 s. Every limit is at least 1.6 times
-# the slowest measured time. A case without a measured time gets the largest
-# limit until it has one.
+# the slowest measured time. latency_after_run_pages_full took 108 s on 2dfefc1
+# beside one other simulation, and gets 600 s for the release's load. A case
+# without a measured time gets the largest limit until it has one.
 declare -A FULL_LIMITS=(
   [string_dictionary_full]=13700
   [nullable_1bit_full]=2400
@@ -91,6 +92,7 @@ declare -A FULL_LIMITS=(
   [latency_after_longest_chunk_full]=7200
   [line_rate_1bit_full]=1800
   [narrow_pages_full]=1300
+  [latency_after_run_pages_full]=600
 )
 FULL_LIMIT_UNMEASURED=13700
 

@@ -18,7 +18,7 @@ CASES = ["line_rate_1bit_full", "string_dictionary_full", "narrow_pages_full",
          "throughput_early_third", "throughput_short_chunks", "latency_after_line_rate",
          "latency_after_long_line_rate", "latency_after_long_line_rate_2bit",
          "latency_after_long_line_rate_nullable", "latency_after_long_line_rate_nullable_groups",
-         "mixed_pages_line_rate"]
+         "mixed_pages_line_rate", "latency_after_run_pages", "latency_after_run_pages_full"]
 THROUGHPUT = {"throughput_early_third": ["--single-stall"], "throughput_short_chunks": []}
 BEGIN = "<!-- Tables written by scripts/full_runs_record.py from the run logs; do not edit by hand -->"
 END = "<!-- End of the written tables -->"

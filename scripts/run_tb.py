@@ -83,6 +83,14 @@ CASES = {
     # The same stall in a long frame, then a result frame that only an early close sends
     "underrun_early_close": ("underrun_early_close", 1, SPREAD, 5000),
 
+    # Chunk closes next to cut-through bytes, small cut-through pages, 5-byte level
+    # varints and run-page latency. The RTL of commit 2dfefc1 fails each of them.
+    "cut_through_short_frame": ("cut_through_short_frame", 1, NOMINAL, 600),
+    "cut_through_closes": ("cut_through_closes", 1, NOMINAL, 600),
+    "cut_through_small_pages": ("cut_through_small_pages", 1, NOMINAL, 600),
+    "nullable_long_level_varints": ("nullable_long_level_varints", 1, NOMINAL, 600),
+    "latency_after_run_pages": ("latency_after_run_pages", 1, NOMINAL, 3000),
+
     # Full-length and throughput cases
     "line_rate_1bit_full": ("line_rate_1bit_full", 1, R1, 400000),
     "string_dictionary_full": ("string_dictionary_full", 1, NOMINAL, 400000),
@@ -100,6 +108,7 @@ CASES = {
     "latency_after_longest_nullable_full": ("latency_after_longest_nullable_full", 1, R1, 80000),
     "nullable_1bit_full": ("nullable_1bit_full", 1, R1, 40000),
     "nullable_strings_full": ("nullable_strings_full", 1, NOMINAL, 100000),
+    "latency_after_run_pages_full": ("latency_after_run_pages_full", 1, NOMINAL, 3000),
 
     # Flash cases
     "flash_update": ("flash_traffic", 1, SPREAD, 10000),

@@ -11,6 +11,8 @@ from .port import PortModel, UnderrunError, underrun_answer
 GOOD = "good"
 LOST = "lost"
 BAD_FCS = "bad fcs"
+SHORT = "short"
+SHORT_BYTES = 100
 INTERFRAME_GAP = 12
 PROBE_WATCH_NS = 4000
 CORE_RESET_EVENTS = ("board_reset", "pll_loss", "core_reset")
@@ -94,6 +96,12 @@ class HostPort:
                 self.model.receive(frame)
         elif fate == BAD_FCS:
             self.lines.append(f"F {gap} 0 {frame.hex()}")
+        elif fate == SHORT:
+            # Keep the page byte count and send 100 page bytes fewer, with a good FCS
+            frame = frame[:len(frame) - SHORT_BYTES]
+            self.lines.append(f"F {gap} 1 {frame.hex()}")
+            if self.feeding:
+                self.model.receive(frame)
         elif fate == LOST:
             self.lines.append(f"D {frame.hex()}")
         else:
@@ -136,6 +144,14 @@ class HostPort:
     def start_again(self, first_chunk):
         """A start frame with the epoch in force, which the port ignores."""
         self._frame(FRAME_START, 0, self.epoch, first_chunk)
+
+    def start_refused(self, epoch, first_chunk):
+        """A start frame with another epoch while a chunk is open, which the port
+        does not adopt. The port closes the open chunk with status 1, and the model
+        does so at the next chunk start, so the host must send one next."""
+        if not self.model.outstanding:
+            raise HostError("a start frame with nothing outstanding would be adopted")
+        self._frame(FRAME_START, 0, epoch, first_chunk)
 
     # Chunks
     def chunk(self, stream, sizes=None, fates=None, wait_credit=True, gap=INTERFRAME_GAP,

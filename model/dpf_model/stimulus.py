@@ -559,6 +559,8 @@ from .cases_flash import FLASH_CASES  # noqa: E402
 CASES.update(FLASH_CASES)
 from .cases_nullable import CASES as NULLABLE_CASES  # noqa: E402
 CASES.update(NULLABLE_CASES)
+from .cases_edges import CASES as EDGE_CASES  # noqa: E402
+CASES.update(EDGE_CASES)
 
 if __name__ == "__main__":
     # Run the package's copy of this module, which holds every case
