@@ -720,8 +720,9 @@ short frame as an ``F`` line whose page byte count is 100 above the bytes
 that follow, with a good FCS. The model acts on its header and bytes and then
 closes the chunk with status 1, as the specification's Frame acceptance
 section does, and writes no ``T`` line for the frame in which a chunk closes.
-A start or error word inside a frame comes only from a receive reset, which
-also resets the lane, so no case makes one. The 4,097th frame closes its
+MAC RX rewinds a bad frame and delivers a committed frame whole, so the
+parser never meets a start or error word inside a frame at the top level, and
+no case makes one. The 4,097th frame closes its
 chunk before any of its bytes are passed on and is checked by
 ``chunk_frame_limit``.
 
@@ -732,8 +733,8 @@ bytes. ``latency_after_run_pages`` and ``latency_after_run_pages_full`` hold
 the 20 us latency limit for a short chunk behind run pages whose results are
 as long as their input and leave in result frames.
 
-On the RTL of commit 2dfefc1 these cases fail. The results below are of that
-commit with nominal clocks:
+On the RTL of commit 2dfefc1 these cases fail, with the results below (run
+record "Closes next to cut-through bytes, small pages, long level varints").
 
 =============================  ======================================================================
 Case                           Result on 2dfefc1
