@@ -722,9 +722,8 @@ closes the chunk with status 1, as the specification's Frame acceptance
 section does, and writes no ``T`` line for the frame in which a chunk closes.
 MAC RX rewinds a bad frame and delivers a committed frame whole, so the
 parser never meets a start or error word inside a frame at the top level, and
-no case makes one. The 4,097th frame closes its
-chunk before any of its bytes are passed on and is checked by
-``chunk_frame_limit``.
+no case makes one. The 4,097th frame closes its chunk before any of its bytes
+are passed on and is checked by ``chunk_frame_limit``.
 
 ``cut_through_small_pages`` sends the smallest 1 and 2-bit pages at line
 rate, which give the fewest result bytes per cycle, and the cut-through frames
