@@ -105,6 +105,7 @@ module return_framer
   logic [23:0] entry_bytes;
   logic [10:0] entry_owed;
   logic        entry_tail_only;
+  logic        entry_drop;      // length 0, the chunk was closed inside a host frame
   logic [15:0] stored_chunk;
   logic [10:0] stored_length;
   logic [2:0]  stored_first, stored_end;
@@ -127,6 +128,7 @@ module return_framer
       entry_bytes     <= stored_bytes;
       entry_owed      <= stored_length - {8'd0, 3'(stored_end - stored_first)};
       entry_tail_only <= stored_length == {8'd0, 3'(stored_end - stored_first)};
+      entry_drop      <= stored_length == 11'd0;
     end
   end
 
@@ -181,6 +183,8 @@ module return_framer
   logic [23:0] tail_bytes;
   logic [1:0]  head_offset;    // bytes of the encoder's group already taken
   logic [2:0]  drop_count;     // encoder bytes already written from an entry
+  logic        dropping;       // drop every cut-through byte up to the trailer
+  logic        drop_pop;
   logic        purging;
   logic        purge_check;    // every second cycle of a purge, from a registered match
   logic        head_match;
@@ -232,6 +236,7 @@ module return_framer
   logic       cut_drop;
   logic       cut_open;
   logic       cut_wanted;
+  logic       run_start;
   logic       group_done;
 
   // Take the least of the group's bytes and the owed bytes as a bitwise AND of two
@@ -248,13 +253,16 @@ module return_framer
   assign cut_fail   = fill_cut && owed_some && in_valid && !in_cut;
   assign cut_take   = fill_cut && owed_some && in_valid && in_cut;
   assign cut_inject = fill_cut && !owed_some && tail_left;
-  assign cut_drop   = !fill_cut && drop_count != 3'd0 && in_valid && in_cut;
+  assign cut_drop   = !fill_cut && (drop_count != 3'd0 || dropping) && in_valid && in_cut;
   // Bytes of the next cut-through frame are ready: its length is known and its first byte
   // is at the input or comes from the entry itself
-  assign cut_wanted = !fill_cut && !purging && entry_valid
-                      && (entry_tail_only || (drop_count == 3'd0 && in_valid && in_cut));
+  assign run_start  = drop_count == 3'd0 && in_valid && in_cut;
+  assign cut_wanted = !fill_cut && !purging && !dropping && entry_valid && !entry_drop
+                      && (entry_tail_only || run_start);
   assign cut_open   = cut_wanted && frame_empty && !buffer_full[fill_select] && !fail_pending;
-  assign group_done = (cut_take && group_fits) || (cut_drop && group_left <= drop_count);
+  // Start dropping only at the run's first byte, which comes after any earlier trailer
+  assign drop_pop   = !fill_cut && !purging && !dropping && entry_valid && entry_drop && run_start;
+  assign group_done = (cut_take && group_fits) || (cut_drop && (dropping || group_left <= drop_count));
 
   assign writable   = !buffer_full[fill_select] || fill_cut;
   assign count_some = queue_count != 4'd0;
@@ -380,6 +388,7 @@ module return_framer
       tail_count  <= '0;
       head_offset <= '0;
       drop_count  <= '0;
+      dropping    <= 1'b0;
       purging     <= 1'b0;
       purge_check <= 1'b0;
     end else begin
@@ -429,12 +438,16 @@ module return_framer
       // The encoder will send the bytes written from the entry again
       if (close_cut) drop_count <= drop_count + tail_count;
 
+      // Drop the bytes of a run that has no frame, which come from its chunk alone
+      if (drop_pop) dropping <= 1'b1;
+
       // Forget the cut-through state of a chunk once its trailer has passed
       if (accept_whole && in_last) begin
         purging     <= 1'b1;
         purge_check <= 1'b0;
         purge_chunk <= in_chunk;
         drop_count  <= 3'd0;
+        dropping    <= 1'b0;
       end else if (purging) begin
         purge_check <= !purge_check;
         if (purge_check && head_known && !head_match) purging <= 1'b0;
@@ -486,7 +499,7 @@ module return_framer
   end
 
   assign purge_pop = purging && purge_check && head_match;
-  assign entry_pop = cut_open || purge_pop;
+  assign entry_pop = cut_open || purge_pop || drop_pop;
 
   // Keep the status byte of each trailer, which arrives three groups before its last
   always_ff @(posedge clk) begin

@@ -346,6 +346,24 @@ module framer_tb;
     push_staged(1'b1);
   endtask
 
+  // Cut-through bytes of a run whose chunk closed inside its host frame: the parser
+  // pushes an entry of length 0, and the framer drops them
+  task automatic add_cut_dropped(input int given);
+    entry_queue.push_back({16'(current_chunk), 11'd0, 3'd0, 3'd0, 24'd0});
+    stage_random(given, 1'b0);
+    push_staged(1'b1);
+  endtask
+
+  // A host frame that ends with page header bytes 0 to 3 + tail, then a close in the
+  // next one, after which the encoder still writes the whole header and some body
+  task automatic add_cut_tail_dropped(input int leading, input int tail, input int body);
+    entry_queue.push_back({16'(current_chunk), 11'(leading + tail), 3'd0, 3'(tail), 24'h000000});
+    expect_cut_length.push_back(leading + tail);
+    stage_random(leading, 1'b1);
+    push_staged(1'b1);
+    add_cut_dropped(8 + body);
+  endtask
+
   task automatic end_chunk(input int status);
     logic [127:0] trailer;
     trailer = {8'h85, 8'(status), 8'h00, 8'h00, 48'h0000_0000_0123, 48'h0000_0000_0045};
@@ -624,6 +642,55 @@ module framer_tb;
     tx_underrun = 1'b0;
     expect_status[77] = ABORT_TX_UNDERRUN;
     finish_test();
+
+    begin_test("cut-through bytes of a chunk closed inside a host frame are dropped");
+    begin_chunk(80);
+    add_cut(30);
+    add_plain(10);
+    add_cut_dropped(57);
+    end_chunk(ABORT_LOST_FRAME);
+    begin_chunk(81);
+    add_cut(25);
+    end_chunk(0);
+    // A close in the chunk's first host frame leaves it no cut-through frame, so the
+    // trailer frame carries the start flag
+    begin_chunk(82);
+    add_cut_dropped(40);
+    end_chunk(ABORT_MALFORMED);
+    begin_chunk(83);
+    add_cut_tail_dropped(5, 3, 20);
+    end_chunk(ABORT_LOST_FRAME);
+    // No byte of the closed run reaches the framer
+    begin_chunk(84);
+    add_cut(9);
+    add_cut_dropped(0);
+    end_chunk(ABORT_MALFORMED);
+    begin_chunk(85);
+    add_cut(7, 8);
+    end_chunk(0);
+    finish_test();
+    expect_equal("cut-through frames", cut_frames, 6);
+    expect_equal("error frames", error_frames, 0);
+
+    begin_test("dropped cut-through bytes with late entries and stalls on both sides");
+    valid_percent = 60;
+    ready_percent = 50;
+    entry_percent = 5;
+    for (int chunk = 86; chunk < 110; chunk += 2) begin
+      begin_chunk(chunk);
+      if (chunk % 3 == 0) add_plain($urandom_range(100, 1));
+      if (chunk % 4 == 0) add_cut($urandom_range(300, 1));
+      add_cut_dropped($urandom_range(300, 0));
+      end_chunk(ABORT_LOST_FRAME);
+      begin_chunk(chunk + 1);
+      add_cut($urandom_range(200, 1));
+      end_chunk(0);
+    end
+    finish_test();
+    valid_percent = 100;
+    ready_percent = 100;
+    entry_percent = 100;
+    expect_equal("error frames", error_frames, 0);
 
     $display("%0d idle cycles with a random group", poisoned);
     $display("%0d checks, %0d errors", checks, errors);
