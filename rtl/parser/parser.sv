@@ -231,7 +231,8 @@ module parser
   logic [2:0]  tail_end;
   logic        tail_inject;
   logic        decide_data, decide_go, segment_break;
-  logic        push_decide, push_frame_end;
+  logic        push_decide, push_frame_end, push_close;
+  logic        close_go;
 
   // Bit-packed length check, three stages behind the page decision
   logic        page_ok_q;
@@ -520,6 +521,13 @@ module parser
   assign push_decide    = decide_go && segment_break;
   assign push_frame_end = state == ST_FRAME_END && frame_page_left == 11'd0 && segment_some;
 
+  // A close inside a host frame ends the run with an entry of length 0, on which the
+  // framer drops the chunk's cut-through bytes up to its trailer. The run's bytes have
+  // already been passed on, and no byte is taken in the cycle before a close.
+  assign close_go   = state == ST_ACT && act_close && data_free && (dict_end_sent || entry_free)
+                      && (!segment_some || cut_ready);
+  assign push_close = close_go && segment_some;
+
   // A page header cut by the frame end leaves result header bytes that the framer
   // writes itself, from the bytes below, so that the frame never waits for the next
   // host frame. It may do so only behind a cut-through byte of the stream.
@@ -569,12 +577,12 @@ module parser
       stream_cut        <= 1'b0;
       cut_valid         <= 1'b0;
     end else begin
-      cut_valid <= push_decide || (push_frame_end && cut_ready);
-      if (push_decide || push_frame_end) begin
+      cut_valid <= push_decide || (push_frame_end && cut_ready) || push_close;
+      if (push_decide || push_frame_end || push_close) begin
         cut_chunk        <= open_chunk;
-        cut_length       <= segment_length;
-        cut_header_first <= tail_inject ? segment_first : 3'd0;
-        cut_header_end   <= tail_inject ? tail_end : 3'd0;
+        cut_length       <= push_close ? 11'd0 : segment_length;
+        cut_header_first <= (tail_inject && !push_close) ? segment_first : 3'd0;
+        cut_header_end   <= (tail_inject && !push_close) ? tail_end : 3'd0;
         cut_header_bytes <= page_header[23:0];
       end
 
@@ -595,7 +603,7 @@ module parser
       if (state == ST_PAGES && page_state == PG_CHECK) segment_first <= 3'd0;
 
       // Forget the segment of a closed chunk
-      if (state == ST_ACT && act_close) begin
+      if (close_go) begin
         segment_length <= 11'd0;
         segment_some   <= 1'b0;
       end
@@ -799,7 +807,7 @@ module parser
 
         ST_ACT: begin
           if (act_close) begin
-            if (data_free && (dict_end_sent || entry_free)) begin
+            if (close_go) begin
               if (!dict_end_sent) begin
                 entry_slot_word  <= control(OP_CHUNK_ABORT, {24'd0, act_reason});
                 entry_slot_valid <= 1'b1;

@@ -637,6 +637,169 @@ module tb_parser;
       "width 17", "bit-packed body length", "rows 0", "run parameter 1", "page type 7",
       "reserved bytes", "predicate body 3"};
 
+  // Chunks closed inside a host frame. The frames walked whole keep their entries, and
+  // a run of cut-through bytes taken in the frame of the close ends with an entry of
+  // length 0, on which the framer drops them.
+  string close_names[12] = '{"short first frame", "short second frame",
+      "short frame ending inside a page header", "malformed page behind a 1-bit page",
+      "malformed 1-bit page header", "bit-packed length behind a 1-bit page",
+      "error word inside a frame", "start word inside a frame", "start word inside the padding",
+      "flush frame inside a frame", "start frame with a new epoch inside a frame",
+      "sequence gap"};
+
+  task automatic expect_closed_run(input int chunk, input bit run_open);
+    model_cuts(chunk);
+    if (run_open) cut_expect.push_back(cut_item(chunk, 0, 0, 0, 24'd0));
+    page_bytes = chunk_stream;
+    chunk_stream.delete();
+  endtask
+
+  // Keep the first words of the frame, as a frame cut by an RX reset leaves it
+  task automatic send_cut_frame(input logic [7:0] flags, input int chunk, input int count,
+                                input int words);
+    int queued;
+    queued = rx_queue.size();
+    send_frame(8'h01, flags, host_epoch, 16'(chunk), count);
+    while (rx_queue.size() > queued + words) void'(rx_queue.pop_back());
+  endtask
+
+  task automatic drop_expected_bytes(input int count);
+    for (int i = 0; i < count; i++) void'(data_expect.pop_back());
+  endtask
+
+  // A good chunk of two frames with a 2-bit page, and its entries
+  task automatic send_cut_chunk(input int chunk, input int buffer);
+    frame_sizes.delete();
+    entry_expect.push_back(chunk_begin(buffer, chunk));
+    data_expect.push_back(chunk_begin(buffer, chunk));
+    add_predicate(KIND_INT8, 4, 1);
+    add_dictionary(KIND_INT8, 3, 1, 1);
+    add_bits_page(2, 90, 1);
+    data_expect.push_back(chunk_end(0));
+    frame_sizes.push_back(40);
+    frame_sizes.push_back(chunk_stream.size() - 40);
+    send_sized(chunk);
+  endtask
+
+  // Chunk 0 holds a predicate and a dictionary of 31 bytes and then the pages of the
+  // path, chunk 1 follows on buffer 1
+  task automatic close_case(input int path);
+    entry_expect.push_back(chunk_begin(0, 0));
+    data_expect.push_back(chunk_begin(0, 0));
+    add_predicate(KIND_INT8, 4, 1);
+    add_dictionary(KIND_INT8, 3, 1, 1);
+    frame_sizes.delete();
+    case (path)
+      0, 1, 6, 7, 9, 10, 11: add_bits_page(1, 2400, 1);
+      2: add_bits_page(1, 80, 1);
+      3, 5: add_bits_page(1, 20, 1);
+      8: add_bits_page(1, 1200, 1);
+      default: ;
+    endcase
+    case (path)
+      // 200 of 300 page bytes, 157 body bytes
+      0: begin
+        drop_expected_bytes(143);
+        data_expect.push_back(chunk_end(ABORT_LOST_FRAME));
+        expect_closed_run(0, 1);
+        count_adjust = 100;
+        send_frame(8'h01, 8'h01, host_epoch, 16'd0, 200);
+        count_adjust = 0;
+        send_frame(8'h01, 8'h02, host_epoch, 16'd0, page_bytes.size());
+      end
+      // 150 page bytes, then 100 of 193
+      1: begin
+        frame_sizes.push_back(150);
+        drop_expected_bytes(93);
+        data_expect.push_back(chunk_end(ABORT_LOST_FRAME));
+        expect_closed_run(0, 1);
+        send_frame(8'h01, 8'h01, host_epoch, 16'd0, 150);
+        count_adjust = 93;
+        send_frame(8'h01, 8'h02, host_epoch, 16'd0, 100);
+        count_adjust = 0;
+      end
+      // Header bytes 0 to 6 of the 1-bit page, 3 of them owned
+      2: begin
+        drop_expected_bytes(12);
+        data_expect.push_back(chunk_end(ABORT_LOST_FRAME));
+        expect_closed_run(0, 1);
+        count_adjust = 10;
+        send_frame(8'h01, 8'h01, host_epoch, 16'd0, 38);
+        count_adjust = 0;
+        send_frame(8'h01, 8'h02, host_epoch, 16'd0, page_bytes.size());
+      end
+      // A run page whose reserved field is 1
+      3: begin
+        put8(8'h04);
+        put8(8'h00);
+        put16(16'h0001);
+        put32(32'd4);
+        put32(32'd4);
+        put_random_body(4, 0);
+        data_expect.push_back(chunk_end(ABORT_MALFORMED));
+        expect_closed_run(0, 1);
+        send_frame(8'h01, 8'h03, host_epoch, 16'd0, page_bytes.size());
+      end
+      // Rows 0, the header alone owns 8 result bytes that the encoder never writes
+      4: begin
+        page_header(8'h03, 8'd1, 32'd1, 32'd0);
+        put_random_body(8, 0);
+        data_expect.push_back(chunk_end(ABORT_MALFORMED));
+        expect_closed_run(0, 1);
+        send_frame(8'h01, 8'h03, host_epoch, 16'd0, page_bytes.size());
+      end
+      5: begin
+        page_header(8'h03, 8'd1, 32'd5, 32'd20);
+        data_expect.push_back(control(OP_PAGE_BEGIN, {11'd0, 1'b0, 11'd0, 5'd1}));
+        put_random_body(5, 0);
+        data_expect.push_back(chunk_end(ABORT_MALFORMED));
+        expect_closed_run(0, 1);
+        send_frame(8'h01, 8'h03, host_epoch, 16'd0, page_bytes.size());
+      end
+      // 40 words keep 130 page bytes, 87 body bytes
+      6, 7, 9, 10: begin
+        drop_expected_bytes(213);
+        data_expect.push_back(chunk_end(ABORT_LOST_FRAME));
+        expect_closed_run(0, 1);
+        send_cut_frame(8'h03, 0, page_bytes.size(), 40);
+        if (path == 6) rx_queue.push_back({WORD_ERROR, 33'd0});
+        if (path == 9) send_flush(16'd0);
+        if (path == 10) send_start(8'h9A, 16'd5);
+      end
+      // The last 20 body bytes in a frame of 60 bytes, cut after its page bytes
+      8: begin
+        frame_sizes.push_back(173);
+        data_expect.push_back(chunk_end(ABORT_LOST_FRAME));
+        expect_closed_run(0, 1);
+        send_frame(8'h01, 8'h01, host_epoch, 16'd0, 173);
+        send_cut_frame(8'h02, 0, 20, 13);
+      end
+      default: begin
+        frame_sizes.push_back(150);
+        drop_expected_bytes(193);
+        data_expect.push_back(chunk_end(ABORT_LOST_FRAME));
+        expect_closed_run(0, 0);
+        send_frame(8'h01, 8'h01, host_epoch, 16'd0, 150);
+        lose_frame(50);
+        send_frame(8'h01, 8'h02, host_epoch, 16'd0, page_bytes.size());
+      end
+    endcase
+
+    // The lane goes on with the next chunk, after a new epoch once chunk 0 has retired
+    if (path == 10) begin
+      settle();
+      expect_equal("epoch kept while chunk 0 is outstanding", epoch, 8'h80);
+      retire_chunk(0);
+      host_epoch = 8'h9A;
+      send_start(8'h9A, 16'd5);
+      settle();
+      expect_equal("new epoch adopted", epoch, 8'h9A);
+      send_cut_chunk(5, 1);
+    end else begin
+      send_cut_chunk(1, 1);
+    end
+  endtask
+
   string nullable_names[6] = '{"nullable width 0", "nullable width 17",
       "nullable run parameter 1", "nullable rows 0", "nullable body 0",
       "nullable page before the dictionary"};
@@ -1505,6 +1668,52 @@ module tb_parser;
     finish_test();
     check_cuts();
     retire_chunk(0);
+    cut_check = 0;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int path = 0; path < 12; path++) begin
+        string suffix;
+        suffix = (pass == 1) ? ", with stalls" : "";
+        begin_test({"cut-through run of a chunk closed inside a host frame: ", close_names[path], suffix});
+        apply_reset(0);
+        synchronize(8'h80, 0);
+        cut_check = 1;
+        if (pass == 1) begin
+          entry_stall_percent = 30;
+          data_stall_percent = 30;
+          rx_gap_percent = 20;
+          cut_stall_percent = 70;
+        end
+        close_case(path);
+        finish_test();
+        check_cuts();
+        if (path == 9) expect_equal("credit pulses", credit_pulses, 1);
+        entry_stall_percent = 0;
+        data_stall_percent = 0;
+        rx_gap_percent = 0;
+        cut_stall_percent = 0;
+      end
+    end
+
+    begin_test("cut-through entries of a chunk closed by its 4,097th frame");
+    apply_reset(0);
+    synchronize(8'h81, 0);
+    entry_expect.push_back(chunk_begin(0, 0));
+    data_expect.push_back(chunk_begin(0, 0));
+    add_predicate(KIND_INT8, 4, 1);
+    add_dictionary(KIND_INT8, 3, 1, 1);
+    add_bits_page(1, 8 * (2 * 4097 - 31 - 12), 1);
+    drop_expected_bytes(2);
+    data_expect.push_back(chunk_end(ABORT_MALFORMED));
+    frame_sizes.delete();
+    for (int f = 0; f < 4096; f++) frame_sizes.push_back(2);
+    model_cuts(0);
+    send_chunk(0, 2, 1, 1);
+    finish_test();
+    check_cuts();
+    send_cut_chunk(1, 1);
+    finish_test();
+    check_cuts();
     cut_check = 0;
 
     $display("%0d idle cycles with a random rx_word", poisoned);
