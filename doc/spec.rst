@@ -1040,7 +1040,7 @@ Port                        Dir  Use
 ``cut_valid``               out  one-cycle pulse, a cut-through length entry (Cut-through lengths)
 ``cut_ready``               in   the framer has room for two more entries
 ``cut_chunk[15:0]``         out  chunk number of the entry
-``cut_length[10:0]``        out  cut-through result bytes of the entry, 1 to 1,468
+``cut_length[10:0]``        out  cut-through result bytes of the entry, 1 to 1,468, or 0 to drop a run
 ``cut_header_first[2:0]``   out  first result header byte that the framer writes itself
 ``cut_header_end[2:0]``     out  one past the last such byte, equal to the first when there are none
 ``cut_header_bytes[23:0]``  out  the last three page header bytes walked, the latest in [7:0]
@@ -1067,7 +1067,8 @@ The parser drops a frame, and pulses ``frame_dropped``, when any of these holds:
 
 A frame that holds fewer page bytes than it claims is found only at its end. Its bytes
 have been passed on by then, so the open chunk is aborted with reason 1, as for a lost
-frame. Reserved header bytes, the host's credit field and flag bits 2 to 7 are not
+frame, and the frame's cut-through result bytes are dropped (Cut-through lengths).
+Reserved header bytes, the host's credit field and flag bits 2 to 7 are not
 checked.
 
 Start frames and flush frames act when their end word has been read. Chunk frames act on
@@ -1218,10 +1219,20 @@ the count is made one cycle behind the take. The bytes of one host frame are cut
 runs at every data page that is not cut-through, because that page's result must leave
 between them in a result frame. The parser pushes one entry per non-empty run, at the
 decision on the next data page or at the frame end, with the open chunk's number.
-A frame that ends short of its page byte count pushes nothing. A run pushed inside a
-frame that later closes its chunk is discarded by the framer when the chunk's trailer
-passes. While ``cut_ready`` is low the parser waits at the
-frame end, and at a data page decision that ends a run.
+
+A chunk can also close inside a host frame: at a frame shorter than its page byte count,
+a malformed page, a wrong bit-packed length, or a start or error word inside the frame or
+its padding, which is how an RX reset, the next chunk, a flush frame or a start frame
+with a new epoch can cut it. The bytes of the open run have been passed on by then, and
+the encoder writes their results. If the run holds bytes, the parser pushes an entry of
+length 0 in the cycle that writes CHUNK_END, and the framer drops the run's bytes up to
+the chunk's trailer (Selection encoder and return framer, Cut-through frames). The
+trailer then follows. An entry pushed earlier in that frame, at a data page decision,
+stays valid. The closes at a frame header (a sequence gap, the 4,097th frame, a chunk
+start) and at the end of a start or flush frame find no run open and push nothing.
+
+While ``cut_ready`` is low the parser waits at the frame end, at a data page decision
+that ends a run, and at a close with a run open.
 
 A page header cut by the frame end owns result header bytes that the encoder can write
 only when the rest of the header arrives in the next host frame, 12 us later at line
@@ -1328,7 +1339,9 @@ cut short, a frame shorter than its count, a lane reset in mid-chunk, both reset
 by an access in the first cycle, and both throughput cases. For release 1.1 it adds
 nullable page headers cut at every byte count from 1 to 18, six malformed nullable
 pages, a chunk of exactly 4,096 frames, a 4,097th frame and the start after it, and
-the cut-through lengths. Those are compared entry by entry with a byte-level reference
+the cut-through lengths, and the entries of a chunk closed inside a host frame on every
+path above, with and without stalls, each followed by a good chunk. The lengths are
+compared entry by entry with a byte-level reference
 in the testbench that applies the ownership rules of Filter framing, Cut-through pages,
 over chunks that mix every page kind, 1 and 2-bit pages with odd and even bodies, at
 every frame size from 1 to 48 and at random sizes with stalls on all interfaces, and
@@ -2014,7 +2027,7 @@ credit_now         1      in         One-cycle request for a credit frame
 cut_valid          1      in         Cut-through length entry from the parser
 cut_ready          1      out        Room for two more entries
 cut_chunk          16     in         Chunk number of the entry
-cut_length         11     in         Result bytes of the cut-through frame
+cut_length         11     in         Result bytes of the cut-through frame, 0 to drop a run
 cut_header_first   3      in         First result header byte written from the entry
 cut_header_end     3      in         One past the last one
 cut_header_bytes   24     in         Page header bytes for result header bytes 4 to 6
@@ -2275,6 +2288,17 @@ so the host drops the frame. No new cut-through frame opens until that frame
 has left. When a trailer has passed, the framer drops the queue's entries of
 its chunk, which belong to frames that never got their bytes.
 
+An entry of length 0 ends a chunk that the parser closed inside a host frame,
+after it had passed on the bytes of a run (Parser, Cut-through lengths). When
+that entry is at the head of the queue and the run's first cut-through byte
+is at the input, the framer pops the entry and drops every cut-through group
+until the chunk's trailer has passed. No frame opens meanwhile, so the run's
+bytes never leave, and the trailer follows in a result frame. Waiting for the
+run's first byte keeps the trailer of an earlier chunk, which may still be
+ahead of the run, from ending the drop. If no byte of the run reaches the
+framer, the entry is dropped with the chunk's other entries when the trailer
+passes.
+
 A ``tx_underrun`` pulse is charged to the chunk of the last cut-through frame
 that the copy side started. The copy side holds a frame with the chunk end
 flag for 40 cycles after the last word of a cut-through frame, which covers
@@ -2400,6 +2424,12 @@ no wait for the next host frame             the frame ends while the encoder's h
 frame starts while written                  the start word leaves with 10 groups in
 abort in a cut-through frame                error word, status 6 trailer, entries discarded
 abort before the frame opens                no frame opens without a byte
+closed inside a host frame                  entries of length 0: no frame for the run, the
+                                            start flag on the trailer frame of a close in
+                                            the first host frame, a run behind a header
+                                            written from its entry, a run with no byte
+dropped bytes with late entries             12 closed chunks, each followed by a good one,
+                                            with stalls on all three sides
 transmit underrun                           trailer status 11, report with reason 11
 underrun after the frame's last word        the trailer waits, status 11
 ==========================================  ==================================================
