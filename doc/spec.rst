@@ -1225,9 +1225,9 @@ a malformed page, a wrong bit-packed length, or a start or error word inside the
 its padding, which is how an RX reset, the next chunk, a flush frame or a start frame
 with a new epoch can cut it. The bytes of the open run have been passed on by then, and
 the encoder writes their results. If the run holds bytes, the parser pushes an entry of
-length 0 in the cycle that writes CHUNK_END, and the framer drops the run's bytes up to
-the chunk's trailer (Selection encoder and return framer, Cut-through frames). The
-trailer then follows. An entry pushed earlier in that frame, at a data page decision,
+length 0 one cycle after it writes CHUNK_END, long before the chunk's trailer can reach
+the framer, and the framer drops the run's bytes up to the trailer (Selection encoder and
+return framer, Cut-through frames). The trailer then follows. An entry pushed earlier in that frame, at a data page decision,
 stays valid. The closes at a frame header (a sequence gap, the 4,097th frame, a chunk
 start) and at the end of a start or flush frame find no run open and push nothing.
 

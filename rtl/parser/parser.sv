@@ -523,10 +523,13 @@ module parser
 
   // A close inside a host frame ends the run with an entry of length 0, on which the
   // framer drops the chunk's cut-through bytes up to its trailer. The run's bytes have
-  // already been passed on, and no byte is taken in the cycle before a close.
-  assign close_go   = state == ST_ACT && act_close && data_free && (dict_end_sent || entry_free)
-                      && (!segment_some || cut_ready);
-  assign push_close = close_go && segment_some;
+  // already been passed on. The entry leaves a cycle after the close, from a flop, to keep
+  // the slot flags' fan-out low on the byte path. No byte is taken in either cycle, and
+  // the trailer needs far longer to reach the framer.
+  wire push_state = (state == ST_PAGES && page_state == PG_DECIDE) || state == ST_FRAME_END
+                    || push_close;
+  assign close_go = state == ST_ACT && act_close && data_free && (dict_end_sent || entry_free)
+                    && (!segment_some || cut_ready);
 
   // A page header cut by the frame end leaves result header bytes that the framer
   // writes itself, from the bytes below, so that the frame never waits for the next
@@ -576,9 +579,13 @@ module parser
       segment_after_cut <= 1'b0;
       stream_cut        <= 1'b0;
       cut_valid         <= 1'b0;
+      push_close        <= 1'b0;
     end else begin
+      push_close <= close_go && segment_some;
+      // Load the entry fields in every cycle that may push, since they count only with
+      // cut_valid, which keeps the slot flags in the push decisions off 57 enables
       cut_valid <= push_decide || (push_frame_end && cut_ready) || push_close;
-      if (push_decide || push_frame_end || push_close) begin
+      if (push_state) begin
         cut_chunk        <= open_chunk;
         cut_length       <= push_close ? 11'd0 : segment_length;
         cut_header_first <= (tail_inject && !push_close) ? segment_first : 3'd0;
@@ -603,7 +610,7 @@ module parser
       if (state == ST_PAGES && page_state == PG_CHECK) segment_first <= 3'd0;
 
       // Forget the segment of a closed chunk
-      if (close_go) begin
+      if (push_close) begin
         segment_length <= 11'd0;
         segment_some   <= 1'b0;
       end
