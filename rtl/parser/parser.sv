@@ -231,7 +231,8 @@ module parser
   logic [2:0]  tail_end;
   logic        tail_inject;
   logic        decide_data, decide_go, segment_break;
-  logic        push_decide, push_frame_end;
+  logic        push_decide, push_frame_end, push_close;
+  logic        close_go;
 
   // Bit-packed length check, three stages behind the page decision
   logic        page_ok_q;
@@ -520,6 +521,16 @@ module parser
   assign push_decide    = decide_go && segment_break;
   assign push_frame_end = state == ST_FRAME_END && frame_page_left == 11'd0 && segment_some;
 
+  // A close inside a host frame ends the run with an entry of length 0, on which the
+  // framer drops the chunk's cut-through bytes up to its trailer. The run's bytes have
+  // already been passed on. The entry leaves a cycle after the close, from a flop, to keep
+  // the slot flags' fan-out low on the byte path. No byte is taken in either cycle, and
+  // the trailer needs far longer to reach the framer.
+  wire push_state = (state == ST_PAGES && page_state == PG_DECIDE) || state == ST_FRAME_END
+                    || push_close;
+  assign close_go = state == ST_ACT && act_close && data_free && (dict_end_sent || entry_free)
+                    && (!segment_some || cut_ready);
+
   // A page header cut by the frame end leaves result header bytes that the framer
   // writes itself, from the bytes below, so that the frame never waits for the next
   // host frame. It may do so only behind a cut-through byte of the stream.
@@ -568,13 +579,17 @@ module parser
       segment_after_cut <= 1'b0;
       stream_cut        <= 1'b0;
       cut_valid         <= 1'b0;
+      push_close        <= 1'b0;
     end else begin
-      cut_valid <= push_decide || (push_frame_end && cut_ready);
-      if (push_decide || push_frame_end) begin
+      push_close <= close_go && segment_some;
+      // Load the entry fields in every cycle that may push, since they count only with
+      // cut_valid, which keeps the slot flags in the push decisions off 57 enables
+      cut_valid <= push_decide || (push_frame_end && cut_ready) || push_close;
+      if (push_state) begin
         cut_chunk        <= open_chunk;
-        cut_length       <= segment_length;
-        cut_header_first <= tail_inject ? segment_first : 3'd0;
-        cut_header_end   <= tail_inject ? tail_end : 3'd0;
+        cut_length       <= push_close ? 11'd0 : segment_length;
+        cut_header_first <= (tail_inject && !push_close) ? segment_first : 3'd0;
+        cut_header_end   <= (tail_inject && !push_close) ? tail_end : 3'd0;
         cut_header_bytes <= page_header[23:0];
       end
 
@@ -595,7 +610,7 @@ module parser
       if (state == ST_PAGES && page_state == PG_CHECK) segment_first <= 3'd0;
 
       // Forget the segment of a closed chunk
-      if (state == ST_ACT && act_close) begin
+      if (push_close) begin
         segment_length <= 11'd0;
         segment_some   <= 1'b0;
       end
@@ -799,7 +814,7 @@ module parser
 
         ST_ACT: begin
           if (act_close) begin
-            if (data_free && (dict_end_sent || entry_free)) begin
+            if (close_go) begin
               if (!dict_end_sent) begin
                 entry_slot_word  <= control(OP_CHUNK_ABORT, {24'd0, act_reason});
                 entry_slot_valid <= 1'b1;
