@@ -765,7 +765,8 @@ Resets
 
 Every reset asserts asynchronously and releases synchronously in its own
 domain. The rx_clk and tx_clk domains use asynchronous resets from reset
-synchronizers. The ``core_clk`` ends of the FIFOs use asynchronous resets
+synchronizers, whose outputs drive reset inputs only. A request that logic
+acts on crosses as a level through a two-flop synchronizer. The ``core_clk`` ends of the FIFOs use asynchronous resets
 from registered ``core_clk`` signals.
 
 =====================  ===========================================================  =================================================
@@ -784,8 +785,9 @@ Reset                  Clears                                                   
 RXC dead               MAC RX and both ends of the RX FIFO                           See below.
 =====================  ===========================================================  =================================================
 
-A lane reset reaches the transmit domain through a reset synchronizer that
-stops MAC TX. A frame in flight is ended at once with the inverted FCS, that
+A lane reset reaches the transmit domain as the transmit stop request, through
+a two-flop synchronizer, so every flop of MAC TX sees the stop in the same
+``tx_clk`` cycle. A frame in flight is ended at once with the inverted FCS, that
 is the four FCS bytes of the bytes sent so far, each complemented, so the
 host drops it. A frame still in its preamble is ended without an SFD. After
 the gap, the transmit domain enters reset. ``lane_reset_ack`` is 1 when the
@@ -864,7 +866,7 @@ Transmit edge order (RGMII_CONTROL[0])         core to tx_clk       Two-flop syn
 Receive domain reset request                   core to rx_clk       Reset synchronizer, three stages
 ``core_rst`` for the monitor and events        core to rx_clk,      Reset synchronizers, three stages
                                                core to tx_clk
-Transmit stop request                          core to tx_clk       Reset synchronizer, three stages
+Transmit stop request                          core to tx_clk       Two-flop synchronizer (level)
 Receive domain in reset                        rx_clk to core       Two-flop synchronizer (acknowledge)
 Transmit domain in reset                       tx_clk to core       Two-flop synchronizer (acknowledge)
 TX FIFO write side in reset                    core to tx_clk       Two-flop synchronizer (release handshake)

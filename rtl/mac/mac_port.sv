@@ -244,7 +244,10 @@ module mac_port
   logic tx_write_rst_seen;
   logic tx_event_rst;
 
-  reset_sync tx_stop_sync (.clk(tx_clk), .async_rst(tx_reset_request), .rst(tx_stop));
+  // Bring the stop request over as a level. MAC TX samples it in many flops in the same
+  // cycle, so it must change only on a tx_clk edge, never in between as a reset would.
+  sync2 tx_stop_sync (.clk(tx_clk), .in(tx_reset_request), .out(tx_stop));
+
   reset_sync tx_event_reset (.clk(tx_clk), .async_rst(core_rst), .rst(tx_event_rst));
   sync2 tx_write_rst_sync (.clk(tx_clk), .in(tx_write_rst), .out(tx_write_rst_seen));
 

@@ -409,6 +409,27 @@ module mac_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Stop request timing
+
+  // Many tx_clk flops sample MAC TX's stop input in the same cycle, so it must change only as
+  // a tx_clk register does, in the time step of a tx_clk rising edge
+  realtime tx_edge_time = 0.0;
+  realtime stop_request_offset = 0.0;
+  realtime lane_reset_time = 0.0;
+  realtime lane_reset_ack_delay = 0.0;
+
+  always @(posedge tx_clk) tx_edge_time = $realtime;
+
+  always @(dut.transmit.stop) begin
+    if (!core_rst && $realtime != tx_edge_time)
+      check(1'b0, $sformatf("MAC TX stop input changed %0.3f ns after a tx_clk edge", $realtime - tx_edge_time));
+  end
+
+  always @(posedge dut.tx_reset_request) stop_request_offset = $realtime - tx_edge_time;
+  always @(posedge lane_reset) lane_reset_time = $realtime;
+  always @(posedge lane_reset_ack) lane_reset_ack_delay = $realtime - lane_reset_time;
+
+  // ------------------------------------------------------------------
   // Lane reset as the lane's reset control drives it
 
   task automatic do_lane_reset();
@@ -517,7 +538,7 @@ module mac_tb;
 
     // Stop here after a miss, because the held frames would shift every later phase
     if (errors != 0) begin
-      $display("mac_tb: %0d checks, %0d failed, phases 1 to 10 not run", checks, errors);
+      $display("mac_tb: %0d checks, %0d failed, phases 1 to 16 not run", checks, errors);
       $display("mac_tb: FAIL");
       $finish;
     end
@@ -846,6 +867,45 @@ module mac_tb;
     check(count_drop == 2, $sformatf("phase 15: %0d reset drops after the wrap, expected still 2", count_drop));
     framer_send(100);
     wait_tx_drained();
+
+    // Lane reset with a frame in flight, with the stop request raised on a core_clk edge in each
+    // of the four phases that core_clk takes against tx_clk, 0, 2, 4 and 6 ns after a tx_clk edge
+    $display("%0.3f us: phase 16, lane reset in each clock phase", $realtime / 1000.0);
+    tx_gap_percent = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      int      seen_base, aborted_base, cut_base, drop_base, frame_base;
+      realtime offset, distance;
+      seen_base    = tx_seen;
+      aborted_base = tx_aborted;
+      cut_base     = count_cut;
+      drop_base    = count_drop;
+      frame_base   = count_tx_frame;
+      framer_send(1514);
+      while (!(tx_line.size() > 100 + 300 * phase)) @(posedge core_clk);
+
+      // Find the core_clk edge one cycle ahead whose offset from the tx_clk edge before it lies
+      // within 1 ns of this phase, and raise lane_reset in the cycle before it
+      do begin
+        @(posedge core_clk);
+        offset   = $realtime + 10.0 - tx_edge_time;
+        offset   = offset - 2.0 * tx_half * $floor(offset / (2.0 * tx_half));
+        distance = offset - 2.0 * phase;
+        if (distance > tx_half) distance = distance - 2.0 * tx_half;
+      end while (!(distance > -1.0 && distance < 1.0));
+      do_lane_reset();
+      $display("%0.3f us: phase 16.%0d, stop request %0.3f ns after a tx_clk edge, ack after %0.1f tx_clk cycles",
+               $realtime / 1000.0, phase, stop_request_offset, lane_reset_ack_delay / (2.0 * tx_half));
+      wait (tx_ready);
+      framer_send(100);
+      wait_tx_drained();
+      check(tx_aborted - aborted_base == 1 && tx_seen - seen_base == 1,
+            $sformatf("phase 16.%0d: %0d frames with an inverted FCS and %0d whole, expected 1 and 1", phase,
+                      tx_aborted - aborted_base, tx_seen - seen_base));
+      check(count_cut - cut_base == 1 && count_drop == drop_base && count_tx_frame - frame_base == 1,
+            $sformatf("phase 16.%0d: %0d cut, %0d reset drops, %0d tx_frame, expected 1, 0, 1", phase,
+                      count_cut - cut_base, count_drop - drop_base, count_tx_frame - frame_base));
+    end
+    check(count_underrun == 1, $sformatf("phase 16: %0d underruns, expected still 1", count_underrun));
 
     repeat (100) @(posedge core_clk);
     check(rx_symbols.size() == 0 && rx_expect_lengths.size() == 0 && tx_expect_lengths.size() == 0,

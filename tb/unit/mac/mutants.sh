@@ -54,6 +54,8 @@ plant reset_drop_lost rtl/mac/mac_port.sv "if (tx_frame_taken) frames_taken <= f
 plant frame_count_wrap rtl/mac/mac_port.sv "binary_to_gray(12'(FRAME_BITS'(frames_done + 1'b1)))" \
   "binary_to_gray(12'(frames_done + 1'b1))"
 plant no_start_hold rtl/mac/mac_tx_writer.sv "parameter int START_WORDS = 4," "parameter int START_WORDS = 1,"
+plant stop_from_reset_sync rtl/mac/mac_port.sv "sync2 tx_stop_sync (.clk(tx_clk), .in(tx_reset_request), .out(tx_stop));" \
+  "reset_sync tx_stop_sync (.clk(tx_clk), .async_rst(tx_reset_request), .rst(tx_stop));"
 
 echo "$caught caught, $missed missed"
 [ $missed -eq 0 ]
