@@ -634,8 +634,9 @@ status of a PHY that drives different nibbles on the two edges.
 On transmit, RGMII_CONTROL[0] chooses which ODDRX1F input carries the half
 cycle with TXC high, TXD[3:0] and TX_EN: D0 in order 0 and D1 in order 1. TXC
 is swapped with the data. MAC TX takes the bit through a two-flop synchronizer
-at each frame start, so a change never splits a frame, and TXC shifts by half
-a period once, at the first frame after the change.
+at each frame start, so a change never splits a frame. TXC shifts by half a
+period once, in the gap before the first frame after the change, and that gap
+is one byte time longer, so that the PHY still counts at least 12 byte times.
 
 RGMII transmit
 ~~~~~~~~~~~~~~

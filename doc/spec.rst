@@ -758,7 +758,12 @@ the first half of the cycle (data bits 3:0 and TX_EN) and D1 the second half
 D0 = 1 and D1 = 0, so its rising edge is aligned with the data, and the PHY
 adds the internal delay. In order 1 every cell, TXC included, gets the two
 halves the other way round. MAC TX takes ``tx_order`` through a two-flop
-synchronizer at each frame start.
+synchronizer at each frame start. A new order swaps the halves of TXC, so one
+TXC phase in the gap lasts a whole period, and the PHY can miss one of its
+sampling edges there. MAC TX therefore waits one more byte time in IDLE before
+the preamble of a frame that starts in a new order. That frame follows the
+one before it by 13 byte times on the cycles of ``tx_clk`` and by at least 12
+on the rising TXC edges on which the PHY samples.
 
 Resets
 ~~~~~~

@@ -154,7 +154,9 @@ module mac_tx
       end
 
       case (state)
-        // Take the edge order at frame start, since the register may change at any time
+        // Take the edge order at frame start, since the register may change at any time. A
+        // new order swaps TXC's halves and so stretches one TXC phase, which can cost the PHY
+        // one sampling edge of the gap, so a frame in a new order waits one more byte time.
         IDLE: begin
           tx_en         <= 1'b0;
           count         <= '0;
@@ -162,7 +164,7 @@ module mac_tx
           discard_after <= 1'b0;
           if (next_start && !stop) begin
             order <= order_request;
-            state <= PREAMBLE;
+            if (order_request == order) state <= PREAMBLE;
           end
         end
 

@@ -339,20 +339,60 @@ module mac_tb;
   int         tx_seen = 0, tx_aborted = 0, tx_truncated = 0;
   bit         tx_allow_truncated = 1'b0;
 
-  always @(posedge rgmii_txc) begin
-    logic [3:0] low;
-    logic       enable, error;
+  // A frame sent in the edge order that the cells do not use reaches the PHY with each low
+  // nibble paired with the high nibble sampled on the falling edge before it. While
+  // tx_either_pairing is set, such frames are decoded in that pairing and counted apart.
+  logic [7:0] tx_line_other[$];
+  bit         tx_error_seen = 1'b0, tx_error_other_seen = 1'b0;
+  bit         tx_either_pairing = 1'b0;
+  int         tx_other_pairing = 0;
+  logic [3:0] tx_fall_data;
+  logic       tx_fall_ctl;
+
+  // Measure the gap before the first frame that MAC TX sends after each change of its order
+  int         tx_order_changes = 0;
+  bit         tx_order_changed = 1'b0;
+  int         tx_gap_after_change_least = 100;
+  int         tx_gap_after_change_most = 0;
+
+  always @(dut.transmit.order) begin
+    if (!tx_rst && !core_rst) begin
+      tx_order_changes++;
+      tx_order_changed = 1'b1;
+    end
+  end
+
+  always @(negedge rgmii_txc) begin
     #1.5;
-    low    = rgmii_txd;
-    enable = rgmii_tx_ctl;
+    tx_fall_data = rgmii_txd;
+    tx_fall_ctl  = rgmii_tx_ctl;
+  end
+
+  always @(posedge rgmii_txc) begin
+    logic [3:0] low, high_before;
+    logic       enable, error, error_other;
+    #1.5;
+    low         = rgmii_txd;
+    enable      = rgmii_tx_ctl;
+    high_before = tx_fall_data;
+    error_other = tx_fall_ctl ^ enable;
     @(negedge rgmii_txc);
     #1.5;
     error = rgmii_tx_ctl ^ enable;
     if (enable) begin
-      if (tx_line.size() == 0) check(tx_idle_bytes >= 12, $sformatf("TX gap of %0d bytes", tx_idle_bytes));
-      if (tx_line.size() == 0 && tx_idle_bytes < tx_gap_least) tx_gap_least = tx_idle_bytes;
-      check(!error, "TX_ER stays low");
+      if (tx_line.size() == 0) begin
+        check(tx_idle_bytes >= 12, $sformatf("TX gap of %0d bytes", tx_idle_bytes));
+        if (tx_idle_bytes < tx_gap_least) tx_gap_least = tx_idle_bytes;
+        if (tx_order_changed) begin
+          if (tx_idle_bytes < tx_gap_after_change_least) tx_gap_after_change_least = tx_idle_bytes;
+          if (tx_idle_bytes > tx_gap_after_change_most) tx_gap_after_change_most = tx_idle_bytes;
+          tx_order_changed = 1'b0;
+        end
+      end
+      tx_error_seen |= error;
+      tx_error_other_seen |= error_other;
       tx_line.push_back({rgmii_txd, low});
+      tx_line_other.push_back({high_before, low});
       tx_idle_bytes = 0;
     end else begin
       if (tx_line.size() > 0) tx_line_done();
@@ -360,11 +400,44 @@ module mac_tb;
     end
   end
 
+  // Tell whether the line, or the line in the other pairing, is the expected frame with a good FCS
+  function automatic bit tx_line_decodes(input bit other);
+    logic [7:0] line[];
+    logic [7:0] data[];
+    logic [31:0] fcs, crc;
+    int length, expected;
+    line = new[tx_line.size()];
+    for (int i = 0; i < tx_line.size(); i++) line[i] = other ? tx_line_other[i] : tx_line[i];
+    if (line.size() < 12 || tx_expect_lengths.size() == 0) return 1'b0;
+    for (int i = 0; i < 7; i++) if (line[i] != 8'h55) return 1'b0;
+    if (line[7] != 8'hD5) return 1'b0;
+    length = line.size() - 12;
+    expected = tx_expect_lengths[0];
+    data = new[length];
+    for (int i = 0; i < length; i++) data[i] = line[8 + i];
+    for (int i = 0; i < length; i++) begin
+      if (i < expected && data[i] != tx_expect_bytes[i]) return 1'b0;
+      if (i >= expected && data[i] != 8'h00) return 1'b0;
+    end
+    fcs = {line[8 + length + 3], line[8 + length + 2], line[8 + length + 1], line[8 + length]};
+    crc = crc_of(data, length);
+    return fcs == crc && length == (expected < 60 ? 60 : expected);
+  endfunction
+
   task automatic tx_line_done();
     logic [7:0] data[];
     logic [31:0] fcs, crc;
     int length, expected, padded;
     bit prefix_ok, bytes_ok;
+    if (tx_either_pairing && !tx_line_decodes(1'b0) && tx_line_decodes(1'b1)) begin
+      for (int i = 0; i < tx_line.size(); i++) tx_line[i] = tx_line_other[i];
+      tx_error_seen = tx_error_other_seen;
+      tx_other_pairing++;
+    end
+    check(!tx_error_seen, "TX_ER stays low");
+    tx_error_seen = 1'b0;
+    tx_error_other_seen = 1'b0;
+    tx_line_other.delete();
     length = tx_line.size() - 12;
     prefix_ok = tx_line.size() >= 12;
     for (int i = 0; i < 7 && i < tx_line.size(); i++) prefix_ok &= tx_line[i] == 8'h55;
@@ -538,7 +611,7 @@ module mac_tb;
 
     // Stop here after a miss, because the held frames would shift every later phase
     if (errors != 0) begin
-      $display("mac_tb: %0d checks, %0d failed, phases 1 to 16 not run", checks, errors);
+      $display("mac_tb: %0d checks, %0d failed, phases 1 to 17 not run", checks, errors);
       $display("mac_tb: FAIL");
       $finish;
     end
@@ -906,6 +979,51 @@ module mac_tb;
                       count_cut - cut_base, count_drop - drop_base, count_tx_frame - frame_base));
     end
     check(count_underrun == 1, $sformatf("phase 16: %0d underruns, expected still 1", count_underrun));
+
+    // Change the transmit order bit eight times while frames stream back to back, each change a
+    // frame or more after the one before. The first frame in each new order must follow the
+    // frame before it by 12 or 13 byte times on the TXC edges on which the PHY samples. Frames
+    // in the order that the cells do not use arrive with their nibbles paired across byte times.
+    $display("%0.3f us: phase 17, order changes while frames stream", $realtime / 1000.0);
+    begin
+      int changes_base, other_base, cut_base, drop_base, sends_base;
+      tx_gap_percent = 0;
+      sent         = tx_seen;
+      tx_base      = count_tx_frame;
+      changes_base = tx_order_changes;
+      other_base   = tx_other_pairing;
+      cut_base     = count_cut;
+      drop_base    = count_drop;
+      sends_base   = tx_sends_done;
+      tx_gap_after_change_least = 100;
+      tx_gap_after_change_most  = 0;
+      tx_either_pairing = 1'b1;
+      fork
+        for (int i = 0; i < 48; i++) framer_send(60 + $urandom_range(240));
+      join_none
+      for (int i = 0; i < 8; i++) begin
+        repeat (300 + $urandom_range(300)) @(posedge core_clk);
+        tx_order = !tx_order;
+      end
+      while (tx_sends_done - sends_base < 48) @(posedge core_clk);
+      wait_tx_drained();
+      tx_either_pairing = 1'b0;
+      $display("%0.3f us: phase 17, %0d order changes taken, gaps after them %0d to %0d bytes, %0d frames in the other pairing",
+               $realtime / 1000.0, tx_order_changes - changes_base, tx_gap_after_change_least,
+               tx_gap_after_change_most, tx_other_pairing - other_base);
+      check(tx_order == other_order, "phase 17: order bit back at the cells' order");
+      check(tx_order_changes - changes_base == 8,
+            $sformatf("phase 17: %0d order changes taken by MAC TX, expected 8", tx_order_changes - changes_base));
+      check(tx_gap_after_change_least >= 12 && tx_gap_after_change_most <= 13,
+            $sformatf("phase 17: gaps of %0d to %0d bytes after an order change, expected 12 or 13",
+                      tx_gap_after_change_least, tx_gap_after_change_most));
+      check(tx_seen - sent == 48 && count_tx_frame - tx_base == 48,
+            $sformatf("phase 17: %0d frames seen and %0d tx_frame of 48", tx_seen - sent, count_tx_frame - tx_base));
+      check(tx_other_pairing - other_base > 0, "phase 17: frames sent in the order that the cells do not use");
+      check(count_cut == cut_base && count_drop == drop_base,
+            $sformatf("phase 17: %0d cut, %0d reset drops, expected none", count_cut - cut_base,
+                      count_drop - drop_base));
+    end
 
     repeat (100) @(posedge core_clk);
     check(rx_symbols.size() == 0 && rx_expect_lengths.size() == 0 && tx_expect_lengths.size() == 0,

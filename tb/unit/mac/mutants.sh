@@ -56,6 +56,7 @@ plant frame_count_wrap rtl/mac/mac_port.sv "binary_to_gray(12'(FRAME_BITS'(frame
 plant no_start_hold rtl/mac/mac_tx_writer.sv "parameter int START_WORDS = 4," "parameter int START_WORDS = 1,"
 plant stop_from_reset_sync rtl/mac/mac_port.sv "sync2 tx_stop_sync (.clk(tx_clk), .in(tx_reset_request), .out(tx_stop));" \
   "reset_sync tx_stop_sync (.clk(tx_clk), .async_rst(tx_reset_request), .rst(tx_stop));"
+plant no_order_change_byte rtl/mac/mac_tx.sv "if (order_request == order) state <= PREAMBLE;" "state <= PREAMBLE;"
 
 echo "$caught caught, $missed missed"
 [ $missed -eq 0 ]
