@@ -770,9 +770,11 @@ Resets
 
 Every reset asserts asynchronously and releases synchronously in its own
 domain. The rx_clk and tx_clk domains use asynchronous resets from reset
-synchronizers, whose outputs drive reset inputs only. A request that logic
-acts on crosses as a level through a two-flop synchronizer. The ``core_clk`` ends of the FIFOs use asynchronous resets
-from registered ``core_clk`` signals.
+synchronizers. In the port, the output of a reset synchronizer drives only
+reset inputs and the acknowledge synchronizers to ``core_clk``. A request that
+logic samples, such as the transmit stop request, crosses as a level through
+a two-flop synchronizer. The ``core_clk`` ends of the FIFOs use asynchronous
+resets from registered ``core_clk`` signals.
 
 =====================  ===========================================================  =================================================
 Reset                  Clears                                                        Seen by the other domains
