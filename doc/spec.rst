@@ -758,15 +758,23 @@ the first half of the cycle (data bits 3:0 and TX_EN) and D1 the second half
 D0 = 1 and D1 = 0, so its rising edge is aligned with the data, and the PHY
 adds the internal delay. In order 1 every cell, TXC included, gets the two
 halves the other way round. MAC TX takes ``tx_order`` through a two-flop
-synchronizer at each frame start.
+synchronizer at each frame start. A new order swaps the halves of TXC, so one
+TXC phase in the gap lasts a whole period, and the PHY can miss one of its
+sampling edges there. MAC TX therefore waits one more byte time in IDLE before
+the preamble of a frame that starts in a new order. That frame follows the
+one before it by 13 byte times on the cycles of ``tx_clk`` and by at least 12
+on the rising TXC edges on which the PHY samples.
 
 Resets
 ~~~~~~
 
 Every reset asserts asynchronously and releases synchronously in its own
 domain. The rx_clk and tx_clk domains use asynchronous resets from reset
-synchronizers. The ``core_clk`` ends of the FIFOs use asynchronous resets
-from registered ``core_clk`` signals.
+synchronizers. In the port, the output of a reset synchronizer drives only
+reset inputs and the acknowledge synchronizers to ``core_clk``. A request that
+logic samples, such as the transmit stop request, crosses as a level through
+a two-flop synchronizer. The ``core_clk`` ends of the FIFOs use asynchronous
+resets from registered ``core_clk`` signals.
 
 =====================  ===========================================================  =================================================
 Reset                  Clears                                                        Seen by the other domains
@@ -784,8 +792,9 @@ Reset                  Clears                                                   
 RXC dead               MAC RX and both ends of the RX FIFO                           See below.
 =====================  ===========================================================  =================================================
 
-A lane reset reaches the transmit domain through a reset synchronizer that
-stops MAC TX. A frame in flight is ended at once with the inverted FCS, that
+A lane reset reaches the transmit domain as the transmit stop request, through
+a two-flop synchronizer, so every flop of MAC TX sees the stop in the same
+``tx_clk`` cycle. A frame in flight is ended at once with the inverted FCS, that
 is the four FCS bytes of the bytes sent so far, each complemented, so the
 host drops it. A frame still in its preamble is ended without an SFD. After
 the gap, the transmit domain enters reset. ``lane_reset_ack`` is 1 when the
@@ -864,7 +873,7 @@ Transmit edge order (RGMII_CONTROL[0])         core to tx_clk       Two-flop syn
 Receive domain reset request                   core to rx_clk       Reset synchronizer, three stages
 ``core_rst`` for the monitor and events        core to rx_clk,      Reset synchronizers, three stages
                                                core to tx_clk
-Transmit stop request                          core to tx_clk       Reset synchronizer, three stages
+Transmit stop request                          core to tx_clk       Two-flop synchronizer (level)
 Receive domain in reset                        rx_clk to core       Two-flop synchronizer (acknowledge)
 Transmit domain in reset                       tx_clk to core       Two-flop synchronizer (acknowledge)
 TX FIFO write side in reset                    core to tx_clk       Two-flop synchronizer (release handshake)
