@@ -33,8 +33,11 @@ module mdio_master (
     .out (mdio_sync)
   );
 
-  always_ff @(posedge clk) begin
+  // Reset asynchronously, so that MDC falls and MDIO is released even while
+  // core_clk is stopped
+  always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      frame       <= '1;
       busy        <= 1'b0;
       mdc         <= 1'b0;
       mdio_out    <= 1'b1;

@@ -274,14 +274,12 @@ module mgmt_regs
     if (rst) begin
       irq_status    <= '0;
       link_previous <= '0;
-      irq_n         <= 1'b1;
     end else begin
       link_previous <= link_up_q;
       if (write_strobe && hit_irq_status)
         irq_status <= (irq_status & ~bus_write_data[2*LANES-1:0]) | irq_set;
       else
         irq_status <= irq_status | irq_set;
-      irq_n <= !(|(irq_status & irq_enable));
     end
   end
 
@@ -396,14 +394,18 @@ module mgmt_regs
     end
   end
 
-  // Drive the board outputs. The PHYs stay in reset while the core is.
-  always_ff @(posedge clk) begin
+  // Drive the board outputs. They take the reset asynchronously, because
+  // core_clk stops while the PLL is in reset, and the PHYs must stay in reset
+  // while the core is.
+  always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       phy_rst_n <= '0;
       led_link  <= '0;
+      irq_n     <= 1'b1;
     end else begin
       phy_rst_n <= ~phy_reset;
       led_link  <= link_up_q;
+      irq_n     <= !(|(irq_status & irq_enable));
     end
   end
 

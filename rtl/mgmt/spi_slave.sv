@@ -56,7 +56,8 @@ module spi_slave (
   logic        answer_toggle;
   logic        ready;
   logic        generation = 1'b0;
-  logic        was_in_reset = 1'b1;
+  logic [1:0]  reset_seen = '1;
+  logic        reset_held = 1'b1;
   /* verilator lint_on PROCASSINIT */
   logic        answer_pending;
   logic [31:0] read_hold;
@@ -148,7 +149,12 @@ module spi_slave (
 
   assign spi_miso = shift_out[31];
 
-  // Bring core state to spi_clk
+  // Bring core state to spi_clk. The generation and the answer toggle step in
+  // reset only once ready has been low for a cycle, and ready rises two cycles
+  // after their last step. While ready is 1 only the toggle steps, on a served
+  // request. With every routed delay below one core cycle, an SCLK edge takes
+  // at most one bit mid-change, so it never sees ready 1 with a toggle or
+  // generation from a reset.
   sync2 #(.WIDTH(3)) core_to_spi (
     .clk (spi_sclk),
     .in  ({answer_toggle, ready, generation}),
@@ -162,24 +168,33 @@ module spi_slave (
     .out (request_toggle_core)
   );
 
-  // Count core resets, so that a read cut off by one is never answered
-  // with data from before it. The count steps on entry to reset, well before
-  // ready rises again, so the two never reach spi_clk in the same edge.
+  // Clear ready as soon as core_rst asserts, because core_clk may be stopped
+  // for the whole reset. The rest of the core side takes core_rst through two
+  // flops, since its assertion is asynchronous.
   always_ff @(posedge core_clk) begin
-    was_in_reset <= core_rst;
-    if (!was_in_reset && core_rst) generation <= !generation;
+    reset_seen <= {reset_seen[0], core_rst};
+    reset_held <= reset_seen[1];
   end
 
-  // Serve one request at a time. On reset the answer toggle loads the
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) ready <= 1'b0;
+    else ready <= !reset_seen[1] && !reset_held;
+  end
+
+  // Count core resets, so that a read cut off by one is never answered with
+  // data from before it
+  always_ff @(posedge core_clk) begin
+    if (reset_seen[1] && !reset_held) generation <= !generation;
+  end
+
+  // Serve one request at a time. In reset the answer toggle follows the
   // synchronized request toggle, so that no earlier request runs again.
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (reset_seen[1]) begin
       answer_toggle  <= request_toggle_core;
-      ready          <= 1'b0;
       answer_pending <= 1'b0;
       bus_valid      <= 1'b0;
     end else begin
-      ready     <= 1'b1;
       bus_valid <= 1'b0;
 
       if (!answer_pending && request_toggle_core != answer_toggle) begin

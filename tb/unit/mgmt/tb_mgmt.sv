@@ -73,7 +73,10 @@ module tb_mgmt;
   int failed = 0;
   int bus_writes = 0;
 
-  always #5 core_clk = !core_clk;
+  // Stop core_clk low while core_clock_run is 0, as the PLL stops it in RST
+  logic core_clock_run = 1'b1;
+
+  always #5 core_clk = core_clock_run ? !core_clk : 1'b0;
 
   dpf_mgmt dut (
     .clk                  (core_clk),
@@ -107,6 +110,36 @@ module tb_mgmt;
     .irq_n                (irq_n),
     .led_link             (led_link)
   );
+
+  // Watch the set that crosses to SCLK: the generation steps only after ready
+  // has been low for a cycle, and ready rises two cycles after the last step
+  // of the generation or the answer toggle. Each check waits 1 ns, so that
+  // steps in the same time step are all recorded whatever the simulator's order.
+  realtime ready_fell = 0.0;
+  realtime set_changed = -100.0;
+  int      set_order_faults = 0;
+
+  always @(dut.spi.ready) begin
+    realtime rose;
+    rose = $realtime;
+    if (!dut.spi.ready) begin
+      ready_fell = rose;
+    end else begin
+      #1;
+      if (rose - set_changed < 20.0) set_order_faults++;
+    end
+  end
+
+  // Skip the power-up value, which a simulator may report at time 0
+  always @(dut.spi.generation) begin
+    realtime stepped;
+    stepped = $realtime;
+    set_changed = stepped;
+    #1;
+    if (stepped > 0.0 && (dut.spi.ready || stepped - ready_fell < 10.0)) set_order_faults++;
+  end
+
+  always @(dut.spi.answer_toggle) set_changed = $realtime;
 
   `include "idle_poison.svh"
 
@@ -258,6 +291,11 @@ module tb_mgmt;
   int          accepted_count;
   int          refused_count;
   logic        all_ok;
+  logic        phy_reset_released = 1'b0;
+  logic        watch_phy_reset = 1'b0;
+
+  // Note any change of the PHY resets while watched
+  always @(phy_rst_n) if (watch_phy_reset) phy_reset_released = 1'b1;
 
   initial begin
     $display("tb_mgmt: start");
@@ -571,6 +609,56 @@ module tb_mgmt;
     read_register(MDIO_STATUS, answer, value);
     check("MDIO read returns the PHY's data", value == {16'h0000, 5'd7, 5'd1, 6'h2A});
     check("command written while busy was ignored", phy_writes == 1 && write_value == 16'hA55A);
+
+    // Core reset while core_clk is stopped, as a board reset or a PLL in RST
+    // gives it: the board outputs follow the reset without a clock edge, and
+    // no register access is run or accepted
+    write_register(IRQ_ENABLE, 32'h01);
+    pulse_abort(0, ABORT_LOST_FRAME, 16'h0002);
+    #50;
+    check("interrupt, link LED and PHYs active before the stopped reset",
+          irq_n == 1'b0 && led_link[0] == 1'b1 && phy_rst_n == 4'hF);
+    write_register(MDIO_COMMAND, {2'b00, 2'b01, 1'b0, 1'b0, 5'd2, 5'd4, 16'h0F0F});
+    wait (mdc == 1'b1 && mdio_enable == 1'b1);
+    #20;
+    writes_before = bus_writes;
+    core_clock_run = 1'b0;
+    #43.7;
+    core_rst = 1'b1;
+    #1;
+    check("PHY resets low at once with core_clk stopped", phy_rst_n == 4'h0);
+    check("interrupt, link LEDs, MDC and MDIO released at once with core_clk stopped",
+          irq_n == 1'b1 && led_link == 4'h0 && mdc == 1'b0 && mdio_enable == 1'b0);
+    phy_reset_released = 1'b0;
+    watch_phy_reset = 1'b1;
+    read_status(status_word);
+    read_status(status_word);
+    check("status with core_clk stopped in reset: not ready", status_word == 32'h0);
+    read_register(IDENTITY, answer, value);
+    check("read with core_clk stopped in reset answers not ready", answer == NOT_READY && value == 0);
+    read_status(status_word);
+    check("refused read sets the drop flag", status_word == 32'h2);
+    write_register(SCRATCH, 32'hCAFE_0001);
+    read_status(status_word);
+    check("write with core_clk stopped in reset is refused with the drop flag", status_word == 32'h2);
+    check("PHY resets stay low while core_clk is stopped", phy_rst_n == 4'h0 && !phy_reset_released);
+
+    // Restart core_clk with the reset held for three cycles, as reset_sync releases it
+    core_clock_run = 1'b1;
+    repeat (3) @(posedge core_clk);
+    @(negedge core_clk) core_rst = 1'b0;
+    check("PHY resets low until core_clk leaves reset", phy_rst_n == 4'h0 && !phy_reset_released);
+    watch_phy_reset = 1'b0;
+    #300;
+    check("PHY resets released after the stopped reset", phy_rst_n == 4'hF);
+    read_status(status_word);
+    check("status after the stopped reset: ready, drop flag cleared", status_word == 32'h1);
+    read_register(SCRATCH, answer, value);
+    check("write refused in the stopped reset never runs",
+          answer == READY && value == 0 && bus_writes == writes_before);
+
+    check("answer toggle, ready and generation step in order", set_order_faults == 0);
+    $display("tb_mgmt: %0d out-of-order steps of the SPI set", set_order_faults);
 
     $display("tb_mgmt: %0d cycles with random idle data", poisoned);
     $display("tb_mgmt: %0d passed, %0d failed", passed, failed);
