@@ -85,6 +85,9 @@ Power-on and board     Configuration, board_rst_n  PLL held in reset by a counte
                                                    on osc_clk
 core_rst, tx_rst       PLL lock                    At once when lock falls            Three cycles of each clock
                                                                                       after lock, by reset_sync
+phy_rst_n, irq_n,      core_rst                    At once, without a core_clk edge   With core_rst. SPI ready four
+led_link, MDC, MDIO,                               (the PLL stops core_clk in reset)  core_clk cycles later
+SPI ready
 Lane reset             LANE_RESET bit, link loss   That lane's core units, and its    When every domain of the
                                                    port's MAC and FIFO ends through   port has acknowledged
                                                    reset synchronizers

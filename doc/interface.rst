@@ -88,9 +88,25 @@ After configuration, and after every low pulse of ``board_rst_n``, a counter on
 ``osc_clk`` holds the PLL in reset for ``POWER_ON_CYCLES`` oscillator cycles
 (262,144 by default, 10.5 ms). core_clk and tx_clk leave reset three of their
 own cycles after the PLL reports lock, and enter it again at once if the lock
-is lost. The PHY reset outputs are low while core_clk is in reset, so the PHYs
-get at least the power-on delay as their reset pulse. A testbench can set
-``POWER_ON_CYCLES`` to a few hundred to shorten the start.
+is lost. The PLL stops both clocks while it is in reset, so the board outputs
+below take the core reset as soon as it asserts, without a core_clk edge, and
+keep their reset state until core_clk leaves reset.
+
+===============  ==========================
+Output           While core_clk is in reset
+===============  ==========================
+``phy_rst_n``    Low
+``irq_n``        High
+``led_link``     Low
+``mdc``          Low
+``mdio``         Released
+``flash_cs_n``   High (see Configuration flash)
+===============  ==========================
+
+The PHYs therefore get at least the power-on delay as their reset pulse after
+a board reset. After a loss of lock alone the pulse lasts until the PLL locks
+again and core_clk leaves reset. A testbench can set ``POWER_ON_CYCLES`` to a
+few hundred to shorten the start.
 
 Outside synthesis (``SYNTHESIS`` undefined) the PLL is a behavioural model. It
 measures every oscillator period and makes tx_clk and core_clk at 5 and 4
@@ -156,12 +172,14 @@ Bit    Status word (command 0x05)
 31:2   0
 =====  ====================================================================
 
-The slave sees core_clk's state through two flops clocked by SCLK, so an
-access is accepted only when at least two of its rising SCLK edges come after
-core_clk has left reset. An access launched in the first core_clk cycle after
-the release is therefore refused, and the next one is accepted. An access
-refused or lost in a reset is never run later, and no access is run twice,
-whatever resets happen between them. CS_N raised before a transfer's last
+The ready bit falls as soon as core_clk enters reset, even while the PLL has
+stopped core_clk, and rises four core_clk cycles after core_clk leaves reset.
+The slave sees it through two flops clocked by SCLK, so an access is accepted
+only when at least two of its rising SCLK edges come after ready has risen.
+An access launched in the first core_clk cycle after the release is therefore
+refused, and the next one is accepted. The status command is never refused
+and sets no drop flag. An access refused or lost in a reset is never run
+later, and no access is run twice, whatever resets happen between them. CS_N raised before a transfer's last
 clock ends it at once. A write cut before its 56th clock writes nothing, and
 the next transfer works from its first bit.
 

@@ -2447,7 +2447,12 @@ Resets
 
 Every reset asserts at once and releases through ``reset_sync`` (three flops)
 in its own domain, except the SPI shift logic, which CS_N both asserts and
-releases. The management registers take ``core_rst`` synchronously.
+releases. The management registers take ``core_rst`` synchronously. The PLL
+stops core_clk while it is in reset, so every register whose output must
+follow ``core_rst`` without a clock takes it asynchronously: ``phy_rst_n``,
+``irq_n``, ``led_link``, the MDIO master (MDC and the MDIO enable) and the SPI
+slave's ready flag. The flash controller gates CS# and SCK with ``core_rst``
+instead (see "Flash controller").
 
 ==================  ================================  ================================  ================================
 Reset               Clears                            Keeps                             Other domains see
@@ -2458,8 +2463,8 @@ PLL lock lost       core_clk and tx_clk domains:      Power-on counter, lock-los
                     every register, lane and PHY      flag in osc_clk (CLOCK_STATUS     refused and flagged
                     reset output (phy_rst_n low)      bit 1)
 core_rst alone      Registers, counters, ABORT,       SPI request toggle; the answer    SPI: not ready. Lanes: held in
-(testbench only)    IRQ, MDIO master; every lane's    toggle is loaded from it on       lane reset until their ports
-                    lane_rst is held                  release                           acknowledge again
+(testbench only)    IRQ, MDIO master; every lane's    toggle follows it while in        lane reset until their ports
+                    lane_rst is held                  reset                             acknowledge again
 Lane reset          That lane's core units, MAC RX,   Management registers, counters,   Other lanes run on. Host: a new
                     MAC TX and both FIFO ends         ABORT, MAC address                epoch
 CS_N high           SPI shift logic: bit count,       Request toggle, held request,     Nothing. A write cut before its
@@ -2506,16 +2511,18 @@ RXC dead              Host frame at the first edges of the      Lost whole, beca
 
 The SPI access is refused because the core's ready flag reaches the SCLK
 domain through two flops clocked by SCLK. An access is accepted only when at
-least two rising SCLK edges of the master come after ready has risen, one
-core_clk cycle after ``core_rst`` falls. A lane reset that LANE_RESET ends
+least two rising SCLK edges of the master come after ready has risen, four
+core_clk cycles after ``core_rst`` falls. A lane reset that LANE_RESET ends
 cannot be followed by a register access in its first cycle, because the write
 that ends it holds the bus. The first register read after it is the next
 transfer, about 1 us later.
 
 The power-on counter holds the PLL in reset for ``POWER_ON_CYCLES`` osc_clk
 cycles (default 262,144, that is 10.5 ms) after configuration and after every
-board reset. ``phy_rst_n`` stays low while core_clk is in reset, so each PHY
-gets at least that long a reset pulse.
+board reset. ``phy_rst_n`` falls as soon as ``core_rst`` asserts and stays low
+until core_clk leaves reset, so each PHY gets at least that long a reset
+pulse. After a loss of lock alone the pulse lasts until the PLL locks again,
+plus three core_clk cycles.
 
 Lane reset control
 ~~~~~~~~~~~~~~~~~~
@@ -2582,8 +2589,8 @@ Crossing                               Method
 SCLK to core_clk, request toggle       sync2
 SCLK to core_clk, request fields       held from launch to the next launch, sampled
                                        after the toggle
-core_clk to SCLK, answer toggle,       sync2 (one three-bit instance)
-ready, generation
+core_clk to SCLK, answer toggle,       sync2 (one three-bit instance),
+ready, generation                      steps spaced as below
 core_clk to SCLK, read data            held from the answer to the next request
 osc_clk to core_clk, lock and lock     sync2
 lost
@@ -2602,14 +2609,37 @@ USRMCLK and its MISO an asynchronous input taken by one ``core_clk`` register,
 so it adds no crossing, and the flash budget in the Filter interface document
 covers that input.
 
-On reset the core loads its answer toggle from the synchronized request toggle
-and its ready flag is 0. So no request launched before the reset is run after
-it, however many requests came before (an odd count leaves the toggle at 1).
-A generation bit flips on every entry to core reset. A read whose generation
-has changed by rising edge 32 returns 0 and sets the drop flag, so a read cut
-off by a core reset never returns data from before it. A write has no such
-check, because its transfer ends at its launch: a write launched in the
-80 ns or so before a core reset is lost without the drop flag.
+The ready flag takes ``core_rst`` asynchronously, so it is 0 as soon as the
+reset asserts, even while the PLL holds core_clk stopped. The rest of the core
+side sees ``core_rst`` through two flops on core_clk (``reset_seen``), because
+its assertion is asynchronous. While that copy is 1 the core loads its answer
+toggle from the synchronized request toggle every cycle, so no request
+launched before the reset is run after it, however many requests came before
+(an odd count leaves the toggle at 1). A generation bit flips in the first of
+those cycles. A read whose generation has changed by rising edge 32 returns 0
+and sets the drop flag, so a read cut off by a core reset never returns data
+from before it. A write has no such check, because its transfer ends at its
+launch: a write launched in the 80 ns or so before a core reset is lost
+without the drop flag.
+
+The three bits cross in one ``sync2``, and an SCLK edge that samples two bits
+in mid-change could pair ready 1 with a toggle or generation from a reset,
+which would answer a read with stale data. Their steps are therefore spaced:
+
+* The generation and the answer toggle step in reset only once ready has
+  been 0 for two core_clk cycles, since ``reset_seen`` lags ``core_rst`` by
+  two edges.
+* Ready rises two core_clk cycles after the last edge at which the toggle can
+  load in reset.
+* While ready is 1 only the answer toggle steps, when a request is served,
+  together with the read holding register.
+
+Every routed delay of the crossing stays below one core_clk period, so the
+arrivals of two steps at the synchronizer are at least one period apart, and
+one SCLK edge can take only one of them mid-change. A serve that ends in the
+two cycles after ``core_rst`` asserts can be seen with ready still 1, and its
+read data are then valid. The unit testbench checks the spacing in every reset
+that it runs.
 
 ==========  =====  ======================
 Answer      Byte   Meaning
@@ -2906,6 +2936,13 @@ at 25 MHz and a clause 22 PHY model, in Verilator and in Icarus. It checks:
   registers;
 - not-ready answers and the drop flag while core_clk is in reset, and that a
   write refused in reset never runs;
+- a core reset that asserts while core_clk is stopped: ``phy_rst_n`` low,
+  ``irq_n`` high, the link LEDs off, MDC low and MDIO released at once, the
+  ready bit 0, a read and a write refused with the drop flag, and
+  ``phy_rst_n`` low until core_clk leaves reset;
+- in every reset, that the generation steps only after ready has been low
+  for a cycle and that ready rises at least two cycles after the last step
+  of the generation or the answer toggle;
 - a core reset after an odd number of writes, with the toggle at 1: no write
   runs again, and the first write after the reset runs once;
 - a core reset ending at 200 offsets (7 ns apart) across a read: the answer is
