@@ -301,6 +301,55 @@ def case_nullable_malformed(rng):
     return stream
 
 
+def case_level_varints(rng):
+    """Level varints of 5 bytes, each chunk followed by a good one, and varints that must abort."""
+    entries = 40
+    bitmap = random_bitmap(rng, entries)
+    five = lambda value: bytes([value & 0x7F | 0x80, 0x80, 0x80, 0x80, 0x00])
+    top = (1 << 32) - 1
+    pages = [
+        Page(False, 1, 1 << 27, varint((1 << 27) << 2), nonnull=0),
+        Page(False, 2, top, varint(top << 2), nonnull=0),
+        Page(True, 0, top, varint(top << 2), nonnull=0),
+        Page(False, 1, 1, five(1 << 2), nonnull=0),
+        Page(False, 1, 1, five((1 << 2) | 2) + pack_codes([1], 1), nonnull=1),
+        Page(False, 7, 1, five((1 << 2) | 2) + pack_codes([33], 7), nonnull=1),
+        Page(False, 2, 3, five((3 << 1) | 1) + bytes([0x05]) + pack_codes([1, 3], 2), nonnull=2),
+        Page(False, 2, 3, bytes([0x87, 0x80, 0x00, 0x05]) + pack_codes([2, 3], 2), nonnull=2),
+        Page(False, 12, 20, five((20 << 1) | 1) + bytes([0xFF, 0xFF, 0x0F])
+             + pack_codes([rng.randrange(entries) for _ in range(20)], 12), nonnull=20),
+        Page(True, 0, (1 << 26) + 3, varint((1 << 26) << 2 | 2) + varint(7) + varint(1 << 26) + varint(3 << 2),
+             nonnull=1 << 26),
+        Page(True, 0, 6, five(4 << 2) + five((2 << 2) | 2) + varint(9) + varint(2), nonnull=2),
+        Page(False, 1, (1 << 28) + 9, varint((1 << 28) << 2) + five((9 << 1) | 1) + bytes([0xA5, 0x01])
+             + pack_codes([1, 0, 1, 1, 0], 1), nonnull=5),
+    ]
+    bad_pages = [
+        Page(False, 1, 1, bytes([0x84, 0x80, 0x80, 0x80, 0x80, 0x00]), nonnull=0),
+        Page(True, 0, 1, bytes([0x86, 0x80, 0x80, 0x80, 0x80, 0x00]) + varint(1) + varint(1), nonnull=1),
+        Page(False, 1, top, bytes([0x80, 0x80, 0x80, 0x80, 0x40]), nonnull=0),
+        Page(False, 1, 1, bytes([0x84, 0x80, 0x80, 0x80]), nonnull=0),
+        Page(False, 1, 65, five((65 << 1) | 1) + bytes(9), nonnull=0),
+    ]
+    stream = []
+    number = 940
+    for page in pages + bad_pages:
+        stream.append(Chunk(number, entries, bitmap, [page], null_result=number % 2))
+        stream.append(Chunk(number + 1, entries, bitmap, [bit_page(rng, 2, entries, 30, low=True)]))
+        number += 2
+    return stream
+
+
+def small_pages(rng, shapes, pages=120, chunks=4):
+    """Chunks of narrow pages drawn from (width, rows) shapes, back to back at full rate."""
+    stream = []
+    for number in range(chunks):
+        drawn = [rng.choice(shapes) for _ in range(pages)]
+        stream.append(Chunk(760 + number, 4, random_bitmap(rng, 4),
+                            [bit_page(rng, width, 4, rows, low=True) for width, rows in drawn]))
+    return stream
+
+
 def rate_case(rng, width, entries, rows):
     return [Chunk(700, entries, random_bitmap(rng, entries),
                   [bit_page(rng, width, entries, rows, low=width <= 6)])]
@@ -375,6 +424,31 @@ def main():
         name = f"rate_w{width}_lead{lead}"
         count = write_case(f"{root}/{name}", rate_case(rng, width, 5000, 64000), rng, full_words=True, lead=lead)
         print(f"wrote {name}: {count} items")
+
+    # Level varints of 5 bytes
+    count = write_case(f"{root}/level_varints", case_level_varints(rng), rng)
+    print(f"wrote level_varints: {count} items")
+
+    # Pages of 1 and 2-bit codes of the smallest shapes, cut at frame word boundaries as the parser
+    # cuts them, four chunks a shape that start at the four word phases
+    small = {
+        "rate_small_w1_r8": [(1, 8)],
+        "rate_small_w2_r4": [(2, 4)],
+        "rate_small_w2_r8": [(2, 8)],
+        "rate_small_w2_r12": [(2, 12)],
+        "rate_small_w2_r24": [(2, 24)],
+        "rate_small_13byte": [(1, rows) for rows in range(1, 9)] + [(2, rows) for rows in range(1, 5)],
+    }
+    for name, shapes in small.items():
+        count = write_case(f"{root}/{name}", small_pages(rng, shapes), rng, frame_offset=0)
+        print(f"wrote {name}: {count} items")
+    # Every shape of 1 to 120 rows, each chunk with all its pages at one of the four phases
+    sweep = []
+    for width in (1, 2):
+        for rows in range(1, 121):
+            sweep += small_pages(rng, [(width, rows)], pages=24)
+    count = write_case(f"{root}/rate_small_sweep", sweep, rng, frame_offset=0, fixed_phase=True)
+    print(f"wrote rate_small_sweep: {count} items")
 
 
 if __name__ == "__main__":

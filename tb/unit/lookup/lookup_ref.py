@@ -195,7 +195,7 @@ def nullable_page_items(page, chunk, out):
     body, position = page.body, 0
     rows_left, nonnull_left = page.rows, page.nonnull
     while position < len(body):
-        head = read_varint(body, position, 4)
+        head = read_varint(body, position, 5)
         if head is None:
             return MALFORMED
         value, position = head
@@ -284,13 +284,19 @@ def control(opcode, fields):
     return (TAG_CONTROL << 34) | (opcode << 28) | fields
 
 
-def data_words(stream, rng, full_words=False, lead=0):
+def data_words(stream, rng, full_words=False, lead=0, frame_offset=None, fixed_phase=False):
     words = []
+    chunks = 0
     for entry in stream:
         if isinstance(entry, Skip):
             words.append(control(OP_SKIP, (entry.reason << 16) | entry.number))
             continue
         words.append(control(OP_CHUNK_BEGIN, (entry.buffer << 16) | entry.number))
+        # Start each chunk at the next frame word phase, so every page shape meets all four. With
+        # a fixed phase every page of the chunk starts at it.
+        base = None if frame_offset is None else frame_offset + chunks
+        offset = base
+        chunks += 1
         for page in entry.pages:
             flags = (1 << 16) if page.runs else (page.width & 0x1F)
             if page.nullable:
@@ -302,10 +308,16 @@ def data_words(stream, rng, full_words=False, lead=0):
             # Start the body with a short word, as a page header ending inside a frame
             # word leaves it, so that every later word lands across a window word
             position = 0
+            if offset is not None:
+                offset = (base if fixed_phase else offset) + (16 if page.nullable else 12)
             while position < len(page.body):
                 size = 4 if full_words else rng.choice((1, 2, 3, 4, 4, 4))
                 if position == 0 and lead:
                     size = lead
+                # Cut the body at the host frame's word boundaries, as the parser does
+                if offset is not None:
+                    size = 4 - offset % 4
+                    offset += min(size, len(page.body) - position)
                 part = page.body[position:position + size]
                 position += len(part)
                 words.append((TAG_BYTES << 34) | ((len(part) - 1) << 32)
@@ -322,10 +334,10 @@ def assign_buffers(stream):
             buffer ^= 1
 
 
-def write_case(directory, stream, rng, full_words=False, lead=0):
+def write_case(directory, stream, rng, full_words=False, lead=0, frame_offset=None, fixed_phase=False):
     assign_buffers(stream)
     os.makedirs(directory, exist_ok=True)
-    words = data_words(stream, rng, full_words, lead)
+    words = data_words(stream, rng, full_words, lead, frame_offset, fixed_phase)
     with open(os.path.join(directory, "data.txt"), "w") as handle:
         handle.write(f"{len(words)}\n")
         for word in words:

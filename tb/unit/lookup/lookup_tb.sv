@@ -301,6 +301,41 @@ module lookup_tb;
     page_open = 0;
   endtask
 
+  // Count the result bytes of a chunk of narrow bit-packed pages, 8 header bytes and a bit per
+  // row a page, from its first SEL_PAGE to its last, which leaves out the last page
+  int     result_rate = 0;
+  int     narrow_pages = 0;
+  logic   narrow_only = 1'b1;
+  longint narrow_first_cycle, narrow_last_cycle, narrow_bytes, narrow_open_bytes;
+  int     narrow_width, narrow_rows;
+  initial if (!$value$plusargs("result_rate=%d", result_rate)) result_rate = 0;
+
+  task automatic count_narrow_page();
+    if (sel_item.runs || sel_item.bits[0] || sel_item.count > 5'd2) narrow_only = 1'b0;
+    if (narrow_pages == 0) begin
+      narrow_first_cycle = cycle;
+      narrow_bytes       = 0;
+    end else begin
+      narrow_bytes += narrow_open_bytes;
+    end
+    narrow_last_cycle = cycle;
+    narrow_open_bytes = 8 + (longint'(sel_item.value) + 7) / 8;
+    narrow_width      = int'(sel_item.count);
+    narrow_rows       = int'(sel_item.value);
+    narrow_pages++;
+  endtask
+
+  task automatic close_narrow_chunk();
+    longint span;
+    span = narrow_last_cycle - narrow_first_cycle;
+    if (result_rate != 0 && narrow_only && narrow_pages >= 8 && span > 0)
+      $display("result rate chunk %0d pages %0d width %0d rows %0d bytes %0d cycles %0d result_bytes_per_cycle %0.3f",
+               sel_item.value, narrow_pages, narrow_width, narrow_rows, narrow_bytes, span,
+               real'(narrow_bytes) / real'(span));
+    narrow_pages = 0;
+    narrow_only  = 1'b1;
+  endtask
+
   // Trace the unpacker on request
   int trace = 0;
   initial if (!$value$plusargs("trace=%d", trace)) trace = 0;
@@ -405,6 +440,8 @@ module lookup_tb;
         errors++;
       end
       if (sel_item.kind == SEL_PAGE || sel_item.kind == SEL_CHUNK_END) close_page();
+      if (sel_item.kind == SEL_PAGE) count_narrow_page();
+      if (sel_item.kind == SEL_CHUNK_END) close_narrow_chunk();
       if (sel_item.kind == SEL_LEVEL && sel_item.runs) begin
         page_rows       += longint'(sel_item.value);
         page_last_cycle  = cycle;

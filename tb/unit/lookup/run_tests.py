@@ -14,7 +14,8 @@ RTL = ["rtl/dpf_pkg.sv", "rtl/lookup/lookup_pkg.sv", "rtl/common/ram_sdp.sv", "r
        "rtl/lookup/lookup_bitmap.sv", "rtl/lookup/lookup_unpack.sv", "rtl/lookup/lookup_gather.sv",
        "rtl/lookup/lookup_path.sv"]
 FUNCTION_CASES = ["widths_r16", "widths_r8", "widths_r4", "widths_r2", "low_codes", "narrow_pages", "runs", "layout_swap",
-                  "late_abort", "malformed", "status", "nullable_bits", "nullable_runs", "nullable_malformed"]
+                  "late_abort", "malformed", "status", "nullable_bits", "nullable_runs", "nullable_malformed",
+                  "level_varints"]
 # Lowest lookups (or run records) per cycle that each rate case must show
 RATE_CASES = {"rate_w1_n65536": 15.9, "rate_w2_n5000": 15.9, "rate_w4_n65536": 7.9, "rate_w7_n40000": 1.98,
               "rate_w16_n65536": 1.98, "rate_runs": 0.99, "rate_w1_lead1": 15.9, "rate_w2_lead1": 15.9,
@@ -26,8 +27,14 @@ NULLABLE_RATE_CASES = {"rate_nullable_w1": 2.0, "rate_nullable_g64": 4.0, "rate_
                        "rate_null_runs": 90.0}
 # Lowest body bytes per cycle of the nullable rate cases, line rate at 100 MHz
 LINE_BYTES_PER_CYCLE = 1.206
+# Chunks of 1 and 2-bit pages of the smallest shapes at full input rate, and every shape of 1 to
+# 120 rows, each at the four frame word phases. Their result bytes must leave faster than the
+# 1.25 bytes a cycle that a cut-through frame takes from the wire.
+SMALL_PAGE_CASES = ["rate_small_w1_r8", "rate_small_w2_r4", "rate_small_w2_r8", "rate_small_w2_r12",
+                    "rate_small_w2_r24", "rate_small_13byte", "rate_small_sweep"]
+WIRE_BYTES_PER_CYCLE = 1.25
 ICARUS_CASES = ["widths_r16", "widths_r2", "narrow_pages", "runs", "late_abort", "malformed", "status", "nullable_bits",
-                "nullable_runs", "nullable_malformed"]
+                "nullable_runs", "nullable_malformed", "level_varints"]
 
 
 def run(command, cwd, log):
@@ -121,6 +128,18 @@ def main():
                 ok = ok and per_byte >= LINE_BYTES_PER_CYCLE
                 note += f"; {per_byte:.3f} body bytes per cycle, floor {LINE_BYTES_PER_CYCLE}"
             record(f"verilator {case}", ok and min(rates) >= floor, note)
+
+        for case in SMALL_PAGE_CASES:
+            ok, text = simulate(binary, case, "verilator_rate", ["+seed=1", "+result_rate=1"])
+            rates = [(float(value), int(width), int(rows)) for width, rows, value in
+                     re.findall(r"width (\d+) rows (\d+) bytes \d+ cycles \d+ result_bytes_per_cycle ([0-9.]+)", text)]
+            if not rates:
+                record(f"verilator {case}", False, "no result rate line")
+                continue
+            low = min(rates)
+            note = (f"{low[0]:.3f} result bytes per cycle (lowest, {low[1]}-bit pages of {low[2]} rows "
+                    f"in {len(rates)} chunks), floor {WIRE_BYTES_PER_CYCLE}")
+            record(f"verilator {case}", ok and low[0] >= WIRE_BYTES_PER_CYCLE, note)
 
         # Confirm that the comparison catches a wrong item
         bad = os.path.join(out, "cases", "planted_wrong_bit")
