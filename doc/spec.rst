@@ -1765,7 +1765,7 @@ Level records of a nullable page start on a byte, so the walk reads the
 bytes under the pointer from the funnel's first stage. The varint flags of
 the four bytes under the pointer are registered in every cycle for the
 pointer that the cycle's take leaves, so they are fresh after any take of
-whole bytes. The walk has three steps of its own besides the codes step.
+whole bytes. The walk has four steps of its own besides the codes step.
 
 ==========  ==============  ==================================================
 Step        Cycles          Action
@@ -1775,7 +1775,13 @@ Head        1               Takes the level varint once it is whole in the
                             and a group's row count are read from the bytes
                             under the pointer. A NULL run stays in this step,
                             a value run waits two cycles for its length from
-                            the decode stage, and a group goes on.
+                            the decode stage, and a group goes on. A varint
+                            whose first four bytes all have bit 7 set is
+                            taken as those four bytes, and the record goes
+                            to the fifth step.
+Fifth       1               Takes the fifth byte of a level varint, and goes
+                            on as the head step does. A fifth byte with bit 7
+                            set aborts the chunk.
 Levels      ceil(g / 16)    Takes a group's levels two bytes a cycle, one for
                             a last slice of 8 rows or fewer, as SEL_LEVEL
                             items of up to 16 levels. Each slice's set levels
@@ -1786,6 +1792,12 @@ Start       1               Starts the codes while the last slice is in the
                             no level is set.
 Codes       ceil(k / 16)    Takes the k codes as on a bit-packed or run page.
 ==========  ==============  ==================================================
+
+A level varint may be written in more bytes than its value needs, up to
+five. The level bytes behind a group head of three bytes or more are read
+from under the pointer in the levels step's first cycle, which then takes no
+slice. A level run holds up to 2^32 - 1 rows, and a run of 2^32 rows or more
+aborts the chunk, since no row count holds it.
 
 A bad group head is found in the decode stage, a cycle after the levels step
 has begun, and that step then stops the page. The gather passes nothing of
@@ -1877,6 +1889,7 @@ Run length 0, or more than the rows left in the page         3
 Run code at or above N                                       6
 Run lengths adding up to less than the row count             3
 Bit-packed code at or above N                                6
+Level varint longer than 5 bytes, or 2^32 rows or more       3
 ===========================================================  ==========
 
 Before an abort every complete code ahead of the fault is looked up and
@@ -1946,7 +1959,7 @@ Run ``python3 tb/unit/lookup/run_tests.py``. It writes the cases with
 ``verilator -Wall``, elaborates it with ``yosys read_slang``, runs every case in Verilator with no stalls, with two
 random stall patterns on ``data_valid``, ``sel_ready`` and the evaluator,
 and with ``sel_ready`` low 80% of the time, runs three cases with a reset in
-mid-traffic, checks the rates above, runs ten cases in Icarus, and confirms
+mid-traffic, checks the rates above, runs eleven cases in Icarus, and confirms
 that a wrong expected bit fails. It ends with an ``N passed, N failed``
 line.
 
@@ -1972,6 +1985,10 @@ layout_swap    N = 2 written while a chunk with N = 9,000 drains
 late_abort     An out-of-range last code followed by a good chunk
 malformed      Every malformed page above, each followed by a good chunk
 status         Evaluator and parser status, SKIP words, a chunk with no page
+level_varints  Level varints of 5 bytes (runs of 2^27 and 2^32 - 1 rows, a
+               run of 2^26 values, runs and group heads of few rows written
+               in 5 bytes), a group head of 3 bytes, and varints of 6 bytes,
+               of 2^32 rows and cut by the body end, which abort
 =============  ===============================================================
 
 To time the units alone, run ``tb/unit/lookup/time_units.sh``. It

@@ -62,11 +62,13 @@ module lookup_unpack
   localparam int LEVELS    = 2;
   localparam int START     = 3;
   localparam int CODES     = 4;
-  localparam logic [4:0] RECORD_HEAD      = 5'(1 << HEAD);
-  localparam logic [4:0] RECORD_WAIT_HEAD = 5'(1 << WAIT_HEAD);
-  localparam logic [4:0] RECORD_LEVELS    = 5'(1 << LEVELS);
-  localparam logic [4:0] RECORD_START     = 5'(1 << START);
-  localparam logic [4:0] RECORD_CODES     = 5'(1 << CODES);
+  localparam int FIFTH     = 5;
+  localparam logic [5:0] RECORD_HEAD      = 6'(1 << HEAD);
+  localparam logic [5:0] RECORD_WAIT_HEAD = 6'(1 << WAIT_HEAD);
+  localparam logic [5:0] RECORD_LEVELS    = 6'(1 << LEVELS);
+  localparam logic [5:0] RECORD_START     = 6'(1 << START);
+  localparam logic [5:0] RECORD_CODES     = 6'(1 << CODES);
+  localparam logic [5:0] RECORD_FIFTH     = 6'(1 << FIFTH);
 
   // Lookups per cycle for a width and a front layout
   function automatic logic [4:0] lanes_for(input logic [4:0] width, input logic [3:0] layout);
@@ -195,13 +197,15 @@ module lookup_unpack
 
   logic [20:0] held_code;
   logic [27:0] held_length;
+  logic [27:0] held_level;
+  logic        x1_fifth;
 
   // Level record state
   // Start the level record steps one-hot, because the step list below is a unique case
   /* verilator lint_off PROCASSINIT */
-  logic [4:0]  record = RECORD_CODES;
+  logic [5:0]  record = RECORD_CODES;
   /* verilator lint_on PROCASSINIT */
-  logic [4:0]  record_next;
+  logic [5:0]  record_next;
   logic        record_start;
   logic        record_bad;
   logic [31:0] record_rows;
@@ -345,16 +349,17 @@ module lookup_unpack
     endcase
   end
 
-  // Decode a level varint from the flags alone
+  // Decode a level varint from the flags alone. A varint of 5 bytes is taken as its first
+  // four bytes and then its fifth.
   logic [3:0] level_bytes;
   logic [1:0] level_last;
-  logic       level_long;
+  logic       level_part;
   logic       level_stall;
 
   always_comb begin
     level_bytes = 4'd0;
     level_last  = 2'd0;
-    level_long  = 1'b0;
+    level_part  = 1'b0;
     level_stall = 1'b0;
     if (stop[0]) begin
       level_bytes = 4'b0001;
@@ -368,7 +373,8 @@ module lookup_unpack
       level_bytes = 4'b1000;
       level_last  = 2'd3;
     end else if (&more) begin
-      level_long = 1'b1;
+      level_bytes = 4'b1000;
+      level_part  = 1'b1;
     end else begin
       level_stall = 1'b1;
     end
@@ -498,14 +504,31 @@ module lookup_unpack
                   malformed = 1'b1;
                 end else if (body_end) begin
                   page_done = space_ok;
-                end else if (level_long || (level_stall && ended)) begin
+                end else if (level_stall && ended) begin
                   malformed = 1'b1;
+                end else if (level_part) begin
+                  take = space_ok;
+                  if (space_ok) record_next = RECORD_FIFTH;
                 end else if (level_bytes != 4'd0 && space_ok) begin
                   take       = 1'b1;
                   issue      = 1'b1;
                   issue_kind = PIECE_LEVEL;
                   if (bytes_at[0])      record_next = RECORD_LEVELS;
                   else if (bytes_at[1]) record_next = RECORD_WAIT_HEAD;
+                end
+              end
+
+              // Take the fifth byte of a level varint, the last one allowed
+              record[FIFTH]: begin
+                if (record_bad || more[0] || (!stop[0] && ended)) begin
+                  malformed = 1'b1;
+                end else if (stop[0] && space_ok) begin
+                  take       = 1'b1;
+                  issue      = 1'b1;
+                  issue_kind = PIECE_LEVEL;
+                  if (held_level[0])      record_next = RECORD_LEVELS;
+                  else if (held_level[1]) record_next = RECORD_WAIT_HEAD;
+                  else                    record_next = RECORD_HEAD;
                 end
               end
 
@@ -651,10 +674,12 @@ module lookup_unpack
   wire       run_open   = codes_go && !(nullable && (x1_valid || token_valid || rows_over || page_complete));
   wire [3:0] run_go     = {4{body_go && runs && run_open}} & run_bytes;
   wire [3:0] head_go    = {4{body_go && record[HEAD] && !record_bad}} & level_bytes;
+  wire       fifth_go   = body_go && record[FIFTH] && !record_bad && stop[0];
   wire [3:0] levels_go  = {4{body_go && record[LEVELS] && !record_bad && level_ok}} & {2'b00, !one_byte, one_byte};
   wire       align_go   = state == STATE_BODY && codes_go && nullable && !runs && page_complete
                           && bit_pos[2:0] != 3'd0;
-  wire [6:0] consume_onehot = {run_go | head_go | levels_go, bit_single || align_go, bit_last, bit_full};
+  wire [6:0] consume_onehot = {run_go | head_go | levels_go | {3'b000, fifth_go}, bit_single || align_go, bit_last,
+                               bit_full};
   wire       taking     = consume_onehot != 7'd0;
 
   // Close a record of 1 or 2-bit codes with its last take where that take ends on a byte.
@@ -981,23 +1006,25 @@ module lookup_unpack
     x1_low           <= low_mode && !runs;
     x1_width_onehot  <= width_onehot;
     x1_nullable      <= nullable;
+    x1_fifth         <= record[FIFTH];
+    if (record[HEAD]) held_level <= {bytes_at[30:24], bytes_at[22:16], bytes_at[14:8], bytes_at[6:0]};
   end
 
   // Size each level record in the decode stage
-  wire [27:0] level_value = varint_value(x1_field, 2'd0, x1_last_byte);
+  wire [34:0] level_value = x1_fifth ? {x1_field[6:0], held_level} : {7'd0, varint_value(x1_field, 2'd0, x1_last_byte)};
   wire [6:0]  head_rows   = level_value[7:1];
   wire        head_group  = level_value[0];
   wire [15:0] slice_bits  = x1_field[15:0] & x1_mask;
-  wire        head_bad    = head_group ? (level_value[27:8] != 20'd0 || level_value[7:1] == 7'd0
+  wire        head_bad    = head_group ? (level_value[34:8] != 27'd0 || level_value[7:1] == 7'd0
                                           || (level_value[7] && level_value[6:1] != 6'd0))
-                                       : level_value[27:2] == 26'd0;
+                                       : level_value[33:2] == 32'd0 || level_value[34];
 
   // Keep a bad head sticky until the page ends, so a later head cannot hide it
   always_ff @(posedge clk) begin
     if (page_start) record_bad <= 1'b0;
     else if (x1_valid && x1_kind == PIECE_LEVEL && head_bad) record_bad <= 1'b1;
     if (x1_valid && x1_kind == PIECE_LEVEL) begin
-      record_rows <= {6'd0, level_value[27:2]};
+      record_rows <= level_value[33:2];
       group_codes <= 7'd0;
     end
     if (x1_valid && x1_kind == PIECE_LEVELS) group_codes <= group_total;
@@ -1018,9 +1045,9 @@ module lookup_unpack
   // when the window held them. Select the bytes from flops alone, so a slice that was ready
   // but not taken is marked absent and held again from under the pointer.
   always_ff @(posedge clk) begin
-    if (record[HEAD]) begin
-      level_next <= more[0] ? bytes_at[31:16] : bytes_at[23:8];
-      level_ok   <= more[0] ? byte_present[3] : byte_present[2];
+    if (record[HEAD] || record[FIFTH]) begin
+      level_next <= (record[HEAD] && more[0]) ? bytes_at[31:16] : bytes_at[23:8];
+      level_ok   <= (record[HEAD] && more[0]) ? byte_present[3] && !more[1] : byte_present[2];
     end else if (level_ok) begin
       level_next <= bytes_at[31:16];
       level_ok   <= levels_go != 4'd0 && byte_present[2]
@@ -1150,7 +1177,7 @@ module lookup_unpack
         token.runs      <= !head_group;
         token.low       <= !head_group && level_value[1] && !x1_runs;
         token.code_high <= {4'd0, level_value[1] && !head_group};
-        token.value     <= head_group ? {25'd0, head_rows} : {6'd0, level_value[27:2]};
+        token.value     <= head_group ? {25'd0, head_rows} : level_value[33:2];
       end
       PIECE_LEVELS: begin
         token.kind      <= TOKEN_LEVEL;
