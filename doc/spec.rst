@@ -37,6 +37,7 @@ Level walk, groups of 64 rows, 1-bit       120.6 MB/s    170.5 MB/s         1.41
 Level walk, groups of 1 to 64 rows, 1-bit  120.6 MB/s    125.0 MB/s         1.04
 Level walk, NULL runs                      120.6 MB/s    138.6 MB/s         1.15
 Level walk, records of 1 or 2 bytes        120.6 MB/s    78.5 MB/s          0.65
+Result bytes of 1 and 2-bit pages          125 MB/s      180 MB/s           1.44
 Return page bytes                          as input      1,484 per frame    0.9997
 =========================================  ============  =================  ======
 
@@ -45,6 +46,11 @@ level walk rows the unpacker's walk of nullable pages of 1-bit codes, measured
 in the lookup unit testbench (Rates). Every mix of level records stays below the
 margin of 1.45, and records of 1 or 2 bytes stay below line rate, because
 they give more than the one selection item a cycle that the stream carries.
+The result bytes row is the lookup path's slowest page shape at full input
+rate, 2-bit pages of 5 to 8 rows whose body spans two frame words, against the
+wire that a cut-through frame fills (Lookup path, Rates). It is 0.01 below the
+margin of 1.45, because such a page's four words and the cycle its last word
+spends in the input register leave no cycle to save.
 
 The unpacker reads at most 32 input bits per cycle, so codes of w bits give
 min(16, floor(32 / w)) lookups per cycle before the bitmap layout limits them
@@ -251,12 +257,14 @@ facts keep every other wait out of the sum:
   queue builds, whatever the number of frames (Rates and margins,
   Cut-through frames).
 * The frame never runs dry. The encoder waits at the framer until the frame
-  opens, and the gather then makes 2 result bytes a cycle (16 rows of 1 or 2
-  bits) from a data FIFO that already holds the whole host frame. The 1,468
-  bytes are written in 7.3 us, 200 MB/s against the wire's 125 MB/s. This
-  needs the lookup path to make the host frame's last result bytes without
-  waiting for the next host frame's bytes, also when the frame ends inside a
-  group of 16 codes.
+  opens, and the lookup path then works from a data FIFO that already holds
+  the whole host frame. It makes at least 1.8 result bytes a cycle for every
+  page shape, 2-bit pages of 5 to 8 rows being the slowest, and 2 bytes a
+  cycle on long pages (Lookup path, Rates), against the wire's 1.25. A full
+  host frame of long pages is written in 7.3 us. This also needs the lookup
+  path to make the host frame's last result bytes without waiting for the
+  next host frame's bytes, also when the frame ends inside a group of 16
+  codes.
 * The trailer frame waits 40 cycles after the cut-through frame's last word,
   which is written 4.8 us before the wire is done with the frame, and the
   short chunk's own frame closes long before, unless its own steps (table
@@ -1744,21 +1752,34 @@ Width      R = 16     R = 8      R = 4      R = 2
 =========  =========  =========  =========  =========
 
 A page of r rows gives SEL_BITS items of K rows, and a last item of the
-remaining rows. For 1 and 2-bit codes the last item follows the item before
-it at once, because its size is set from the row count as that item is
-taken. Wider codes wait two idle cycles before the last item, so such a page
-costs two cycles beyond its groups. Exactly r codes are taken and the pad
-bits of the last byte are ignored.
+remaining rows. For 1 and 2-bit codes the last item is sized from the row
+count, at the page start on a page of fewer than 16 rows and otherwise as
+the last full item is taken, and it is held until its bytes are in the
+window. It is taken with the pad bits of its last byte. Wider codes wait two
+idle cycles before the last item, so such a page costs two cycles beyond its
+groups. Exactly r codes are taken and the pad bits of the last byte are
+ignored.
+
+A page closes when its codes are taken, its body has ended (the data stream
+offers a word that is not a bytes word and the input register is empty) and
+no whole byte is left in the window. A page of 1 or 2-bit codes closes with
+the take of its last item, or of its last full item when r is a multiple of
+16. Flags registered a cycle earlier show that this take leaves no whole
+byte, and the next page's PAGE_BEGIN is taken in the same cycle, so the
+page close costs no cycle of its own. Other pages, and a page of 1 or 2-bit
+codes whose last take finds the body not yet ended, close in the cycle after
+their last take and take the next PAGE_BEGIN in the idle state.
 
 Codes of 1 and 2 bits are never held for later input, because their results
 leave in cut-through frames (Cut-through frames). When the window holds
 fewer than K codes, no word is in the input register and the data stream
 offers no bytes word, the unpacker waits two idle cycles and then sends the
-codes already in the window as a short SEL_BITS item. The results of a host
-frame's last bytes therefore leave without the next host frame's bytes, also
-when the frame ends inside a group of 16 codes. The parser ends every host
-frame with a word of 1 to 4 bytes, and such a word may fall anywhere in a
-page. Wider codes wait for a full group or the page end, which only delays
+codes already in the window as a short SEL_BITS item. A last item sized from
+the row count gives way to this as soon as the input runs dry. The results of
+a host frame's last bytes therefore leave without the next host frame's
+bytes, also when the frame ends inside a group of 16 codes. The parser ends
+every host frame with a word of 1 to 4 bytes, and such a word may fall
+anywhere in a page. Wider codes wait for a full group or the page end, which only delays
 store-and-forward results.
 
 Level records of a nullable page start on a byte, so the walk reads the
@@ -1921,11 +1942,11 @@ Rates
 
 The testbench measures each long page from its SEL_PAGE to its last item,
 with no stalls. The needed figures are the line-rate loads of one lane
-divided by the 100 MHz core clock. Pages of 1 and 2-bit codes need 10 rows a
-cycle instead, the 1.25 result bytes a cycle that a cut-through frame takes
-from the wire. Four of the cases start the body with a short word, so that
-every group starts inside a window word. The nullable figures come from the
-run record "Nullable walk at line rate".
+divided by the 100 MHz core clock. Long pages of 1 and 2-bit codes need 10
+rows a cycle instead, the 1.25 result bytes a cycle that a cut-through frame
+takes from the wire. Four of the cases start the body with a short word, so
+that every group starts inside a window word. The nullable figures come from
+the run record "Nullable walk at line rate".
 
 ======================================  =================  ==========
 Page                                    Needed per cycle   Measured
@@ -1951,6 +1972,55 @@ walk above, and the testbench lists it as one. The nullable cases have 1-bit
 codes and are measured in body bytes, from the page's SEL_PAGE to its last
 item.
 
+Short pages of 1 and 2-bit codes are bound by their words rather than their
+codes, so they are measured in result bytes, the 8 header bytes and ceil(r /
+8) bytes of bits of a page of r rows. A page arrives as PAGE_BEGIN, its param
+word and ceil(r x w / 8) body bytes, which the parser cuts where the host
+frame's words end. The unpacker takes a page in at most 4 + ceil(r / 16)
+cycles: two for the control words, one while the body's first word passes
+the input register, one more when that word holds less than the first
+group, and one take a cycle, the last of which takes the next PAGE_BEGIN
+(Unpacker). A body of one word takes 4 cycles. A page therefore gives at
+least (8 + ceil(r / 8)) / (4 + ceil(r / 16)) result bytes a cycle, which is
+2.25 for a 13-byte page (1-bit codes of up to 8 rows, or 2-bit codes of up
+to 4), 1.8 for 2-bit pages of 5 to 8 rows, and between 1.8 and 2 for every
+other r, since each further 16 rows add 2 bytes and one cycle. The encoder
+takes such a page in at most 3 + ceil(r / 16) cycles (Item timing), so the
+unpacker sets the rate. Run pages and nullable pages are
+never cut-through, and their rates above are against line rate only.
+
+The case rate_small_sweep runs every page of 1 to 120 rows of either width,
+24 pages a chunk, each chunk with all its pages at one of the four frame word
+phases. Each page shape meets the bound exactly at its worst phase (run
+record "Short pages at full input rate"):
+
+==============================  ============  ======  =============
+Pages, worst word phase         Result bytes  Cycles  Bytes a cycle
+==============================  ============  ======  =============
+13-byte pages                   9             4       2.25
+2-bit, 5 to 8 rows              9             5       1.80
+1 or 2-bit, 9 to 16 rows        10            5       2.00
+1 or 2-bit, 17 to 24 rows       11            6       1.83
+1 or 2-bit, 25 to 32 rows       12            6       2.00
+1 or 2-bit, 33 to 40 rows       13            7       1.86
+1 or 2-bit, 113 to 120 rows     23            12      1.92
+==============================  ============  ======  =============
+
+The other small-page cases cut their pages as a host frame does, one shape
+to a chunk of 120 pages, with the four chunks starting at the four phases.
+They measure from the chunk's first SEL_PAGE to its last:
+
+==================================  =============================
+Pages                               Result bytes a cycle, lowest
+==================================  =============================
+1-bit, 8 rows                       2.250
+2-bit, 4 rows                       2.250
+2-bit, 8 rows                       1.998
+2-bit, 12 rows                      2.220
+2-bit, 24 rows                      1.833
+13-byte pages of random shape       2.250
+==================================  =============================
+
 Verification
 ~~~~~~~~~~~~
 
@@ -1960,7 +2030,8 @@ Run ``python3 tb/unit/lookup/run_tests.py``. It writes the cases with
 random stall patterns on ``data_valid``, ``sel_ready`` and the evaluator,
 and with ``sel_ready`` low 80% of the time, runs three cases with a reset in
 mid-traffic, checks the rates above, runs eleven cases in Icarus, and confirms
-that a wrong expected bit fails. It ends with an ``N passed, N failed``
+that a wrong expected bit fails. The short-page cases must give more than
+the 1.25 result bytes a cycle of the wire in every chunk. It ends with an ``N passed, N failed``
 line.
 
 SEL_BITS items are compared as a row stream, because a short item may end
@@ -2280,7 +2351,9 @@ Before a cut-through byte the framer closes the open result frame, whatever it
 holds, so the stream stays in order. A cut-through frame never waits on input
 that has not arrived: its entry is pushed only once its host frame has been
 walked, its bytes are complete as soon as that frame's bytes are looked up, and
-a page header cut by the frame end is finished from the entry. It never runs
+a page header cut by the frame end is finished from the entry. The lookup path
+then makes at least 1.8 of its bytes a cycle for any mix of page shapes,
+against the 1.25 that the wire takes (Lookup path, Rates). It never runs
 into a page that is not cut-through, because every such page ends the parser's
 run.
 

@@ -159,12 +159,12 @@ module lookup_unpack
   logic        rows_small;
   logic        close_take;
   logic        recount;
+  logic        opening;
 
   // Window fill compared against the next consumption, registered
   logic        fits_stride;
   logic        fits_last;
   logic        fits_width;
-  logic        fits_byte;
 
   // Input word register
   logic [31:0] out_word;
@@ -386,6 +386,18 @@ module lookup_unpack
   wire       last_slice   = group_left[6:5] == 2'd0 && (!group_left[4] || group_left[3:0] == 4'd0);
   wire       levels_fit   = one_byte ? byte_present[0] : byte_present[1];
 
+  // Close a page of 1 or 2-bit codes with the take of its last group or last stride, once its
+  // body has ended and that take leaves no whole byte, and take the next page's PAGE_BEGIN in
+  // the same cycle. Both checks come from flops.
+  logic close_exact;
+  logic stride_last;
+  logic stride_exact;
+  wire  close_last        = opening && fits_last && close_exact;
+  wire  close_last_stride = narrow && !nullable && rows_ge_lanes && fits_stride && stride_last && stride_exact;
+  wire  close_now         = space_ok && ended && (close_last || close_last_stride);
+  wire  page_begin_next   = state == STATE_BODY && !abort_now && record[CODES] && !runs && !nullable
+                          && !page_complete && close_now && data_valid && head_ctrl && head_op == OP_PAGE_BEGIN;
+
   // Decide this cycle's step
   logic        consume;
   logic        gear_accept;
@@ -596,18 +608,17 @@ module lookup_unpack
           end else begin
             // Take the next group of codes
             if (page_complete) begin
-              if (nullable) begin
-                record_next = RECORD_HEAD;
-              end else if (settled) begin
-                if (out_valid || fits_byte) malformed = 1'b1;
-                else if (ended) page_done = 1'b1;
-              end
+              if (nullable) record_next = RECORD_HEAD;
+              else if (out_valid || avail[6:3] != 4'd0) malformed = 1'b1;
+              else if (ended) page_done = 1'b1;
             end else if (rows_ge_lanes && fits_stride) begin
               take        = space_ok;
               issue_count = lanes;
-            end else if (!rows_ge_lanes && (narrow ? settled || short_fresh : settled_twice) && fits_last) begin
+              page_done   = space_ok && ended && close_last_stride;
+            end else if (!rows_ge_lanes && (narrow ? settled || short_fresh || opening : settled_twice) && fits_last) begin
               take        = space_ok;
               issue_count = short_rows;
+              page_done   = space_ok && ended && close_last;
             end else if (settled_twice && short_take) begin
               take        = space_ok;
               issue_count = short_rows;
@@ -623,6 +634,12 @@ module lookup_unpack
             issue      = take;
             issue_kind = PIECE_BITS;
             if (page_done) next_state = STATE_IDLE;
+
+            // Take the next page's PAGE_BEGIN as the page closes
+            if (page_begin_next) begin
+              consume    = 1'b1;
+              next_state = STATE_PARAM;
+            end
             if (close_take) record_next = RECORD_HEAD;
 
             // Skip the pad bits of a record's last code byte as the record closes
@@ -667,7 +684,7 @@ module lookup_unpack
   wire       bit_full   = bit_go && rows_ge_lanes && fits_stride;
   wire       bit_end    = bit_go && settled_twice && !(rows_ge_lanes && fits_stride)
                           && ((!rows_ge_lanes && fits_last) || short_take);
-  wire       bit_tail   = bit_go && !rows_ge_lanes && (settled || short_fresh) && narrow && fits_last;
+  wire       bit_tail   = bit_go && !rows_ge_lanes && (settled || short_fresh || opening) && narrow && fits_last;
   wire       bit_last   = bit_end || bit_tail;
   wire       bit_single = bit_go && ended && settled_twice && !(rows_ge_lanes ? fits_stride : fits_last)
                           && !short_take && !narrow && fits_width;
@@ -747,9 +764,9 @@ module lookup_unpack
 
   // Latch the page constants
   always_ff @(posedge clk) begin
-    if (state == STATE_IDLE) second_param <= 1'b0;
+    if (state == STATE_IDLE || page_begin_next) second_param <= 1'b0;
     else if (state == STATE_PARAM && consume) second_param <= 1'b1;
-    if (state == STATE_IDLE && data_valid && head_ctrl && head_op == OP_PAGE_BEGIN) begin
+    if ((state == STATE_IDLE || page_begin_next) && data_valid && head_ctrl && head_op == OP_PAGE_BEGIN) begin
       runs      <= data_word[16];
       nullable  <= data_word[17];
       width     <= data_word[4:0];
@@ -773,6 +790,7 @@ module lookup_unpack
   // Size a short group of 1 or 2-bit codes from the window fill, capped at the rows left. The fill
   // without this cycle's refill keeps the adder off the path, and can only make the group smaller.
   wire [6:0] codes_in    = width[0] ? avail : {1'b0, avail[6:1]};
+  wire [6:0] codes_after = width[0] ? avail_in : {1'b0, avail_in[6:1]};
   wire [4:0] rows_cap    = rows_ge_lanes ? lanes : rows_left[4:0];
   wire [4:0] short_codes = (codes_in >= {2'b0, rows_cap}) ? rows_cap : codes_in[4:0];
   wire [5:0] short_bits  = width[0] ? {1'b0, short_codes} : {short_codes, 1'b0};
@@ -796,20 +814,60 @@ module lookup_unpack
 
   // Size the short group behind a stride of 1 or 2-bit codes as that stride is taken. Its
   // fill check (the rows left against the codes before the stride) holds then too. Size a
-  // record's first group as its codes start, checked against a full stride then.
-  wire       fresh      = consume_onehot[CONSUME_STRIDE] || record_starting;
-  wire [4:0] fresh_rows = consume_onehot[CONSUME_STRIDE] ? {1'b0, rows_left[3:0]} : start_rows[4:0];
-  wire [7:0] fresh_need = whole_bytes(width[0] ? {2'b0, fresh_rows} : {1'b0, fresh_rows, 1'b0}, short_closing);
+  // record's first group as its codes start, checked against a full stride then, and a
+  // page's first group from the param word in every cycle of the param state, which keeps
+  // the page start decision off this path.
+  wire       sizing     = state == STATE_PARAM;
+  wire       fresh      = consume_onehot[CONSUME_STRIDE] || record_starting || sizing;
+  wire [4:0] fresh_rows = sizing ? data_word[4:0]
+                        : consume_onehot[CONSUME_STRIDE] ? {1'b0, rows_left[3:0]} : start_rows[4:0];
+  wire       fresh_pad  = short_closing || (!nullable && (sizing || bit_pos[2:0] == 3'd0));
+  wire [7:0] fresh_need = whole_bytes(width[0] ? {2'b0, fresh_rows} : {1'b0, fresh_rows, 1'b0}, fresh_pad);
+
+  // Hold the last group of a bit-packed page of 1 or 2-bit codes, sized from the row count at
+  // the page start or at the last stride, until its bytes are in. The input running dry
+  // returns it to the groups sized from the fill, which take what has arrived. Settled stays
+  // low while the group is held, so a group sized from the fill never takes the held size.
+  wire rows_ge_next    = rows_left[31:6] != 26'd0 || rows_left[5:0] >= {lanes, 1'b0};
+  wire opening_stride  = consume_onehot[CONSUME_STRIDE] && narrow && !nullable && bit_pos[2:0] == 3'd0
+                         && !rows_ge_next && rows_left[3:0] != 4'd0;
 
   always_ff @(posedge clk) begin
-    settled       <= !taking;
+    if (rst)                 opening <= 1'b0;
+    else if (page_start)     opening <= narrow && !nullable && !page_ge && data_word[4:0] != 5'd0;
+    else if (opening_stride) opening <= 1'b1;
+    else if (taking || starved || clear_pending) opening <= 1'b0;
+  end
+
+  // Check a cycle ahead that the take closing the page leaves no whole byte. Nothing is taken
+  // while a group is held, and only a stride can be taken before a last stride.
+  // Round the rest up to whole bytes, of which only the byte count is used
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [4:0] rest_bits  = width[0] ? {1'b0, rows_left[3:0]} + 5'd7 : {1'b0, rows_left[3:0]} + 5'd3;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [2:0] rest_bytes = width[0] ? {1'b0, rest_bits[4:3]} : rest_bits[4:2];
+
+  always_ff @(posedge clk) begin
+    if (sizing)       close_exact <= 1'b0;
+    else if (opening) close_exact <= avail_in[6:3] == last_need[6:3];
+    else              close_exact <= avail_in[6:3] == {1'b0, stride[5:3]} + {1'b0, rest_bytes};
+    if (sizing)                              stride_last <= data_word[31:0] == 32'd16;
+    else if (consume_onehot[CONSUME_STRIDE]) stride_last <= rows_left == 32'd32;
+    else if (consume_onehot[CONSUME_LAST])   stride_last <= 1'b0;
+    stride_exact <= avail_in[6:3] == (consume_onehot[CONSUME_STRIDE] ? {stride[5:3], 1'b0} : {1'b0, stride[5:3]});
+  end
+
+  always_ff @(posedge clk) begin
+    settled       <= !taking && !opening;
     settled_twice <= !taking && settled;
     recount       <= consume_onehot[CONSUME_LAST];
     short_some    <= short_codes != 5'd0;
     short_fresh   <= narrow && fresh;
     short_closes  <= short_closing;
-    short_rows    <= narrow ? (fresh ? fresh_rows : short_codes) : rows_left[4:0];
-    last_need     <= narrow ? (fresh ? fresh_need : {2'b0, short_bits}) : {2'b0, product(rows_left[3:0], width)};
+    if (!opening || starved || sizing) begin
+      short_rows <= narrow ? (fresh ? fresh_rows : short_codes) : rows_left[4:0];
+      last_need  <= narrow ? (fresh ? fresh_need : {2'b0, short_bits}) : {2'b0, product(rows_left[3:0], width)};
+    end
     if (record_start) rows_small <= record[START] || record_rows[31:7] == 25'd0;
     if (page_start || record_start) rows_over <= 1'b0;
     else if (token_run && rows_after[32]) rows_over <= 1'b1;
@@ -821,7 +879,7 @@ module lookup_unpack
       settled_twice <= 1'b0;
     end else if (consume_onehot[CONSUME_STRIDE] || token_run) begin
       rows_left     <= rows_after[31:0];
-      rows_ge_lanes <= rows_left[31:6] != 26'd0 || rows_left[5:0] >= {lanes, 1'b0};
+      rows_ge_lanes <= rows_ge_next;
       page_complete <= rows_left == rows_taken;
     end else if (consume_onehot[CONSUME_LAST]) begin
       rows_left     <= rows_after[31:0];
@@ -923,10 +981,17 @@ module lookup_unpack
   always_ff @(posedge clk) begin
     if (rst || clear_pending || page_start) fits_stride <= 1'b0;
     else                                 fits_stride <= stride_after;
-    fits_last  <= narrow ? (record_starting ? avail >= {1'b0, stride} : codes_in >= {2'b0, rows_left[4:0]})
-                         : {1'b0, avail_in} >= last_need;
+    if (sizing)
+      fits_last <= 1'b0;
+    else if (!narrow || opening)
+      fits_last <= {1'b0, avail_in} >= last_need;
+    else if (record_starting)
+      fits_last <= avail >= {1'b0, stride};
+    else if (opening_stride)
+      fits_last <= codes_after >= {2'b0, rows_left[4:0]};
+    else
+      fits_last <= codes_in >= {2'b0, rows_left[4:0]};
     fits_width <= avail_in >= {2'b0, width};
-    fits_byte  <= avail_in >= 7'd8;
   end
 
   // Append each word at the byte fill, so a short word leaves no gap
