@@ -96,7 +96,21 @@ MHz, so none was kept. The figures above are for the committed RTL, from
 which yosys writes the same netlist, and they leave the unit less than 1%
 above 133 MHz on its worst seed.
 
+## Top level
+
+`python3 scripts/run_tb.py --suite ci --parallel 2` on the RTL of c6ce730
+with the rest rows written as a shift (the same function, before the change
+of its form that synthesis needed) gave 64 passed, 0 failed and the listed
+miss latency_after_long_line_rate_nullable, in 83 minutes on a shared
+machine. With the edge cases merged (86dbaf1), cut_through_small_pages
+passes with TX_CUT_SHORT 0 and DROPPED 0 on every port, and
+nullable_long_level_varints passes. The run record "Closes next to
+cut-through bytes, small pages, long level varints" gives 42 and 8 failures
+for them on 2dfefc1.
+
 ## Not run
 
 The bitmap with the gather was not placed again, as its RTL is unchanged.
-The full device was not placed and routed, and no release stage ran.
+The full device was not placed and routed, and no release stage ran. The
+CI suite was not run again after the merge, and the merged branch's other
+new top-level cases, which cover other faults, were not run.
