@@ -62,11 +62,13 @@ module lookup_unpack
   localparam int LEVELS    = 2;
   localparam int START     = 3;
   localparam int CODES     = 4;
-  localparam logic [4:0] RECORD_HEAD      = 5'(1 << HEAD);
-  localparam logic [4:0] RECORD_WAIT_HEAD = 5'(1 << WAIT_HEAD);
-  localparam logic [4:0] RECORD_LEVELS    = 5'(1 << LEVELS);
-  localparam logic [4:0] RECORD_START     = 5'(1 << START);
-  localparam logic [4:0] RECORD_CODES     = 5'(1 << CODES);
+  localparam int FIFTH     = 5;
+  localparam logic [5:0] RECORD_HEAD      = 6'(1 << HEAD);
+  localparam logic [5:0] RECORD_WAIT_HEAD = 6'(1 << WAIT_HEAD);
+  localparam logic [5:0] RECORD_LEVELS    = 6'(1 << LEVELS);
+  localparam logic [5:0] RECORD_START     = 6'(1 << START);
+  localparam logic [5:0] RECORD_CODES     = 6'(1 << CODES);
+  localparam logic [5:0] RECORD_FIFTH     = 6'(1 << FIFTH);
 
   // Lookups per cycle for a width and a front layout
   function automatic logic [4:0] lanes_for(input logic [4:0] width, input logic [3:0] layout);
@@ -157,12 +159,12 @@ module lookup_unpack
   logic        rows_small;
   logic        close_take;
   logic        recount;
+  logic        opening;
 
   // Window fill compared against the next consumption, registered
   logic        fits_stride;
   logic        fits_last;
   logic        fits_width;
-  logic        fits_byte;
 
   // Input word register
   logic [31:0] out_word;
@@ -195,13 +197,15 @@ module lookup_unpack
 
   logic [20:0] held_code;
   logic [27:0] held_length;
+  logic [27:0] held_level;
+  logic        x1_fifth;
 
   // Level record state
   // Start the level record steps one-hot, because the step list below is a unique case
   /* verilator lint_off PROCASSINIT */
-  logic [4:0]  record = RECORD_CODES;
+  logic [5:0]  record = RECORD_CODES;
   /* verilator lint_on PROCASSINIT */
-  logic [4:0]  record_next;
+  logic [5:0]  record_next;
   logic        record_start;
   logic        record_bad;
   logic [31:0] record_rows;
@@ -345,16 +349,17 @@ module lookup_unpack
     endcase
   end
 
-  // Decode a level varint from the flags alone
+  // Decode a level varint from the flags alone. A varint of 5 bytes is taken as its first
+  // four bytes and then its fifth.
   logic [3:0] level_bytes;
   logic [1:0] level_last;
-  logic       level_long;
+  logic       level_part;
   logic       level_stall;
 
   always_comb begin
     level_bytes = 4'd0;
     level_last  = 2'd0;
-    level_long  = 1'b0;
+    level_part  = 1'b0;
     level_stall = 1'b0;
     if (stop[0]) begin
       level_bytes = 4'b0001;
@@ -368,7 +373,8 @@ module lookup_unpack
       level_bytes = 4'b1000;
       level_last  = 2'd3;
     end else if (&more) begin
-      level_long = 1'b1;
+      level_bytes = 4'b1000;
+      level_part  = 1'b1;
     end else begin
       level_stall = 1'b1;
     end
@@ -379,6 +385,18 @@ module lookup_unpack
   wire       one_byte     = group_left[6:4] == 3'd0 && (!group_left[3] || group_left[2:0] == 3'd0);
   wire       last_slice   = group_left[6:5] == 2'd0 && (!group_left[4] || group_left[3:0] == 4'd0);
   wire       levels_fit   = one_byte ? byte_present[0] : byte_present[1];
+
+  // Close a page of 1 or 2-bit codes with the take of its last group or last stride, once its
+  // body has ended and that take leaves no whole byte, and take the next page's PAGE_BEGIN in
+  // the same cycle. Both checks come from flops.
+  logic close_exact;
+  logic stride_last;
+  logic stride_exact;
+  wire  close_last        = opening && fits_last && close_exact;
+  wire  close_last_stride = narrow && !nullable && rows_ge_lanes && fits_stride && stride_last && stride_exact;
+  wire  close_now         = space_ok && ended && (close_last || close_last_stride);
+  wire  page_begin_next   = state == STATE_BODY && !abort_now && record[CODES] && !runs && !nullable
+                          && !page_complete && close_now && data_valid && head_ctrl && head_op == OP_PAGE_BEGIN;
 
   // Decide this cycle's step
   logic        consume;
@@ -498,14 +516,31 @@ module lookup_unpack
                   malformed = 1'b1;
                 end else if (body_end) begin
                   page_done = space_ok;
-                end else if (level_long || (level_stall && ended)) begin
+                end else if (level_stall && ended) begin
                   malformed = 1'b1;
+                end else if (level_part) begin
+                  take = space_ok;
+                  if (space_ok) record_next = RECORD_FIFTH;
                 end else if (level_bytes != 4'd0 && space_ok) begin
                   take       = 1'b1;
                   issue      = 1'b1;
                   issue_kind = PIECE_LEVEL;
                   if (bytes_at[0])      record_next = RECORD_LEVELS;
                   else if (bytes_at[1]) record_next = RECORD_WAIT_HEAD;
+                end
+              end
+
+              // Take the fifth byte of a level varint, the last one allowed
+              record[FIFTH]: begin
+                if (record_bad || more[0] || (!stop[0] && ended)) begin
+                  malformed = 1'b1;
+                end else if (stop[0] && space_ok) begin
+                  take       = 1'b1;
+                  issue      = 1'b1;
+                  issue_kind = PIECE_LEVEL;
+                  if (held_level[0])      record_next = RECORD_LEVELS;
+                  else if (held_level[1]) record_next = RECORD_WAIT_HEAD;
+                  else                    record_next = RECORD_HEAD;
                 end
               end
 
@@ -573,18 +608,17 @@ module lookup_unpack
           end else begin
             // Take the next group of codes
             if (page_complete) begin
-              if (nullable) begin
-                record_next = RECORD_HEAD;
-              end else if (settled) begin
-                if (out_valid || fits_byte) malformed = 1'b1;
-                else if (ended) page_done = 1'b1;
-              end
+              if (nullable) record_next = RECORD_HEAD;
+              else if (out_valid || avail[6:3] != 4'd0) malformed = 1'b1;
+              else if (ended) page_done = 1'b1;
             end else if (rows_ge_lanes && fits_stride) begin
               take        = space_ok;
               issue_count = lanes;
-            end else if (!rows_ge_lanes && (narrow ? settled || short_fresh : settled_twice) && fits_last) begin
+              page_done   = space_ok && ended && close_last_stride;
+            end else if (!rows_ge_lanes && (narrow ? settled || short_fresh || opening : settled_twice) && fits_last) begin
               take        = space_ok;
               issue_count = short_rows;
+              page_done   = space_ok && ended && close_last;
             end else if (settled_twice && short_take) begin
               take        = space_ok;
               issue_count = short_rows;
@@ -600,6 +634,12 @@ module lookup_unpack
             issue      = take;
             issue_kind = PIECE_BITS;
             if (page_done) next_state = STATE_IDLE;
+
+            // Take the next page's PAGE_BEGIN as the page closes
+            if (page_begin_next) begin
+              consume    = 1'b1;
+              next_state = STATE_PARAM;
+            end
             if (close_take) record_next = RECORD_HEAD;
 
             // Skip the pad bits of a record's last code byte as the record closes
@@ -644,17 +684,19 @@ module lookup_unpack
   wire       bit_full   = bit_go && rows_ge_lanes && fits_stride;
   wire       bit_end    = bit_go && settled_twice && !(rows_ge_lanes && fits_stride)
                           && ((!rows_ge_lanes && fits_last) || short_take);
-  wire       bit_tail   = bit_go && !rows_ge_lanes && (settled || short_fresh) && narrow && fits_last;
+  wire       bit_tail   = bit_go && !rows_ge_lanes && (settled || short_fresh || opening) && narrow && fits_last;
   wire       bit_last   = bit_end || bit_tail;
   wire       bit_single = bit_go && ended && settled_twice && !(rows_ge_lanes ? fits_stride : fits_last)
                           && !short_take && !narrow && fits_width;
   wire       run_open   = codes_go && !(nullable && (x1_valid || token_valid || rows_over || page_complete));
   wire [3:0] run_go     = {4{body_go && runs && run_open}} & run_bytes;
   wire [3:0] head_go    = {4{body_go && record[HEAD] && !record_bad}} & level_bytes;
+  wire       fifth_go   = body_go && record[FIFTH] && !record_bad && stop[0];
   wire [3:0] levels_go  = {4{body_go && record[LEVELS] && !record_bad && level_ok}} & {2'b00, !one_byte, one_byte};
   wire       align_go   = state == STATE_BODY && codes_go && nullable && !runs && page_complete
                           && bit_pos[2:0] != 3'd0;
-  wire [6:0] consume_onehot = {run_go | head_go | levels_go, bit_single || align_go, bit_last, bit_full};
+  wire [6:0] consume_onehot = {run_go | head_go | levels_go | {3'b000, fifth_go}, bit_single || align_go, bit_last,
+                               bit_full};
   wire       taking     = consume_onehot != 7'd0;
 
   // Close a record of 1 or 2-bit codes with its last take where that take ends on a byte.
@@ -722,9 +764,9 @@ module lookup_unpack
 
   // Latch the page constants
   always_ff @(posedge clk) begin
-    if (state == STATE_IDLE) second_param <= 1'b0;
+    if (state == STATE_IDLE || page_begin_next) second_param <= 1'b0;
     else if (state == STATE_PARAM && consume) second_param <= 1'b1;
-    if (state == STATE_IDLE && data_valid && head_ctrl && head_op == OP_PAGE_BEGIN) begin
+    if ((state == STATE_IDLE || page_begin_next) && data_valid && head_ctrl && head_op == OP_PAGE_BEGIN) begin
       runs      <= data_word[16];
       nullable  <= data_word[17];
       width     <= data_word[4:0];
@@ -748,6 +790,7 @@ module lookup_unpack
   // Size a short group of 1 or 2-bit codes from the window fill, capped at the rows left. The fill
   // without this cycle's refill keeps the adder off the path, and can only make the group smaller.
   wire [6:0] codes_in    = width[0] ? avail : {1'b0, avail[6:1]};
+  wire [6:0] codes_after = width[0] ? avail_in : {1'b0, avail_in[6:1]};
   wire [4:0] rows_cap    = rows_ge_lanes ? lanes : rows_left[4:0];
   wire [4:0] short_codes = (codes_in >= {2'b0, rows_cap}) ? rows_cap : codes_in[4:0];
   wire [5:0] short_bits  = width[0] ? {1'b0, short_codes} : {short_codes, 1'b0};
@@ -771,20 +814,60 @@ module lookup_unpack
 
   // Size the short group behind a stride of 1 or 2-bit codes as that stride is taken. Its
   // fill check (the rows left against the codes before the stride) holds then too. Size a
-  // record's first group as its codes start, checked against a full stride then.
-  wire       fresh      = consume_onehot[CONSUME_STRIDE] || record_starting;
-  wire [4:0] fresh_rows = consume_onehot[CONSUME_STRIDE] ? {1'b0, rows_left[3:0]} : start_rows[4:0];
-  wire [7:0] fresh_need = whole_bytes(width[0] ? {2'b0, fresh_rows} : {1'b0, fresh_rows, 1'b0}, short_closing);
+  // record's first group as its codes start, checked against a full stride then, and a
+  // page's first group from the param word in every cycle of the param state, which keeps
+  // the page start decision off this path.
+  wire       sizing     = state == STATE_PARAM;
+  wire       fresh      = consume_onehot[CONSUME_STRIDE] || record_starting || sizing;
+  wire [4:0] fresh_rows = sizing ? data_word[4:0]
+                        : consume_onehot[CONSUME_STRIDE] ? {1'b0, rows_left[3:0]} : start_rows[4:0];
+  wire       fresh_pad  = short_closing || (!nullable && (sizing || bit_pos[2:0] == 3'd0));
+  wire [7:0] fresh_need = whole_bytes(width[0] ? {2'b0, fresh_rows} : {1'b0, fresh_rows, 1'b0}, fresh_pad);
+
+  // Hold the last group of a bit-packed page of 1 or 2-bit codes, sized from the row count at
+  // the page start or at the last stride, until its bytes are in. The input running dry
+  // returns it to the groups sized from the fill, which take what has arrived. Settled stays
+  // low while the group is held, so a group sized from the fill never takes the held size.
+  wire rows_ge_next    = rows_left[31:6] != 26'd0 || rows_left[5:0] >= {lanes, 1'b0};
+  wire opening_stride  = consume_onehot[CONSUME_STRIDE] && narrow && !nullable && bit_pos[2:0] == 3'd0
+                         && !rows_ge_next && rows_left[3:0] != 4'd0;
 
   always_ff @(posedge clk) begin
-    settled       <= !taking;
+    if (rst)                 opening <= 1'b0;
+    else if (page_start)     opening <= narrow && !nullable && !page_ge && data_word[4:0] != 5'd0;
+    else if (opening_stride) opening <= 1'b1;
+    else if (taking || starved || clear_pending) opening <= 1'b0;
+  end
+
+  // Check a cycle ahead that the take closing the page leaves no whole byte. Nothing is taken
+  // while a group is held, and only a stride can be taken before a last stride.
+  // Round the rest up to whole bytes, of which only the byte count is used
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [4:0] rest_bits  = width[0] ? {1'b0, rows_left[3:0]} + 5'd7 : {1'b0, rows_left[3:0]} + 5'd3;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [2:0] rest_bytes = width[0] ? {1'b0, rest_bits[4:3]} : rest_bits[4:2];
+
+  always_ff @(posedge clk) begin
+    if (sizing)       close_exact <= 1'b0;
+    else if (opening) close_exact <= avail_in[6:3] == last_need[6:3];
+    else              close_exact <= avail_in[6:3] == {1'b0, stride[5:3]} + {1'b0, rest_bytes};
+    if (sizing)                              stride_last <= data_word[31:0] == 32'd16;
+    else if (consume_onehot[CONSUME_STRIDE]) stride_last <= rows_left == 32'd32;
+    else if (consume_onehot[CONSUME_LAST])   stride_last <= 1'b0;
+    stride_exact <= avail_in[6:3] == (consume_onehot[CONSUME_STRIDE] ? {stride[5:3], 1'b0} : {1'b0, stride[5:3]});
+  end
+
+  always_ff @(posedge clk) begin
+    settled       <= !taking && !opening;
     settled_twice <= !taking && settled;
     recount       <= consume_onehot[CONSUME_LAST];
     short_some    <= short_codes != 5'd0;
     short_fresh   <= narrow && fresh;
     short_closes  <= short_closing;
-    short_rows    <= narrow ? (fresh ? fresh_rows : short_codes) : rows_left[4:0];
-    last_need     <= narrow ? (fresh ? fresh_need : {2'b0, short_bits}) : {2'b0, product(rows_left[3:0], width)};
+    if (!opening || starved || sizing) begin
+      short_rows <= narrow ? (fresh ? fresh_rows : short_codes) : rows_left[4:0];
+      last_need  <= narrow ? (fresh ? fresh_need : {2'b0, short_bits}) : {2'b0, product(rows_left[3:0], width)};
+    end
     if (record_start) rows_small <= record[START] || record_rows[31:7] == 25'd0;
     if (page_start || record_start) rows_over <= 1'b0;
     else if (token_run && rows_after[32]) rows_over <= 1'b1;
@@ -796,7 +879,7 @@ module lookup_unpack
       settled_twice <= 1'b0;
     end else if (consume_onehot[CONSUME_STRIDE] || token_run) begin
       rows_left     <= rows_after[31:0];
-      rows_ge_lanes <= rows_left[31:6] != 26'd0 || rows_left[5:0] >= {lanes, 1'b0};
+      rows_ge_lanes <= rows_ge_next;
       page_complete <= rows_left == rows_taken;
     end else if (consume_onehot[CONSUME_LAST]) begin
       rows_left     <= rows_after[31:0];
@@ -898,10 +981,17 @@ module lookup_unpack
   always_ff @(posedge clk) begin
     if (rst || clear_pending || page_start) fits_stride <= 1'b0;
     else                                 fits_stride <= stride_after;
-    fits_last  <= narrow ? (record_starting ? avail >= {1'b0, stride} : codes_in >= {2'b0, rows_left[4:0]})
-                         : {1'b0, avail_in} >= last_need;
+    if (sizing)
+      fits_last <= 1'b0;
+    else if (!narrow || opening)
+      fits_last <= {1'b0, avail_in} >= last_need;
+    else if (record_starting)
+      fits_last <= avail >= {1'b0, stride};
+    else if (opening_stride)
+      fits_last <= codes_after >= {2'b0, rows_left[4:0]};
+    else
+      fits_last <= codes_in >= {2'b0, rows_left[4:0]};
     fits_width <= avail_in >= {2'b0, width};
-    fits_byte  <= avail_in >= 7'd8;
   end
 
   // Append each word at the byte fill, so a short word leaves no gap
@@ -981,23 +1071,25 @@ module lookup_unpack
     x1_low           <= low_mode && !runs;
     x1_width_onehot  <= width_onehot;
     x1_nullable      <= nullable;
+    x1_fifth         <= record[FIFTH];
+    if (record[HEAD]) held_level <= {bytes_at[30:24], bytes_at[22:16], bytes_at[14:8], bytes_at[6:0]};
   end
 
   // Size each level record in the decode stage
-  wire [27:0] level_value = varint_value(x1_field, 2'd0, x1_last_byte);
+  wire [34:0] level_value = x1_fifth ? {x1_field[6:0], held_level} : {7'd0, varint_value(x1_field, 2'd0, x1_last_byte)};
   wire [6:0]  head_rows   = level_value[7:1];
   wire        head_group  = level_value[0];
   wire [15:0] slice_bits  = x1_field[15:0] & x1_mask;
-  wire        head_bad    = head_group ? (level_value[27:8] != 20'd0 || level_value[7:1] == 7'd0
+  wire        head_bad    = head_group ? (level_value[34:8] != 27'd0 || level_value[7:1] == 7'd0
                                           || (level_value[7] && level_value[6:1] != 6'd0))
-                                       : level_value[27:2] == 26'd0;
+                                       : level_value[33:2] == 32'd0 || level_value[34];
 
   // Keep a bad head sticky until the page ends, so a later head cannot hide it
   always_ff @(posedge clk) begin
     if (page_start) record_bad <= 1'b0;
     else if (x1_valid && x1_kind == PIECE_LEVEL && head_bad) record_bad <= 1'b1;
     if (x1_valid && x1_kind == PIECE_LEVEL) begin
-      record_rows <= {6'd0, level_value[27:2]};
+      record_rows <= level_value[33:2];
       group_codes <= 7'd0;
     end
     if (x1_valid && x1_kind == PIECE_LEVELS) group_codes <= group_total;
@@ -1018,9 +1110,9 @@ module lookup_unpack
   // when the window held them. Select the bytes from flops alone, so a slice that was ready
   // but not taken is marked absent and held again from under the pointer.
   always_ff @(posedge clk) begin
-    if (record[HEAD]) begin
-      level_next <= more[0] ? bytes_at[31:16] : bytes_at[23:8];
-      level_ok   <= more[0] ? byte_present[3] : byte_present[2];
+    if (record[HEAD] || record[FIFTH]) begin
+      level_next <= (record[HEAD] && more[0]) ? bytes_at[31:16] : bytes_at[23:8];
+      level_ok   <= (record[HEAD] && more[0]) ? byte_present[3] && !more[1] : byte_present[2];
     end else if (level_ok) begin
       level_next <= bytes_at[31:16];
       level_ok   <= levels_go != 4'd0 && byte_present[2]
@@ -1150,7 +1242,7 @@ module lookup_unpack
         token.runs      <= !head_group;
         token.low       <= !head_group && level_value[1] && !x1_runs;
         token.code_high <= {4'd0, level_value[1] && !head_group};
-        token.value     <= head_group ? {25'd0, head_rows} : {6'd0, level_value[27:2]};
+        token.value     <= head_group ? {25'd0, head_rows} : level_value[33:2];
       end
       PIECE_LEVELS: begin
         token.kind      <= TOKEN_LEVEL;
