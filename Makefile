@@ -33,7 +33,8 @@ lint:
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module dpf_top flow/lint.vlt $(CELL_MODELS) $(SOURCES)
 	iverilog -g2012 -o $(BUILD)/lint/dpf_top.vvp -s dpf_top $(CELL_MODELS) $(SOURCES)
 	yosys -q -l $(BUILD)/lint/slang.log -p "read_slang -D SYNTHESIS $(SOURCES) $(PRIMITIVES) --top dpf_top; hierarchy -check -top dpf_top"
-	@echo "lint: verilator, icarus and slang clean"
+	python3 scripts/check_hierarchy.py --top dpf_top --models $(CELL_MODELS) --define SYNTHESIS $(SOURCES)
+	@echo "lint: verilator, icarus and slang clean, no dead module"
 
 # Check the pin constraints against the plan
 pins:
