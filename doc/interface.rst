@@ -97,9 +97,10 @@ measures every oscillator period and makes tx_clk and core_clk at 5 and 4
 times that rate, so both follow an oscillator that drifts, and it reports lock
 after eight oscillator periods. It drops the lock when the oscillator stops
 for more than two periods or a period differs from the one before by more than
-1%, and locks again eight periods after the oscillator runs steadily. Its
-outputs keep running meanwhile. A testbench stops the oscillator to test a loss
-of lock, after which CLOCK_STATUS reads 0x3 until the next board reset. The
+1%, and locks again eight periods after the oscillator runs steadily. Like
+the device's, its outputs are held low in reset and while it is unlocked. A
+testbench stops the oscillator to test a loss of lock, after which
+CLOCK_STATUS reads 0x3 until the next board reset. The
 model declares ``timeunit 1ns``, so run Verilator with ``--timescale 1ns/1ps``
 (or give every module a time unit).
 

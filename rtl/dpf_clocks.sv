@@ -159,13 +159,17 @@ module pll_model (
   realtime measured;
   int      edges;
 
+  // Raise the lock for the first picosecond, so that every reset synchronizer on it sees
+  // an edge on its asynchronous input and starts in reset, as the device's flops do after
+  // configuration. The outputs do not run in reset, so no clock edge would set them.
   initial begin
     clk_125   = 1'b0;
     clk_100   = 1'b0;
-    lock      = 1'b0;
+    lock      = 1'b1;
     last_edge = 0.0;
     period    = 0.0;
     edges     = 0;
+    #0.001 lock = 1'b0;
   end
 
   // Measure every reference period, so the outputs follow its drift. A
@@ -193,8 +197,8 @@ module pll_model (
   always @(posedge rst) lock = 1'b0;
 
   // Drop the lock when the reference stops for more than two periods. The
-  // outputs run on at the last rate, and the next edge only restarts the
-  // period measurement, so a long gap is never taken as a period.
+  // edges stay scheduled at the last rate, and the next reference edge only
+  // restarts the period measurement, so a long gap is never taken as a period.
   always @(posedge clk_125) begin
     if (last_edge > 0.0 && period > 0.0 && $realtime - last_edge > 2.0 * period) begin
       edges     = 0;
@@ -205,7 +209,8 @@ module pll_model (
 
   // Make 5 and 4 output cycles per reference period. Each edge is scheduled
   // from the exact time of the one before, so rounding to the time precision
-  // adds jitter but never shifts the average frequency.
+  // adds jitter but never shifts the average frequency. Both outputs are held
+  // low in reset and while unlocked, as the device's are.
   initial begin
     realtime next_125;
     next_125 = 0.0;
@@ -213,7 +218,7 @@ module pll_model (
       if (period > 0.0) begin
         if ($realtime - next_125 > period) next_125 = $realtime;
         next_125 = next_125 + period / 10.0;
-        #(next_125 - $realtime) clk_125 = !clk_125;
+        #(next_125 - $realtime) clk_125 = lock && !rst ? !clk_125 : 1'b0;
       end else begin
         @(posedge reference);
       end
@@ -227,7 +232,7 @@ module pll_model (
       if (period > 0.0) begin
         if ($realtime - next_100 > period) next_100 = $realtime;
         next_100 = next_100 + period / 8.0;
-        #(next_100 - $realtime) clk_100 = !clk_100;
+        #(next_100 - $realtime) clk_100 = lock && !rst ? !clk_100 : 1'b0;
       end else begin
         @(posedge reference);
       end

@@ -637,9 +637,17 @@ module dpf_tb
     end
   end
 
-  // Count TXC edges to check that tx_clk follows the oscillator
+  // Count TXC edges to check that tx_clk follows the oscillator. The PLL stops TXC while
+  // it is in reset or unlocked, so each stretch of running clock is measured on its own.
+  longint  txc_cycles = 0;
+  realtime txc_span = 0.0;
   always @(posedge rgmii_txc[0]) begin
     if (x_armed) begin
+      if (txc_edges > 0 && $realtime - txc_last > 16.0) begin
+        txc_span += txc_last - txc_first;
+        txc_cycles += txc_edges - 1;
+        txc_edges = 0;
+      end
       if (txc_edges == 0) txc_first = $realtime;
       txc_last = $realtime;
       txc_edges++;
@@ -648,13 +656,15 @@ module dpf_tb
 
   task automatic check_tx_clock();
     real txc_ppm;
-    if (txc_edges < 1000) begin
-      fail($sformatf("TXC ran only %0d cycles, too few to measure", txc_edges));
+    longint cycles;
+    cycles = txc_cycles + (txc_edges > 0 ? txc_edges - 1 : 0);
+    if (cycles < 1000) begin
+      fail($sformatf("TXC ran only %0d cycles, too few to measure", cycles));
       return;
     end
-    txc_ppm = (8.0 * (txc_edges - 1) / (txc_last - txc_first) - 1.0) * 1.0e6;
+    txc_ppm = (8.0 * cycles / (txc_span + (txc_edges > 0 ? txc_last - txc_first : 0.0)) - 1.0) * 1.0e6;
     $display("board: TXC measured at %0.2f ppm over %0d cycles, oscillator at %0.2f ppm",
-             txc_ppm, txc_edges, osc_ppm);
+             txc_ppm, cycles, osc_ppm);
     if (txc_ppm - osc_ppm > 2.0 || osc_ppm - txc_ppm > 2.0)
       fail("TXC does not follow the oscillator within 2 ppm");
   endtask

@@ -77,12 +77,16 @@ module EHXPLLL #(
   assign REFCLK   = CLKI;
   assign CLKINTFB = 1'b0;
 
+  // Leave LOCK unknown for the first picosecond, so that every reset synchronizer on it
+  // sees an edge on its asynchronous input and starts in reset, as the device's flops do
+  // after configuration. The outputs do not run in reset, so no clock edge would set them.
   initial begin
     CLKOP = 1'b0;
     CLKOS = 1'b0;
     CLKOS2 = 1'b0;
     CLKOS3 = 1'b0;
-    LOCK = 1'b0;
+    LOCK = 1'bx;
+    #0.001 LOCK = 1'b0;
   end
 
   // Average the reference period over the last edges
