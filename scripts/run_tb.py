@@ -50,6 +50,7 @@ CASES = {
     "r1_drift": ("all_ports", 2, R1, 5000),
     # Reset cases
     "board_reset_in_traffic": ("board_reset_in_traffic", 1, NOMINAL, 5000),
+    "board_reset_status": ("board_reset_status", 1, NOMINAL, 5000),
     "pll_loss_in_traffic": ("pll_loss_in_traffic", 1, NOMINAL, 5000),
     "core_reset_alone": ("core_reset_alone", 1, SPREAD, 5000),
     "lane_reset_mid_frame": ("lane_reset_mid_frame", 1, SPREAD, 5000),

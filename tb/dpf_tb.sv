@@ -828,6 +828,46 @@ module dpf_tb
     core_release_time = $realtime;
     core_releases++;
   end
+
+  // Hold the PHYs in reset from a board reset until core_clk leaves reset, for at least
+  // the power-on count. The board reset takes three oscillator cycles to reach the PLL.
+  localparam real PHY_RESET_DELAY_NS = 500.0;
+  initial begin : phy_reset_check
+    realtime low_at, fall_at;
+    int releases;
+    bit risen;
+    forever begin
+      @(negedge board_rst_n);
+      if (!x_armed) continue;
+      low_at = $realtime;
+      releases = core_releases;
+      #(PHY_RESET_DELAY_NS);
+      if (phy_rst_n !== 4'h0) begin
+        fail($sformatf("phy_rst_n is %b %0.0f ns into the board reset, expected low", phy_rst_n,
+                       PHY_RESET_DELAY_NS));
+        continue;
+      end
+
+      // Poll until core_rst falls after the board reset ends
+      fall_at = $realtime;
+      risen = 0;
+      while (!risen && (board_rst_n !== 1'b1 || core_releases == releases)) begin
+        #10;
+        if (phy_rst_n !== 4'h0) begin
+          risen = 1;
+          fail($sformatf("phy_rst_n rises to %b while core_clk is in reset, %0.3f us after the board reset",
+                         phy_rst_n, ($realtime - low_at) / 1000.0));
+        end
+      end
+      if (risen) continue;
+      if ($realtime - fall_at < POWER_ON_CYCLES * 40.0)
+        fail($sformatf("phy_rst_n low for %0.3f us, less than the %0d oscillator cycles of the power-on count",
+                       ($realtime - fall_at) / 1000.0, POWER_ON_CYCLES));
+      else
+        $display("[%10.3f us] board: phy_rst_n low for at least %0.3f us, until core_clk left reset",
+                 $realtime / 1000.0, ($realtime - low_at) / 1000.0);
+    end
+  end
 `endif
 
   initial begin : board_events
@@ -853,6 +893,7 @@ module dpf_tb
         3: cs_abort_event();
         4: tx_reset_event(argument);
         5: core_reset_event(argument);
+        6: board_reset_status_event(argument);
         default: fail($sformatf("unknown board event %0d", code));
       endcase
       $display("[%10.3f us] board: event %0d over", $realtime / 1000.0, code);
@@ -1037,6 +1078,49 @@ module dpf_tb
     join
     wait_core_ready();
     check_reset_values(0, accepted ? 32'h0F1E_57A1 : 32'h0);
+    program_board();
+    spi_release();
+  endtask
+
+  // Reset the board while the board controller polls the status and writes SCRATCH. The
+  // status command is answered in reset too, so only the write is refused.
+  task automatic board_reset_status_event(input int low_ns);
+    logic [7:0] answer;
+    logic [31:0] data, status;
+    realtime low_at;
+    spi_acquire();
+    spi_write(REG_SCRATCH, 32'h5CA7_C003);
+    spi_read(REG_SCRATCH, data);
+    if (data !== 32'h5CA7_C003) fail($sformatf("SCRATCH reads 0x%08h before the board reset, expected 0x5ca7c003", data));
+    #(EVENT_DELAY_NS);
+    board_rst_n = 1'b0;
+    low_at = $realtime;
+    $display("[%10.3f us] board: board_rst_n low", $realtime / 1000.0);
+    check_mid_traffic("board reset");
+
+    // Send a status command, a write and a second status command in the reset. They take
+    // 7.7 us, so the first starts as soon as the reset has reached the PLL.
+    #200;
+    spi_transfer(SPI_STATUS, 16'h0000, 32'd0, answer, status);
+    if (answer !== SPI_READY || status !== 32'h0)
+      fail($sformatf("first status in the board reset answered 0x%02h with 0x%08h, expected 0xa5 with 0x00000000",
+                     answer, status));
+    spi_transfer(SPI_WRITE, REG_SCRATCH, 32'hCAFE_0001, answer, data);
+    spi_transfer(SPI_STATUS, 16'h0000, 32'd0, answer, status);
+    if (answer !== SPI_READY || status !== 32'h2)
+      fail($sformatf("status after a write in the board reset answered 0x%02h with 0x%08h, expected 0xa5 with 0x00000002",
+                     answer, status));
+    else
+      $display("[%10.3f us] board: board reset, status not ready, write refused with the drop flag",
+               $realtime / 1000.0);
+    if ($realtime - low_at > low_ns) fail("the accesses took longer than the board reset");
+    wait_until(low_at + low_ns);
+    board_rst_n = 1'b1;
+    $display("[%10.3f us] board: board_rst_n released", $realtime / 1000.0);
+
+    // Find SCRATCH at its reset value, since the refused write never runs
+    wait_core_ready();
+    check_reset_values(0, 32'h0);
     program_board();
     spi_release();
   endtask

@@ -752,6 +752,7 @@ module tb_port
       "cs_abort":    return 3;
       "tx_reset":    return 4;
       "core_reset":  return 5;
+      "board_reset_status": return 6;
       default:       return 0;
     endcase
   endfunction

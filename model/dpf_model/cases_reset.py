@@ -8,6 +8,7 @@ ABORT = 0x03
 PORT_STATUS = 0x02
 LINK_LOST_ABORT = (0x800FFFFF, 0x80090000)
 BOARD_RESET_LOW_NS = 12000
+BOARD_RESET_STATUS_LOW_NS = 8000
 OSCILLATOR_STOP_NS = 15000
 TX_RESET_NS = 200
 CORE_RESET_NS = 15000
@@ -44,6 +45,10 @@ def _core_reset_case(rng, ports, event, argument):
 
 def case_board_reset_in_traffic(rng, ports):
     _core_reset_case(rng, ports, "board_reset", BOARD_RESET_LOW_NS)
+
+
+def case_board_reset_status(rng, ports):
+    _core_reset_case(rng, ports, "board_reset_status", BOARD_RESET_STATUS_LOW_NS)
 
 
 def case_pll_loss_in_traffic(rng, ports):
@@ -184,6 +189,7 @@ def case_tx_reset_mid_frame(rng, ports):
 
 CASES.update({
     "board_reset_in_traffic": case_board_reset_in_traffic,
+    "board_reset_status": case_board_reset_status,
     "pll_loss_in_traffic": case_pll_loss_in_traffic,
     "core_reset_alone": case_core_reset_alone,
     "lane_reset_mid_frame": case_lane_reset_mid_frame,

@@ -13,7 +13,7 @@ LOST = "lost"
 BAD_FCS = "bad fcs"
 INTERFRAME_GAP = 12
 PROBE_WATCH_NS = 4000
-CORE_RESET_EVENTS = ("board_reset", "pll_loss", "core_reset")
+CORE_RESET_EVENTS = ("board_reset", "pll_loss", "core_reset", "board_reset_status")
 BOARD_EVENTS = CORE_RESET_EVENTS + ("cs_abort", "tx_reset")
 
 

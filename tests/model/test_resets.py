@@ -10,7 +10,7 @@ from dpf_model.stimulus import CASES, write_case
 
 from helpers import simple_chunk
 
-RESET_CASES = ["board_reset_in_traffic", "pll_loss_in_traffic", "core_reset_alone",
+RESET_CASES = ["board_reset_in_traffic", "board_reset_status", "pll_loss_in_traffic", "core_reset_alone",
                "lane_reset_mid_frame",
                "lane_reset_first_frame", "spi_cs_cut", "rxc_stop_one_port", "inband_link_loss",
                "tx_reset_mid_frame"]
@@ -39,7 +39,7 @@ def test_core_reset_unsynchronizes_the_model():
     assert host.model.epoch is None
 
 
-@pytest.mark.parametrize("event", ["board_reset", "pll_loss", "core_reset"])
+@pytest.mark.parametrize("event", ["board_reset", "pll_loss", "core_reset", "board_reset_status"])
 def test_core_reset_event_loses_every_chunk_in_flight(event):
     host = synced_host()
     host.chunk(simple_chunk().stream())
