@@ -27,6 +27,7 @@ TIMEOUTS = {
     "unit-parser": 40 * 60,
     "synth": 45 * 60,
     "pack": 600,
+    "board-reset": 600,
 }
 UNIT_TIMEOUT = 30 * 60
 lock = threading.Lock()
@@ -54,6 +55,8 @@ def check_list(build, units):
          [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "tests/flow"]),
         ("planted-bugs", ["scripts/plant_bugs.py", "tests/planted_bugs.csv"],
          [sys.executable, "scripts/plant_bugs.py", "run"]),
+        ("board-reset", ["tb/board_reset/run.sh"],
+         ["bash", "tb/board_reset/run.sh", f"{build}/test/board_reset"]),
     ]
     for unit in units:
         script = f"tb/unit/{unit}/run.sh"
