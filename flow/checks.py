@@ -28,6 +28,7 @@ TIMEOUTS = {
     "synth": 45 * 60,
     "pack": 600,
     "board-reset": 600,
+    "reset-uses": 300,
 }
 UNIT_TIMEOUT = 30 * 60
 lock = threading.Lock()
@@ -95,7 +96,7 @@ def main():
     arguments = parser.parse_args()
 
     checks = check_list(arguments.build, arguments.units.split())
-    total = len(checks) + 2
+    total = len(checks) + 3
     results = {}
     done = [0]
 
@@ -113,13 +114,18 @@ def main():
                     for line in tail:
                         print(f"    {name}| {line}", flush=True)
 
-    # Synthesis then packing, beside the other checks
+    # Synthesis then packing, beside the other checks, and the uses of the reset
+    # synchronizers in the synthesized netlist
     def implementation():
         build = arguments.build
         ok = run("synth", [], ["make", "-s", "synth", f"BUILD={build}"], build, report)
         if ok:
+            run("reset-uses", ["scripts/crossing_report.py"],
+                [sys.executable, "scripts/crossing_report.py", "--netlist", f"{build}/synth/dpf_top.json",
+                 "--resets-only"], build, report)
             run("pack", [], ["make", "-s", "pack", f"BUILD={build}"], build, report)
         else:
+            report("reset-uses", False, 0.0, "synthesis failed")
             report("pack", False, 0.0, "synthesis failed")
 
     print(f"checks: {total} checks, build folder {arguments.build}", flush=True)
@@ -132,7 +138,7 @@ def main():
 
     passed = sum(results.values())
     failed = len(results) - passed
-    for name in [c[0] for c in checks] + ["synth", "pack"]:
+    for name in [c[0] for c in checks] + ["synth", "reset-uses", "pack"]:
         print(f"  {name:20} {'passed' if results.get(name) else 'FAILED'}")
 
     # Show the listed misses, which run in their checks but do not fail them

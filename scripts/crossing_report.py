@@ -248,10 +248,8 @@ def sequential_pins(cell):
     return None
 
 
-def netlist_crossings(path, clock_names):
+def netlist_crossings(module, clock_names):
     """Clock pairs that meet in the netlist, with the capturing cells of each."""
-    with open(path) as handle:
-        module = top_module(json.load(handle))
     cells = module["cells"]
 
     # Name each net bit, preferring the names that the report uses for clocks
@@ -328,15 +326,262 @@ def netlist_crossings(path, clock_names):
     return found, origins
 
 
+def bits_of(cell, pin):
+    return cell["connections"].get(pin, [])
+
+
+def lut_value(table, inputs):
+    """Value of a 16-entry LUT from three-valued inputs (None is unknown), or None."""
+    values = set()
+    for index in range(16):
+        if all(value is None or (index >> position & 1) == value for position, value in enumerate(inputs)):
+            values.add(table >> index & 1)
+    return values.pop() if len(values) == 1 else None
+
+
+def lut_table(cell, name):
+    text = str(cell.get("parameters", {}).get(name, "")).strip()
+    if not text:
+        return None
+    if re.fullmatch(r"[01]{16}", text):
+        return int(text, 2)
+    if re.fullmatch(r"[01xz]{16}", text):
+        return None
+    return parameter_value(text) & 0xFFFF
+
+
+class ResetEvaluator:
+    """Three-valued evaluation of the combinational cells, with one net forced to 1."""
+
+    def __init__(self, cells, driver):
+        self.cells = cells
+        self.driver = driver
+
+    def value(self, bit, forced, memo, depth=0):
+        if bit in ("0", "1"):
+            return int(bit)
+        if not isinstance(bit, int):
+            return None
+        if bit in forced:
+            return forced[bit]
+        if bit in memo:
+            return memo[bit]
+        memo[bit] = None
+        result = None
+        if bit in self.driver and depth < 24:
+            name, pin = self.driver[bit]
+            cell = self.cells[name]
+
+            def get(input_pin):
+                pins = bits_of(cell, input_pin)
+                return self.value(pins[0], forced, memo, depth + 1) if pins else 0
+
+            kind = cell["type"]
+            mode = cell.get("parameters", {}).get("MODE", "LOGIC")
+            if kind == "LUT4" or (kind == "TRELLIS_COMB" and mode == "LOGIC" and pin == "F"):
+                table = lut_table(cell, "INIT" if kind == "LUT4" else "INITVAL")
+                if table is not None:
+                    result = lut_value(table, [get(name) for name in "ABCD"])
+            elif kind == "PFUMX" or (kind == "TRELLIS_COMB" and pin == "OFX"):
+                z1 = kind == "TRELLIS_COMB" and str(cell.get("parameters", {}).get("IS_Z1", "0")).strip("0 ") != ""
+                ones, zeros = (("FXB", "FXA") if z1 else ("F1", "F")) if kind == "TRELLIS_COMB" \
+                    else ("ALUT", "BLUT")
+                select = get("M" if kind == "TRELLIS_COMB" else "C0")
+                high, low = get(ones), get(zeros)
+                result = high if select == 1 else low if select == 0 else (high if high == low else None)
+            elif kind == "CCU2C" or (kind == "TRELLIS_COMB" and mode == "CCU2"):
+                # Carry cells, one or two halves: sum = LUT4 xor carry in
+                halves = [("0", "CIN"), ("1", None)] if kind == "CCU2C" else [("", "FCI")]
+                carry = None
+                outputs = {}
+                for index, (suffix, carry_pin) in enumerate(halves):
+                    if carry_pin:
+                        carry = get(carry_pin)
+                    parameters = cell.get("parameters", {})
+                    table = lut_table(cell, f"INIT{suffix}" if kind == "CCU2C" else "INITVAL")
+                    inject = str(parameters.get(f"INJECT1_{suffix}" if kind == "CCU2C" else "CCU2_INJECT1",
+                                                "NO")).strip() == "YES"
+                    if table is None:
+                        carry = None
+                        outputs[index] = (None, None)
+                        continue
+                    inputs = [get(f"{name}{suffix}") for name in "ABCD"]
+                    full, half = lut_value(table, inputs), lut_value(table & 0xF, inputs[:2] + [0, 0])
+                    carry_in = 0 if inject else carry
+                    total = None if full is None or carry_in is None else full ^ carry_in
+                    half = 0 if inject else half
+                    if full == 1:
+                        carry = carry_in
+                    elif full == 0:
+                        carry = half
+                    else:
+                        carry = carry_in if carry_in == half else None
+                    outputs[index] = (total, carry)
+                if kind == "CCU2C":
+                    result = {"S0": outputs[0][0], "S1": outputs[1][0], "COUT": outputs[1][1]}.get(pin)
+                else:
+                    result = {"F": outputs[0][0], "FCO": outputs[0][1]}.get(pin)
+            elif kind == "L6MUX21":
+                select, high, low = get("SD"), get("D1"), get("D0")
+                result = high if select == 1 else low if select == 0 else (high if high == low else None)
+        memo[bit] = result
+        return result
+
+
+def flop_next_state(cell, evaluator, reset_bit):
+    """What a flop does with one net forced to 1: "reset" when its next state is a constant,
+    "hold" when it keeps its state, or None when the state still depends on other nets."""
+    parameters = cell.get("parameters", {})
+    own = bits_of(cell, "Q")[0] if bits_of(cell, "Q") else None
+    set_value = 1 if str(parameters.get("REGSET", "RESET")).strip() == "SET" else 0
+    following = []
+
+    # Try both values of the flop's own output, so that a feedback path shows as a hold
+    for state in (0, 1):
+        forced = {reset_bit: 1}
+        if isinstance(own, int):
+            forced[own] = state
+        memo = {}
+
+        def pin(name, default):
+            pins = bits_of(cell, name)
+            return evaluator.value(pins[0], forced, memo) if pins else default
+
+        reset = pin("LSR", 0)
+        if str(parameters.get("LSRMUX", "LSR")).strip() == "INV" and reset is not None:
+            reset = 1 - reset
+        enable_mode = str(parameters.get("CEMUX", "1")).strip()
+        enable = 1 if enable_mode == "1" else 0 if enable_mode == "0" else pin("CE", 1)
+        if enable_mode == "INV" and enable is not None:
+            enable = 1 - enable
+        data = pin("DI", None) if bits_of(cell, "DI") else pin("M", None)
+        if reset == 1:
+            following.append(set_value)
+        elif reset == 0 and enable == 0:
+            following.append(state)
+        elif reset == 0 and enable == 1:
+            following.append(data)
+        else:
+            following.append(None)
+    if None in following:
+        return None
+    if following[0] == following[1]:
+        return "reset"
+    return "hold" if following == [0, 1] and isinstance(own, int) else None
+
+
+def reset_sync_uses(module, source):
+    """Judge every use of each reset synchronizer's output: an asynchronous reset pin, or a
+    flop whose next state the asserted reset alone sets, passes. Any other flop of the
+    synchronizer's clock that takes the output as data fails, because the output asserts
+    without regard to that clock. Returns report lines and the failure count."""
+    cells = module["cells"]
+    synchronizers = {name for name, cell in cells.items() if cell["type"] == "TRELLIS_FF"
+                     and source in str(cell.get("attributes", {}).get("src", ""))}
+    if not synchronizers:
+        raise Unparsed(f"no flop of the netlist comes from {source}, so no reset synchronizer is found")
+    driver, users = {}, collections.defaultdict(list)
+    for name, cell in cells.items():
+        for pin, bits in cell["connections"].items():
+            for bit in bits:
+                if not isinstance(bit, int):
+                    continue
+                if cell.get("port_directions", {}).get(pin) == "output":
+                    driver[bit] = (name, pin)
+                else:
+                    users[bit].append((name, pin))
+    evaluator = ResetEvaluator(cells, driver)
+
+    def clock_of(cell):
+        pins = bits_of(cell, "CLK")
+        return pins[0] if pins else None
+
+    lines, failures = [], 0
+    for name in sorted(synchronizers):
+        cell = cells[name]
+        output = bits_of(cell, "Q")[0]
+        # Skip the inner stages, which only feed the next stage of a synchronizer
+        if all(user in synchronizers and pin in ("DI", "M") for user, pin in users[output]):
+            continue
+        counts = collections.Counter()
+        data_uses = collections.Counter()
+        seen, queue, sinks = {output}, collections.deque([output]), set()
+        while queue:
+            bit = queue.popleft()
+            for user, pin in users[bit]:
+                kind = cells[user]["type"]
+                if kind in COMBINATIONAL_TYPES + ("LUT4", "PFUMX", "L6MUX21", "CCU2C", "TRELLIS_DPR16X4"):
+                    for out_pin, out_bits in cells[user]["connections"].items():
+                        if cells[user].get("port_directions", {}).get(out_pin) == "output":
+                            for out_bit in out_bits:
+                                if isinstance(out_bit, int) and out_bit not in seen:
+                                    seen.add(out_bit)
+                                    queue.append(out_bit)
+                elif kind == "TRELLIS_FF":
+                    sinks.add((user, pin))
+                elif kind in BOUNDARY_TYPES or kind == "$_TBUF_":
+                    counts["output or cell control"] += 1
+                else:
+                    sinks.add((user, pin))
+        for user, pin in sorted(sinks):
+            target = cells[user]
+            if target["type"] != "TRELLIS_FF":
+                if clock_of(target) == clock_of(cell) or target["type"] in ("DP16KD", "TRELLIS_DPR16X4"):
+                    data_uses[user.rsplit(".", 1)[0]] += 1
+                    counts["data"] += 1
+                continue
+            asynchronous = str(target.get("parameters", {}).get("SRMODE", "")).strip() == "ASYNC"
+            if pin == "LSR" and asynchronous:
+                counts["asynchronous reset"] += 1
+            elif clock_of(target) != clock_of(cell):
+                counts["other clock"] += 1
+            elif (outcome := flop_next_state(target, evaluator, output)) is not None:
+                counts["synchronous reset" if outcome == "reset" else "held in reset"] += 1
+            else:
+                data_uses[user.rsplit(".", 1)[0] if "." in user else user] += 1
+                counts["data"] += 1
+        instance = name.split(".chain")[0].split(".rst")[0]
+        lines.append(f"reset synchronizer {instance}: " + ", ".join(
+            f"{counts[key]} {key}" for key in ("asynchronous reset", "synchronous reset", "held in reset",
+                                              "other clock", "output or cell control", "data")
+            if counts[key]))
+        for use, count in sorted(data_uses.items()):
+            lines.append(f"    FAIL reset synchronizer output used as data by {count} flops in {use}")
+        failures += bool(data_uses)
+    return lines, failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--report", required=True, help="nextpnr --report JSON, with --detailed-timing-report")
+    parser.add_argument("--report", help="nextpnr --report JSON, with --detailed-timing-report")
     parser.add_argument("--netlist", required=True, help="routed netlist from nextpnr --write")
     parser.add_argument("--log", help="nextpnr log, whose Max delay lines are checked against the report")
     parser.add_argument("--output", help="also write the table to this file")
     parser.add_argument("--listed", help="JSON list of the listed crossings instead of the specification's")
     parser.add_argument("--detail", type=int, default=4, help="capturing instances listed per crossing")
+    parser.add_argument("--reset-source", default="rtl/common/reset_sync.sv",
+                        help="source file whose flops are the reset synchronizers")
+    parser.add_argument("--resets-only", action="store_true",
+                        help="judge only the uses of the reset synchronizers, on any ECP5 netlist")
     arguments = parser.parse_args()
+    if not arguments.resets_only and not arguments.report:
+        parser.error("--report is required unless --resets-only is given")
+
+    # Judge the reset synchronizers alone, for the synthesized netlist
+    if arguments.resets_only:
+        try:
+            print(f"crossing: reading {arguments.netlist}", flush=True)
+            with open(arguments.netlist) as handle:
+                module = top_module(json.load(handle))
+            reset_lines, reset_failures = reset_sync_uses(module, arguments.reset_source)
+        except (OSError, json.JSONDecodeError, Unparsed) as error:
+            print(f"crossing: FAIL cannot read the inputs: {error}", flush=True)
+            return 1
+        for text in reset_lines:
+            print(text, flush=True)
+        print(f"crossing: {len([t for t in reset_lines if not t.startswith(' ')])} reset synchronizers, "
+              f"{reset_failures} used as data", flush=True)
+        return 1 if reset_failures else 0
 
     lines = []
 
@@ -352,8 +597,11 @@ def main():
             print(f"crossing: reading {arguments.log}", flush=True)
             log_pairs = read_log(arguments.log)
         print(f"crossing: tracing clock domains in {arguments.netlist}", flush=True)
-        found, origins = netlist_crossings(arguments.netlist, set(frequencies))
+        with open(arguments.netlist) as handle:
+            module = top_module(json.load(handle))
+        found, origins = netlist_crossings(module, set(frequencies))
         listed = listed_crossings(arguments.listed)
+        reset_lines, reset_failures = reset_sync_uses(module, arguments.reset_source)
     except (OSError, json.JSONDecodeError, Unparsed) as error:
         print(f"crossing: FAIL cannot read the inputs: {error}", flush=True)
         print("crossing: 0 passed, 1 failed", flush=True)
@@ -433,6 +681,11 @@ def main():
 
     for source, sink, delay in unclocked:
         say(f"unclocked path {source} -> {sink}: {delay:.3f} ns (I/O, not a crossing)")
+
+    # A reset synchronizer makes only the release of its reset safe
+    for text in reset_lines:
+        say(text)
+    failures += reset_failures
 
     say(f"crossing: {passed} passed, {failures} failed")
     if arguments.output:

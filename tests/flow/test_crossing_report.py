@@ -9,8 +9,30 @@ FAST = "$glbnet$fast_clk$TRELLIS_IO_IN"
 SLOW = "$glbnet$slow_clk$TRELLIS_IO_IN"
 
 
+RESET_SOURCE = "rtl/common/reset_sync.sv:14.3"
+
+
+def reset_flop(netlist, name, clock, data, output, reset, srmode="ASYNC", regset="SET", source=True):
+    netlist.cell(name, "TRELLIS_FF", {"CLK": clock, "LSR": reset, "DI": data}, {"Q": output},
+                 {"CLKMUX": "CLK", "LSRMUX": "LSR", "CEMUX": "1", "REGSET": regset, "SRMODE": srmode})
+    if source:
+        netlist.cells[name]["attributes"]["src"] = RESET_SOURCE
+
+
+def reset_synchronizer(netlist, prefix="lane[0].filter.mac.stop_sync", clock=FAST, request="stop_request"):
+    """Three flops of a reset synchronizer, its output on the net <prefix>.rst."""
+    reset_flop(netlist, f"{prefix}.chain0", clock, "constant_zero", f"{prefix}.chain0_q", request)
+    reset_flop(netlist, f"{prefix}.chain1", clock, f"{prefix}.chain0_q", f"{prefix}.chain1_q", request)
+    reset_flop(netlist, f"{prefix}.chain2", clock, f"{prefix}.chain1_q", f"{prefix}.rst", request)
+    netlist.cells[f"{prefix}.chain0"]["connections"]["DI"] = ["0"]
+    return f"{prefix}.rst"
+
+
 def two_clock_netlist():
     netlist = Netlist()
+    reset = reset_synchronizer(netlist)
+    reset_flop(netlist, "lane[0].filter.mac.held", FAST, "in_data", "held_q", reset, regset="RESET",
+               source=False)
     netlist.flop("lane[0].filter.mac.launch", FAST, "in_data", "launch_q")
     netlist.lut("lane[0].filter.mac.gate", ["launch_q"], "gated")
     netlist.flop("lane[0].filter.parse.capture", SLOW, "gated", "capture_q")
@@ -118,6 +140,7 @@ def test_unknown_cell_type_fails(tmp_path):
 
 def test_lut_ram_written_in_one_domain_and_read_in_another_is_traced(tmp_path):
     netlist = Netlist()
+    reset_synchronizer(netlist)
     netlist.flop("lane[0].filter.mac.write_data", FAST, "in_data", "write_q")
     netlist.cell("lane[0].filter.mac.ram", "TRELLIS_COMB", {"WCK": FAST, "WD": "write_q", "A": "read_address"},
                  {"F": "ram_out"}, {"MODE": "DPRAM"})
@@ -130,6 +153,7 @@ def test_lut_ram_written_in_one_domain_and_read_in_another_is_traced(tmp_path):
 @pytest.mark.parametrize("pin", ["DIA0", "ADB3"])
 def test_block_ram_ports_take_their_own_clocks(tmp_path, pin):
     netlist = Netlist()
+    reset_synchronizer(netlist)
     netlist.flop("lane[0].filter.mac.source", FAST, "in_data", "source_q")
     netlist.cell("lane[0].filter.parse.ram", "DP16KD", {"CLKA": SLOW, "CLKB": FAST, pin: "source_q"},
                  {"DOB0": "ram_b"})
@@ -165,6 +189,7 @@ def test_listed_crossing_missing_from_the_netlist_fails(tmp_path):
 
 def test_wide_block_ram_writes_both_halves_on_port_a(tmp_path):
     netlist = Netlist()
+    reset_synchronizer(netlist)
     netlist.flop("lane[0].filter.mac.source", FAST, "in_data", "source_q")
     netlist.cell("lane[0].filter.mac.ram", "DP16KD", {"CLKA": FAST, "CLKB": SLOW, "DIB3": "source_q"},
                  {"DOA0": "ram_a"}, {"DATA_WIDTH_A": "00000000000000000000000000100100",
@@ -172,3 +197,62 @@ def test_wide_block_ram_writes_both_halves_on_port_a(tmp_path):
     netlist.flop("lane[0].filter.parse.read", SLOW, "ram_a", "read_q")
     code, output = run(tmp_path, netlist, report([]), listed=[])
     assert code == 0 and "0 failed" in output
+
+
+# Truth tables on inputs A to D: B and not A, and C when A is set, else B
+AND_NOT_A = format(sum(1 << i for i in range(16) if not i & 1 and i & 2), "016b")
+MUX_A = format(sum(1 << i for i in range(16) if (i >> 2 & 1 if i & 1 else i >> 1 & 1)), "016b")
+
+
+def reset_uses(tmp_path, netlist):
+    return run_script(SCRIPT, "--netlist", write_json(tmp_path / "routed.json", netlist.data()), "--resets-only")
+
+
+def lut(netlist, name, inputs, output, table):
+    netlist.lut(name, inputs, output)
+    netlist.cells[name]["parameters"]["INITVAL"] = table
+
+
+def test_reset_synchronizer_as_resets_passes(tmp_path):
+    netlist = Netlist()
+    reset = reset_synchronizer(netlist)
+    # Asynchronous reset pin, synchronous reset through a LUT, and a flop held in reset
+    reset_flop(netlist, "lane[0].filter.mac.state", FAST, "next_state", "state_q", reset, regset="RESET",
+               source=False)
+    lut(netlist, "lane[0].filter.mac.clear", [reset, "data"], "cleared_data", AND_NOT_A)
+    netlist.flop("lane[0].filter.mac.count", FAST, "cleared_data", "count_q")
+    lut(netlist, "lane[0].filter.mac.hold", [reset, "load", "hold_q"], "hold_data", MUX_A)
+    netlist.flop("lane[0].filter.mac.hold_register", FAST, "hold_data", "hold_q")
+    code, output = reset_uses(tmp_path, netlist)
+    assert code == 0
+    assert "1 asynchronous reset, 1 synchronous reset, 1 held in reset" in output
+    assert "1 reset synchronizers, 0 used as data" in output
+
+
+def test_reset_synchronizer_as_data_fails(tmp_path):
+    netlist = Netlist()
+    reset = reset_synchronizer(netlist)
+    # The output steps a state machine, which moves to a state that depends on its other inputs
+    lut(netlist, "lane[0].filter.mac.transmit.next", [reset, "state_q", "other_q"], "next_state", MUX_A)
+    netlist.flop("lane[0].filter.mac.transmit.state", FAST, "next_state", "state_q")
+    code, output = reset_uses(tmp_path, netlist)
+    assert code == 1
+    assert "FAIL reset synchronizer output used as data by 1 flops in lane[0].filter.mac.transmit" in output
+
+
+def test_reset_synchronizer_as_data_fails_the_full_report(tmp_path):
+    netlist = two_clock_netlist()
+    lut(netlist, "lane[0].filter.mac.transmit.next", ["lane[0].filter.mac.stop_sync.rst", "state_q", "launch_q"],
+        "next_state", MUX_A)
+    netlist.flop("lane[0].filter.mac.transmit.state", FAST, "next_state", "state_q")
+    code, output = run(tmp_path, netlist, report([[0.4, 3.0, 0.1]]))
+    assert code == 1
+    assert "used as data by 1 flops in lane[0].filter.mac.transmit" in output
+
+
+def test_netlist_without_reset_synchronizers_fails(tmp_path):
+    netlist = Netlist()
+    netlist.flop("lane[0].filter.mac.launch", FAST, "in_data", "launch_q")
+    code, output = reset_uses(tmp_path, netlist)
+    assert code == 1
+    assert "no reset synchronizer is found" in output
