@@ -313,6 +313,21 @@ crossing found with its capturing instances and number of data inputs and,
 with ``--detailed-timing-report``, the latest crossing net. Paths between a pin and
 a clock (``<async>``) are listed as I/O paths and are not crossings.
 
+A reset synchronizer makes only the release of its reset safe, because its
+output asserts without regard to its clock. The script finds the reset
+synchronizers by the source file of their flops (``--reset-source``, by
+default ``rtl/common/reset_sync.sv``) and follows each output through the
+LUTs, muxes and carry cells to every flop it reaches. An asynchronous reset
+pin passes. A flop of the synchronizer's clock passes when the asserted output
+alone sets its next state to a constant (a synchronous reset) or to its own
+value (held in reset), which the script finds by three-valued evaluation of
+the flop's input cones. Any other flop of that clock takes the output as data
+and fails the report (``FAIL reset synchronizer output used as data``). Such a
+use needs a two-flop synchronizer of its own. A flop of another clock is a
+crossing and is judged as one. A netlist without reset synchronizers fails.
+``--resets-only`` runs this check alone on any ECP5 netlist, and CI runs it
+on the synthesized netlist as the check ``reset-uses``.
+
 Region check and placement picture
 ----------------------------------
 
@@ -420,7 +435,8 @@ nextpnr-ecp5 on this device, and the others build small netlists and reports
 in nextpnr's layout and model the device grid for the floorplan. Each check is
 shown failing on a bad input: a crossing over one period, a crossing that
 nextpnr did not report, an unlisted crossing, a listed crossing missing from
-the netlist, a missing report section, an unparsed log line, a log that
+the netlist, a reset synchronizer output used as data, a netlist without
+reset synchronizers, a module instantiated nowhere under the top, a missing report section, an unparsed log line, a log that
 disagrees, an unknown cell type, the worse edge of a clock over one period, a
 hold violation listed by nextpnr on a routed clock skew, a capture clock
 delayed through LUTs, an arrival below the hold time, a violation without its

@@ -810,6 +810,7 @@ link_loss               link_loss, 1               spread            5 ms
 restart_epoch           restart_epoch, 1           0 on every clock  5 ms
 r1_drift                all_ports, 2               R1                5 ms
 board_reset_in_traffic  board_reset_in_traffic, 1  0 on every clock  5 ms
+board_reset_status      board_reset_status, 1      0 on every clock  5 ms
 pll_loss_in_traffic     pll_loss_in_traffic, 1     0 on every clock  5 ms
 core_reset_alone        core_reset_alone, 1        spread            5 ms
 lane_reset_mid_frame    lane_reset_mid_frame, 1    spread            5 ms
@@ -1103,6 +1104,10 @@ not run at gate level.
 Event         What the board does
 ============  ==========================================================================
 board_reset   Waits 3 us, then holds ``board_rst_n`` low for the argument in ns (12 us)
+board_reset_  Writes SCRATCH and reads it back, waits 3 us, then holds ``board_rst_n``
+status        low for the argument in ns (8 us). From 200 ns into the reset it sends a
+              status command, a write of 0xCAFE0001 to SCRATCH and a second status
+              command.
 pll_loss      Waits 3 us, then stops the oscillator for the argument in ns (15 us), so
               the behavioural PLL loses lock
 cs_abort      Cuts SPI transfers with CS_N while the ports run on
@@ -1134,6 +1139,11 @@ board_reset_in_traffic  ``board_rst_n`` low       Not ready in reset, then a SCR
                                                   RXC cycle is lost. Every chunk in flight may be
                                                   lost, and every port resynchronizes in a new
                                                   epoch.
+board_reset_status      ``board_rst_n`` low       Both status commands in the reset answer 0xA5,
+                                                  the first with 0 and the second with the drop
+                                                  flag alone (0x2), because the status command
+                                                  is never refused and the write is. SCRATCH
+                                                  reads 0 once the core is ready.
 pll_loss_in_traffic     PLL lock lost             The same, with a read of SCRATCH in the first
                                                   cycle, refused or answered 0, and CLOCK_STATUS
                                                   0x3. This is the top-level case of finding R6.
@@ -1164,6 +1174,11 @@ tx_reset_mid_frame      ``tx_rst`` alone          The cut return frame is droppe
                                                   frames are strict again and no frame is cut
                                                   after the event.
 ======================  ========================  ==================================================
+
+After every board reset the board checks that ``phy_rst_n`` is low 500 ns
+into the reset (the reset passes three oscillator cycles of synchronizer and
+the PLL's reset first), stays low until ``core_rst`` falls after the reset
+ends, and was low for at least ``POWER_ON_CYCLES`` oscillator cycles.
 
 The board compares RX_FRAMES, DROPPED, TX_FRAMES and TX_CUT_SHORT of every
 port with what the port's PHY model saw since the last core reset, because
@@ -1200,10 +1215,12 @@ Clock                  Model
 osc_clk                25 MHz x (1 + ``osc_ppm`` x 1e-6), first edge at 10 ns
 RXC of port n          125 MHz x (1 + ``rx_ppmN`` x 1e-6), first edge at
                        5 + 1.37 n ns, so the ports start out of phase
-tx_clk                 Made by the design's PLL model from osc_clk. The
-                       testbench measures TXC of port 0 over the run and
-                       fails it when TXC is more than 2 ppm from the
-                       oscillator's offset, or ran fewer than 1,000 cycles.
+tx_clk                 Made by the design's PLL model from osc_clk, held
+                       low in reset and while unlocked. The testbench
+                       measures TXC of port 0 over each stretch of
+                       running clock and fails the run when TXC is more
+                       than 2 ppm from the oscillator's offset, or ran
+                       fewer than 1,000 cycles.
 =====================  ======================================================
 
 The PHY model delays its RXC by the internal delay, so the data it drives
@@ -1563,6 +1580,50 @@ The check fails on a DP16KD model that drops AD13 in the 1-bit mode, takes the
 the order of bits inside an 18-bit word for the narrow widths, because every
 block RAM in the design uses one width on both ports and has no initial
 value.
+
+Board reset on the synthesis reading
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/board_reset/run.sh`` runs the ``board_reset_status`` sequence in Icarus
+on the RTL as synthesis reads it: ``SYNTHESIS`` defined, the EHXPLLL model
+and the other cells of ``tb/ecp5_cells.sv``, and ``POWER_ON_CYCLES`` 64. Its
+testbench, ``board_reset_tb``, drives the oscillator, every RXC with idle
+in-band status, and the SPI master at 25 MHz. It takes about 12 s, so CI runs
+it as the check ``board-reset``.
+
+=========================================  ==================================
+Step                                       Checked
+=========================================  ==================================
+Power-up                                   Status 0x1, a SCRATCH write
+                                           accepted and read back
+``board_rst_n`` low for 8 us               ``phy_rst_n`` 0000 after 500 ns
+Status, write of 0xCAFE0001, status        Answers 0xA5, status 0x0, then
+(from 200 ns into the reset)               0x2 (drop flag, not ready)
+``board_rst_n`` high, core ready           ``phy_rst_n`` fell within 500 ns
+                                           of the reset, rose no earlier
+                                           than ``core_rst`` fell, was low
+                                           for at least 64 oscillator
+                                           cycles, and is 1111. SCRATCH
+                                           reads 0 with answer 0xA5.
+=========================================  ==================================
+
+The EHXPLLL model, like the device, holds its outputs low in reset, so no
+clock edge sets a reset synchronizer at power-up. The model therefore leaves
+LOCK unknown for the first picosecond, and the behavioural PLL raises its
+lock for that picosecond, so that every reset synchronizer sees an edge on
+its asynchronous input and starts in reset, as the device's flops do after
+configuration.
+
+Source list check
+~~~~~~~~~~~~~~~~~
+
+``make lint`` ends with ``scripts/check_hierarchy.py``, which elaborates
+``dpf_top`` in Verilator (``--json-only``) once plain and once with
+``SYNTHESIS`` defined, and fails on every module declared in the source list
+that neither reading keeps under ``dpf_top``, because the requirements allow
+no dead code. ``tests/flow/test_check_hierarchy.py`` shows it failing on a
+dead module, on a module that only the ``SYNTHESIS`` reading uses when that
+reading is left out, on a missing file and on a missing top.
 
 Limits
 ~~~~~~
