@@ -27,6 +27,8 @@ TIMEOUTS = {
     "unit-parser": 40 * 60,
     "synth": 45 * 60,
     "pack": 600,
+    "board-reset": 600,
+    "reset-uses": 300,
 }
 UNIT_TIMEOUT = 30 * 60
 lock = threading.Lock()
@@ -54,6 +56,8 @@ def check_list(build, units):
          [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "tests/flow"]),
         ("planted-bugs", ["scripts/plant_bugs.py", "tests/planted_bugs.csv"],
          [sys.executable, "scripts/plant_bugs.py", "run"]),
+        ("board-reset", ["tb/board_reset/run.sh"],
+         ["bash", "tb/board_reset/run.sh", f"{build}/test/board_reset"]),
     ]
     for unit in units:
         script = f"tb/unit/{unit}/run.sh"
@@ -92,7 +96,7 @@ def main():
     arguments = parser.parse_args()
 
     checks = check_list(arguments.build, arguments.units.split())
-    total = len(checks) + 2
+    total = len(checks) + 3
     results = {}
     done = [0]
 
@@ -110,13 +114,18 @@ def main():
                     for line in tail:
                         print(f"    {name}| {line}", flush=True)
 
-    # Synthesis then packing, beside the other checks
+    # Synthesis then packing, beside the other checks, and the uses of the reset
+    # synchronizers in the synthesized netlist
     def implementation():
         build = arguments.build
         ok = run("synth", [], ["make", "-s", "synth", f"BUILD={build}"], build, report)
         if ok:
+            run("reset-uses", ["scripts/crossing_report.py"],
+                [sys.executable, "scripts/crossing_report.py", "--netlist", f"{build}/synth/dpf_top.json",
+                 "--resets-only"], build, report)
             run("pack", [], ["make", "-s", "pack", f"BUILD={build}"], build, report)
         else:
+            report("reset-uses", False, 0.0, "synthesis failed")
             report("pack", False, 0.0, "synthesis failed")
 
     print(f"checks: {total} checks, build folder {arguments.build}", flush=True)
@@ -129,7 +138,7 @@ def main():
 
     passed = sum(results.values())
     failed = len(results) - passed
-    for name in [c[0] for c in checks] + ["synth", "pack"]:
+    for name in [c[0] for c in checks] + ["synth", "reset-uses", "pack"]:
         print(f"  {name:20} {'passed' if results.get(name) else 'FAILED'}")
 
     # Show the listed misses, which run in their checks but do not fail them
