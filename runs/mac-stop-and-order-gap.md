@@ -53,6 +53,20 @@ without a change keeps 12.
 | python3 -m pytest tests/flow -q | | 127 passed |
 | python3 scripts/run_tb.py --suite ci --parallel 3 | | 64 passed, 0 failed, 1 listed miss (latency_after_long_line_rate_nullable), 3,558 s beside other work |
 
+On commit 85d8830, which adds the check of reset synchronizer uses, `make
+lint` (with the source list check), the MAC unit testbench (8 passed) and the
+flow tests (136 passed) pass again. `make synth` took 1,036 s, and
+`scripts/crossing_report.py --resets-only` on its netlist finds 16 reset
+synchronizers and fails one:
+
+    reset synchronizer clocks.core_reset_sync: 331 asynchronous reset, 1091 synchronous reset, 210 held in reset, 5 output or cell control, 3 data
+        FAIL reset synchronizer output used as data by 3 flops in management.spi
+
+Every synchronizer of the MAC passes. The failing use is the SPI slave's
+count of core resets, outside the MAC. On the mac_port netlist of 2dfefc1 the
+same check fails the stop request, used as data by 114 flops of MAC TX, 16 of
+the transmit cells and 4 others, and it passes on the new mac_port.
+
 The check count fell from about 123,000 a run because TX_ER is now checked
 once per frame, in the nibble pairing that decodes the frame.
 
