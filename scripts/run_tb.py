@@ -107,15 +107,23 @@ CASES = {
     "flash_protection": ("flash_traffic", 2, NOMINAL, 10000),
 }
 
-# Listed misses: cases that fail for a known reason in the design. Each one still runs and
-# is reported as a miss, and one that passes fails the suite until it leaves this list.
+# The port testbench's failure line for a chunk over the 20 us latency limit
+LATENCY_LINE = re.compile(r"^\[\s*[0-9.]+ us\] port [0-3] FAIL: chunk [0-9]+ result leaves "
+                          r"[0-9.]+ us after its last frame, above 20 us$")
+
+# Listed misses: cases that fail for a known reason in the design, each with the failure
+# line that the reason allows. Each one still runs, and it is a miss only when it reaches
+# its own verdict and every failure that it counts is shown and matches that line. Any
+# other end, and a pass, fails the suite.
 LISTED_MISSES = {
     # Nullable pages are store-and-forward: a 73-byte chunk behind 24 to 4,096 line-rate
     # frames of one nullable 1-bit page, whose results are as long as its input, leaves
     # 20.736 to 24.635 us after its last frame (run record "Nullable latency")
-    "latency_after_long_line_rate_nullable": "nullable pages are store-and-forward",
-    "latency_after_long_nullable_full": "nullable pages are store-and-forward",
-    "latency_after_longest_nullable_full": "nullable pages are store-and-forward",
+    "latency_after_long_line_rate_nullable": ("nullable pages are store-and-forward",
+                                              LATENCY_LINE),
+    "latency_after_long_nullable_full": ("nullable pages are store-and-forward", LATENCY_LINE),
+    "latency_after_longest_nullable_full": ("nullable pages are store-and-forward",
+                                            LATENCY_LINE),
 }
 
 # Cases whose log must also pass scripts/throughput_check.py, with its options
@@ -539,6 +547,29 @@ def run_case(name, simulator, image, case_dir, clocks, limit_us, verbose, wall_l
     return verdict, elapsed, details, failures, log_path
 
 
+def judge_listed_miss(name, verdict, failures):
+    """Return the state and verdict of a listed case."""
+    reason, allowed = LISTED_MISSES[name]
+    if verdict == "PASS":
+        return "FAIL", "listed miss now passes, take it off LISTED_MISSES"
+
+    # It must reach the testbench's own verdict, since a time-out or a crash hides the rest
+    closings = [line for line in failures if line.startswith("TESTBENCH FAIL")]
+    closing = re.fullmatch(r"FAIL with ([0-9]+) failures at [0-9.]+ us", verdict)
+    if closing is None or len(closings) != 1:
+        return "FAIL", f"listed miss without its own verdict: {verdict}"
+
+    # Every failure it counts must be shown and be the listed line
+    shown = [line for line in failures if not line.startswith("TESTBENCH FAIL")]
+    others = [line for line in shown if not allowed.match(line)]
+    if others:
+        return "FAIL", f"listed miss fails on more than its listed line: {others[0]}"
+    if len(shown) != int(closing.group(1)):
+        return "FAIL", (f"listed miss counts {closing.group(1)} failures and shows "
+                        f"{len(shown)}, all of them its listed line")
+    return "MISS", f"listed miss, {reason}: {verdict}"
+
+
 def throughput_check(log_path, options):
     """Run the throughput check on a passing log; a check that cannot run fails."""
     command = [sys.executable, os.path.join(ROOT, "scripts", "throughput_check.py")] + options
@@ -680,12 +711,7 @@ def main():
                     state, verdict, lines = throughput_check(log_path, THROUGHPUT_CHECKS[name])
                     details += lines
                 if name in LISTED_MISSES:
-                    if state == "FAIL":
-                        state = "MISS"
-                        verdict = f"listed miss, {LISTED_MISSES[name]}: {verdict}"
-                    else:
-                        state = "FAIL"
-                        verdict = "listed miss now passes, take it off LISTED_MISSES"
+                    state, verdict = judge_listed_miss(name, verdict, failures)
                 log(f"{state} {name} ({label}, {elapsed:.0f} s): {verdict}")
                 if state == "FAIL" and arguments.fail_fast:
                     STOP.set()
@@ -699,7 +725,7 @@ def main():
     misses = [name for name, state, _ in results if state == "MISS"]
     failed = len(results) - passed - len(misses)
     for name in misses:
-        log(f"MISS {name}: {LISTED_MISSES[name]}")
+        log(f"MISS {name}: {LISTED_MISSES[name][0]}")
     log(f"{passed} passed, {failed} failed, {len(misses)} listed misses")
     return 0 if failed == 0 and results else 1
 
