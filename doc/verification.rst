@@ -763,10 +763,19 @@ which ``scripts/coverage_report.py`` sums per unit against the 90% target.
 
 A case in ``LISTED_MISSES`` of the runner fails for a known reason of the
 design, which the specification or the README's known issues state, even where
-the cause inside the design is not yet found. It still runs in its suite and is
-reported as ``MISS`` with its reason, and the suite's closing line counts it
-apart. A listed miss that passes fails the suite until it leaves the list, so
-the list never hides a change. ``flow/checks.py`` prints every listed miss
+the cause inside the design is not yet found. Each entry gives its reason and
+the one failure line that the reason allows. For the nullable latency cases
+that is the port testbench's latency line (``chunk N result leaves T us after
+its last frame, above 20 us``). A listed case still runs in its suite and is
+reported as ``MISS`` only when it reaches its own ``TESTBENCH FAIL`` verdict,
+every failure line it shows is the allowed line, and it shows as many as it
+counts. The suite's closing line counts it apart. Any other failure of a
+listed case fails the suite: a result mismatch, a framing error, a simulated
+or wall-clock time-out, a simulator that does not exit, a run without a
+verdict, or failures that the testbench counts but does not show. A listed
+miss that passes fails the suite too, until it leaves the list, so the list
+never hides a change. ``tests/flow/test_run_tb_listed_miss.py`` runs these
+verdicts with stand-in simulators. ``flow/checks.py`` prints every listed miss
 after its summary. ``--fail-fast`` stops every running case at the first
 failure, which the planted-bug check uses, because a mutant needs only one
 failing case to count as caught. With it, a case also stops at its own first
