@@ -2056,8 +2056,9 @@ the open run first, which gives two neighbouring records with the same bit.
 That needs more rows than a page's 32-bit row count allows, so it never happens
 on a well-formed page.
 
-The last partial byte of a bits page and the open run of a run page are
-written when the next SEL_PAGE arrives or when the chunk ends with status 0.
+A bits page's last partial byte is written with its last row. The open run
+of a run page is written when the next SEL_PAGE arrives or when the chunk ends
+with status 0.
 
 Chunk trailer
 ^^^^^^^^^^^^^
@@ -2067,8 +2068,9 @@ the chunk's rows as 6 bytes and its qualifying rows as 6 bytes, both
 big-endian. The counts are 48 bits wide and include every row of every
 SEL_BITS and SEL_RUN item since SEL_CHUNK_BEGIN.
 
-When ``status`` is not 0 the encoder drops the partial byte or open run of the
-last page and writes the trailer at once. The bytes already written stay in
+When ``status`` is not 0 the encoder drops the open run of the last page, or
+the partial byte of a bits page that has not reached its row count, and writes
+the trailer at once. The bytes already written stay in
 the stream, so the last page of an aborted chunk may be cut short, and its
 counts are those made before the abort. A skipped chunk (SEL_CHUNK_BEGIN then
 SEL_CHUNK_END) returns the trailer alone.
