@@ -318,8 +318,9 @@ Offset  Bytes  Trailer field
 10      6      qualifying rows
 ======  =====  =========================================================
 
-The counts in an abort trailer are those made before the abort, and you must
-discard every result page of an aborted chunk.
+The counts in an abort trailer are those of every row looked up before the
+abort, including rows of a partial byte or open run that the abort drops, and
+you must discard every result page of an aborted chunk.
 
 ========  ====================  =================================================
 Status    Reason                Cause

@@ -1891,10 +1891,6 @@ SEL_CHUNK_END takes, in this order, the parser's CHUNK_END status, the
 buffer's abort status, then the lookup path's own reason. A chunk whose
 buffer carries an abort status sends SEL_CHUNK_BEGIN and SEL_CHUNK_END only.
 
-Note that the encoder must count only the rows of pages that reached their
-row count, and discard the result pages of an aborted chunk, to match the
-reference model's trailer.
-
 Reset
 ~~~~~
 
