@@ -219,7 +219,12 @@ Offset   Name                Access  Reset              Fields
 0x09     FCS_ERRORS          RO      0                  Counter 1
 0x0A     LENGTH_ERRORS       RO      0                  Counter 2
 0x0B     OVERFLOWS           RO      0                  Counter 3, RX FIFO overflows
-0x0C     DROPPED             RO      0                  Counter 4, frames the parser dropped
+0x0C     DROPPED             RO      0                  Counter 4, frames that fail Frame
+                                                        acceptance and chunk starts behind
+                                                        the expected number (specification,
+                                                        Parser). Frames dropped after a
+                                                        chunk closes, up to the next chunk
+                                                        start, are not counted.
 0x0D     TX_FRAMES           RO      0                  Counter 5
 0x0E     CHUNKS_DONE         RO      0                  Counter 6
 0x0F     CHUNKS_ABORTED      RO      0                  Counter 7

@@ -1067,8 +1067,9 @@ The parser drops a frame, and pulses ``frame_dropped``, when any of these holds:
 
 A frame that holds fewer page bytes than it claims is found only at its end. Its bytes
 have been passed on by then, so the open chunk is aborted with reason 1, as for a lost
-frame. Reserved header bytes, the host's credit field and flag bits 2 to 7 are not
-checked.
+frame. A short frame whose own bytes have already closed its chunk does not pulse
+``frame_dropped``. Reserved header bytes, the host's credit field and flag bits 2 to 7
+are not checked.
 
 Start frames and flush frames act when their end word has been read. Chunk frames act on
 their header and stream their page bytes at once.
