@@ -204,7 +204,8 @@ Offset   Name                Access  Reset              Fields
 0x01     MAC_LOW             RW      0x0000000n         [31:0] port address bits 31:0
 0x02     PORT_STATUS         RO      0                  [0] synchronized, [1] RXC alive,
                                                         [2] link up, [3] lane in reset,
-                                                        [5:4] free bitmap buffers, [15:8] epoch,
+                                                        [5:4] bit 4 + b is 1 while bitmap
+                                                        buffer b is free, [15:8] epoch,
                                                         [31:16] credit limit
 0x03     ABORT               RO      0                  [31] an abort was seen, [19:16] reason of
                                                         the last abort, [15:0] its chunk number
