@@ -121,7 +121,9 @@ Status   0x05    16 address bits (ignored), 8 dummy clocks, 32 status bits
 A write takes 56 clocks and a read 64. During the 8 dummy clocks of a read or
 status command the slave sends an answer byte: 0xA5 when the read was accepted
 and its data follow, and 0x5A (not ready) when it was refused. The data of a
-refused read are 0. Any other command is ignored, and MISO then stays low.
+refused read are 0. The status command is never refused. Its answer byte is
+0xA5, and it sets no drop flag. Any other command is ignored, and MISO then
+stays low.
 
 =====================================  =====
 Timing, master side                    Value
