@@ -1133,7 +1133,7 @@ flush naming F                              close the open chunk (reason 1 after
                                             number above the limit, ``credit_now``
 flush naming F above the limit              as above, answered up to the limit, and
                                             ``credit_violation``
-flush naming a number already seen          ``credit_now`` only
+flush naming a number already answered      close the open chunk as above, ``credit_now``
 ==========================================  =================================================
 
 Closing a chunk writes CHUNK_ABORT with the reason to the entry stream if DICT_END has not
