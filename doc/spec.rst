@@ -632,7 +632,11 @@ come before the SFD, and any other byte before the SFD discards the frame
 without an event. The frame ends when RX_DV falls. The bytes between the SFD
 and the fall of RX_DV are the frame, FCS included. Its length L must be 64 to
 1,518 bytes, and the CRC-32 over all L bytes must give the residue of a good
-FCS. RX_ER at any byte of the frame counts as an FCS error.
+FCS. RX_ER at any byte of the frame counts as an FCS error. A byte whose low
+nibble is 0xD forms an SFD in the other edge order after a preamble byte
+(Filter interface, Edge order), so its frame is taken in that order. The frame
+is then two bytes longer with RX_ER on its last byte, and it ends as an FCS
+error, or as a length error if it had 1,517 or 1,518 bytes.
 
 Every frame that ends produces exactly one event, in this order of precedence:
 
