@@ -138,7 +138,9 @@ Status   0x05    16 address bits (ignored), 8 dummy clocks, 32 status bits
 A write takes 56 clocks and a read 64. During the 8 dummy clocks of a read or
 status command the slave sends an answer byte: 0xA5 when the read was accepted
 and its data follow, and 0x5A (not ready) when it was refused. The data of a
-refused read are 0. Any other command is ignored, and MISO then stays low.
+refused read are 0. The status command is never refused. Its answer byte is
+0xA5, and it sets no drop flag. Any other command is ignored, and MISO then
+stays low.
 
 =====================================  =====
 Timing, master side                    Value
@@ -223,7 +225,8 @@ Offset   Name                Access  Reset              Fields
 0x01     MAC_LOW             RW      0x0000000n         [31:0] port address bits 31:0
 0x02     PORT_STATUS         RO      0                  [0] synchronized, [1] RXC alive,
                                                         [2] link up, [3] lane in reset,
-                                                        [5:4] free bitmap buffers, [15:8] epoch,
+                                                        [5:4] bit 4 + b is 1 while bitmap
+                                                        buffer b is free, [15:8] epoch,
                                                         [31:16] credit limit
 0x03     ABORT               RO      0                  [31] an abort was seen, [19:16] reason of
                                                         the last abort, [15:0] its chunk number
@@ -238,7 +241,12 @@ Offset   Name                Access  Reset              Fields
 0x09     FCS_ERRORS          RO      0                  Counter 1
 0x0A     LENGTH_ERRORS       RO      0                  Counter 2
 0x0B     OVERFLOWS           RO      0                  Counter 3, RX FIFO overflows
-0x0C     DROPPED             RO      0                  Counter 4, frames the parser dropped
+0x0C     DROPPED             RO      0                  Counter 4, frames that fail Frame
+                                                        acceptance and chunk starts behind
+                                                        the expected number (specification,
+                                                        Parser). Frames dropped after a
+                                                        chunk closes, up to the next chunk
+                                                        start, are not counted.
 0x0D     TX_FRAMES           RO      0                  Counter 5
 0x0E     CHUNKS_DONE         RO      0                  Counter 6
 0x0F     CHUNKS_ABORTED      RO      0                  Counter 7

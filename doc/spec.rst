@@ -640,7 +640,11 @@ come before the SFD, and any other byte before the SFD discards the frame
 without an event. The frame ends when RX_DV falls. The bytes between the SFD
 and the fall of RX_DV are the frame, FCS included. Its length L must be 64 to
 1,518 bytes, and the CRC-32 over all L bytes must give the residue of a good
-FCS. RX_ER at any byte of the frame counts as an FCS error.
+FCS. RX_ER at any byte of the frame counts as an FCS error. A byte whose low
+nibble is 0xD forms an SFD in the other edge order after a preamble byte
+(Filter interface, Edge order), so its frame is taken in that order. The frame
+is then two bytes longer with RX_ER on its last byte, and it ends as an FCS
+error, or as a length error if it had 1,517 or 1,518 bytes.
 
 Every frame that ends produces exactly one event, in this order of precedence:
 
@@ -1084,9 +1088,10 @@ The parser drops a frame, and pulses ``frame_dropped``, when any of these holds:
 
 A frame that holds fewer page bytes than it claims is found only at its end. Its bytes
 have been passed on by then, so the open chunk is aborted with reason 1, as for a lost
-frame, and the frame's cut-through result bytes are dropped (Cut-through lengths).
-Reserved header bytes, the host's credit field and flag bits 2 to 7 are not
-checked.
+frame, and the frame's cut-through result bytes are dropped (Cut-through lengths). A
+short frame whose own bytes have already closed its chunk does not pulse
+``frame_dropped``. Reserved header bytes, the host's credit field and flag bits 2 to 7
+are not checked.
 
 Start frames and flush frames act when their end word has been read. Chunk frames act on
 their header and stream their page bytes at once.
@@ -1150,7 +1155,7 @@ flush naming F                              close the open chunk (reason 1 after
                                             number above the limit, ``credit_now``
 flush naming F above the limit              as above, answered up to the limit, and
                                             ``credit_violation``
-flush naming a number already seen          ``credit_now`` only
+flush naming a number already answered      close the open chunk as above, ``credit_now``
 ==========================================  =================================================
 
 Closing a chunk writes CHUNK_ABORT with the reason to the entry stream if DICT_END has not
@@ -1947,10 +1952,6 @@ SEL_CHUNK_END takes, in this order, the parser's CHUNK_END status, the
 buffer's abort status, then the lookup path's own reason. A chunk whose
 buffer carries an abort status sends SEL_CHUNK_BEGIN and SEL_CHUNK_END only.
 
-Note that the encoder must count only the rows of pages that reached their
-row count, and discard the result pages of an aborted chunk, to match the
-reference model's trailer.
-
 Reset
 ~~~~~
 
@@ -2166,8 +2167,9 @@ the open run first, which gives two neighbouring records with the same bit.
 That needs more rows than a page's 32-bit row count allows, so it never happens
 on a well-formed page.
 
-The last partial byte of a bits page and the open run of a run page are
-written when the next SEL_PAGE arrives or when the chunk ends with status 0.
+A bits page's last partial byte is written with its last row. The open run
+of a run page is written when the next SEL_PAGE arrives or when the chunk ends
+with status 0.
 
 Chunk trailer
 ^^^^^^^^^^^^^
@@ -2177,8 +2179,9 @@ the chunk's rows as 6 bytes and its qualifying rows as 6 bytes, both
 big-endian. The counts are 48 bits wide and include every row of every
 SEL_BITS and SEL_RUN item since SEL_CHUNK_BEGIN.
 
-When ``status`` is not 0 the encoder drops the partial byte or open run of the
-last page and writes the trailer at once. The bytes already written stay in
+When ``status`` is not 0 the encoder drops the open run of the last page, or
+the partial byte of a bits page that has not reached its row count, and writes
+the trailer at once. The bytes already written stay in
 the stream, so the last page of an aborted chunk may be cut short, and its
 counts are those made before the abort. A skipped chunk (SEL_CHUNK_BEGIN then
 SEL_CHUNK_END) returns the trailer alone.
