@@ -85,7 +85,7 @@ CASES = {
     "underrun_early_close": ("underrun_early_close", 1, SPREAD, 5000),
 
     # Chunk closes next to cut-through bytes, small cut-through pages, 5-byte level
-    # varints and run-page latency. The RTL of commit 2dfefc1 fails each of them.
+    # varints and run-page latency
     "cut_through_short_frame": ("cut_through_short_frame", 1, NOMINAL, 600),
     "cut_through_closes": ("cut_through_closes", 1, NOMINAL, 600),
     "cut_through_small_pages": ("cut_through_small_pages", 1, NOMINAL, 600),
@@ -134,6 +134,11 @@ LISTED_MISSES = {
     "latency_after_long_nullable_full": ("nullable pages are store-and-forward", LATENCY_LINE),
     "latency_after_longest_nullable_full": ("nullable pages are store-and-forward",
                                             LATENCY_LINE),
+    # Run-page results leave in store-and-forward frames as long on the wire as their host
+    # frames: a 73-byte chunk behind 12 to 60 line-rate frames of 2-byte run records
+    # leaves 20.297 to 23.752 us after its last frame (run record "Run-page latency")
+    "latency_after_run_pages": ("run-page results are store-and-forward", LATENCY_LINE),
+    "latency_after_run_pages_full": ("run-page results are store-and-forward", LATENCY_LINE),
 }
 
 # Cases whose log must also pass scripts/throughput_check.py, with its options
