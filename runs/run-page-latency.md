@@ -23,8 +23,9 @@ every result record is 2 bytes and the results are as long as the input. A
 latency_after_run_pages (40 frames, CI suite) and latency_after_run_pages_full
 (12, 24, 40 and 60 frames), nominal clocks, model seed 1. On 2dfefc1 they
 measure 23.209 us and 20.297, 23.752, 23.238 and 22.573 us (run record
-"Closes next to cut-through bytes, small pages, long level varints"). A second stimulus, one run page that fills exactly
-N host frames, was written by a script kept outside the tree and run with
+"Closes next to cut-through bytes, small pages, long level varints"). A
+second stimulus, one run page that fills exactly N host frames, was written
+by a script kept outside the tree and run with
 `scripts/run_tb.py --case-dir`.
 
 ## Attempts
