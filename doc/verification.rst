@@ -732,25 +732,11 @@ bytes. ``latency_after_run_pages`` and ``latency_after_run_pages_full`` hold
 the 20 us latency limit for a short chunk behind run pages whose results are
 as long as their input and leave in result frames.
 
-On the RTL of commit 2dfefc1 these cases fail, with the results below (run
+``latency_after_run_pages`` and ``latency_after_run_pages_full`` are listed
+misses, because run-page results are store-and-forward and a 73-byte chunk
+behind them waits 20.3 to 23.8 us (run record "Run-page latency"). Each of the
+six cases fails on the design before the changes that it was written for (run
 record "Closes next to cut-through bytes, small pages, long level varints").
-
-=============================  ======================================================================
-Case                           Result on 2dfefc1
-=============================  ======================================================================
-cut_through_short_frame        Ports 0 and 1 return no trailer for chunk 100 (``chunk 100 of epoch
-                               192 never returned``, ``result frame of chunk 101 inside chunk 100``).
-                               Ports 2 and 3 send a cut-through frame of 48 wire bytes (``bad
-                               preamble, SFD or length``) and TX_CUT_SHORT reads 1
-cut_through_closes             Port 0 (last frame short) returns no trailer for chunk 100. Ports 1
-                               to 3 pass
-cut_through_small_pages        Every port's cut-through frames run dry (``MAC TX reported a transmit
-                               underrun``, ``return frame with bad FCS``)
-nullable_long_level_varints    Every 5-byte level varint ends its chunk with status 3. The 4-byte
-                               run of port 3 passes
-latency_after_run_pages        The 73-byte chunk leaves 23.209 us after its last frame
-latency_after_run_pages_full   20.297, 23.752, 23.238 and 22.573 us behind 12, 24, 40 and 60 frames
-=============================  ======================================================================
 
 The model's test ``test_cases_edges`` checks the 5-byte level varints, the
 reserved byte, the short frames, that the small pages fill one frame, and that
@@ -839,9 +825,9 @@ which ``scripts/coverage_report.py`` sums per unit against the 90% target.
 A case in ``LISTED_MISSES`` of the runner fails for a known reason of the
 design, which the specification or the README's known issues state, even where
 the cause inside the design is not yet found. Each entry gives its reason and
-the one failure line that the reason allows. For the nullable latency cases
-that is the port testbench's latency line (``chunk N result leaves T us after
-its last frame, above 20 us``). A listed case still runs in its suite and is
+the one failure line that the reason allows. For the nullable and run-page
+latency cases that is the port testbench's latency line (``chunk N result
+leaves T us after its last frame, above 20 us``). A listed case still runs in its suite and is
 reported as ``MISS`` only when it reaches its own ``TESTBENCH FAIL`` verdict,
 every failure line it shows is the allowed line, and it shows as many as it
 counts. The suite's closing line counts it apart. Any other failure of a
@@ -1720,11 +1706,10 @@ Limits
 * Only port 0's TXC is measured against the oscillator.
 * A start frame repeated by the ``S`` wait carries the sequence number it had
   the first time.
-* The board and core resets are applied only at the start of a run. Resets in
-  mid-traffic are covered for the lane reset (``R``) and the receive domain
-  reset that a stopped RXC causes (``L``), not for a core or board reset, so
-  the review case of a core reset after an odd number of writes is not run
-  here.
+* A board reset, a loss of PLL lock and a core reset in mid-traffic run in
+  ``board_reset_in_traffic``, ``board_reset_status``, ``pll_loss_in_traffic``
+  and ``core_reset_alone``. The review case of a core reset after an odd
+  number of writes runs in the management unit testbench only.
 * The host's input rate counts page bytes only. A full host frame carries
   1,468 page bytes in 1,522 byte times (with the 12-byte gap), so a port at
   line rate shows 120.6 MB/s at 0 ppm.
