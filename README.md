@@ -50,7 +50,7 @@ design, packing for the device, and the planted-bug check, and it ends with
 
 | Target | What it runs |
 | --- | --- |
-| `make lint` | Verilator -Wall, Icarus and slang on the whole RTL |
+| `make lint` | Verilator -Wall, Icarus and slang on the whole RTL, and a check that every module is instantiated under dpf_top |
 | `make tb` | the top-level testbench on the CI cases (`scripts/run_tb.py --list` shows every case) |
 | `make synth` | yosys `read_slang`, `synth_ecp5 -nowidelut`, per-unit utilization |
 | `make pack` | nextpnr-ecp5 `--pack-only` with the committed LPF |
@@ -123,6 +123,29 @@ Met in version 1.1:
   2,719 against 2,522 LUTs (107.8%), the lookup path 5,327 against 5,090
   (104.7%, run record "Nullable walk at line rate"), the evaluator 6,769
   against 6,726 (100.6%), and none gains an EBR.
+- A chunk that closes inside a host frame next to cut-through bytes (a short
+  frame, a malformed page, a lost frame, a flush or a new epoch) ends with
+  its trailer, and the next chunk is answered. The parser pushes a
+  cut-through entry of length 0 for the open run, and the framer drops the
+  run's bytes up to the trailer (run record "Chunk closes next to
+  cut-through bytes").
+- Host frames of the smallest 1 and 2-bit pages feed cut-through frames at
+  1.8 result bytes a cycle or more against the wire's 1.25, because a page
+  closes with its last take (run record "Short pages at full input rate").
+  Level varints of 5 bytes decode.
+- With a PLL whose outputs stop in reset, as the device's do, the PHY reset
+  outputs, IRQ, LEDs and MDIO follow a core reset at once, the SPI ready bit
+  reads 0 and a register access is refused with the drop flag. The
+  board-reset check runs the RTL as synthesis reads it in Icarus in CI.
+- The transmit stop request crosses to tx_clk through a two-flop
+  synchronizer, and the crossing check fails any reset synchronizer output
+  that logic takes as data (run record "Transmit stop request and
+  edge-order gap"). A frame after a transmit edge-order change leaves at
+  least 12 byte times after the one before it on the PHY's sampling edges.
+- A listed miss of the top-level testbench counts only when the case ends
+  with its own verdict and every failure it shows is its allowed line. The
+  five listed cases fail on the 20 us latency line alone (run record
+  "Listed miss verdicts").
 - CI on a clean clone with an empty HOME passes in 1,153 s on an idle
   machine of 15 cores, on 4b825a9 (run record "CI on a clean clone").
 - Out of context on three seeds, every unit meets its target, 133 MHz for
@@ -135,6 +158,10 @@ Not met, each with its reason in the known issues:
   4,096 line-rate frames of one nullable 1-bit page whose results are as
   long as its input waits 20.736 to 24.635 us against the 20 us limit. Its
   three cases are listed misses (known issue 4).
+- A 73-byte chunk behind 12 to 60 line-rate frames of run pages whose
+  results are as long as their input waits 20.297 to 23.752 us against the
+  20 us limit. Three framer changes missed it, and its two cases are listed
+  misses (known issue 19).
 - The RGMII receive, flash and SPI budgets need three figures that no tool
   gives, so every I/O budget stage fails 11 of its 38 checks, and the
   data-sheet figures are assumed (known issue 6).
@@ -195,7 +222,11 @@ Not met, each with its reason in the known issues:
    cases measure neither. The walk's margins over line rate, 1.41 for groups
    of 64 rows, 1.04 for groups of 1 to 64 rows and 1.15 for NULL runs, are
    below the margin of 1.45 that the specification sets for every unit
-   behind the parser (specification, Rates and margins).
+   behind the parser (specification, Rates and margins). Bit-packed pages of
+   2-bit codes with 5 to 8 rows whose body spans two frame words give 1.8
+   result bytes a cycle, a margin of 1.44 over the wire, and no cycle is left
+   to save without bypassing the unpacker's input register (run record
+   "Short pages at full input rate").
 4. **Nullable pages are store-and-forward**, where the document "Dictionary
    predicate filter architecture" (section Release 1.1) sends the results of
    1 and 2-bit pages cut-through whether nullable or not. A
@@ -329,3 +360,55 @@ Not met, each with its reason in the known issues:
     seconds of one CI run of b30929a. The table is not updated by any run,
     so when cases change it can fall out of date. That would only lengthen
     CI; it changes no verdict.
+19. **Run-page latency.** A 73-byte chunk behind 12 to 60 line-rate frames of
+    run pages whose 2-byte records give results as long as their input
+    leaves 20.297 to 23.752 us after its last frame, so
+    latency_after_run_pages and latency_after_run_pages_full are listed
+    misses. Run-page results leave in store-and-forward frames. The early
+    frames at a chunk's start cost 55 byte times each, which the wire wins
+    back only at its 400 ppm margin, and at the chunk's end one full result
+    frame waits behind another. Three framer changes were tried (run record
+    "Run-page latency"). The closest sends each host frame's results in one
+    frame and meets 20 us at nominal clocks by 0.02 us, but that frame is as
+    long on the wire as its host frame, so with the host 200 ppm fast it
+    queues 2.4 ns a host frame and would reach about 29.9 us at 4,096 frames.
+    It was not kept. A fix needs a lookup path that walks two run records a
+    cycle or a result form with less overhead per host frame.
+20. **Resets with core_clk stopped.** After a loss of lock alone, the PHY
+    reset pulse lasts until the PLL locks again plus three core_clk cycles,
+    because the power-on counter restarts only on a board reset, so a short
+    lock glitch can give a pulse below a PHY's minimum. `core_rst` asserts on
+    a board reset only because LOCK falls while the PLL is in reset, as the
+    cell model does. The RGMII transmit pins stop with tx_clk in a board
+    reset, so a frame in flight is not ended with an inverted FCS, while the
+    PHY is held in reset. A request served in the two core_clk cycles after
+    `core_rst` asserts can be seen with ready still 1, with valid read data.
+    The SPI slave's generation is one bit, so two core resets inside one read
+    alias, and a write launched within about two SCLK edges of a reset can be
+    lost without the drop flag.
+21. **Chunk closes next to cut-through bytes.** When a run's entry has been
+    pushed at a good data page's decision and the chunk then closes later in
+    the same host frame, that run still leaves as a good cut-through frame.
+    When a lookup-path abort cuts a chunk's first cut-through frame short,
+    that frame carries the chunk start flag and the trailer frame follows
+    without one. The parser relies on no byte being taken in the cycle of a
+    close and on the trailer needing more than two cycles to reach the
+    framer, which its comments argue and no assertion checks. No planted
+    fault targets the new close logic. MAC RX delivers whole frames, so no
+    top-level case puts a start or error word inside a frame, and only the
+    parser unit testbench does.
+22. **Testbench limits found in this release.** The top-level testbench
+    compares the status of an aborted chunk but not its trailer counts. The
+    runner checks a case's wall-clock limit only when the simulator prints
+    a line, so a simulator whose simulated time stops without output would
+    hold the suite until CI's own limit. The model does not close the open
+    chunk on a start frame with a new epoch, which the next chunk start
+    hides in `cut_through_closes`. The MAC unit testbench's edge-order phase
+    accepts a frame that decodes in either nibble pairing.
+23. **MAC transmit.** The edge-order register is reset with the transmit
+    domain, so on a port set to order 1 the first frame after every lane or
+    transmit reset gets the extra byte of gap. The two-flop stop request
+    reaches MAC TX about two tx_clk cycles later than the reset synchronizer
+    did, so a frame cut by a lane reset carries a few more bytes before its
+    inverted FCS, and the lane reset acknowledge rises 19.4 to 20.6 tx_clk
+    cycles after the request in the MAC unit testbench.
