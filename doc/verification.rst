@@ -545,14 +545,20 @@ between their offsets. Only ``cut_through_split_frame`` makes such frames.
 
 For a chunk with a nonzero status the ``T`` lines list the frames that the
 parser walked whole before it found the fault (every frame of the chunk when
-the gather found it). The port may send any leading part of them, each at its
-``length``, and the last one it sends may be cut short with an inverted FCS.
-An ``M`` line has no ``T`` lines, and any cut-through frame of that chunk is
-allowed.
+the gather found it), and the runs of the frame in which it found the fault
+that a data page decision ended before the fault. The port may send any
+leading part of them, each at its ``length``, and the last one it sends may
+be cut short with an inverted FCS. An ``M`` line has no ``T`` lines, and any
+cut-through frame of that chunk is allowed.
 
 Where the framing document's rules meet, the model reads them as follows.
 
-#. The frame in which the parser finds a fault owns no cut-through bytes.
+#. In the frame in which the parser closes a chunk, a run of cut-through bytes
+   owns a cut-through frame only when the decision on a data page that is not
+   cut-through ended it before the close, as the specification's Cut-through
+   lengths section describes. The run still open at the close owns none. A
+   bit-packed page of 3 bits or more with a wrong body length ends the run
+   before it, because the parser decides on the page before its length check.
 #. The 4,097th frame of a chunk is not walked. It closes the chunk with status
    3, and the chunk's later frames are dropped until the next chunk start.
 
@@ -667,6 +673,12 @@ cut_through_closes                             As above with the last frame shor
                                                lost (port 1), a flush (port 2, status 8) and a start frame
                                                with a new epoch, which is not adopted (port 3), after the
                                                first frame of a 1 or 2-bit chunk
+cut_through_close_after_run                    Chunk 100 closed in a frame after a non-cut-through page has    4, 4, 5, 4          0
+                                               ended a 1 or 2-bit run: a malformed run page behind an 8-bit
+                                               page (port 0), a short frame with a second 1-bit run open
+                                               (port 1), the same close in the second frame with a 2-bit run
+                                               open (port 2), and a 3-bit page of the wrong length (port 3).
+                                               Each is followed by a 73-byte chunk 101
 cut_through_small_pages                        Chunks of one full host frame of 13 to 18-byte pages: 2-bit     4, 4, 4, 4          0
                                                pages of 4 rows, 1-bit of 8, 2-bit of 8 and 12, 2-bit of 24
                                                and 4, two chunks a port, then TX_CUT_SHORT read
@@ -719,7 +731,7 @@ epoch, each followed by a chunk that must be answered. The host file sends a
 short frame as an ``F`` line whose page byte count is 100 above the bytes
 that follow, with a good FCS. The model acts on its header and bytes and then
 closes the chunk with status 1, as the specification's Frame acceptance
-section does, and writes no ``T`` line for the frame in which a chunk closes.
+section does.
 MAC RX rewinds a bad frame and delivers a committed frame whole, so the
 parser never meets a start or error word inside a frame at the top level, and
 no case makes one. The 4,097th frame closes its chunk before any of its bytes
@@ -738,9 +750,16 @@ behind them waits 20.3 to 23.8 us (run record "Run-page latency"). Each of the
 six cases fails on the design before the changes that it was written for (run
 record "Closes next to cut-through bytes, small pages, long level varints").
 
+``cut_through_close_after_run`` closes chunks after a run page, an 8-bit page
+or a 3-bit page of the wrong length has ended a run of cut-through bytes in
+the same frame, with and without a second run open at the close. The first
+run must leave in a cut-through frame and the second must be dropped (rule 1
+under Cut-through lines).
+
 The model's test ``test_cases_edges`` checks the 5-byte level varints, the
-reserved byte, the short frames, that the small pages fill one frame, and that
-the run pages fill their frames and give results as long as their input.
+reserved byte, the short frames, the runs that a close in the same frame
+keeps or drops, that the small pages fill one frame, and that the run pages
+fill their frames and give results as long as their input.
 
 Top-level testbench
 -------------------

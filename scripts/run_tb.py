@@ -88,6 +88,7 @@ CASES = {
     # varints and run-page latency
     "cut_through_short_frame": ("cut_through_short_frame", 1, NOMINAL, 600),
     "cut_through_closes": ("cut_through_closes", 1, NOMINAL, 600),
+    "cut_through_close_after_run": ("cut_through_close_after_run", 1, NOMINAL, 600),
     "cut_through_small_pages": ("cut_through_small_pages", 1, NOMINAL, 600),
     "nullable_long_level_varints": ("nullable_long_level_varints", 1, NOMINAL, 600),
     "latency_after_run_pages": ("latency_after_run_pages", 1, NOMINAL, 3000),

@@ -2,10 +2,11 @@
 
 from .cases_full import filled_chunk
 from .constants import (BOUND_INCLUSIVE, HOST_PAGE_LIMIT, KIND_INT8, KIND_INT16,
-                        PAGE_NULLABLE_PACKED, PAGE_NULLABLE_RUNS, PAGE_RUNS)
-from .generator import ChunkSpec, random_dictionary, random_packed
+                        PAGE_NULLABLE_PACKED, PAGE_NULLABLE_RUNS, PAGE_PACKED, PAGE_RUNS)
+from .generator import ChunkSpec, random_codes, random_dictionary, random_packed
 from .host import LOST, SHORT
-from .pages import LevelRun, RunPage, dictionary_page, nullable_header, predicate_page
+from .pages import (LevelRun, PackedPage, RunPage, dictionary_page, nullable_header,
+                    page_header, predicate_page)
 from .predicate import IsNullTerm, Predicate, RangeTerm
 
 PAGE_HEADER_BYTES = 12
@@ -103,6 +104,55 @@ def case_cut_through_closes(rng, ports):
                 host.start_refused(stimulus.new_epoch(rng, host), FIRST_CHUNK + 7)
             stimulus.send(rng, host, _short_chunk(rng), random_cuts=False)
             host.quiet()
+
+
+
+# Closes after a run of cut-through bytes that a data page decision has ended
+def bad_run_page():
+    """A run page of 20 rows whose reserved byte 1 is 1."""
+    body = bytes([0, 20])
+    return bytes([PAGE_RUNS, 0, 1, 0]) + len(body).to_bytes(4, "big") + (20).to_bytes(4, "big") + body
+
+
+def long_packed_page(rng, rows):
+    """A 3-bit page whose body is one byte longer than its codes."""
+    page = PackedPage.from_codes(3, random_codes(rng, rows, 2))
+    body = page.body + bytes(1)
+    return page_header(PAGE_PACKED, 3, len(body), rows) + body
+
+
+def close_after_run_stream(rng, port):
+    """Port 0: a 1-bit page, an 8-bit page and a malformed run page in one frame.
+    Port 1: a 1-bit page, a run page and a 1-bit page of 250 body bytes in one frame.
+    Port 2: a 1-bit page that spills 200 body bytes into the second frame, then an
+    8-bit page, a 2-bit page and a malformed run page. Port 3: a 2-bit page and a
+    3-bit page with a body one byte too long."""
+    predicate, values = _int16_head(rng, 2)
+    head = predicate_page(predicate) + dictionary_page(KIND_INT16, values)
+    if port == 0:
+        pages = [random_packed(rng, 1, 400, 2).encode(), random_packed(rng, 8, 40, 2).encode(),
+                 bad_run_page()]
+    elif port == 1:
+        pages = [random_packed(rng, 1, 400, 2).encode(), RunPage([(0, 30), (1, 50)]).encode(),
+                 random_packed(rng, 1, 2000, 2).encode()]
+    elif port == 2:
+        rows = (HOST_PAGE_LIMIT - len(head) - PAGE_HEADER_BYTES + 200) * 8
+        pages = [random_packed(rng, 1, rows, 2).encode(), random_packed(rng, 8, 40, 2).encode(),
+                 random_packed(rng, 2, 100, 2).encode(), bad_run_page()]
+    else:
+        pages = [random_packed(rng, 2, 400, 2).encode(), long_packed_page(rng, 40)]
+    return head + b"".join(pages)
+
+
+def case_cut_through_close_after_run(rng, ports):
+    # A chunk closes in a host frame after a non-cut-through page has ended a run of
+    # cut-through bytes, so that run's frame is sent and a later run open at the close is
+    # dropped. Ports 0, 2 and 3 close on a malformed page (status 3), port 1 on a frame
+    # 100 page bytes short of its count (status 1). Each is followed by a 73-byte chunk.
+    for host in ports:
+        stream = close_after_run_stream(rng, host.port)
+        fates = {0: SHORT} if host.port == 1 else None
+        _abort_then_answer(rng, host, stream, fates=fates)
 
 
 # Host frames of small 1 and 2-bit pages at line rate
@@ -243,6 +293,7 @@ def case_latency_after_run_pages_full(rng, ports):
 CASES = {
     "cut_through_short_frame": case_cut_through_short_frame,
     "cut_through_closes": case_cut_through_closes,
+    "cut_through_close_after_run": case_cut_through_close_after_run,
     "cut_through_small_pages": case_cut_through_small_pages,
     "nullable_long_level_varints": case_nullable_long_level_varints,
     "latency_after_run_pages": case_latency_after_run_pages,

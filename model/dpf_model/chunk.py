@@ -4,6 +4,7 @@ from dataclasses import dataclass, field
 
 from . import pages as page_codec
 from . import varint
+from .cut_through import is_cut_page
 from .constants import (CODE_VARINT_BYTES, MAX_ENTRIES, MAX_GROUP_ROWS,
                         MAX_WIDTH, NULLABLE_HEADER_BYTES, PAGE_DICTIONARY,
                         PAGE_HEADER_BYTES, PAGE_NULLABLE_PACKED,
@@ -46,6 +47,7 @@ class ChunkParser:
         self.position = 0
         self.pages = []
         self.kind = None
+        self.run_end = 0
 
     def feed(self, data):
         self.stream += data
@@ -95,19 +97,29 @@ class ChunkParser:
         if page.page_type == PAGE_PACKED:
             if not 1 <= page.parameter <= MAX_WIDTH or page.count < 1:
                 return STATUS_MALFORMED
+
+            # The body length is checked after the decision on the page
+            self._decide(page)
             if page.body_length != (page.count * page.parameter + 7) // 8:
                 return STATUS_MALFORMED
             return STATUS_OK
         if page.page_type in (PAGE_RUNS, PAGE_NULLABLE_RUNS):
             if page.parameter != 0 or page.count < 1:
                 return STATUS_MALFORMED
+            self._decide(page)
             return STATUS_OK
         if page.page_type == PAGE_NULLABLE_PACKED:
             # The unpacker, not the parser, checks the counts against the records
             if not 1 <= page.parameter <= MAX_WIDTH or page.count < 1:
                 return STATUS_MALFORMED
+            self._decide(page)
             return STATUS_OK
         return STATUS_MALFORMED
+
+    def _decide(self, page):
+        # A data page that is not cut-through ends the run of cut-through bytes before it
+        if not is_cut_page(page):
+            self.run_end = page.header_start
 
 
 @dataclass

@@ -47,17 +47,19 @@ def first_at_or_after(page, low, high, position):
     return low
 
 
-def cut_frames(pages, boundaries, walked, result_sizes=None):
+def cut_frames(pages, boundaries, walked, result_sizes=None, run_end=0):
     """Cut-through frames of one chunk in send order.
 
     pages are the parser's pages, boundaries the stream offset where each host
     frame of the chunk starts followed by the stream length, and walked the
-    number of frames that the parser walked whole. result_sizes gives every
+    number of frames that the parser walked whole. run_end is the stream offset
+    of the last data page decision that ended a run, whose bytes leave even when
+    the chunk closes later in the same host frame. result_sizes gives every
     data page's result length in a good chunk and is None otherwise. A host
     frame whose owned bytes are split by another page's result gives one
     cut-through frame per consecutive part, so that the frames keep stream order.
     """
-    limit = boundaries[min(walked, len(boundaries) - 1)]
+    limit = max(boundaries[min(walked, len(boundaries) - 1)], run_end)
     frames = []
     offset = 0
     joined = False

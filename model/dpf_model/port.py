@@ -66,7 +66,7 @@ class OpenChunk:
         sizes = None
         if result.status == STATUS_OK:
             sizes = [len(page) for page in result.pages]
-        return cut_frames(self.parser.pages, boundaries, self.walked, sizes)
+        return cut_frames(self.parser.pages, boundaries, self.walked, sizes, self.parser.run_end)
 
 
 class PortModel:
@@ -243,7 +243,8 @@ class PortModel:
             self._close(STATUS_MALFORMED)
             return
 
-        # Walk the frame; the frame where the parser finds a fault pushes no cut-through entry
+        # Walk the frame. The frame where the chunk closes sends only the runs that a data
+        # page decision ended before the close.
         self.open.frame_starts.append(len(self.open.parser.stream))
         status = self.open.parser.feed(data)
         if status:

@@ -6,18 +6,23 @@ import pytest
 
 from dpf_model import varint
 from dpf_model.cases_edges import (FIRST_CHUNK, SMALL_SHAPES, alternating_run_chunk,
-                                   bad_run_page_stream, is_null_head, null_run_page,
-                                   one_bit_chunk, padded_varint, small_pages_frame)
+                                   bad_run_page, bad_run_page_stream, is_null_head, long_packed_page, null_run_page, one_bit_chunk,
+                                   padded_varint, small_pages_frame)
 from dpf_model.chunk import ChunkParser, evaluate_stream
 from dpf_model.constants import (HOST_PAGE_LIMIT, PAGE_PACKED, PAGE_RUNS, RESULT_HEADER_BYTES,
-                                 STATUS_LOST_FRAME, STATUS_MALFORMED, STATUS_OK, TRAILER_BYTES)
+                                 STATUS_LOST_FRAME, STATUS_MALFORMED,
+                                 STATUS_OK, TRAILER_BYTES)
+from dpf_model.cut_through import UNKNOWN
+from dpf_model.generator import random_packed
+from dpf_model.pages import RunPage
 from dpf_model.errors import ChunkError
 from dpf_model.host import SHORT, HostPort
 from dpf_model.pages import dictionary_page, nullable_result_page, predicate_page, trailer
 from dpf_model.replay import chunk_streams, read_case
 from dpf_model.stimulus import CASES, write_case
 
-EDGE_CASES = ["cut_through_short_frame", "cut_through_closes", "cut_through_small_pages",
+EDGE_CASES = ["cut_through_short_frame", "cut_through_closes", "cut_through_close_after_run",
+              "cut_through_small_pages",
               "nullable_long_level_varints", "latency_after_run_pages"]
 
 
@@ -103,6 +108,51 @@ def test_abort_cases_answer_the_next_chunk(tmp_path):
             assert statuses(expect) == [expected[port], STATUS_OK]
             assert [line.split()[2] for line in expect if line[0] == "X"] == \
                 [str(FIRST_CHUNK), str(FIRST_CHUNK + 1)]
+
+
+# Closes after a run that a data page decision has ended
+def one_frame_answer(stream, short=False):
+    host = HostPort(0, first_sequence=10)
+    host.start(5, FIRST_CHUNK)
+    host.chunk(stream, fates={0: SHORT} if short else None)
+    host.quiet()
+    answer = host.model.answers[0]
+    return answer.status, [(cut.frame, cut.offset, cut.length) for cut in answer.cut]
+
+
+def test_run_before_a_decided_page_leaves_when_the_chunk_closes_later():
+    rng = random.Random(3)
+    spec = one_bit_chunk(rng)
+    first = predicate_page(spec.predicate) + dictionary_page(spec.kind, spec.values)
+    one_bit = random_packed(rng, 1, 400, 2).encode()
+    eight_bit = random_packed(rng, 8, 40, 2).encode()
+
+    # The 8-bit page's decision pushes the 1-bit run, and the run page closes the chunk
+    assert one_frame_answer(first + one_bit + eight_bit + bad_run_page()) == \
+        (STATUS_MALFORMED, [(0, UNKNOWN, 8 + 50)])
+
+    # A run open at the close is dropped, the one before it still leaves
+    runs = RunPage([(0, 30), (1, 50)]).encode()
+    second = random_packed(rng, 1, 2000, 2).encode()
+    assert one_frame_answer(first + one_bit + runs + second, short=True) == \
+        (STATUS_LOST_FRAME, [(0, UNKNOWN, 8 + 50)])
+    assert one_frame_answer(first + one_bit + bad_run_page()) == (STATUS_MALFORMED, [])
+
+    # A wide page is decided before its length check
+    assert one_frame_answer(first + one_bit + long_packed_page(rng, 40)) == \
+        (STATUS_MALFORMED, [(0, UNKNOWN, 8 + 50)])
+
+
+def test_close_after_run_case_expects_the_decided_runs(tmp_path):
+    write_case("cut_through_close_after_run", 1, str(tmp_path), report=lambda line: None)
+    lengths = []
+    for port in range(4):
+        host, expect = read_case(str(tmp_path), port)
+        assert statuses(expect) == [STATUS_LOST_FRAME if port == 1 else STATUS_MALFORMED, STATUS_OK]
+        lengths.append([(int(line.split()[3]), int(line.split()[5])) for line in expect
+                        if line.startswith("T") and line.split()[2] == str(FIRST_CHUNK)])
+    assert lengths[0] == lengths[1] == lengths[3] == [(0, 58)]
+    assert lengths[2][1] == (1, 200)
 
 
 # Small cut-through pages
