@@ -270,7 +270,10 @@ receiver drops it. The chunk then ends with an abort trailer, with status 11
 after a transmit underrun or the abort's own status, or, after a lane reset,
 as every chunk does at a lane reset. After a transmit underrun the port still
 sends the chunk's later frames, and the trailer's counts cover the whole
-chunk. The port counts such frames in its TX_CUT_SHORT register.
+chunk. The port counts such frames in its TX_CUT_SHORT register. When the
+frame cut short was the chunk's first, it carried the chunk start flag, so
+the chunk's frames that you receive come without it. Take a change of the
+chunk number, not the start flag, as the start of the next chunk.
 
 Result pages have an 8-byte header: page type (0x83 bits or 0x84 runs), 3
 reserved bytes and the row count (4 bytes).

@@ -679,6 +679,11 @@ cut_through_close_after_run                    Chunk 100 closed in a frame after
                                                (port 1), the same close in the second frame with a 2-bit run
                                                open (port 2), and a 3-bit page of the wrong length (port 3).
                                                Each is followed by a 73-byte chunk 101
+cut_through_gather_abort                       A code at N in the first host frame of a 1-bit (port 0) and a   6, 6, 23, 4         0
+                                               2-bit chunk (port 1) of three frames, and in the second frame
+                                               of a 20-frame 1-bit chunk (port 2), all status 6, and a
+                                               malformed nullable page behind a 1-bit page in one frame
+                                               (port 3, status 3). Each is followed by a 73-byte chunk 101
 cut_through_small_pages                        Chunks of one full host frame of 13 to 18-byte pages: 2-bit     4, 4, 4, 4          0
                                                pages of 4 rows, 1-bit of 8, 2-bit of 8 and 12, 2-bit of 24
                                                and 4, two chunks a port, then TX_CUT_SHORT read
@@ -755,6 +760,19 @@ or a 3-bit page of the wrong length has ended a run of cut-through bytes in
 the same frame, with and without a second run open at the close. The first
 run must leave in a cut-through frame and the second must be dropped (rule 1
 under Cut-through lines).
+
+``cut_through_gather_abort`` aborts chunks in the lookup path while one of
+their cut-through frames is being sent, and it fails on the design. The
+failed frame waits for the abort trailer, which comes only after the
+unpacker has dropped the chunk's words up to its CHUNK_END, that is after the
+chunk's last host frame. The frame therefore runs dry, and MAC TX ends it
+with the inverted FCS and pulses ``tx_underrun``, which the testbench counts
+as a failure (ports 0 to 2). Meanwhile the length entries of the chunk's
+later host frames fill the framer's queue, and the parser waits at a frame
+end for room. In port 2's chunk, whose failed frame is followed by 18 more,
+the chunk never ends and the next chunk is never answered. With 14 frames
+behind the failed one the chunk ends, and with 15 it does not (run record
+"Lookup-path aborts in cut-through frames").
 
 The model's test ``test_cases_edges`` checks the 5-byte level varints, the
 reserved byte, the short frames, the runs that a close in the same frame
@@ -962,7 +980,9 @@ a chunk that ends with an abort status, the cut-through frames must match a
 leading part of the ``T`` lines, and one of them may end with the inverted
 FCS after a whole header with the next sequence number. The first frame of a
 chunk, of either type, has the chunk start flag, and the frame that carries
-the last byte of the expected stream has the chunk end flag. A good chunk has used all its ``T`` lines when it ends. The
+the last byte of the expected stream has the chunk end flag. When an abort
+cuts the first frame short, the chunk opens at that frame, because its other
+frames come without the start flag (Filter framing, Cut-through pages). A good chunk has used all its ``T`` lines when it ends. The
 page byte count of every frame must equal the bytes it carries, with padding
 only up to the 60-byte minimum.
 

@@ -89,6 +89,7 @@ CASES = {
     "cut_through_short_frame": ("cut_through_short_frame", 1, NOMINAL, 600),
     "cut_through_closes": ("cut_through_closes", 1, NOMINAL, 600),
     "cut_through_close_after_run": ("cut_through_close_after_run", 1, NOMINAL, 600),
+    "cut_through_gather_abort": ("cut_through_gather_abort", 1, NOMINAL, 600),
     "cut_through_small_pages": ("cut_through_small_pages", 1, NOMINAL, 600),
     "nullable_long_level_varints": ("nullable_long_level_varints", 1, NOMINAL, 600),
     "latency_after_run_pages": ("latency_after_run_pages", 1, NOMINAL, 3000),

@@ -1398,9 +1398,14 @@ module tb_port
         end
       end else if (cut_by_abort) begin
         // An abort may cut a cut-through frame of its own chunk short. Its header is whole.
+        // When it is the chunk's first frame, the frames after it come without the start flag.
         follow_sequence(field16(18));
+        if (!chunk_open && wire_bytes[8 + 16][FLAG_START]) begin
+          begin_chunk(wire_bytes[8 + 17], field16(20));
+          cut_index = 1;
+        end
         note($sformatf("cut-through frame of aborted chunk %0d cut short with the inverted FCS, dropped",
-                       open_chunk));
+                       field16(20)));
       end else if (fcs === ~crc && !wire_error && length >= CUT_HEADER_BYTES && wire_bytes[8 + 15] == TYPE_CUT &&
                    chunk_open && field16(20) == open_chunk) begin
         // Pass over a cut-through frame that ran dry unasked, so that the frames after it
@@ -1593,6 +1598,31 @@ module tb_port
     return line_status == 0 || line_status == STATUS_UNDERRUN;
   endfunction
 
+  // Open a chunk at the frame with its start flag
+  task automatic begin_chunk(input logic [7:0] epoch, input logic [15:0] chunk);
+    if (chunk_open) begin
+      if (allowance) abandon_chunk("cut off by the reset");
+      else begin
+        fail($sformatf("chunk %0d starts while chunk %0d is open", chunk, open_chunk));
+        if (open_matched) consume_line();
+        chunk_open = 0;
+      end
+    end
+    match_line(epoch, chunk);
+    chunk_open = 1;
+    open_chunk = chunk;
+    open_epoch = epoch;
+    open_latency_done = 0;
+    stream_count = 0;
+    mismatch_count = 0;
+    first_mismatch = -1;
+    expect_overrun = 0;
+    length_mismatch = 0;
+    open_compare = open_matched && line_has_hex && (line_kind == "X" ? exact_status() : 1);
+    cut_index = 0;
+    open_underruns = 0;
+  endtask
+
   // Reassemble a chunk's result stream
   task automatic result_pages(input logic [7:0] epoch, input logic [15:0] chunk,
                               input logic [7:0] frame_type, input logic [7:0] flags,
@@ -1602,27 +1632,7 @@ module tb_port
     real cut_delay;
 
     if (flags[FLAG_START]) begin
-      if (chunk_open) begin
-        if (allowance) abandon_chunk("cut off by the reset");
-        else begin
-          fail($sformatf("chunk %0d starts while chunk %0d is open", chunk, open_chunk));
-          if (open_matched) consume_line();
-          chunk_open = 0;
-        end
-      end
-      match_line(epoch, chunk);
-      chunk_open = 1;
-      open_chunk = chunk;
-      open_epoch = epoch;
-      open_latency_done = 0;
-      stream_count = 0;
-      mismatch_count = 0;
-      first_mismatch = -1;
-      expect_overrun = 0;
-      length_mismatch = 0;
-      open_compare = open_matched && line_has_hex && (line_kind == "X" ? exact_status() : 1);
-      cut_index = 0;
-      open_underruns = 0;
+      begin_chunk(epoch, chunk);
     end else begin
       if (!chunk_open) begin
         if (allowance) note($sformatf("result frame of chunk %0d without its start, dropped", chunk));

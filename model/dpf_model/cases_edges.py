@@ -155,6 +155,43 @@ def case_cut_through_close_after_run(rng, ports):
         _abort_then_answer(rng, host, stream, fates=fates)
 
 
+# Lookup path aborts inside a chunk's cut-through frames
+def code_fault_chunk(rng, width, rows, fault_row):
+    """One page of 1 or 2-bit codes below N = 2 ** width - 1, but the code N at fault_row."""
+    entries = (1 << width) - 1
+    predicate, values = _int16_head(rng, entries, (0, 0))
+    codes = random_codes(rng, rows, entries)
+    codes[fault_row] = entries
+    return ChunkSpec(predicate, values, [PackedPage.from_codes(width, codes)])
+
+
+def nullable_fault_chunk(rng):
+    """A 1-bit page of 200 rows, then a nullable page of one NULL run of 10 rows
+    whose row count says 11."""
+    predicate, values = _int16_head(rng, 2)
+    bad = RawNullablePage(PAGE_NULLABLE_PACKED, 1, LevelRun(0, 10).head(), 11)
+    return ChunkSpec(predicate, values, [random_packed(rng, 1, 200, 2), bad])
+
+
+def case_cut_through_gather_abort(rng, ports):
+    # The lookup path aborts a chunk while its cut-through frame is being sent. Ports 0
+    # and 1: a code at N in the first host frame of a 1 or 2-bit chunk, which cuts the
+    # chunk's first frame short (status 6). Port 2: the same in the second of 20 host
+    # frames, whose later frames' length entries wait behind the cut frame.
+    # Port 3: a malformed nullable page behind a 1-bit page in one frame (status 3).
+    # Each is followed by a 73-byte chunk.
+    for host in ports:
+        if host.port == 0:
+            spec = code_fault_chunk(rng, 1, 24000, 5000)
+        elif host.port == 1:
+            spec = code_fault_chunk(rng, 2, 12000, 3000)
+        elif host.port == 2:
+            spec = code_fault_chunk(rng, 1, 20 * HOST_PAGE_LIMIT * 8 - 400, 16000)
+        else:
+            spec = nullable_fault_chunk(rng)
+        _abort_then_answer(rng, host, spec)
+
+
 # Host frames of small 1 and 2-bit pages at line rate
 def small_pages_frame(rng, width, rows):
     """One host frame of exactly 1,468 page bytes: an int16 predicate, a 4-entry
@@ -294,6 +331,7 @@ CASES = {
     "cut_through_short_frame": case_cut_through_short_frame,
     "cut_through_closes": case_cut_through_closes,
     "cut_through_close_after_run": case_cut_through_close_after_run,
+    "cut_through_gather_abort": case_cut_through_gather_abort,
     "cut_through_small_pages": case_cut_through_small_pages,
     "nullable_long_level_varints": case_nullable_long_level_varints,
     "latency_after_run_pages": case_latency_after_run_pages,

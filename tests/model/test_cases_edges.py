@@ -10,7 +10,7 @@ from dpf_model.cases_edges import (FIRST_CHUNK, SMALL_SHAPES, alternating_run_ch
                                    padded_varint, small_pages_frame)
 from dpf_model.chunk import ChunkParser, evaluate_stream
 from dpf_model.constants import (HOST_PAGE_LIMIT, PAGE_PACKED, PAGE_RUNS, RESULT_HEADER_BYTES,
-                                 STATUS_LOST_FRAME, STATUS_MALFORMED,
+                                 STATUS_CODE_RANGE, STATUS_LOST_FRAME, STATUS_MALFORMED,
                                  STATUS_OK, TRAILER_BYTES)
 from dpf_model.cut_through import UNKNOWN
 from dpf_model.generator import random_packed
@@ -22,7 +22,7 @@ from dpf_model.replay import chunk_streams, read_case
 from dpf_model.stimulus import CASES, write_case
 
 EDGE_CASES = ["cut_through_short_frame", "cut_through_closes", "cut_through_close_after_run",
-              "cut_through_small_pages",
+              "cut_through_gather_abort", "cut_through_small_pages",
               "nullable_long_level_varints", "latency_after_run_pages"]
 
 
@@ -153,6 +153,16 @@ def test_close_after_run_case_expects_the_decided_runs(tmp_path):
                         if line.startswith("T") and line.split()[2] == str(FIRST_CHUNK)])
     assert lengths[0] == lengths[1] == lengths[3] == [(0, 58)]
     assert lengths[2][1] == (1, 200)
+
+
+def test_gather_abort_case_faults_in_cut_through_pages(tmp_path):
+    write_case("cut_through_gather_abort", 1, str(tmp_path), report=lambda line: None)
+    for port in range(4):
+        host, expect = read_case(str(tmp_path), port)
+        assert statuses(expect) == [STATUS_MALFORMED if port == 3 else STATUS_CODE_RANGE, STATUS_OK]
+        (_, stream), _ = chunk_streams(host)
+        frames = (len(stream) + HOST_PAGE_LIMIT - 1) // HOST_PAGE_LIMIT
+        assert frames == (3, 3, 20, 1)[port]
 
 
 # Small cut-through pages
