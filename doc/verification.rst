@@ -736,10 +736,9 @@ epoch, each followed by a chunk that must be answered. The host file sends a
 short frame as an ``F`` line whose page byte count is 100 above the bytes
 that follow, with a good FCS. The model acts on its header and bytes and then
 closes the chunk with status 1, as the specification's Frame acceptance
-section does.
-MAC RX rewinds a bad frame and delivers a committed frame whole, so the
-parser never meets a start or error word inside a frame at the top level, and
-no case makes one. The 4,097th frame closes its chunk before any of its bytes
+section does. MAC RX rewinds a bad frame and delivers a committed frame
+whole, so the parser never meets a start or error word inside a frame at the
+top level, and no case makes one. The 4,097th frame closes its chunk before any of its bytes
 are passed on and is checked by ``chunk_frame_limit``.
 
 ``cut_through_small_pages`` sends the smallest 1 and 2-bit pages at line
