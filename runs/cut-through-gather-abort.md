@@ -48,7 +48,8 @@ length, with the code fault in its second frame:
 | 3, 12, 14, 15, 16 | 1 to 14 | status 6 after the underrun | answered |
 | 17, 18, 20 | 15 to 18 | never ends | never answered |
 
-Failure lines of the committed case (20 frames on port 2), 51 s:
+Failure lines of the committed case (20 frames on port 2), 51 s in
+Verilator. Icarus gives the same eight lines in 466 s:
 
 ```
 [   237.365 us] port 1 FAIL: MAC TX reported a transmit underrun that no expected stall explains
@@ -79,4 +80,4 @@ such a frame.
 No waveform was taken, so the cause of the stop is read from the RTL and
 the threshold table, not observed. Recovery of the stopped lane by a flush,
 a start frame with a new epoch or a lane reset was not run. Faults in other
-frame positions, other seeds, Icarus and the full suite were not run.
+frame positions, other seeds and the full suite were not run.
