@@ -545,14 +545,20 @@ between their offsets. Only ``cut_through_split_frame`` makes such frames.
 
 For a chunk with a nonzero status the ``T`` lines list the frames that the
 parser walked whole before it found the fault (every frame of the chunk when
-the gather found it). The port may send any leading part of them, each at its
-``length``, and the last one it sends may be cut short with an inverted FCS.
-An ``M`` line has no ``T`` lines, and any cut-through frame of that chunk is
-allowed.
+the gather found it), and the runs of the frame in which it found the fault
+that a data page decision ended before the fault. The port may send any
+leading part of them, each at its ``length``, and the last one it sends may
+be cut short with an inverted FCS. An ``M`` line has no ``T`` lines, and any
+cut-through frame of that chunk is allowed.
 
 Where the framing document's rules meet, the model reads them as follows.
 
-#. The frame in which the parser finds a fault owns no cut-through bytes.
+#. In the frame in which the parser closes a chunk, a run of cut-through bytes
+   owns a cut-through frame only when the decision on a data page that is not
+   cut-through ended it before the close, as the specification's Cut-through
+   lengths section describes. The run still open at the close owns none. A
+   bit-packed page of 3 bits or more with a wrong body length ends the run
+   before it, because the parser decides on the page before its length check.
 #. The 4,097th frame of a chunk is not walked. It closes the chunk with status
    3, and the chunk's later frames are dropped until the next chunk start.
 
@@ -667,6 +673,17 @@ cut_through_closes                             As above with the last frame shor
                                                lost (port 1), a flush (port 2, status 8) and a start frame
                                                with a new epoch, which is not adopted (port 3), after the
                                                first frame of a 1 or 2-bit chunk
+cut_through_close_after_run                    Chunk 100 closed in a frame after a non-cut-through page has    4, 4, 5, 4          0
+                                               ended a 1 or 2-bit run: a malformed run page behind an 8-bit
+                                               page (port 0), a short frame with a second 1-bit run open
+                                               (port 1), the same close in the second frame with a 2-bit run
+                                               open (port 2), and a 3-bit page of the wrong length (port 3).
+                                               Each is followed by a 73-byte chunk 101
+cut_through_gather_abort                       A code at N in the first host frame of a 1-bit (port 0) and a   6, 6, 23, 4         0
+                                               2-bit chunk (port 1) of three frames, and in the second frame
+                                               of a 20-frame 1-bit chunk (port 2), all status 6, and a
+                                               malformed nullable page behind a 1-bit page in one frame
+                                               (port 3, status 3). Each is followed by a 73-byte chunk 101
 cut_through_small_pages                        Chunks of one full host frame of 13 to 18-byte pages: 2-bit     4, 4, 4, 4          0
                                                pages of 4 rows, 1-bit of 8, 2-bit of 8 and 12, 2-bit of 24
                                                and 4, two chunks a port, then TX_CUT_SHORT read
@@ -719,10 +736,9 @@ epoch, each followed by a chunk that must be answered. The host file sends a
 short frame as an ``F`` line whose page byte count is 100 above the bytes
 that follow, with a good FCS. The model acts on its header and bytes and then
 closes the chunk with status 1, as the specification's Frame acceptance
-section does, and writes no ``T`` line for the frame in which a chunk closes.
-MAC RX rewinds a bad frame and delivers a committed frame whole, so the
-parser never meets a start or error word inside a frame at the top level, and
-no case makes one. The 4,097th frame closes its chunk before any of its bytes
+section does. MAC RX rewinds a bad frame and delivers a committed frame
+whole, so the parser never meets a start or error word inside a frame at the
+top level, and no case makes one. The 4,097th frame closes its chunk before any of its bytes
 are passed on and is checked by ``chunk_frame_limit``.
 
 ``cut_through_small_pages`` sends the smallest 1 and 2-bit pages at line
@@ -738,9 +754,29 @@ behind them waits 20.3 to 23.8 us (run record "Run-page latency"). Each of the
 six cases fails on the design before the changes that it was written for (run
 record "Closes next to cut-through bytes, small pages, long level varints").
 
+``cut_through_close_after_run`` closes chunks after a run page, an 8-bit page
+or a 3-bit page of the wrong length has ended a run of cut-through bytes in
+the same frame, with and without a second run open at the close. The first
+run must leave in a cut-through frame and the second must be dropped (rule 1
+under Cut-through lines).
+
+``cut_through_gather_abort`` aborts chunks in the lookup path while one of
+their cut-through frames is being sent, and it fails on the design. The
+failed frame waits for the abort trailer, which comes only after the
+unpacker has dropped the chunk's words up to its CHUNK_END, that is after the
+chunk's last host frame. The frame therefore runs dry, and MAC TX ends it
+with the inverted FCS and pulses ``tx_underrun``, which the testbench counts
+as a failure (ports 0 to 2). Meanwhile the length entries of the chunk's
+later host frames fill the framer's queue, and the parser waits at a frame
+end for room. In port 2's chunk, whose failed frame is followed by 18 more,
+the chunk never ends and the next chunk is never answered. With 14 frames
+behind the failed one the chunk ends, and with 15 it does not (run record
+"Lookup-path aborts in cut-through frames").
+
 The model's test ``test_cases_edges`` checks the 5-byte level varints, the
-reserved byte, the short frames, that the small pages fill one frame, and that
-the run pages fill their frames and give results as long as their input.
+reserved byte, the short frames, the runs that a close in the same frame
+keeps or drops, that the small pages fill one frame, and that the run pages
+fill their frames and give results as long as their input.
 
 Top-level testbench
 -------------------
@@ -943,7 +979,9 @@ a chunk that ends with an abort status, the cut-through frames must match a
 leading part of the ``T`` lines, and one of them may end with the inverted
 FCS after a whole header with the next sequence number. The first frame of a
 chunk, of either type, has the chunk start flag, and the frame that carries
-the last byte of the expected stream has the chunk end flag. A good chunk has used all its ``T`` lines when it ends. The
+the last byte of the expected stream has the chunk end flag. When an abort
+cuts the first frame short, the chunk opens at that frame, because its other
+frames come without the start flag (Filter framing, Cut-through pages). A good chunk has used all its ``T`` lines when it ends. The
 page byte count of every frame must equal the bytes it carries, with padding
 only up to the 60-byte minimum.
 
