@@ -1,5 +1,21 @@
 # CI on a clean clone
 
+## Commit 9f3d587
+
+`.ci/run` ran on a clean clone of commit 9f3d587, which holds the mends of
+chunk closes next to cut-through bytes, short pages, 5-byte level varints,
+the board outputs and SPI in a core reset, the transmit stop request and the
+edge-order gap, with an empty HOME, beside other simulations and a release
+run on most of the machine's cores. It took 2,084 s and ended with
+`17 passed, 1 failed`. The top-level testbench ran 68 cases that passed and
+the listed miss latency_after_long_line_rate_nullable, and failed
+latency_after_run_pages on the latency line alone (23.2 us, port 0). The
+next commit lists that case and latency_after_run_pages_full as misses (run
+record "Run-page latency"). Every other check passed, among them
+board-reset, reset-uses (11 s) and the planted-bug check (1,268 s). The
+planted-bug check of this commit is not evidence, because the failing case
+fails on every mutant too.
+
 ## Commit 069bdf2
 
 `.ci/run` ran on a clean clone of commit 069bdf2, which adds to 4b825a9 the
