@@ -1302,9 +1302,11 @@ RXC of port n          125 MHz x (1 + ``rx_ppmN`` x 1e-6), first edge at
 tx_clk                 Made by the design's PLL model from osc_clk, held
                        low in reset and while unlocked. The testbench
                        measures TXC of port 0 over each stretch of
-                       running clock and fails the run when TXC is more
-                       than 2 ppm from the oscillator's offset, or ran
-                       fewer than 1,000 cycles.
+                       rising edges 6 to 10 ns apart, so that a stop or
+                       an edge order change starts a new stretch, and
+                       fails the run when TXC is more than 2 ppm from the
+                       oscillator's offset, or ran fewer than 1,000
+                       cycles.
 =====================  ======================================================
 
 The PHY model delays its RXC by the internal delay, so the data it drives
@@ -1420,6 +1422,8 @@ Line         What the testbench does
              5 ns after. The host does not wait.
 ``Z``        Ends the reset window, allows one sequence gap in the next frame,
              and fails if a frame was cut after the event ended.
+``O v``      Writes ``v`` to the port's RGMII_CONTROL[0] over SPI and reads it
+             back, while the host goes on at once.
 ===========  ==================================================================
 
 A frame that the model marks as sent inside a reset window, between ``A`` and
@@ -1448,7 +1452,20 @@ Length                             At least 64 bytes from the destination
                                    on the wire.
 FCS and TX_ER                      The FCS matches and TX_ER is never
                                    asserted, except inside a reset window.
-Inter-frame gap                    At least 12 TXC cycles.
+Inter-frame gap                    At least 12 byte times with TX_EN low,
+                                   counted on the decoded bytes and,
+                                   apart from them, on the rising TXC
+                                   edges on which the PHY samples TX_EN.
+Transmit edge order                A frame starts unshifted, with TX_CTL
+                                   low on the falling TXC edge before its
+                                   first rising edge with TX_EN, when
+                                   RGMII_CONTROL[0] matches the port's
+                                   output cells, and shifted by half a
+                                   period otherwise. From an ``O`` line to
+                                   100 ns after its write either is taken.
+                                   A port with ``O`` lines must see a frame
+                                   follow one in the other order within 13
+                                   byte times, both ways.
 Ethernet header                    EtherType 0x88B5. Source address equal to
                                    the destination of the port's host
                                    frames. On synchronized frames, the
@@ -1628,6 +1645,14 @@ other order in both directions, and write RGMII_CONTROL[0] = 1 for that port,
 so that its transmit side matches. Each model also keeps the choice in its
 variable ``other_order``, which a testbench may change by hierarchical
 reference between frames. The MAC unit testbench runs in both orders.
+
+The port testbench samples TX_CTL and TXD 2 ns after each TXC edge, as the
+PHY does with its internal delay. A byte is the rising sample and the falling
+sample after it. When RGMII_CONTROL[0] does not match the output cells, TXC
+rises half a period late, and a byte is the falling sample and the rising
+sample after it. The testbench tells the two apart at each frame start from
+TX_CTL on the falling edge before the first rising edge with TX_EN, so it
+follows an order change from the frame at which MAC TX takes it.
 
 ``TRELLIS_DPR16X4`` comes from the library unchanged. yosys gives a
 distributed RAM without an initial value ``INITVAL`` of all x, so it reads

@@ -138,6 +138,7 @@ module dpf_tb
     int         event_argument;
     wire        check_request;
     wire        check_held;
+    wire        check_write;
     wire [7:0]  check_offset;
     wire [31:0] check_mask;
     wire [31:0] check_value;
@@ -161,6 +162,7 @@ module dpf_tb
       .core_releases (core_releases),
       .check_request (check_request),
       .check_held    (check_held),
+      .check_write   (check_write),
       .check_offset  (check_offset),
       .check_mask    (check_mask),
       .check_value   (check_value),
@@ -218,12 +220,21 @@ module dpf_tb
       end
     end
 
-    // Check a port register for the host file. A held check launches its
-    // read in the first cycle after the lane's next reset ends.
+    // Check a port register for the host file, or write one. A held check
+    // launches its read in the first cycle after the lane's next reset ends.
     initial check_done = 1'b0;
     always @(check_request) begin
       logic [31:0] value;
-      if (check_request !== check_done) begin
+      if (check_request !== check_done && check_write) begin
+        spi_acquire();
+        spi_write(port_page(p) | 16'(check_offset), check_value);
+        spi_read(port_page(p) | 16'(check_offset), value);
+        if ((value & check_mask) !== check_value)
+          fail($sformatf("port %0d register 0x%02h reads 0x%08h after writing 0x%08h", p, check_offset,
+                         value, check_value));
+        spi_release();
+        check_done = check_request;
+      end else if (check_request !== check_done) begin
         spi_acquire();
 `ifndef GATE_LEVEL
         if (check_held) begin
@@ -643,7 +654,7 @@ module dpf_tb
   realtime txc_span = 0.0;
   always @(posedge rgmii_txc[0]) begin
     if (x_armed) begin
-      if (txc_edges > 0 && $realtime - txc_last > 16.0) begin
+      if (txc_edges > 0 && ($realtime - txc_last > 10.0 || $realtime - txc_last < 6.0)) begin
         txc_span += txc_last - txc_first;
         txc_cycles += txc_edges - 1;
         txc_edges = 0;

@@ -27,6 +27,7 @@ module tb_port
   input  int         core_releases,
   output logic       check_request,
   output logic       check_held,
+  output logic       check_write,
   output logic [7:0] check_offset,
   output logic [31:0] check_mask,
   output logic [31:0] check_value,
@@ -100,6 +101,23 @@ module tb_port
   logic [3:0] rise_nibble;
   logic       rise_ctl;
   realtime    rise_time;
+  bit         txc_level = 0;
+  logic [3:0] fall_nibble;
+  logic       fall_ctl;
+  realtime    fall_time;
+
+  // Transmit edge order as the PHY sees it. In a shifted frame TXC rises half a period
+  // late, so each byte's TXD[7:4] comes on the falling edge ahead of its rising edge.
+  localparam real ORDER_SETTLE_NS = 100.0;
+  int         cells_other_order = -1;
+  bit         tx_shifted = 0;
+  bit         shift_expected = 0;
+  int         order_writes_open = 0;
+  int         order_writes = 0;
+  int         order_changes = 0;
+  int         tight_changes [2] = '{0, 0};
+  int         rise_gap = 0;
+  bit         rise_seen_frame = 0;
 
   bit          allowance;
   bit          allowance_closing;
@@ -740,8 +758,31 @@ module tb_port
     check_mask = mask;
     check_value = value;
     check_held = held;
+    check_write = 0;
     check_request = ~check_request;
     if (!held) wait (check_done == check_request);
+  endtask
+
+  // Have the board write RGMII_CONTROL[0] and go on at once. Until the write is done,
+  // and for a few byte times after, a frame may start in either order.
+  task automatic write_order(input bit order);
+    wait (check_done == check_request);
+    order_writes++;
+    order_writes_open++;
+    check_offset = REG_PORT_RGMII_CONTROL[7:0];
+    check_mask = 32'h1;
+    check_value = {31'd0, order};
+    check_held = 0;
+    check_write = 1;
+    check_request = ~check_request;
+    fork
+      begin
+        wait (check_done == check_request);
+        #(ORDER_SETTLE_NS);
+        shift_expected = order ^ (cells_other_order == PORT);
+        order_writes_open--;
+      end
+    join_none
   endtask
 
   // Map a board event name to its code
@@ -804,6 +845,7 @@ module tb_port
     event_argument = 0;
     check_request = 0;
     check_held = 0;
+    check_write = 0;
     check_offset = 0;
     check_mask = 0;
     check_value = 0;
@@ -840,6 +882,7 @@ module tb_port
     wait_timeout_ns = 2000000.0;
     void'($value$plusargs("wait_timeout_ns=%f", wait_timeout_ns));
     if (!$value$plusargs("case=%s", case_dir)) case_dir = ".";
+    void'($value$plusargs("edge_order_port=%d", cells_other_order));
 
     // Open the case files
     path = $sformatf("%s/port%0d_expect.txt", case_dir, PORT);
@@ -1057,6 +1100,17 @@ module tb_port
           else check_register(8'(value), mask, expected, c == "H");
         end
 
+        "O": begin
+          value = read_number(HOST_CHANNEL);
+          ok = parse_ok[HOST_CHANNEL];
+          skip_line(HOST_CHANNEL);
+          if (!ok || value > 1) fail("edge order line is not understood");
+          else begin
+            note($sformatf("RGMII_CONTROL[0] set to %0d", value));
+            write_order(value[0]);
+          end
+        end
+
         "Z": begin
           skip_line(HOST_CHANNEL);
           if (cut_off_frames != cut_at_event_end)
@@ -1105,18 +1159,61 @@ module tb_port
     host_done = 1;
   end
 
-  // TX receiver, sampled after the PHY's internal delay
+  // TX receiver, sampled after the PHY's internal delay. A byte is the rising sample and
+  // the falling one after it, or in a shifted frame the falling sample and the rising one.
+  // Take an edge only if TXC still holds its new level then, because the cell models
+  // make a pulse of zero width on TXC when the edge order changes.
   always @(posedge txc) begin
     #(TX_DELAY_NS);
-    rise_nibble = txd;
-    rise_ctl = tx_ctl;
-    rise_time = $realtime - TX_DELAY_NS;
+    if (txc === 1'b1 && !txc_level) rise_at_phy();
   end
 
   always @(negedge txc) begin
     #(TX_DELAY_NS);
-    receive_byte(rise_ctl, rise_ctl ^ tx_ctl, {txd, rise_nibble}, rise_time);
+    if (txc === 1'b0 && txc_level) fall_at_phy();
   end
+
+  task automatic rise_at_phy();
+    txc_level = 1;
+    if (tx_ctl === 1'b1 && rise_ctl !== 1'b1) start_at_phy();
+    if (tx_ctl === 1'b1) rise_gap = 0;
+    else if (rise_gap < 1000) rise_gap++;
+    rise_nibble = txd;
+    rise_ctl = tx_ctl;
+    rise_time = $realtime - TX_DELAY_NS;
+    if (tx_shifted) receive_byte(rise_ctl, rise_ctl ^ fall_ctl, {fall_nibble, rise_nibble}, fall_time);
+  endtask
+
+  task automatic fall_at_phy();
+    txc_level = 0;
+    if (!tx_shifted) receive_byte(rise_ctl, rise_ctl ^ tx_ctl, {txd, rise_nibble}, rise_time);
+    fall_nibble = txd;
+    fall_ctl = tx_ctl;
+    fall_time = $realtime - TX_DELAY_NS;
+  endtask
+
+  // Judge a frame start on the rising TXC edges, on which the PHY counts byte times, apart
+  // from the decoding. TX_CTL high on the falling edge before shows a shifted frame.
+  task automatic start_at_phy();
+    bit shifted;
+    shifted = fall_ctl === 1'b1;
+    if (tx_armed && rise_seen_frame) begin
+      if (rise_gap < MIN_TX_GAP)
+        fail($sformatf("return frames %0d byte times apart on the rising TXC edges, below %0d",
+                       rise_gap, MIN_TX_GAP));
+      if (shifted != tx_shifted) begin
+        order_changes++;
+        if (rise_gap <= MIN_TX_GAP + 1) tight_changes[shifted]++;
+        note($sformatf("return frame with TXC %0s, %0d byte times after the frame before it on the rising TXC edges",
+                       shifted ? "shifted" : "unshifted", rise_gap));
+      end
+    end
+    if (tx_armed && order_writes_open == 0 && shifted != shift_expected)
+      fail($sformatf("return frame with TXC %0s, which the port's RGMII_CONTROL[0] does not give",
+                     shifted ? "shifted" : "unshifted"));
+    tx_shifted = shifted;
+    if (tx_armed) rise_seen_frame = 1;
+  endtask
 
   // Start receiving at the first idle cycle after the hosts start
   task automatic receive_byte(input logic enable, input logic error, input logic [7:0] data,
@@ -1845,6 +1942,14 @@ module tb_port
              PORT, backlog_bytes, backlog_frames, backlog_ns / 1000.0);
     $display("port %0d: %0d cut-through frames, largest start after the host frame %0.3f us (%0d byte times)",
              PORT, cut_frames, cut_delay_max / 1000.0, int'(cut_delay_max / 8.0));
+    if (order_writes > 0) begin
+      $display("port %0d: %0d edge order writes, %0d TXC shifts, %0d of them at the minimum gap",
+               PORT, order_writes, order_changes, tight_changes[0] + tight_changes[1]);
+      for (int shifted = 0; shifted < 2; shifted++)
+        if (tight_changes[shifted] == 0)
+          fail($sformatf("no frame with TXC %0s followed a frame in the other order at the minimum gap, so the gap after an order change went untested",
+                         shifted ? "shifted" : "unshifted"));
+    end
     report_chunk_timing();
     $display("port %0d: %0d failures", PORT, errors);
     finished = 1;

@@ -10,7 +10,7 @@ from .port import PortModel, underrun_answer
 
 HOST_LINE = re.compile(r"^(F \d+ [01] [0-9a-f]+|D [0-9a-f]+|S \d+|C \d+|W \d+|R|L \d+|Q|"
                        r"A [a-z_]+ \d+|B|P|N \d+ \d+|U [01]|[VH] \d+ 0x[0-9a-f]{8} 0x[0-9a-f]{8}|K|J|Z|"
-                       r"G \d+ \d+)$")
+                       r"G \d+ \d+|O [01])$")
 CORE_RESET_EVENTS = ("board_reset", "pll_loss", "core_reset", "board_reset_status")
 EXPECT_LINE = re.compile(r"^(X \d+ \d+ \d+ \d+ \d+ [0-9a-f]+|M \d+ \d+|T \d+ \d+ \d+ -?\d+ \d+)$")
 
