@@ -678,6 +678,9 @@ latency_after_run_pages                        A 73-byte chunk behind 40 line-ra
                                                2-byte records, codes 0 and 1 alternating with lengths of 64
                                                to 127, code 0 qualifying, so the results are as long as the
                                                input (port 0 only)
+tx_order_change_gap                            Eight chunks of six line-rate frames of the same run pages on   50, 50, 0, 0        0
+                                               ports 0 and 1, with RGMII_CONTROL[0] written behind each
+                                               chunk's last frame, 1 and 0 in turn
 latency_after_longest_chunk_full               A 73-byte chunk behind a 4,096-frame chunk of 1-bit or 2-bit    4,099               R1
                                                codes in 1 to 16 pages
 latency_after_long_nullable_full               As latency_after_long_line_rate_nullable, behind 100, 200,      103, 203, 303, 403  R1
@@ -732,6 +735,12 @@ bytes. ``latency_after_run_pages`` and ``latency_after_run_pages_full`` hold
 the 20 us latency limit for a short chunk behind run pages whose results are
 as long as their input and leave in result frames.
 
+``tx_order_change_gap`` changes the transmit edge order while result frames
+wait to leave, so that the first frame in the new order follows the frame
+before it at the minimum gap. Its ports must see at least one such change in
+each direction (see Checks), and every gap must hold 12 byte times on the
+rising TXC edges.
+
 On the RTL of commit 2dfefc1 these cases fail, with the results below (run
 record "Closes next to cut-through bytes, small pages, long level varints").
 
@@ -750,11 +759,19 @@ nullable_long_level_varints    Every 5-byte level varint ends its chunk with sta
                                run of port 3 passes
 latency_after_run_pages        The 73-byte chunk leaves 23.209 us after its last frame
 latency_after_run_pages_full   20.297, 23.752, 23.238 and 22.573 us behind 12, 24, 40 and 60 frames
+tx_order_change_gap            Every frame that follows one in the other order at the minimum gap and
+                               returns TXC unshifted starts 11 byte times after it on the rising
+                               TXC edges (``return frames 11 byte times apart on the rising TXC
+                               edges, below 12``), three times on port 0 and four on port 1 (MAC TX
+                               of 2dfefc1, run record "Transmit edge order changes"). Every chunk
+                               is answered right
 =============================  ======================================================================
 
 The model's test ``test_cases_edges`` checks the 5-byte level varints, the
-reserved byte, the short frames, that the small pages fill one frame, and that
-the run pages fill their frames and give results as long as their input.
+reserved byte, the short frames, that the small pages fill one frame, that
+the run pages fill their frames and give results as long as their input, and
+that the order case writes 1 and 0 in turn behind the last frame of each
+chunk.
 
 Top-level testbench
 -------------------

@@ -91,6 +91,8 @@ CASES = {
     "cut_through_small_pages": ("cut_through_small_pages", 1, NOMINAL, 600),
     "nullable_long_level_varints": ("nullable_long_level_varints", 1, NOMINAL, 600),
     "latency_after_run_pages": ("latency_after_run_pages", 1, NOMINAL, 3000),
+    # RGMII_CONTROL[0] written while result frames stream out of ports 0 and 1
+    "tx_order_change_gap": ("tx_order_change_gap", 1, NOMINAL, 3000),
 
     # Full-length and throughput cases
     "line_rate_1bit_full": ("line_rate_1bit_full", 1, R1, 400000),

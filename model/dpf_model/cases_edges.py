@@ -1,4 +1,5 @@
-# Chunk closes next to cut-through bytes, small pages, long level varints, run-page latency
+# Chunk closes next to cut-through bytes, small pages, long level varints, run-page latency,
+# transmit edge order changes
 
 from .cases_full import filled_chunk
 from .constants import (BOUND_INCLUSIVE, HOST_PAGE_LIMIT, KIND_INT8, KIND_INT16,
@@ -240,6 +241,25 @@ def case_latency_after_run_pages_full(rng, ports):
     _short_behind_runs(rng, ports, RUN_LATENCY_FRAMES_FULL)
 
 
+# Transmit edge order changes while result frames stream out of ports 0 and 1
+ORDER_CHUNKS = 8
+ORDER_CHUNK_FRAMES = 6
+
+
+def case_tx_order_change_gap(rng, ports):
+    stimulus = _helpers()
+    for host in ports[:2]:
+        stimulus.sync(rng, host)
+        order = 0
+        for _ in range(ORDER_CHUNKS):
+            stimulus.send(rng, host, alternating_run_chunk(rng, ORDER_CHUNK_FRAMES), random_cuts=False)
+
+            # Change the order while the chunk's last results wait to leave
+            order ^= 1
+            host.transmit_order(order)
+        host.quiet()
+
+
 CASES = {
     "cut_through_short_frame": case_cut_through_short_frame,
     "cut_through_closes": case_cut_through_closes,
@@ -247,4 +267,5 @@ CASES = {
     "nullable_long_level_varints": case_nullable_long_level_varints,
     "latency_after_run_pages": case_latency_after_run_pages,
     "latency_after_run_pages_full": case_latency_after_run_pages_full,
+    "tx_order_change_gap": case_tx_order_change_gap,
 }

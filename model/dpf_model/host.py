@@ -262,6 +262,10 @@ class HostPort:
         first cycle after the lane's next reset ends, and the host goes on at once."""
         self.lines.append(f"{'H' if held else 'V'} {offset} 0x{mask:08x} 0x{value:08x}")
 
+    def transmit_order(self, order):
+        """Have the board write RGMII_CONTROL[0] while the host goes on."""
+        self.lines.append(f"O {order}")
+
     def probe(self, epoch, destination=None):
         """A start frame that the port must lose, because it arrives while the
         logic behind the port is in reset or leaving it."""

@@ -1,4 +1,5 @@
-# Chunk closes next to cut-through bytes, small pages, long level varints, run-page latency
+# Chunk closes next to cut-through bytes, small pages, long level varints, run-page latency,
+# transmit edge order changes
 
 import random
 
@@ -18,7 +19,7 @@ from dpf_model.replay import chunk_streams, read_case
 from dpf_model.stimulus import CASES, write_case
 
 EDGE_CASES = ["cut_through_short_frame", "cut_through_closes", "cut_through_small_pages",
-              "nullable_long_level_varints", "latency_after_run_pages"]
+              "nullable_long_level_varints", "latency_after_run_pages", "tx_order_change_gap"]
 
 
 def statuses(expect):
@@ -137,3 +138,20 @@ def test_run_latency_case_sends_73_bytes_last(tmp_path):
     host, _ = read_case(str(tmp_path), 0)
     (_, long_stream), (_, short_stream) = chunk_streams(host)
     assert len(long_stream) == 40 * HOST_PAGE_LIMIT and len(short_stream) == 73
+
+
+def test_order_case_changes_both_ways_behind_each_chunk(tmp_path):
+    write_case("tx_order_change_gap", 1, str(tmp_path), report=lambda line: None)
+    for port in range(4):
+        host, expect = read_case(str(tmp_path), port)
+        orders = [int(line.split()[1]) for line in host if line.startswith("O ")]
+        if port > 1:
+            assert host == [] and orders == []
+            continue
+        assert orders == [1, 0] * 4
+        assert statuses(expect) == [0] * len(orders)
+
+        # Every write follows the last frame of a chunk
+        for index, line in enumerate(host):
+            if line.startswith("O "):
+                assert host[index - 1].startswith("F ")
