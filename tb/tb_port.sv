@@ -99,11 +99,12 @@ module tb_port
   bit         tx_seen_frame = 0;
   bit         tx_armed = 0;
   logic [3:0] rise_nibble;
-  logic       rise_ctl;
+  logic       rise_ctl = 1'b0;
   realtime    rise_time;
   bit         txc_level = 0;
+  bit         txc_started = 0;
   logic [3:0] fall_nibble;
-  logic       fall_ctl;
+  logic       fall_ctl = 1'b0;
   realtime    fall_time;
 
   // Transmit edge order as the PHY sees it. In a shifted frame TXC rises half a period
@@ -244,6 +245,7 @@ module tb_port
   int          resets_since_core = 0;
   int          counted_releases = 0;
   bit          raw_active = 0;
+  int          raw_releases = 0;
 
   // File channels with one character of push-back
   int          channel_fd [2];
@@ -1165,16 +1167,17 @@ module tb_port
   // make a pulse of zero width on TXC when the edge order changes.
   always @(posedge txc) begin
     #(TX_DELAY_NS);
-    if (txc === 1'b1 && !txc_level) rise_at_phy();
+    if (txc === 1'b1 && (!txc_level || !txc_started)) rise_at_phy();
   end
 
   always @(negedge txc) begin
     #(TX_DELAY_NS);
-    if (txc === 1'b0 && txc_level) fall_at_phy();
+    if (txc === 1'b0 && (txc_level || !txc_started)) fall_at_phy();
   end
 
   task automatic rise_at_phy();
     txc_level = 1;
+    txc_started = 1;
     if (tx_ctl === 1'b1 && rise_ctl !== 1'b1) start_at_phy();
     if (tx_ctl === 1'b1) rise_gap = 0;
     else if (rise_gap < 1000) rise_gap++;
@@ -1186,6 +1189,7 @@ module tb_port
 
   task automatic fall_at_phy();
     txc_level = 0;
+    txc_started = 1;
     if (!tx_shifted) receive_byte(rise_ctl, rise_ctl ^ tx_ctl, {txd, rise_nibble}, rise_time);
     fall_nibble = txd;
     fall_ctl = tx_ctl;
@@ -1221,12 +1225,17 @@ module tb_port
     if (!tx_armed) begin
       // Count the frames sent before the hosts start, which the port counts too
       follow_core_reset();
+      // Take only a frame that starts after the last core reset, not a sample of the
+      // output cells' power-up state
+      if (enable === 1'b1 && !raw_active) raw_releases = core_releases;
       if (enable === 1'b1) raw_active = 1;
       else if (raw_active) begin
         raw_active = 0;
-        tx_any++;
-        tx_good++;
-        tx_last_end = $realtime;
+        if (raw_releases == core_releases) begin
+          tx_any++;
+          tx_good++;
+          tx_last_end = $realtime;
+        end
       end
       if (start === 1'b1 && enable === 1'b0) tx_armed = 1;
       return;
