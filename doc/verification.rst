@@ -695,6 +695,9 @@ latency_after_run_pages                        A 73-byte chunk behind 40 line-ra
                                                2-byte records, codes 0 and 1 alternating with lengths of 64
                                                to 127, code 0 qualifying, so the results are as long as the
                                                input (port 0 only)
+tx_order_change_gap                            Eight chunks of six line-rate frames of the same run pages on   50, 50, 0, 0        0
+                                               ports 0 and 1, with RGMII_CONTROL[0] written behind each
+                                               chunk's last frame, 1 and 0 in turn
 latency_after_longest_chunk_full               A 73-byte chunk behind a 4,096-frame chunk of 1-bit or 2-bit    4,099               R1
                                                codes in 1 to 16 pages
 latency_after_long_nullable_full               As latency_after_long_line_rate_nullable, behind 100, 200,      103, 203, 303, 403  R1
@@ -748,10 +751,16 @@ bytes. ``latency_after_run_pages`` and ``latency_after_run_pages_full`` hold
 the 20 us latency limit for a short chunk behind run pages whose results are
 as long as their input and leave in result frames.
 
+``tx_order_change_gap`` changes the transmit edge order while result frames
+wait to leave, so that the first frame in the new order follows the frame
+before it at the minimum gap. Its ports must see at least one such change in
+each direction (see Checks), and every gap must hold 12 byte times on the
+rising TXC edges.
+
 ``latency_after_run_pages`` and ``latency_after_run_pages_full`` are listed
 misses, because run-page results are store-and-forward and a 73-byte chunk
 behind them waits 20.3 to 23.8 us (run record "Run-page latency"). Each of the
-six cases fails on the design before the changes that it was written for (run
+other cases fails on the design before the changes that it was written for (run
 record "Closes next to cut-through bytes, small pages, long level varints").
 
 ``cut_through_close_after_run`` closes chunks after a run page, an 8-bit page
@@ -775,8 +784,9 @@ behind the failed one the chunk ends, and with 15 it does not (run record
 
 The model's test ``test_cases_edges`` checks the 5-byte level varints, the
 reserved byte, the short frames, the runs that a close in the same frame
-keeps or drops, that the small pages fill one frame, and that the run pages
-fill their frames and give results as long as their input.
+keeps or drops, that the small pages fill one frame, that the run pages fill
+their frames and give results as long as their input, and that the order
+case writes 1 and 0 in turn behind the last frame of each chunk.
 
 Top-level testbench
 -------------------
@@ -1326,9 +1336,11 @@ RXC of port n          125 MHz x (1 + ``rx_ppmN`` x 1e-6), first edge at
 tx_clk                 Made by the design's PLL model from osc_clk, held
                        low in reset and while unlocked. The testbench
                        measures TXC of port 0 over each stretch of
-                       running clock and fails the run when TXC is more
-                       than 2 ppm from the oscillator's offset, or ran
-                       fewer than 1,000 cycles.
+                       rising edges 6 to 10 ns apart, so that a stop or
+                       an edge order change starts a new stretch, and
+                       fails the run when TXC is more than 2 ppm from the
+                       oscillator's offset, or ran fewer than 1,000
+                       cycles.
 =====================  ======================================================
 
 The PHY model delays its RXC by the internal delay, so the data it drives
@@ -1444,6 +1456,8 @@ Line         What the testbench does
              5 ns after. The host does not wait.
 ``Z``        Ends the reset window, allows one sequence gap in the next frame,
              and fails if a frame was cut after the event ended.
+``O v``      Writes ``v`` to the port's RGMII_CONTROL[0] over SPI and reads it
+             back, while the host goes on at once.
 ===========  ==================================================================
 
 A frame that the model marks as sent inside a reset window, between ``A`` and
@@ -1472,7 +1486,20 @@ Length                             At least 64 bytes from the destination
                                    on the wire.
 FCS and TX_ER                      The FCS matches and TX_ER is never
                                    asserted, except inside a reset window.
-Inter-frame gap                    At least 12 TXC cycles.
+Inter-frame gap                    At least 12 byte times with TX_EN low,
+                                   counted on the decoded bytes and,
+                                   apart from them, on the rising TXC
+                                   edges on which the PHY samples TX_EN.
+Transmit edge order                A frame starts unshifted, with TX_CTL
+                                   low on the falling TXC edge before its
+                                   first rising edge with TX_EN, when
+                                   RGMII_CONTROL[0] matches the port's
+                                   output cells, and shifted by half a
+                                   period otherwise. From an ``O`` line to
+                                   100 ns after its write either is taken.
+                                   A port with ``O`` lines must see a frame
+                                   follow one in the other order within 13
+                                   byte times, both ways.
 Ethernet header                    EtherType 0x88B5. Source address equal to
                                    the destination of the port's host
                                    frames. On synchronized frames, the
@@ -1652,6 +1679,14 @@ other order in both directions, and write RGMII_CONTROL[0] = 1 for that port,
 so that its transmit side matches. Each model also keeps the choice in its
 variable ``other_order``, which a testbench may change by hierarchical
 reference between frames. The MAC unit testbench runs in both orders.
+
+The port testbench samples TX_CTL and TXD 2 ns after each TXC edge, as the
+PHY does with its internal delay. A byte is the rising sample and the falling
+sample after it. When RGMII_CONTROL[0] does not match the output cells, TXC
+rises half a period late, and a byte is the falling sample and the rising
+sample after it. The testbench tells the two apart at each frame start from
+TX_CTL on the falling edge before the first rising edge with TX_EN, so it
+follows an order change from the frame at which MAC TX takes it.
 
 ``TRELLIS_DPR16X4`` comes from the library unchanged. yosys gives a
 distributed RAM without an initial value ``INITVAL`` of all x, so it reads
