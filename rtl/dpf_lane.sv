@@ -70,6 +70,8 @@ module dpf_lane
   sel_item_t   sel_item, sel_staged;
   logic        sel_valid, sel_ready;
   logic        staged_valid, staged_ready;
+  logic        abort_open;
+  logic [15:0] abort_open_chunk;
 
   logic [15:0] credit_limit;
   logic [7:0]  epoch;
@@ -227,7 +229,9 @@ module dpf_lane
     .sel_item       (sel_item),
     .sel_valid      (sel_valid),
     .sel_ready      (sel_ready),
-    .retire         (retire)
+    .retire         (retire),
+    .abort_open     (abort_open),
+    .abort_chunk    (abort_open_chunk)
   );
 
   // Register the selection stream, because the gather queue reads combinationally
@@ -248,6 +252,8 @@ module dpf_lane
     .sel_item       (sel_staged),
     .sel_valid      (staged_valid),
     .sel_ready      (staged_ready),
+    .abort_open     (abort_open),
+    .abort_open_chunk (abort_open_chunk),
     .port_mac       (port_mac),
     .host_mac       (host_mac),
     .credit_limit   (credit_limit),

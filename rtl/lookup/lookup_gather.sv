@@ -23,6 +23,7 @@ module lookup_gather
   output logic              space_ok,
   output logic              gather_empty,
   output logic              chunk_aborted,
+  output logic [15:0]       chunk_number,
   output logic              chunk_free,
   output logic              retire,
 
@@ -197,6 +198,10 @@ module lookup_gather
     else if (x3_valid && (x3.kind == TOKEN_RUN || (x3.kind == TOKEN_LEVEL && x3.low))) run_rows_left <= run_after[31:0];
     if (x3_valid && x3.kind == TOKEN_PAGE) level_rows_left <= x3.value;
     else if (x3_valid && x3.kind == TOKEN_LEVEL && level_rows) level_rows_left <= rows_after[31:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (x3_valid && x3.kind == TOKEN_BEGIN) chunk_number <= x3.value[15:0];
   end
 
   always_ff @(posedge clk) begin

@@ -30,7 +30,9 @@ module lookup_path
   output sel_item_t   sel_item,
   output logic        sel_valid,
   input  logic        sel_ready,
-  output logic        retire
+  output logic        retire,
+  output logic        abort_open,
+  output logic [15:0] abort_chunk
 );
 
   logic              take_valid, take_buffer;
@@ -66,6 +68,7 @@ module lookup_path
   );
 
   assign data_ready = stage_ready && !rst;
+  assign abort_open = chunk_aborted;
 
   lookup_bitmap bitmap (
     .clk            (clk),
@@ -131,6 +134,7 @@ module lookup_path
     .space_ok        (space_ok),
     .gather_empty    (gather_empty),
     .chunk_aborted   (chunk_aborted),
+    .chunk_number    (abort_chunk),
     .chunk_free      (chunk_free),
     .retire          (retire),
     .sel_item        (sel_item),

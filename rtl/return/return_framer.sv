@@ -23,6 +23,8 @@ module return_framer
   input  logic [2:0]  cut_header_first,
   input  logic [2:0]  cut_header_end,
   input  logic [23:0] cut_header_bytes,
+  input  logic        abort_open,
+  input  logic [15:0] abort_open_chunk,
 
   input  logic [47:0] port_mac,
   input  logic [47:0] host_mac,
@@ -190,6 +192,10 @@ module return_framer
   logic        head_match;
   logic        head_known;
   logic        purge_pop;
+  logic        purge_held;
+  logic        fill_aborted;   // the open frame's chunk is aborted in the lookup path
+  logic        head_aborted;   // the head entry's chunk is aborted in the lookup path
+  logic        abort_skip;
   logic [15:0] purge_chunk;
   logic [11:0] status_history;
   logic [3:0]  trailer_status;
@@ -230,7 +236,7 @@ module return_framer
   logic [2:0] cut_piece;
   logic       tail_left;
   logic       frame_empty;
-  logic       cut_fail;
+  logic       frame_fail;
   logic       cut_take;
   logic       cut_inject;
   logic       cut_drop;
@@ -250,7 +256,9 @@ module return_framer
                             (piece_lanes[0] & !piece_lanes[1]) | (piece_lanes[2] & !piece_lanes[3])};
   assign frame_empty     = word_first && queue_count == 4'd2 && !end_pending;
 
-  assign cut_fail   = fill_cut && owed_some && in_valid && !in_cut;
+  // Cut a frame short at a group that is not cut-through, or for an aborted chunk as
+  // soon as it waits for bytes, because the lookup path sends no more of the chunk
+  assign frame_fail = fill_cut && owed_some && (in_valid ? !in_cut : fill_aborted);
   assign cut_take   = fill_cut && owed_some && in_valid && in_cut;
   assign cut_inject = fill_cut && !owed_some && tail_left;
   assign cut_drop   = !fill_cut && (drop_count != 3'd0 || dropping) && in_valid && in_cut;
@@ -258,10 +266,12 @@ module return_framer
   // is at the input or comes from the entry itself
   assign run_start  = drop_count == 3'd0 && in_valid && in_cut;
   assign cut_wanted = !fill_cut && !purging && !dropping && entry_valid && !entry_drop
-                      && (entry_tail_only || run_start);
+                      && !head_aborted && (entry_tail_only || run_start);
   assign cut_open   = cut_wanted && frame_empty && !buffer_full[fill_select] && !fail_pending;
   // Start dropping only at the run's first byte, which comes after any earlier trailer
   assign drop_pop   = !fill_cut && !purging && !dropping && entry_valid && entry_drop && run_start;
+  // Drop the bytes and entries of an aborted chunk whose next frame has not opened
+  assign abort_skip = !fill_cut && !purging && !dropping && head_aborted;
   assign group_done = (cut_take && group_fits) || (cut_drop && (dropping || group_left <= drop_count));
 
   assign writable   = !buffer_full[fill_select] || fill_cut;
@@ -349,13 +359,13 @@ module return_framer
     end
     queue_next = write_full ? queue_shifted : queue_kept;
 
-    if (close_end || close_before_cut || close_cut || cut_fail) queue_next_count = 4'd2;
+    if (close_end || close_before_cut || close_cut || frame_fail) queue_next_count = 4'd2;
     else if (write_full) queue_next_count = shifted_count + added;
     else                 queue_next_count = queue_count + added;
 
     // The input ready matters only to groups that are not cut-through, which are taken
     // only outside a cut-through frame, so it leaves the cut-through pieces out
-    if (close_end || close_before_cut || close_cut || cut_fail) ready_count = 4'd2;
+    if (close_end || close_before_cut || close_cut || frame_fail) ready_count = 4'd2;
     else if (write_full) ready_count = shifted_count + added_whole;
     else                 ready_count = queue_count + added_whole;
   end
@@ -448,12 +458,17 @@ module return_framer
         purge_chunk <= in_chunk;
         drop_count  <= 3'd0;
         dropping    <= 1'b0;
+      end else if ((frame_fail && !in_valid) || abort_skip) begin
+        purging     <= 1'b1;
+        purge_check <= 1'b0;
+        purge_chunk <= abort_skip ? entry_chunk : fill_chunk;
+        dropping    <= 1'b1;
       end else if (purging) begin
         purge_check <= !purge_check;
-        if (purge_check && head_known && !head_match) purging <= 1'b0;
+        if (purge_check && head_known && !head_match && !purge_held) purging <= 1'b0;
       end
 
-      if (close || cut_fail) begin
+      if (close || frame_fail) begin
         fill_select <= !fill_select;
         word_index  <= '0;
         word_first  <= 1'b1;
@@ -467,7 +482,7 @@ module return_framer
         word_split <= word_index == SPLIT_WORD - 9'd2;
         at_split   <= word_split;
       end
-      if (cut_fail) begin
+      if (frame_fail) begin
         owed       <= '0;
         owed_cap   <= '0;
         owed_some  <= 1'b0;
@@ -493,9 +508,25 @@ module return_framer
     end
   end
 
+  // Hold the purge of a chunk that the lookup path aborted until the lookup path reaches
+  // the chunk's end, because the parser pushes the entries of its later host frames up to then
   always_ff @(posedge clk) begin
     head_match <= entry_valid && entry_chunk == purge_chunk;
     head_known <= entry_valid || entry_stored == 5'd0;
+    purge_held <= abort_open && abort_open_chunk == purge_chunk;
+  end
+
+  // Compare the chunks of the open frame and the head entry with an aborted one a cycle
+  // late. Leave each low in the cycle after its chunk changes, which only delays the cut.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_aborted <= 1'b0;
+      head_aborted <= 1'b0;
+    end else begin
+      fill_aborted <= abort_open && fill_chunk == abort_open_chunk && !cut_open;
+      head_aborted <= abort_open && entry_valid && entry_chunk == abort_open_chunk
+                      && !entry_load && !entry_pop;
+    end
   end
 
   assign purge_pop = purging && purge_check && head_match;
@@ -560,7 +591,7 @@ module return_framer
   assign flush_next    = (flush_set || flush_pending) && !close;
   assign split_next    = at_split_next || (flush_next && !end_next);
   assign at_split_next = close ? 1'b0 : write_en ? word_split : at_split;
-  assign select_next   = (close || cut_fail) ? !fill_select : fill_select;
+  assign select_next   = (close || frame_fail) ? !fill_select : fill_select;
   assign writable_next = !buffer_full[select_next];
 
   always_ff @(posedge clk) begin
@@ -592,9 +623,9 @@ module return_framer
           buffer_full[b]  <= 1'b0;
           frame_failed[b] <= 1'b0;
         end
-        if (cut_fail && fill_select == 1'(b)) frame_failed[b] <= 1'b1;
+        if (frame_fail && fill_select == 1'(b)) frame_failed[b] <= 1'b1;
       end
-      if (cut_fail) begin
+      if (frame_fail) begin
         fail_pending <= 1'b1;
         failed_words <= word_index;
       end else if (copy_free && frame_failed[copy_select]) begin
@@ -937,7 +968,7 @@ module return_framer
 
   // Compare the next word index with the early close range ahead, from the index alone
   always_ff @(posedge clk) begin
-    if (rst || close || cut_fail) word_flush <= FLUSH_WORDS == 9'd0;
+    if (rst || close || frame_fail) word_flush <= FLUSH_WORDS == 9'd0;
     else if (write_en)            word_flush <= word_index + 9'd1 >= FLUSH_WORDS
                                                 && word_index + 9'd1 < SPLIT_WORD - 9'd1;
   end

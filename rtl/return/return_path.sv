@@ -11,6 +11,8 @@ module return_path
   input  sel_item_t   sel_item,
   input  logic        sel_valid,
   output logic        sel_ready,
+  input  logic        abort_open,
+  input  logic [15:0] abort_open_chunk,
 
   input  logic [47:0] port_mac,
   input  logic [47:0] host_mac,
@@ -90,6 +92,8 @@ module return_path
     .cut_header_first (cut_header_first),
     .cut_header_end   (cut_header_end),
     .cut_header_bytes (cut_header_bytes),
+    .abort_open       (abort_open),
+    .abort_open_chunk (abort_open_chunk),
     .port_mac         (port_mac),
     .host_mac         (host_mac),
     .credit_limit     (credit_limit),

@@ -28,6 +28,10 @@ module lookup_tb;
   logic        sel_valid;
   logic        sel_ready = 1'b0;
   logic        retire;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        abort_open;
+  logic [15:0] abort_open_chunk;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   lookup_path dut (
     .clk           (clk),
@@ -52,7 +56,9 @@ module lookup_tb;
     .sel_item      (sel_item),
     .sel_valid     (sel_valid),
     .sel_ready     (sel_ready),
-    .retire        (retire)
+    .retire        (retire),
+    .abort_open    (abort_open),
+    .abort_chunk   (abort_open_chunk)
   );
 
   always #5 clk = ~clk;

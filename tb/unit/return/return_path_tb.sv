@@ -33,6 +33,8 @@ module return_path_tb;
   logic [2:0]  cut_header_end = 3'd0;
   logic [23:0] cut_header_bytes = 24'd0;
   logic        tx_underrun = 1'b0;
+  logic        abort_open = 1'b0;
+  logic [15:0] abort_open_chunk = 16'd0;
 
   return_path #(.CREDIT_INTERVAL(CREDIT_INTERVAL)) dut (
     .clk           (clk),
@@ -40,6 +42,8 @@ module return_path_tb;
     .sel_item      (sel_item),
     .sel_valid     (sel_valid),
     .sel_ready     (sel_ready),
+    .abort_open    (abort_open),
+    .abort_open_chunk (abort_open_chunk),
     .port_mac      (port_mac),
     .host_mac      (host_mac),
     .credit_limit  (credit_limit),
