@@ -32,6 +32,9 @@ module framer_tb;
   logic [3:0]  abort_reason;
   logic [15:0] abort_chunk;
 
+  bit          abort_open = 1'b0;
+  logic [15:0] abort_open_chunk = 16'd0;
+
   return_framer #(.CREDIT_INTERVAL(1_000_000)) dut (
     .clk              (clk),
     .rst              (rst),
@@ -49,6 +52,8 @@ module framer_tb;
     .cut_header_first (cut_header_first),
     .cut_header_end   (cut_header_end),
     .cut_header_bytes (cut_header_bytes),
+    .abort_open       (abort_open),
+    .abort_open_chunk (abort_open_chunk),
     .port_mac         (port_mac),
     .host_mac         (host_mac),
     .credit_limit     (16'd7),
@@ -691,6 +696,43 @@ module framer_tb;
     ready_percent = 100;
     entry_percent = 100;
     expect_equal("error frames", error_frames, 0);
+
+    // The lookup path reports the abort while the trailer is still far off, behind
+    // more host frames of the chunk than the entry queue holds
+    begin_test("lookup-path abort cuts the waiting frame and drops the chunk's entries");
+    for (int round = 0; round < 2; round++) begin
+      int chunk;
+      chunk = 112 + 2 * round;
+      begin_chunk(chunk);
+      add_cut(30);
+      if (round == 0) add_cut_short(500, 77);
+      for (int k = 0; k < 20; k++) entry_queue.push_back({16'(chunk), 11'd40, 3'd0, 3'd0, 24'd0});
+      group_queue.push_back({1'b1, 53'd0});
+      end_chunk(ABORT_CODE_RANGE);
+      begin_chunk(chunk + 1);
+      add_cut(25);
+      end_chunk(0);
+      wait (paused);
+      repeat (20) @(posedge clk);
+      @(negedge clk);
+      abort_open = 1'b1;
+      abort_open_chunk = 16'(chunk);
+      for (int wait_cycles = 0; wait_cycles < 2000; wait_cycles++) begin
+        if (error_frames == 1 && entry_queue.size() == 0) break;
+        @(posedge clk);
+      end
+      checks++;
+      if (error_frames != 1) fail("frame of the aborted chunk not cut before its trailer");
+      checks++;
+      if (entry_queue.size() != 0) fail($sformatf("%0d entries not taken before the trailer", entry_queue.size()));
+      @(negedge clk);
+      abort_open = 1'b0;
+      resume = 1'b1;
+      @(negedge clk);
+      resume = 1'b0;
+      finish_test();
+    end
+    expect_equal("error frames", error_frames, 1);
 
     $display("%0d idle cycles with a random group", poisoned);
     $display("%0d checks, %0d errors", checks, errors);

@@ -126,6 +126,8 @@ framer_faults=(
   "s/localparam logic \[5:0\]  SETTLE_CYCLES = 6'd40;/localparam logic [5:0]  SETTLE_CYCLES = 6'd1;/"
   "s/if (close_cut) drop_count <= drop_count + tail_count;/if (close_cut) drop_count <= drop_count + tail_count + 3'd1;/"
   "s/if (close_before_cut) word_bytes = queue_count\[2:0\];/if (1'b0) word_bytes = queue_count[2:0];/"
+  "s/(in_valid ? !in_cut : fill_aborted)/(in_valid ? !in_cut : 1'b0 \&\& fill_aborted)/"
+  "s/assign abort_skip = !fill_cut/assign abort_skip = 1'b0 \&\& !fill_cut/"
 )
 index=0
 for fault in "${framer_faults[@]}"; do
