@@ -1665,6 +1665,9 @@ sel_item         out    62     ``sel_item_t`` (Selection stream).
 sel_valid        out    1      An item is waiting.
 sel_ready        in     1      The item is taken at this clock edge.
 retire           out    1      One-cycle pulse per chunk retired.
+abort_open       out    1      The gather has aborted the chunk and not yet
+                               taken its end.
+abort_chunk      out    16     Chunk number of the gather's chunk.
 ===============  =====  =====  ==================================================
 
 Bitmap buffers
@@ -2116,6 +2119,8 @@ rst                1      in         Lane reset, synchronous, active high
 sel_item           62     in         ``sel_item_t`` from the gather
 sel_valid          1      in         Selection stream valid
 sel_ready          1      out        Selection stream ready, low while ``rst`` is high
+abort_open         1      in         The lookup path has aborted chunk ``abort_open_chunk``
+abort_open_chunk   16     in         Chunk number of the lookup path's chunk
 port_mac           48     in         The port's own address, source of every frame
 host_mac           48     in         Destination of every frame, broadcast when 0
 credit_limit       16     in         Credit limit, stamped into every frame
@@ -2384,11 +2389,23 @@ run.
 
 A group that is not cut-through while the open cut-through frame still expects
 bytes can only be an abort trailer, because a good stream never holds one
-inside a run. The framer then ends the frame: the copy side sends every word
-already written and then an error word, on which MAC TX sends an inverted FCS,
-so the host drops the frame. No new cut-through frame opens until that frame
-has left. When a trailer has passed, the framer drops the queue's entries of
-its chunk, which belong to frames that never got their bytes.
+inside a run. The trailer of a lookup-path abort comes only after the chunk's
+last host frame, so the lookup path also raises ``abort_open`` with the chunk
+number from the fault until the gather takes the chunk's end. An open frame of
+that chunk that finds no group at its input is then ended at once, because no
+more of its bytes will come. Either way the framer ends the frame: the copy
+side sends every word already written and then an error word, on which MAC TX
+sends an inverted FCS, so the host drops the frame. No new cut-through frame
+opens until that frame has left.
+
+From the cut on, or from the abort if no frame of the chunk is open, the framer
+drops every cut-through group up to the chunk's trailer and pops the chunk's
+entries as they reach the head of the queue. The parser keeps pushing entries
+for the chunk's later host frames until the gather takes the chunk's end, so
+this goes on while ``abort_open`` names the chunk, and the queue never stops
+the parser for a chunk of any length. When a trailer has passed, the framer
+drops the queue's remaining entries of its chunk, which belong to frames that
+never got their bytes.
 
 An entry of length 0 ends a chunk that the parser closed inside a host frame,
 after it had passed on the bytes of a run (Parser, Cut-through lengths). When
