@@ -179,6 +179,7 @@ module return_framer
   logic [3:0]  cap_after [5];  // owed_cap after a piece of each size
   logic [4:0]  some_after;
   logic        owed_some;      // owed is not 0, registered with it
+  logic        cut_owing;      // fill_cut and owed_some, in a flop of its own
   logic [2:0]  tail_index;     // next result header byte written from the entry
   logic [2:0]  tail_end;
   logic [2:0]  tail_count;
@@ -190,12 +191,14 @@ module return_framer
   logic        purging;
   logic        purge_check;    // every second cycle of a purge, from a registered match
   logic        head_match;
-  logic        head_known;
+  logic        purge_may_end;
   logic        purge_pop;
-  logic        purge_held;
   logic        fill_aborted;   // the open frame's chunk is aborted in the lookup path
   logic        head_aborted;   // the head entry's chunk is aborted in the lookup path
   logic        abort_skip;
+  logic        abort_start;
+  logic        abort_purge;    // the purge is of the aborted chunk
+  logic [15:0] match_chunk;
   logic [15:0] purge_chunk;
   logic [11:0] status_history;
   logic [3:0]  trailer_status;
@@ -258,7 +261,7 @@ module return_framer
 
   // Cut a frame short at a group that is not cut-through, or for an aborted chunk as
   // soon as it waits for bytes, because the lookup path sends no more of the chunk
-  assign frame_fail = fill_cut && owed_some && (in_valid ? !in_cut : fill_aborted);
+  assign frame_fail = cut_owing && (in_valid ? !in_cut : fill_aborted);
   assign cut_take   = fill_cut && owed_some && in_valid && in_cut;
   assign cut_inject = fill_cut && !owed_some && tail_left;
   assign cut_drop   = !fill_cut && (drop_count != 3'd0 || dropping) && in_valid && in_cut;
@@ -449,7 +452,7 @@ module return_framer
       if (close_cut) drop_count <= drop_count + tail_count;
 
       // Drop the bytes of a run that has no frame, which come from its chunk alone
-      if (drop_pop) dropping <= 1'b1;
+      if (drop_pop || (abort_start && !purging)) dropping <= 1'b1;
 
       // Forget the cut-through state of a chunk once its trailer has passed
       if (accept_whole && in_last) begin
@@ -458,14 +461,11 @@ module return_framer
         purge_chunk <= in_chunk;
         drop_count  <= 3'd0;
         dropping    <= 1'b0;
-      end else if ((frame_fail && !in_valid) || abort_skip) begin
-        purging     <= 1'b1;
-        purge_check <= 1'b0;
-        purge_chunk <= abort_skip ? entry_chunk : fill_chunk;
-        dropping    <= 1'b1;
       end else if (purging) begin
         purge_check <= !purge_check;
-        if (purge_check && head_known && !head_match && !purge_held) purging <= 1'b0;
+        if (purge_check && purge_may_end) purging <= 1'b0;
+      end else if (abort_start) begin
+        purging <= 1'b1;
       end
 
       if (close || frame_fail) begin
@@ -510,10 +510,12 @@ module return_framer
 
   // Hold the purge of a chunk that the lookup path aborted until the lookup path reaches
   // the chunk's end, because the parser pushes the entries of its later host frames up to then
+  assign match_chunk = abort_purge ? abort_open_chunk : purge_chunk;
+
   always_ff @(posedge clk) begin
-    head_match <= entry_valid && entry_chunk == purge_chunk;
-    head_known <= entry_valid || entry_stored == 5'd0;
-    purge_held <= abort_open && abort_open_chunk == purge_chunk;
+    head_match    <= entry_valid && entry_chunk == match_chunk;
+    purge_may_end <= (entry_valid || entry_stored == 5'd0) && !(entry_valid && entry_chunk == match_chunk)
+                     && !(abort_open && abort_open_chunk == match_chunk);
   end
 
   // Compare the chunks of the open frame and the head entry with an aborted one a cycle
@@ -528,6 +530,34 @@ module return_framer
                       && !entry_load && !entry_pop;
     end
   end
+
+  // Start the drop and purge of an aborted chunk a cycle after its cut or skip, off the
+  // input's accept path. The purge then matches the aborted chunk, and never starts while
+  // another runs, because a skip waits for it and a cut frame opens only outside one.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      abort_start <= 1'b0;
+      abort_purge <= 1'b0;
+    end else begin
+      abort_start <= (frame_fail && !in_valid) || abort_skip;
+      // A trailer in the same cycle starts a purge of its own chunk instead
+      if (abort_start && !purging && !(accept_whole && in_last)) abort_purge <= 1'b1;
+      else if (!purging) abort_purge <= 1'b0;
+    end
+  end
+
+  // Keep the open frame's owed flag apart, so the cut decision stays one LUT
+  always_ff @(posedge clk) begin
+    if (rst || close || frame_fail) cut_owing <= 1'b0;
+    else if (cut_open)              cut_owing <= entry_owed != 11'd0;
+    else if (cut_take)              cut_owing <= some_after[cut_piece];
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && cut_owing != (fill_cut && owed_some))
+      $error("return_framer: cut_owing differs from fill_cut and owed_some");
+`endif
 
   assign purge_pop = purging && purge_check && head_match;
   assign entry_pop = cut_open || purge_pop || drop_pop;
