@@ -553,10 +553,16 @@ module return_framer
     else if (cut_take)              cut_owing <= some_after[cut_piece];
   end
 
+  // Check the copy only after a reset, because flops start at random in simulation
 `ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (!rst && cut_owing != (fill_cut && owed_some))
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+    else if (reset_seen && cut_owing != (fill_cut && owed_some))
       $error("return_framer: cut_owing differs from fill_cut and owed_some");
+  end
 `endif
 
   assign purge_pop = purging && purge_check && head_match;
