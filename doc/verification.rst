@@ -761,17 +761,13 @@ run must leave in a cut-through frame and the second must be dropped (rule 1
 under Cut-through lines).
 
 ``cut_through_gather_abort`` aborts chunks in the lookup path while one of
-their cut-through frames is being sent, and it fails on the design. The
-failed frame waits for the abort trailer, which comes only after the
-unpacker has dropped the chunk's words up to its CHUNK_END, that is after the
-chunk's last host frame. The frame therefore runs dry, and MAC TX ends it
-with the inverted FCS and pulses ``tx_underrun``, which the testbench counts
-as a failure (ports 0 to 2). Meanwhile the length entries of the chunk's
-later host frames fill the framer's queue, and the parser waits at a frame
-end for room. In port 2's chunk, whose failed frame is followed by 18 more,
-the chunk never ends and the next chunk is never answered. With 14 frames
-behind the failed one the chunk ends, and with 15 it does not (run record
-"Lookup-path aborts in cut-through frames").
+their cut-through frames is being sent. The abort trailer comes only after
+the chunk's last host frame, so the failed frame must be ended with the error
+word before then, and a ``tx_underrun`` pulse from a frame that ran dry
+counts as a failure (ports 0 to 2). In port 2's chunk the failed frame is
+followed by 18 more host frames, whose length entries are more than the
+framer's queue holds, and the chunk must still end with status 6 and chunk
+101 be answered (run record "Lookup-path aborts in cut-through frames").
 
 The model's test ``test_cases_edges`` checks the 5-byte level varints, the
 reserved byte, the short frames, the runs that a close in the same frame
