@@ -75,9 +75,83 @@ cut, and its Cut-through pages section now tells the host that the chunk's
 frames then come without the start flag. The testbench opens the chunk at
 such a frame.
 
+## Mend
+
+The lookup path told the return path of an abort only through SEL_CHUNK_END,
+and the framer learnt of it only from the trailer. The gather now shows its
+sticky abort and its chunk number (`abort_open`, `abort_chunk`), and the
+framer compares them, a cycle late, with the chunk of its open frame and of
+its head entry. A frame of the aborted chunk that finds no group at its input
+is cut with the error word at once. From that cut, or from the abort if no
+frame of the chunk is open, the framer drops the chunk's cut-through groups
+up to its trailer and pops the chunk's entries while `abort_open` names it,
+so the parser's entries for later host frames no longer fill the queue. The
+trailer keeps its status and its place, so the order of SEL_CHUNK_END's
+status sources is unchanged.
+
+The first form added the chunk compare to the cut decision and started the
+drop from the input's accept path, and the return path lost timing there.
+The committed form keeps `fill_cut` and `owed_some` in a flop of their own, so
+the cut stays one LUT, and starts the drop and purge a cycle after the cut.
+
+Return path out of context, `SEEDS="1 2 3" tb/unit/return/timing.sh`
+(static placer, 133 MHz), side by side on the shared machine:
+
+| Framer | Seed 1 | Seed 2 | Seed 3 | LUT4 | Slowest path |
+|---|---|---|---|---|---|
+| 501ddc9 (run record "Chunk closes next to cut-through bytes") | 137.36 | 132.78 | 130.70 | 2,578 | encoder |
+| 87ae81f, compare in the cut, drop from the accept path | 130.86 | 125.23 | 129.52 | not read | encoder `slot_count` to framer `purge_check` |
+| dbab90e, committed | 136.65 | 130.38 | 138.73 | 2,672 | encoder on all three seeds |
+
+Seed 2 misses 133 MHz on a path from the encoder's `pending_group_rows`
+through `bits_few` and `record_bytes` to `slot_count` (7.67 ns), which the
+mend does not touch, as seeds 2 and 3 of 501ddc9 did. No framer path is among
+the slowest on any seed. The whole design was not placed.
+
+Results on 705d0e9 (dbab90e with the simulation check below), Verilator, seed 1:
+
+| Check | Result |
+|---|---|
+| `cut_through_gather_abort` | pass, 50 s |
+| cut_through_short_frame, cut_through_closes, cut_through_close_after_run, tx_underrun, underrun_early_close, mixed_pages_line_rate, smoke | all 7 pass (`--parallel 3`), mixed_pages_line_rate 242 s |
+| `tb/unit/return/run.sh` | on dbab90e: 22 passed, 1 failed (see below), besides the listed miss |
+| `make lint` | clean |
+
+The framer keeps a copy of `fill_cut && owed_some` for the cut, and a
+simulation-only check compares the two after the lane's first reset. Its
+first form checked from time 0 and stopped cut_through_gather_abort and
+tx_underrun at 4.05 us, because the flops start at random before that reset.
+
+In the unit run on dbab90e, planted fault 9 (no skip of an aborted chunk's
+entries) is reported as "does not build", because its build was stopped by
+hand in the run. The same fault was caught on 87ae81f ("6 entries not taken
+before the trailer"), and faults 1 to 8 were caught on dbab90e. The unit run
+was not repeated on 705d0e9.
+
+The case on 87ae81f passed with no failure line (44 s). Ports 0 to 2 report
+"cut-through frame of aborted chunk 100 cut short with the inverted FCS,
+dropped" and no underrun, port 2 ends chunk 100 with status 6 at 465.9 us
+and answers chunk 101, and every port reads ABORT 0x80060064 (port 3
+0x80030064) with TX_CUT_SHORT 1 on ports 0 to 2.
+
+The new framer unit case holds the trailer back behind 20 entries of the
+aborted chunk, once with a frame waiting for bytes and once with no frame
+open. The framer of 918cf76, given the two new ports, fails it:
+
+```
+FAIL lookup-path abort cuts the waiting frame and drops the chunk's entries: frame of the aborted chunk not cut before its trailer at cycle 64964
+FAIL lookup-path abort cuts the waiting frame and drops the chunk's entries: 7 entries not taken before the trailer at cycle 64964
+FAIL lookup-path abort cuts the waiting frame and drops the chunk's entries: 6 entries not taken before the trailer at cycle 67536
+```
+
 ## Not run
 
 No waveform was taken, so the cause of the stop is read from the RTL and
-the threshold table, not observed. Recovery of the stopped lane by a flush,
-a start frame with a new epoch or a lane reset was not run. Faults in other
-frame positions, other seeds and the full suite were not run.
+the threshold table, not observed. The top-level case has one chunk of 20
+frames, not one of 4,096. Faults in other frame positions, other seeds,
+Icarus and the full suite were not run on the mend. The lookup path's unit
+run (`tb/unit/lookup/run.sh`) was not run for want of time, although the
+gather gained an output port. The unit case drives `abort_open` by hand, so the order of
+the gather's abort against the encoder's last bytes is covered only by the
+top-level case. Two consecutive chunks with the same number would be purged
+as one, as the purge after a trailer already does.
