@@ -23,6 +23,8 @@ module return_framer
   input  logic [2:0]  cut_header_first,
   input  logic [2:0]  cut_header_end,
   input  logic [23:0] cut_header_bytes,
+  input  logic        abort_open,
+  input  logic [15:0] abort_open_chunk,
 
   input  logic [47:0] port_mac,
   input  logic [47:0] host_mac,
@@ -177,6 +179,7 @@ module return_framer
   logic [3:0]  cap_after [5];  // owed_cap after a piece of each size
   logic [4:0]  some_after;
   logic        owed_some;      // owed is not 0, registered with it
+  logic        cut_owing;      // fill_cut and owed_some, in a flop of its own
   logic [2:0]  tail_index;     // next result header byte written from the entry
   logic [2:0]  tail_end;
   logic [2:0]  tail_count;
@@ -188,8 +191,14 @@ module return_framer
   logic        purging;
   logic        purge_check;    // every second cycle of a purge, from a registered match
   logic        head_match;
-  logic        head_known;
+  logic        purge_may_end;
   logic        purge_pop;
+  logic        fill_aborted;   // the open frame's chunk is aborted in the lookup path
+  logic        head_aborted;   // the head entry's chunk is aborted in the lookup path
+  logic        abort_skip;
+  logic        abort_start;
+  logic        abort_purge;    // the purge is of the aborted chunk
+  logic [15:0] match_chunk;
   logic [15:0] purge_chunk;
   logic [11:0] status_history;
   logic [3:0]  trailer_status;
@@ -230,7 +239,7 @@ module return_framer
   logic [2:0] cut_piece;
   logic       tail_left;
   logic       frame_empty;
-  logic       cut_fail;
+  logic       frame_fail;
   logic       cut_take;
   logic       cut_inject;
   logic       cut_drop;
@@ -250,7 +259,9 @@ module return_framer
                             (piece_lanes[0] & !piece_lanes[1]) | (piece_lanes[2] & !piece_lanes[3])};
   assign frame_empty     = word_first && queue_count == 4'd2 && !end_pending;
 
-  assign cut_fail   = fill_cut && owed_some && in_valid && !in_cut;
+  // Cut a frame short at a group that is not cut-through, or for an aborted chunk as
+  // soon as it waits for bytes, because the lookup path sends no more of the chunk
+  assign frame_fail = cut_owing && (in_valid ? !in_cut : fill_aborted);
   assign cut_take   = fill_cut && owed_some && in_valid && in_cut;
   assign cut_inject = fill_cut && !owed_some && tail_left;
   assign cut_drop   = !fill_cut && (drop_count != 3'd0 || dropping) && in_valid && in_cut;
@@ -258,10 +269,12 @@ module return_framer
   // is at the input or comes from the entry itself
   assign run_start  = drop_count == 3'd0 && in_valid && in_cut;
   assign cut_wanted = !fill_cut && !purging && !dropping && entry_valid && !entry_drop
-                      && (entry_tail_only || run_start);
+                      && !head_aborted && (entry_tail_only || run_start);
   assign cut_open   = cut_wanted && frame_empty && !buffer_full[fill_select] && !fail_pending;
   // Start dropping only at the run's first byte, which comes after any earlier trailer
   assign drop_pop   = !fill_cut && !purging && !dropping && entry_valid && entry_drop && run_start;
+  // Drop the bytes and entries of an aborted chunk whose next frame has not opened
+  assign abort_skip = !fill_cut && !purging && !dropping && head_aborted;
   assign group_done = (cut_take && group_fits) || (cut_drop && (dropping || group_left <= drop_count));
 
   assign writable   = !buffer_full[fill_select] || fill_cut;
@@ -349,13 +362,13 @@ module return_framer
     end
     queue_next = write_full ? queue_shifted : queue_kept;
 
-    if (close_end || close_before_cut || close_cut || cut_fail) queue_next_count = 4'd2;
+    if (close_end || close_before_cut || close_cut || frame_fail) queue_next_count = 4'd2;
     else if (write_full) queue_next_count = shifted_count + added;
     else                 queue_next_count = queue_count + added;
 
     // The input ready matters only to groups that are not cut-through, which are taken
     // only outside a cut-through frame, so it leaves the cut-through pieces out
-    if (close_end || close_before_cut || close_cut || cut_fail) ready_count = 4'd2;
+    if (close_end || close_before_cut || close_cut || frame_fail) ready_count = 4'd2;
     else if (write_full) ready_count = shifted_count + added_whole;
     else                 ready_count = queue_count + added_whole;
   end
@@ -439,7 +452,7 @@ module return_framer
       if (close_cut) drop_count <= drop_count + tail_count;
 
       // Drop the bytes of a run that has no frame, which come from its chunk alone
-      if (drop_pop) dropping <= 1'b1;
+      if (drop_pop || (abort_start && !purging)) dropping <= 1'b1;
 
       // Forget the cut-through state of a chunk once its trailer has passed
       if (accept_whole && in_last) begin
@@ -450,10 +463,12 @@ module return_framer
         dropping    <= 1'b0;
       end else if (purging) begin
         purge_check <= !purge_check;
-        if (purge_check && head_known && !head_match) purging <= 1'b0;
+        if (purge_check && purge_may_end) purging <= 1'b0;
+      end else if (abort_start) begin
+        purging <= 1'b1;
       end
 
-      if (close || cut_fail) begin
+      if (close || frame_fail) begin
         fill_select <= !fill_select;
         word_index  <= '0;
         word_first  <= 1'b1;
@@ -467,7 +482,7 @@ module return_framer
         word_split <= word_index == SPLIT_WORD - 9'd2;
         at_split   <= word_split;
       end
-      if (cut_fail) begin
+      if (frame_fail) begin
         owed       <= '0;
         owed_cap   <= '0;
         owed_some  <= 1'b0;
@@ -493,10 +508,62 @@ module return_framer
     end
   end
 
+  // Hold the purge of a chunk that the lookup path aborted until the lookup path reaches
+  // the chunk's end, because the parser pushes the entries of its later host frames up to then
+  assign match_chunk = abort_purge ? abort_open_chunk : purge_chunk;
+
   always_ff @(posedge clk) begin
-    head_match <= entry_valid && entry_chunk == purge_chunk;
-    head_known <= entry_valid || entry_stored == 5'd0;
+    head_match    <= entry_valid && entry_chunk == match_chunk;
+    purge_may_end <= (entry_valid || entry_stored == 5'd0) && !(entry_valid && entry_chunk == match_chunk)
+                     && !(abort_open && abort_open_chunk == match_chunk);
   end
+
+  // Compare the chunks of the open frame and the head entry with an aborted one a cycle
+  // late. Leave each low in the cycle after its chunk changes, which only delays the cut.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_aborted <= 1'b0;
+      head_aborted <= 1'b0;
+    end else begin
+      fill_aborted <= abort_open && fill_chunk == abort_open_chunk && !cut_open;
+      head_aborted <= abort_open && entry_valid && entry_chunk == abort_open_chunk
+                      && !entry_load && !entry_pop;
+    end
+  end
+
+  // Start the drop and purge of an aborted chunk a cycle after its cut or skip, off the
+  // input's accept path. The purge then matches the aborted chunk, and never starts while
+  // another runs, because a skip waits for it and a cut frame opens only outside one.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      abort_start <= 1'b0;
+      abort_purge <= 1'b0;
+    end else begin
+      abort_start <= (frame_fail && !in_valid) || abort_skip;
+      // A trailer in the same cycle starts a purge of its own chunk instead
+      if (abort_start && !purging && !(accept_whole && in_last)) abort_purge <= 1'b1;
+      else if (!purging) abort_purge <= 1'b0;
+    end
+  end
+
+  // Keep the open frame's owed flag apart, so the cut decision stays one LUT
+  always_ff @(posedge clk) begin
+    if (rst || close || frame_fail) cut_owing <= 1'b0;
+    else if (cut_open)              cut_owing <= entry_owed != 11'd0;
+    else if (cut_take)              cut_owing <= some_after[cut_piece];
+  end
+
+  // Check the copy only after a reset, because flops start at random in simulation
+`ifndef SYNTHESIS
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+    else if (reset_seen && cut_owing != (fill_cut && owed_some))
+      $error("return_framer: cut_owing differs from fill_cut and owed_some");
+  end
+`endif
 
   assign purge_pop = purging && purge_check && head_match;
   assign entry_pop = cut_open || purge_pop || drop_pop;
@@ -560,7 +627,7 @@ module return_framer
   assign flush_next    = (flush_set || flush_pending) && !close;
   assign split_next    = at_split_next || (flush_next && !end_next);
   assign at_split_next = close ? 1'b0 : write_en ? word_split : at_split;
-  assign select_next   = (close || cut_fail) ? !fill_select : fill_select;
+  assign select_next   = (close || frame_fail) ? !fill_select : fill_select;
   assign writable_next = !buffer_full[select_next];
 
   always_ff @(posedge clk) begin
@@ -592,9 +659,9 @@ module return_framer
           buffer_full[b]  <= 1'b0;
           frame_failed[b] <= 1'b0;
         end
-        if (cut_fail && fill_select == 1'(b)) frame_failed[b] <= 1'b1;
+        if (frame_fail && fill_select == 1'(b)) frame_failed[b] <= 1'b1;
       end
-      if (cut_fail) begin
+      if (frame_fail) begin
         fail_pending <= 1'b1;
         failed_words <= word_index;
       end else if (copy_free && frame_failed[copy_select]) begin
@@ -937,7 +1004,7 @@ module return_framer
 
   // Compare the next word index with the early close range ahead, from the index alone
   always_ff @(posedge clk) begin
-    if (rst || close || cut_fail) word_flush <= FLUSH_WORDS == 9'd0;
+    if (rst || close || frame_fail) word_flush <= FLUSH_WORDS == 9'd0;
     else if (write_en)            word_flush <= word_index + 9'd1 >= FLUSH_WORDS
                                                 && word_index + 9'd1 < SPLIT_WORD - 9'd1;
   end
