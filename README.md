@@ -14,14 +14,16 @@ Release 1.0 is commit e70a76b, built and checked by `make release` from a
 clean checkout (the run record "Release 1.0"). Version 1.1 adds nullable
 columns with the IS NULL term, cut-through result frames for 1 and 2-bit
 pages, DELAYG receive cells, either DDR edge order and the new port
-registers. Its latest release run is of commit 4b825a9 (the run record
-"Release 1.1, run of 4b825a9"), whose RTL is that of 52ad55b. All four seeds
-meet every clock there and the bitstream and flash image pass. Its CI stage
-failed only on wall-clock time-outs, beside the rest of the release. CI of
-the same code passed on its own, and the release now runs its CI stage after
-the implementation. The earlier runs, of 9437c08, a7b7ea0 and c3f8ab4, are
-the run records "Release 1.1", "Release 1.1, run of a7b7ea0" and "Release
-1.1, run of c3f8ab4". Not every stage passes, so version 1.1 does not yet
+registers. Its latest release run is of commit eba9450 (the run record
+"Release 1.1, run of eba9450"). All four seeds meet every clock there and
+the bitstream and flash image pass. Commit 1ef0926 then mends a lane hang
+after a lookup-path abort in a chunk with cut-through results, in the
+return framer, the lookup path and the lane (run record "Lookup-path aborts
+in cut-through frames"). That change has passed CI and its own cases but
+has been placed only on the committed seed, so the release figures below
+are those of eba9450. The earlier runs, of 9437c08, a7b7ea0, c3f8ab4 and
+4b825a9, are the run records "Release 1.1", "Release 1.1, run of a7b7ea0",
+"Release 1.1, run of c3f8ab4" and "Release 1.1, run of 4b825a9". Not every stage passes, so version 1.1 does not yet
 meet the requirements in full. The status below says what is met and what is
 not.
 
@@ -68,13 +70,11 @@ installed, by `.ci/run`.
 
 ## Status
 
-The figures below come from the release run of commit 4b825a9 (run record
-"Release 1.1, run of 4b825a9"), unless another run or record is named. The
-commits after it change only CI and release time limits, the release's
-stage order, the buffering of the case logs, documents and records. The CI
-figure comes from a clean clone of 4b825a9 on an idle machine: 16 passed, 0
-failed in 1,153 s. CI of 069bdf2 passed in 1,292 s beside one full-length
-run (run record "CI on a clean clone").
+The figures below come from the release run of commit eba9450 (run record
+"Release 1.1, run of eba9450"), unless another run or record is named.
+Commit 1ef0926 adds the lookup-path abort mend, two top-level cases and
+their model and testbench changes, and the commits after it change only
+documents and records. CI_FINAL_SENTENCE
 
 Met in version 1.1:
 - Nullable data pages (level runs and groups, codes bit-packed or as runs),
@@ -110,13 +110,13 @@ Met in version 1.1:
 - A frame taken by the TX FIFO as tx_rst rises is counted in TX_RESET_DROPS.
   The flow-settings check requires each device flag once, with its value.
 - Timing on the pins, clocks and floorplan of release 1.0: every clock meets setup
-  and hold on all four seeds (core_clk 112.02 to 114.93 MHz, tx_clk 156.03
-  to 162.65 MHz, slowest RXC 142.03 to 155.71 MHz, worst hold slack
+  and hold on all four seeds (core_clk 108.13 to 110.66 MHz, tx_clk 154.46
+  to 163.16 MHz, slowest RXC 139.06 to 147.15 MHz, worst hold slack
   0.327 ns), 13 crossings and 20 SCLK_CENTERED delay cells pass on every
-  seed, and every lane region keeps 25.2% or more of its LUTs free. The
+  seed, and every lane region keeps 24.7% or more of its LUTs free. The
   bitstream and the two-image flash file of seed 2 pack and pass the layout
-  check.
-- Line coverage 98.4% of the RTL's lines (the lines never run are listed by
+  check. SEED_FINAL_SENTENCE
+- Line coverage 98.0% of the RTL's lines (the lines never run are listed by
   unit in the run record "Line coverage of the RTL" for the run of 9437c08),
   and the gate-level smoke passes on the synthesized netlist.
 - Growth against release 1.0 by the same out-of-context scripts: the parser
@@ -148,11 +148,15 @@ Met in version 1.1:
   "Listed miss verdicts").
 - CI on a clean clone with an empty HOME passes in 1,153 s on an idle
   machine of 15 cores, on 4b825a9 (run record "CI on a clean clone").
-- Out of context on three seeds, every unit meets its target, 133 MHz for
-  core_clk: the MAC, parser, evaluator, bitmap with gather, unpacker (134.25,
-  133.51 and 140.96 MHz, known issue 5), return path and management block.
+- Out of context on three seeds, every unit but the return path meets its
+  target, 133 MHz for core_clk: the MAC, parser, evaluator, bitmap with
+  gather, unpacker (134.23, 136.44 and 134.93 MHz, known issue 5) and
+  management block.
 
 Not met, each with its reason in the known issues:
+- The return path of 1ef0926 reaches 136.65, 130.38 and 138.73 MHz out of
+  context on seeds 1 to 3, so seed 2 misses 133 MHz on a selection encoder
+  path that no change of this release touches (known issue 5).
 - Nullable records of 1 or 2 bytes run below line rate (known issue 3), and
   nullable pages are store-and-forward, so a 73-byte chunk behind 24 to
   4,096 line-rate frames of one nullable 1-bit page whose results are as
@@ -257,29 +261,30 @@ Not met, each with its reason in the known issues:
    small page of another kind makes extra frames whose overhead the rate
    argument does not cover.
 5. **Unit timing margins are thin.** Out of context at 133 MHz the unpacker
-   reaches 134.25, 133.51 and 140.96 MHz on seeds 1 to 3 (run record
-   "Nullable walk at line rate"), with 0.4% in hand on seed 2, against
-   133.58, 124.30 and 125.75 MHz in the run of 9437c08. Its figures move by
-   several MHz with small edits of the source alone: moving one wire
-   declaration a few lines gave 131.27, 130.74 and 132.63 MHz. Its slowest
-   paths, from the varint flags and the window fill to the next flags and the
-   group size, take 7.09 to 7.49 ns of the 7.52 ns period, so a later change
-   can miss 133 MHz again. The return path (138.87 to 141.34 MHz) and the
-   parser (137.01 to 143.99 MHz) meet 133 MHz with 4.4% and 3.0% in hand on
-   their slowest seeds. The return path's figure follows placement more than
-   its logic: on seeds 1 to 15 it misses 133 MHz on two seeds (130.75 MHz at
-   worst), the RTL before the underrun change on three (125.52 MHz at
-   worst), and equal forms of that change gave 127.75 to 141.76 MHz on
-   seeds 1 to 3, mostly on encoder paths that the change does not touch
-   (run record "Owed wire time after an underrun"). The framer holds the
-   encoder two cycles at every cut-through frame boundary, a listed miss of
-   the return unit testbench. A cut-through frame closes in the cycle after
-   its last piece, and the next one opens in the cycle after that, because
-   it needs the fill flag clear and an empty frame, and neither cycle takes
-   a group. A form that opens the next frame in the closing cycle took the
-   unit case from 33 stalls to 1 in a trial, at 141.46 to 143.25 MHz out of
-   context, but it was neither run at the top level nor placed in the whole
-   design, so it is not in the design.
+   reaches 134.23, 136.44 and 134.93 MHz on seeds 1 to 3 (run record "Short
+   pages at full input rate"), with 0.9% in hand on seed 1. Rewrites of the
+   same logic moved its worst seed between 123.5 and 134.2 MHz, and its
+   slowest paths, mostly the varint flag loop, are about 6 ns of routing
+   against 1.84 ns of logic, so a later change can miss 133 MHz again. The
+   parser reaches 141.58, 143.99 and 143.60 MHz (run record "Chunk closes
+   next to cut-through bytes"). The return path reached 137.36, 132.78 and
+   130.70 MHz with the chunk-close drop of eba9450, and 136.65, 130.38 and
+   138.73 MHz with the lookup-path abort mend of 1ef0926, against 139.72,
+   141.34 and 138.87 MHz for 2dfefc1 in the same kind of run. Every failing
+   path lies inside the selection encoder, from `pending_group_rows` or
+   `bits_left` through `bits_few` to `slot_count`, which none of these
+   changes touches. The return path's figure follows placement more than its
+   logic: on seeds 1 to 15 the RTL of 4b825a9 missed 133 MHz on two seeds
+   (130.75 MHz at worst), and equal forms of one earlier change gave 127.75
+   to 141.76 MHz on seeds 1 to 3 (run record "Owed wire time after an
+   underrun"). The framer holds the encoder two cycles at every cut-through
+   frame boundary, a listed miss of the return unit testbench. A cut-through
+   frame closes in the cycle after its last piece, and the next one opens in
+   the cycle after that, because it needs the fill flag clear and an empty
+   frame, and neither cycle takes a group. A form that opens the next frame
+   in the closing cycle took the unit case from 33 stalls to 1 in a trial,
+   at 141.46 to 143.25 MHz out of context, but it was neither run at the top
+   level nor placed in the whole design, so it is not in the design.
 6. **I/O budgets need figures that no tool gives.** The receive and transmit
    budgets use the family data sheet's generic DDR X1 figures (setup and hold
    0.52 ns centred, 0.3 ns aligned), which could not be read in the stored
@@ -302,13 +307,13 @@ Not met, each with its reason in the known issues:
    issue 6). In the run of c3f8ab4 seeds 1 and 2 had missed core_clk on the
    TX FIFO's space flag, which 52ad55b registers (run records "Release 1.1,
    run of 4b825a9" and "Release 1.1, run of c3f8ab4").
-8. **Resources.** The design is 70,069 LUTs (LUT4 plus two per CCU2C) and 122
-   EBRs against the estimates' 53,400 and 118, and fills 80,452 of the
-   device's 83,640 LUT sites (96.2%) on commit 52ad55b, because the encoder
+8. **Resources.** The design is 70,557 LUTs (LUT4 plus two per CCU2C) and 122
+   EBRs against the estimates' 53,400 and 118, and fills 80,944 of the
+   device's 83,640 LUT sites (96.8%) on commit eba9450, because the encoder
    and framer grew from about 1,240 to 3,200 LUTs per lane. Each seed took
-   2,364 to 2,513 s to place, route and check, four side by side, against
-   1,317 to 1,449 s for a7b7ea0 on an earlier machine, and 2,656 to 2,813 s
-   beside the rest of the release run of 4b825a9.
+   3,400 to 3,850 s to place, route and check, four side by side beside the
+   rest of the release run of eba9450, against 2,656 to 2,813 s in the run
+   of 4b825a9.
 9. **Edge order.** The MAC handles the two orders in which IDDRX1F gives its
    samples in time order. An IDDRX1F that gave the later sample first would
    not be found by the SFD, and no stored document says which holds.
@@ -335,9 +340,9 @@ Not met, each with its reason in the known issues:
     detected only as credit violations or stale frames.
 15. **Floorplan**: nextpnr's static placer leaves a few held cells at a
     region's border (0, 3, 0 and 9 in lanes 0 to 3 on seed 2 of 52ad55b),
-    which the check reports without failing. Every lane region keeps 25.2%
-    or more of its LUTs free, but the device as a whole is 96.2% full in LUT
-    sites.
+    which the check reports without failing. Every lane region keeps 24.7%
+    or more of its LUTs free on eba9450, but the device as a whole is 96.8%
+    full in LUT sites.
 16. **Duplicated code** reported by `duplicates`: the banked FIFO repeats
     the pointer and slot logic of the common FIFO, the per-unit
     out-of-context scripts share their structure, the Gray pointer publisher
@@ -388,15 +393,30 @@ Not met, each with its reason in the known issues:
     lost without the drop flag.
 21. **Chunk closes next to cut-through bytes.** When a run's entry has been
     pushed at a good data page's decision and the chunk then closes later in
-    the same host frame, that run still leaves as a good cut-through frame.
-    When a lookup-path abort cuts a chunk's first cut-through frame short,
-    that frame carries the chunk start flag and the trailer frame follows
-    without one. The parser relies on no byte being taken in the cycle of a
+    the same host frame, that run still leaves as a good cut-through frame,
+    which the Filter framing allows and the model now expects
+    (cut_through_close_after_run). If that page's decision is held back two
+    or more cycles by a full data FIFO or length queue, the close wins and
+    the run is dropped, which the testbench accepts only as the leading part
+    of an aborted chunk. The parser relies on no byte being taken in the cycle of a
     close and on the trailer needing more than two cycles to reach the
     framer, which its comments argue and no assertion checks. No planted
     fault targets the new close logic. MAC RX delivers whole frames, so no
     top-level case puts a start or error word inside a frame, and only the
     parser unit testbench does.
+24. **Lookup-path aborts in cut-through frames.** Until 1ef0926 the framer
+    learned of a lookup-path abort only from the chunk's trailer, so the
+    failed cut-through frame ran dry, and in a chunk of 17 or more host
+    frames the length entries of its later frames filled the framer's queue
+    and the lane stopped for good (cut_through_gather_abort, run record
+    "Lookup-path aborts in cut-through frames"). The lookup path now shows
+    its abort flag and chunk number to the framer, which cuts the frame with
+    the error word and drops the chunk's bytes and entries up to its
+    trailer. The change is placed only on seed 2 (known issue 7), its unit
+    case drives the abort by hand, and no 4,096-frame chunk with an abort
+    was run. Two consecutive chunks with the same number would be purged as
+    one, as the purge after a trailer already does, and the abort makes that
+    window longer.
 22. **Testbench limits found in this release.** The top-level testbench
     compares the status of an aborted chunk but not its trailer counts. The
     runner checks a case's wall-clock limit only when the simulator prints
