@@ -353,7 +353,10 @@ Not met, each with its reason in the known issues:
     thermometer mask in a function of their own. The model cases tx_underrun
     and underrun_early_close repeat the same loop over the ports, which was
     left as it is because a common function could change the order of their
-    random draws and with it the measured case.
+    random draws and with it the measured case. The Icarus board-reset testbench
+    repeats the top-level testbench's board set-up and the testbench
+    package's SPI constants, and the chunk-close cases of the parser and
+    framer unit testbenches repeat their case bodies.
 17. **Testbench folder.** `scripts/run_tb.py` and `scripts/full_runs_record.py`
     write and read the top-level testbench's files under the checkout's own
     `build/testbench`, whatever `BUILD` names, so `make release BUILD=DIR`
