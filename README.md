@@ -74,7 +74,9 @@ The figures below come from the release run of commit eba9450 (run record
 "Release 1.1, run of eba9450"), unless another run or record is named.
 Commit 1ef0926 adds the lookup-path abort mend, two top-level cases and
 their model and testbench changes, and the commits after it change only
-documents and records. CI_FINAL_SENTENCE
+documents and records. CI of 1ef0926 on a clean clone with
+an empty HOME passed 18 checks, 0 failed, in 2,357 s beside the release run
+and a place and route (run record "CI on a clean clone").
 
 Met in version 1.1:
 - Nullable data pages (level runs and groups, codes bit-packed or as runs),

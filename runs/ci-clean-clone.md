@@ -1,5 +1,22 @@
 # CI on a clean clone
 
+## Commit 1ef0926
+
+`.ci/run` ran on a clean clone of commit 1ef0926, which adds to the RTL of
+eba9450 the lookup-path abort mend, with an empty HOME, beside the release run
+of eba9450 (its CI stage, gate-level smoke and longest full-length runs) and
+a place and route of 1ef0926, at a load of 36 to 44 on 15 cores. It took
+2,357 s and ended with `18 passed, 0 failed`.
+
+| Check | Outcome | Time |
+|---|---|---|
+| top | 72 passed, 0 failed, 2 listed misses (latency_after_run_pages, latency_after_long_line_rate_nullable), each on the latency line alone | 2,353 s |
+| planted-bugs | 8 caught, 0 missed | 1,686 s |
+| synth | passed | 1,911 s |
+| unit-return | passed | 1,060 s |
+| unit-lookup | passed | 842 s |
+| board-reset, reset-uses, lint with the dead-module check | passed | 39, 7 and 33 s |
+
 ## Commit 9f3d587
 
 `.ci/run` ran on a clean clone of commit 9f3d587, which holds the mends of
