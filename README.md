@@ -19,9 +19,9 @@ registers. Its latest release run is of commit eba9450 (the run record
 the bitstream and flash image pass. Commit 1ef0926 then mends a lane hang
 after a lookup-path abort in a chunk with cut-through results, in the
 return framer, the lookup path and the lane (run record "Lookup-path aborts
-in cut-through frames"). That change has passed CI and its own cases but
-has been placed only on the committed seed, so the release figures below
-are those of eba9450. The earlier runs, of 9437c08, a7b7ea0, c3f8ab4 and
+in cut-through frames"). That change has passed CI and its own cases and the
+four-state run, but it has not been placed and routed, so the release
+figures below are those of eba9450. The earlier runs, of 9437c08, a7b7ea0, c3f8ab4 and
 4b825a9, are the run records "Release 1.1", "Release 1.1, run of a7b7ea0",
 "Release 1.1, run of c3f8ab4" and "Release 1.1, run of 4b825a9". Not every stage passes, so version 1.1 does not yet
 meet the requirements in full. The status below says what is met and what is
@@ -87,10 +87,10 @@ Met in version 1.1:
   RX_FRAMES 770 and DROPPED 0 on every port at 120.55 to 120.56 MB/s, and
   nullable_strings_full (64K-entry string dictionaries with NULL runs)
   runs at 120.56 MB/s a port with no failure.
-- Every full-length run passes or fails only as its listed miss, among them
-  string_dictionary_full (81.7 ms of string dictionaries of about 3.25 MB at
-  120.56 MB/s a port, DROPPED 0), which the release run of c3f8ab4 had
-  stopped at its wall limit.
+- Every full-length run that finished in the release run of eba9450 passes
+  or fails only as its listed miss, every failure of a listed miss being its
+  latency line. In the run of 4b825a9 string_dictionary_full ran 81.7 ms of
+  string dictionaries of about 3.25 MB at 120.56 MB/s a port, DROPPED 0.
 - Cut-through result frames: no case runs a frame dry unasked. tx_underrun
   stalls port 1's data stream until a cut-through frame runs dry, and the
   frame ends with the inverted FCS, the chunk with status 11, TX_CUT_SHORT
@@ -117,7 +117,7 @@ Met in version 1.1:
   0.327 ns), 13 crossings and 20 SCLK_CENTERED delay cells pass on every
   seed, and every lane region keeps 24.7% or more of its LUTs free. The
   bitstream and the two-image flash file of seed 2 pack and pass the layout
-  check. SEED_FINAL_SENTENCE
+  check.
 - Line coverage 98.0% of the RTL's lines (the lines never run are listed by
   unit in the run record "Line coverage of the RTL" for the run of 9437c08),
   and the gate-level smoke passes on the synthesized netlist.
@@ -173,9 +173,10 @@ Not met, each with its reason in the known issues:
   data-sheet figures are assumed (known issue 6).
 - The walk of nullable level records runs below the specification's margin
   of 1.45 for every mix of records (known issue 3).
-- The release run's CI stage failed on wall-clock time-outs beside the rest
-  of the release, and the changed release has not been run in full (known
-  issue 7).
+- The release run of eba9450 failed its CI stage and two full-length runs
+  on wall-clock limits beside other runs, did not finish string_dictionary_full,
+  the four-state and unit timing stages, and the lookup-abort mend of
+  1ef0926 is not placed and routed (known issue 7).
 
 ## Known issues
 
@@ -296,19 +297,17 @@ Not met, each with its reason in the known issues:
    of its 38 checks and names those three figures. The bitstream carries only
    the delay code of a DELAYG, so the delay-cell check cannot tell
    SCLK_CENTERED from a user delay of 39.
-7. **Release run of 4b825a9.** The CI stage failed on wall-clock time-outs
-   alone: run at low priority beside the four seeds, the coverage run and
-   five full-length runs, the lookup and return unit checks, synthesis and
-   the flash cases flash_board_reset and flash_update ran past their
-   limits, while every case and check that finished passed. The release now
-   starts its CI stage after the implementation, and every CI time-out is at
-   least three times its idle time. CI of 3f2be0c, run the same way beside
-   the rest of that release, passed in 1,895 s. The release as changed has
-   not been run in full. The gate-level smoke took 3,376 s of its 3,600 s
-   limit, now 5,400 s. The four I/O budget stages fail as before (known
-   issue 6). In the run of c3f8ab4 seeds 1 and 2 had missed core_clk on the
-   TX FIFO's space flag, which 52ad55b registers (run records "Release 1.1,
-   run of 4b825a9" and "Release 1.1, run of c3f8ab4").
+7. **Release run of eba9450.** Beside a CI run and a place and route of
+   1ef0926 at a load of 36 to 44, the CI stage, latency_after_longest_chunk_full
+   and nullable_strings_full failed on wall-clock limits alone, with no
+   failure line, and the same CI checks passed in the CI of 1ef0926.
+   string_dictionary_full, the four-state stage and the unit timing stage
+   had not finished when the session ended. The gate-level smoke took 4,984 s
+   of its 5,400 s limit. 1ef0926 has passed CI and the four-state run but
+   has not been placed and routed, and was not run on the full-length cases
+   or the gate-level smoke. A release of the tip on an otherwise idle
+   machine is still owed (run records "Release 1.1, run of eba9450" and
+   "Release 1.1, run of 4b825a9").
 8. **Resources.** The design is 70,557 LUTs (LUT4 plus two per CCU2C) and 122
    EBRs against the estimates' 53,400 and 118, and fills 80,944 of the
    device's 83,640 LUT sites (96.8%) on commit eba9450, because the encoder
@@ -417,7 +416,7 @@ Not met, each with its reason in the known issues:
     "Lookup-path aborts in cut-through frames"). The lookup path now shows
     its abort flag and chunk number to the framer, which cuts the frame with
     the error word and drops the chunk's bytes and entries up to its
-    trailer. The change is placed only on seed 2 (known issue 7), its unit
+    trailer. The change is not yet placed and routed (known issue 7), its unit
     case drives the abort by hand, and no 4,096-frame chunk with an abort
     was run. Two consecutive chunks with the same number would be purged as
     one, as the purge after a trailer already does, and the abort makes that
