@@ -84,6 +84,7 @@ module dpf_lane
   logic [10:0] cut_length;
   logic [2:0]  cut_header_first, cut_header_end;
   logic [23:0] cut_header_bytes;
+  logic        cut_held;
 
   logic        link_lost;
   logic        chunk_abort_valid;
@@ -184,7 +185,8 @@ module dpf_lane
     .cut_length         (cut_length),
     .cut_header_first   (cut_header_first),
     .cut_header_end     (cut_header_end),
-    .cut_header_bytes   (cut_header_bytes)
+    .cut_header_bytes   (cut_header_bytes),
+    .cut_held           (cut_held)
   );
 
   evaluator evaluate (
@@ -267,6 +269,7 @@ module dpf_lane
     .cut_header_first (cut_header_first),
     .cut_header_end   (cut_header_end),
     .cut_header_bytes (cut_header_bytes),
+    .cut_held       (cut_held),
     .tx_word        (tx_word),
     .tx_valid       (tx_valid),
     .tx_ready       (tx_ready),

@@ -24,7 +24,7 @@ BEGIN = "<!-- Tables written by scripts/full_runs_record.py from the run logs; d
 END = "<!-- End of the written tables -->"
 VERDICT_TIME = re.compile(r"^TESTBENCH (PASS|FAIL)(?: with (\d+) failures)? at ([\d.]+) us", re.M)
 BUSY_RUN = re.compile(r"^port (\d): longest back-to-back run (\d+) wire bytes in (\d+) frames", re.M)
-CUT_DELAY = re.compile(r"^port (\d): (\d+) cut-through frames, largest start after the host frame ([\d.]+) us",
+CUT_DELAY = re.compile(r"^port (\d): (\d+) cut-through frames, \d+ with earlier result bytes, largest start after the host frame ([\d.]+) us",
                        re.M)
 FIFO_PEAK = re.compile(r"^board: TX FIFO peak level in words, ports 0 to 3: (\d+) (\d+) (\d+) (\d+)$", re.M)
 

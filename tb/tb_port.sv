@@ -42,6 +42,7 @@ module tb_port
 
   localparam real    TX_DELAY_NS     = 2.0;
   localparam real    LATENCY_LIMIT   = 20000.0;
+  localparam int     CUT_MERGE_LIMIT = 1476;
   localparam int     WIRE_BYTES_MAX  = 2100;
   localparam int     ERRORS_SHOWN    = 25;
   localparam int     MIN_GAP         = 12;
@@ -187,6 +188,7 @@ module tb_port
   int          result_frames = 0;
   int          credit_frames = 0;
   int          cut_frames = 0;
+  int          merged_frames = 0;
   int          cut_off_frames = 0;
   int          inverted_fcs_frames = 0;
   int          chunks_good = 0;
@@ -1357,7 +1359,7 @@ module tb_port
   // bytes sent, and let the expected stream pass over the rest, so that the frames after
   // it are compared at their own place
   task automatic pass_cut_short(input int length);
-    int entry, sent, differences;
+    int entry, sent, differences, frame_bytes;
     underrun_frames++;
     if (wire_bytes[8 + 15] !== TYPE_CUT || field16(20) !== open_chunk || wire_bytes[8 + 17] !== open_epoch ||
         !chunk_open || wire_bytes[8 + 16] != 8'h80)
@@ -1371,18 +1373,20 @@ module tb_port
       return;
     end
     entry = line_cut_base + cut_index;
-    if (field16(24) != 16'(cut_length[entry]) || cut_offset[entry] != stream_count)
-      fail($sformatf("cut-short frame %0d of chunk %0d has %0d page bytes at byte %0d, expected %0d at %0d",
-                     cut_index + 1, open_chunk, field16(24), stream_count, cut_length[entry], cut_offset[entry]));
+    frame_bytes = int'(field16(24));
+    if (frame_bytes < cut_length[entry] || frame_bytes > CUT_MERGE_LIMIT
+        || cut_offset[entry] + cut_length[entry] != stream_count + frame_bytes)
+      fail($sformatf("cut-short frame %0d of chunk %0d has %0d page bytes at byte %0d, expected its run of %0d at %0d last",
+                     cut_index + 1, open_chunk, frame_bytes, stream_count, cut_length[entry], cut_offset[entry]));
 
     // Compare the page bytes sent before the cut, and pass over the rest
     sent = length - CUT_HEADER_BYTES;
-    close_rest = cut_length[entry] - sent;
-    if (sent >= cut_length[entry])
+    close_rest = frame_bytes - sent;
+    if (sent >= frame_bytes)
       fail($sformatf("cut-short frame %0d of chunk %0d carries all %0d page bytes", cut_index + 1,
-                     open_chunk, cut_length[entry]));
+                     open_chunk, frame_bytes));
     differences = 0;
-    for (int i = 0; i < cut_length[entry] && open_compare; i++) begin
+    for (int i = 0; i < frame_bytes && open_compare; i++) begin
       int expected;
       expected = read_expect_byte();
       if (expected < 0) begin
@@ -1397,11 +1401,11 @@ module tb_port
       end
       if (i < sent) bytes_compared++;
     end
-    stream_count += cut_length[entry];
+    stream_count += frame_bytes;
     cut_index++;
     open_underruns++;
     note($sformatf("cut-through frame %0d of chunk %0d cut after %0d of %0d page bytes, inverted FCS, dropped",
-                   cut_index, open_chunk, sent, cut_length[entry]));
+                   cut_index, open_chunk, sent, frame_bytes));
   endtask
 
   // Take the sequence number of a frame that the host drops but whose header is whole
@@ -1765,20 +1769,23 @@ module tb_port
       end else if (latency > latency_max_abort) latency_max_abort = latency;
     end
 
-    // Match each cut-through frame with the model's in order: its length and, in a good
-    // chunk, where it sits in the stream. It cannot start before its host frame has ended.
+    // Match each cut-through frame with the model's runs in order. The frame ends with its
+    // run and may carry earlier result bytes in front of it, up to 1,476 page bytes. In a good
+    // chunk its end must sit where the run ends. It cannot start before its host frame has ended.
     if (frame_type == TYPE_CUT && open_matched && line_kind == "X" && line_cuts_known) begin
       if (cut_index >= line_cut_count)
         fail($sformatf("chunk %0d has cut-through frame %0d of %0d page bytes, but the model expects %0d",
                        chunk, cut_index + 1, count, line_cut_count));
       else begin
         entry = line_cut_base + cut_index;
-        if (count != 16'(cut_length[entry]))
-          fail($sformatf("chunk %0d cut-through frame %0d carries %0d page bytes, expected %0d",
-                         chunk, cut_index + 1, count, cut_length[entry]));
-        if (exact_status() && cut_offset[entry] != stream_count)
-          fail($sformatf("chunk %0d cut-through frame %0d starts at result byte %0d, expected %0d",
-                         chunk, cut_index + 1, stream_count, cut_offset[entry]));
+        if (count < 16'(cut_length[entry]) || count > 16'(CUT_MERGE_LIMIT))
+          fail($sformatf("chunk %0d cut-through frame %0d carries %0d page bytes, expected %0d to %0d",
+                         chunk, cut_index + 1, count, cut_length[entry], CUT_MERGE_LIMIT));
+        if (exact_status() && cut_offset[entry] + cut_length[entry] != stream_count + count)
+          fail($sformatf("chunk %0d cut-through frame %0d ends at result byte %0d, expected %0d",
+                         chunk, cut_index + 1, stream_count + count,
+                         cut_offset[entry] + cut_length[entry]));
+        if (count > 16'(cut_length[entry])) merged_frames++;
         if (host_frame_known(chunk, cut_frame[entry])) begin
           cut_delay = wire_start - host_frame_time(chunk, cut_frame[entry]);
           if (cut_delay <= 0.0)
@@ -1959,8 +1966,8 @@ module tb_port
                page_bytes_sent * 1000.0 / (last_frame_stop - first_frame_start), credit_wait / 1000.0);
     $display("port %0d: longest back-to-back run %0d wire bytes in %0d frames over %0.3f us",
              PORT, backlog_bytes, backlog_frames, backlog_ns / 1000.0);
-    $display("port %0d: %0d cut-through frames, largest start after the host frame %0.3f us (%0d byte times)",
-             PORT, cut_frames, cut_delay_max / 1000.0, int'(cut_delay_max / 8.0));
+    $display("port %0d: %0d cut-through frames, %0d with earlier result bytes, largest start after the host frame %0.3f us (%0d byte times)",
+             PORT, cut_frames, merged_frames, cut_delay_max / 1000.0, int'(cut_delay_max / 8.0));
     if (order_writes > 0) begin
       $display("port %0d: %0d edge order writes, %0d TXC shifts, %0d of them at the minimum gap",
                PORT, order_writes, order_changes, tight_changes[0] + tight_changes[1]);

@@ -10,12 +10,15 @@ UNKNOWN = -1
 
 @dataclass
 class CutFrame:
-    """One cut-through frame: the host frame that owns its bytes (counted from
-    the chunk's first frame), its first byte's offset in the chunk's result
-    stream (UNKNOWN in an aborted chunk) and its page byte count."""
+    """One run of a host frame's cut-through bytes: the host frame that owns
+    them (counted from the chunk's first frame), the first byte's offset in the
+    chunk's result stream (UNKNOWN in an aborted chunk) and the byte count. A
+    held run ends at a page of another kind in its host frame, and its bytes
+    leave in the open result frame."""
     frame: int
     offset: int
     length: int
+    held: bool = False
 
 
 def is_cut_page(page):
@@ -55,9 +58,13 @@ def cut_frames(pages, boundaries, walked, result_sizes=None, run_end=0):
     number of frames that the parser walked whole. run_end is the stream offset
     of the last data page decision that ended a run, whose bytes leave even when
     the chunk closes later in the same host frame. result_sizes gives every
-    data page's result length in a good chunk and is None otherwise. A host
-    frame whose owned bytes are split by another page's result gives one
-    cut-through frame per consecutive part, so that the frames keep stream order.
+    data page's result length in a good chunk and is None otherwise.
+
+    A host frame's owned bytes are cut into runs at every other data page. A run
+    whose next page is decided in the same host frame is held: its bytes join the
+    open result frame. Every other run ends a cut-through frame, which carries
+    the run and may also carry the result bytes before it that are still in the
+    open result frame. Only those runs are returned, in send order.
     """
     limit = max(boundaries[min(walked, len(boundaries) - 1)], run_end)
     frames = []
@@ -65,6 +72,10 @@ def cut_frames(pages, boundaries, walked, result_sizes=None, run_end=0):
     joined = False
     for number, page in enumerate(pages[2:]):
         if not is_cut_page(page):
+            decision = page.body_start - 1
+            if (joined and decision < limit
+                    and frames[-1].frame == bisect_right(boundaries, decision) - 1):
+                frames[-1].held = True
             joined = False
             if result_sizes is not None:
                 offset += result_sizes[number]
@@ -89,5 +100,5 @@ def cut_frames(pages, boundaries, walked, result_sizes=None, run_end=0):
         if index < total:
             break
         offset += total
-    return frames
+    return [run for run in frames if not run.held]
 

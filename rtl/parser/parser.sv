@@ -42,7 +42,8 @@ module parser
   output logic [10:0] cut_length,
   output logic [2:0]  cut_header_first,
   output logic [2:0]  cut_header_end,
-  output logic [23:0] cut_header_bytes
+  output logic [23:0] cut_header_bytes,
+  output logic        cut_held
 );
 
   localparam logic [15:0] ETHERTYPE      = 16'h88B5;
@@ -591,6 +592,7 @@ module parser
         cut_header_first <= (tail_inject && !push_close) ? segment_first : 3'd0;
         cut_header_end   <= (tail_inject && !push_close) ? tail_end : 3'd0;
         cut_header_bytes <= page_header[23:0];
+        cut_held         <= state == ST_PAGES && !push_close;
       end
 
       if (cut_add != 3'd0) begin

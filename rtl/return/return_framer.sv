@@ -23,6 +23,7 @@ module return_framer
   input  logic [2:0]  cut_header_first,
   input  logic [2:0]  cut_header_end,
   input  logic [23:0] cut_header_bytes,
+  input  logic        cut_held,
   input  logic        abort_open,
   input  logic [15:0] abort_open_chunk,
 
@@ -47,6 +48,8 @@ module return_framer
   // The buffer holds page byte j at byte j + 2, so that buffer words line up
   // with frame words from offset 28 on and the page bytes need no shifter.
   localparam int          PAGE_LIMIT  = 1484;
+  // Largest frame that an open result frame may become by taking a run's bytes
+  localparam logic [12:0] MERGE_LIMIT = 13'd1476;
   localparam logic [8:0]  SPLIT_WORD  = 9'((PAGE_LIMIT + 2) / 4);
   localparam logic [15:0] ETHERTYPE   = 16'h88B5;
   localparam logic [7:0]  VERSION     = 8'h01;
@@ -95,7 +98,7 @@ module return_framer
 
   // Cut-through lengths from the parser, one entry per run of a host frame's bytes. The
   // head entry sits in registers with its owed count, off the LUT RAM's read path.
-  logic [56:0] entry_memory [ENTRY_DEPTH];
+  logic [57:0] entry_memory [ENTRY_DEPTH];
   logic [3:0]  entry_write, entry_read;
   logic [4:0]  entry_stored;   // entries in the memory, the head excluded
   logic        entry_valid;
@@ -108,17 +111,20 @@ module return_framer
   logic [10:0] entry_owed;
   logic        entry_tail_only;
   logic        entry_drop;      // length 0, the chunk was closed inside a host frame
+  logic        entry_held;      // the run ends at a page of another kind in its host frame
+  logic        stored_held;
   logic [15:0] stored_chunk;
   logic [10:0] stored_length;
   logic [2:0]  stored_first, stored_end;
   logic [23:0] stored_bytes;
 
-  assign {stored_chunk, stored_length, stored_first, stored_end, stored_bytes} = entry_memory[entry_read];
+  assign {stored_chunk, stored_length, stored_first, stored_end, stored_bytes, stored_held}
+         = entry_memory[entry_read];
   assign entry_load = entry_stored != 5'd0 && (!entry_valid || entry_pop);
 
   always_ff @(posedge clk) begin
     if (cut_valid) entry_memory[entry_write] <= {cut_chunk, cut_length, cut_header_first,
-                                                 cut_header_end, cut_header_bytes};
+                                                 cut_header_end, cut_header_bytes, cut_held};
   end
 
   always_ff @(posedge clk) begin
@@ -131,6 +137,7 @@ module return_framer
       entry_owed      <= stored_length - {8'd0, 3'(stored_end - stored_first)};
       entry_tail_only <= stored_length == {8'd0, 3'(stored_end - stored_first)};
       entry_drop      <= stored_length == 11'd0;
+      entry_held      <= stored_held && stored_length != 11'd0;
     end
   end
 
@@ -173,6 +180,8 @@ module return_framer
 
   // Open cut-through frame
   logic        fill_cut;       // the fill buffer holds a cut-through frame
+  logic        fill_held;      // the open result frame takes a held run's bytes
+  logic        merge_ok;       // the open result frame has room for the head entry's run
   logic [10:0] owed;           // encoder bytes that the frame still takes
   logic [10:0] owed_after;
   logic        owed_large;     // owed is 8 or more
@@ -241,6 +250,12 @@ module return_framer
   logic       frame_empty;
   logic       frame_fail;
   logic       cut_take;
+  logic       held_begin;
+  logic       held_take;
+  logic       piece_take;
+  logic       cut_merge;
+  logic       cut_started;
+  logic [10:0] page_bytes;
   logic       cut_inject;
   logic       cut_drop;
   logic       cut_open;
@@ -263,19 +278,32 @@ module return_framer
   // soon as it waits for bytes, because the lookup path sends no more of the chunk
   assign frame_fail = cut_owing && (in_valid ? !in_cut : fill_aborted);
   assign cut_take   = fill_cut && owed_some && in_valid && in_cut;
+  // A held run's bytes enter the open result frame as whole groups do, paced by its queue
+  assign held_take  = fill_held && owed_some && in_valid && in_cut && ready_next_cycle;
+  assign piece_take = cut_take || held_take;
   assign cut_inject = fill_cut && !owed_some && tail_left;
   assign cut_drop   = !fill_cut && (drop_count != 3'd0 || dropping) && in_valid && in_cut;
   // Bytes of the next cut-through frame are ready: its length is known and its first byte
   // is at the input or comes from the entry itself
   assign run_start  = drop_count == 3'd0 && in_valid && in_cut;
-  assign cut_wanted = !fill_cut && !purging && !dropping && entry_valid && !entry_drop
-                      && !head_aborted && (entry_tail_only || run_start);
+  assign cut_wanted = !fill_cut && !fill_held && !purging && !dropping && entry_valid && !entry_drop
+                      && !entry_held && !head_aborted && (entry_tail_only || run_start);
   assign cut_open   = cut_wanted && frame_empty && !buffer_full[fill_select] && !fail_pending;
+  // Turn the open result frame into the cut-through frame when the run fits behind its bytes,
+  // so that a host frame split by a page of another kind still costs one frame on the wire
+  assign cut_merge  = cut_wanted && !frame_empty && merge_ok && !end_pending && !flush_pending
+                      && !split_now && !buffer_full[fill_select] && !fail_pending;
+  assign cut_started = cut_open || cut_merge;
+  assign page_bytes  = 11'({word_index, 2'b00} + {7'd0, queue_count} - 11'd2);
+
+  assign held_begin = !fill_cut && !fill_held && !purging && !dropping && entry_valid && entry_held
+                      && !head_aborted && !end_pending && run_start;
   // Start dropping only at the run's first byte, which comes after any earlier trailer
-  assign drop_pop   = !fill_cut && !purging && !dropping && entry_valid && entry_drop && run_start;
+  assign drop_pop   = !fill_cut && !fill_held && !purging && !dropping && entry_valid && entry_drop
+                      && run_start;
   // Drop the bytes and entries of an aborted chunk whose next frame has not opened
-  assign abort_skip = !fill_cut && !purging && !dropping && head_aborted;
-  assign group_done = (cut_take && group_fits) || (cut_drop && (dropping || group_left <= drop_count));
+  assign abort_skip = !fill_cut && !fill_held && !purging && !dropping && head_aborted;
+  assign group_done = (piece_take && group_fits) || (cut_drop && (dropping || group_left <= drop_count));
 
   assign writable   = !buffer_full[fill_select] || fill_cut;
   assign count_some = queue_count != 4'd0;
@@ -291,7 +319,8 @@ module return_framer
   assign close_end   = writable && end_pending && count_some
                        && (split_now ? queue_count <= 4'd2 : queue_count <= 4'd4);
   assign close_before_cut = writable && !fill_cut && cut_wanted && !frame_empty && !end_pending
-                            && queue_count <= 4'd4 && !(split_now && count_pair);
+                            && queue_count <= 4'd4 && !(split_now && count_pair)
+                            && !(merge_ok && !flush_pending && !split_now && !fail_pending);
   assign close_cut   = fill_cut && !owed_some && !tail_left && queue_count <= 4'd4;
   assign sf_close    = close_end || write_split || close_before_cut;
   assign close       = sf_close || close_cut;
@@ -333,9 +362,10 @@ module return_framer
   assign rotation     = queue_count[1:0] - head_offset;
   assign piece_bytes  = cut_inject ? {4{tail_byte}} : in_bytes;
   assign added        = accept_whole ? {1'b0, in_count}
-                        : cut_take   ? {1'b0, cut_piece}
+                        : piece_take ? {1'b0, cut_piece}
                         : cut_inject ? 4'd1 : 4'd0;
-  assign added_whole   = (in_valid && !in_cut && !fill_cut && ready_next_cycle) ? {1'b0, in_count} : 4'd0;
+  assign added_whole   = (in_valid && !in_cut && !fill_cut && ready_next_cycle) ? {1'b0, in_count}
+                         : held_take ? {1'b0, cut_piece} : 4'd0;
   assign shifted_count = queue_count - 4'd4;
 
   // Result header bytes 0 to 3 are the type and zeros, 4 to 6 the input's count bytes
@@ -391,6 +421,7 @@ module return_framer
       fill_chunk  <= '0;
       flush_pending <= 1'b0;
       fill_cut    <= 1'b0;
+      fill_held   <= 1'b0;
       owed        <= '0;
       owed_cap    <= '0;
       owed_some   <= 1'b0;
@@ -408,7 +439,7 @@ module return_framer
       queue       <= queue_next;
       queue_count <= queue_next_count;
       if (close_end) end_pending <= 1'b0;
-      if (close) flush_pending <= 1'b0;
+      if (close || cut_merge) flush_pending <= 1'b0;
       else if (flush_set) flush_pending <= 1'b1;
 
       if (accept_whole) begin
@@ -418,11 +449,11 @@ module return_framer
 
       // Take the encoder's group in pieces at cut-through frame boundaries
       if (group_done) head_offset <= 2'd0;
-      else if (cut_take) head_offset <= head_offset + cut_piece[1:0];
+      else if (piece_take) head_offset <= head_offset + cut_piece[1:0];
       else if (cut_drop) head_offset <= head_offset + drop_count[1:0];
       if (cut_drop) drop_count <= (group_left <= drop_count) ? drop_count - group_left : 3'd0;
       // Keep the owed count's cap of 4 and its zero flag in registers of their own
-      if (cut_take) begin
+      if (piece_take) begin
         owed      <= owed_after;
         owed_cap  <= cap_after[cut_piece];
         owed_some <= some_after[cut_piece];
@@ -433,7 +464,24 @@ module return_framer
         tail_left  <= tail_index + 3'd1 != tail_end;
       end
 
-      if (cut_open) begin
+      // Take a held run into the open result frame, until its bytes are in or a trailer ends
+      // the chunk early
+      if (held_begin) begin
+        fill_held  <= 1'b1;
+        owed       <= entry_length;
+        owed_cap   <= cap_lanes(entry_length);
+        owed_some  <= 1'b1;
+        fill_chunk <= entry_chunk;
+      end else if (held_take && !some_after[cut_piece]) begin
+        fill_held <= 1'b0;
+      end else if (fill_held && accept_whole) begin
+        fill_held <= 1'b0;
+        owed      <= '0;
+        owed_cap  <= '0;
+        owed_some <= 1'b0;
+      end
+
+      if (cut_open || cut_merge) begin
         fill_cut    <= 1'b1;
         owed        <= entry_owed;
         owed_cap    <= cap_lanes(entry_owed);
@@ -525,7 +573,7 @@ module return_framer
       fill_aborted <= 1'b0;
       head_aborted <= 1'b0;
     end else begin
-      fill_aborted <= abort_open && fill_chunk == abort_open_chunk && !cut_open;
+      fill_aborted <= abort_open && fill_chunk == abort_open_chunk && !cut_started;
       head_aborted <= abort_open && entry_valid && entry_chunk == abort_open_chunk
                       && !entry_load && !entry_pop;
     end
@@ -549,7 +597,7 @@ module return_framer
   // Keep the open frame's owed flag apart, so the cut decision stays one LUT
   always_ff @(posedge clk) begin
     if (rst || close || frame_fail) cut_owing <= 1'b0;
-    else if (cut_open)              cut_owing <= entry_owed != 11'd0;
+    else if (cut_open || cut_merge) cut_owing <= entry_owed != 11'd0;
     else if (cut_take)              cut_owing <= some_after[cut_piece];
   end
 
@@ -566,7 +614,7 @@ module return_framer
 `endif
 
   assign purge_pop = purging && purge_check && head_match;
-  assign entry_pop = cut_open || purge_pop || drop_pop;
+  assign entry_pop = cut_open || cut_merge || held_begin || purge_pop || drop_pop;
 
   // Keep the status byte of each trailer, which arrives three groups before its last
   always_ff @(posedge clk) begin
@@ -604,8 +652,8 @@ module return_framer
       frame_chunk[closed_select]  <= closed_chunk;
       frame_status[closed_select] <= trailer_status;
     end
-    if (cut_open) begin
-      frame_count[fill_select] <= entry_length;
+    if (cut_open || cut_merge) begin
+      frame_count[fill_select] <= page_bytes + entry_length;
       frame_start[fill_select] <= chunk_first;
       frame_end[fill_select]   <= 1'b0;
       frame_chunk[fill_select] <= entry_chunk;
@@ -624,7 +672,7 @@ module return_framer
   logic       writable_next;
 
   assign end_next      = (accept_whole ? in_last : end_pending) && !close_end;
-  assign flush_next    = (flush_set || flush_pending) && !close;
+  assign flush_next    = (flush_set || flush_pending) && !close && !cut_merge;
   assign split_next    = at_split_next || (flush_next && !end_next);
   assign at_split_next = close ? 1'b0 : write_en ? word_split : at_split;
   assign select_next   = (close || frame_fail) ? !fill_select : fill_select;
@@ -652,9 +700,9 @@ module return_framer
       failed_words <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if ((closed && closed_select == 1'(b)) || (cut_open && fill_select == 1'(b))) begin
+        if ((closed && closed_select == 1'(b)) || (cut_started && fill_select == 1'(b))) begin
           buffer_full[b] <= 1'b1;
-          frame_cut[b]   <= cut_open && fill_select == 1'(b);
+          frame_cut[b]   <= cut_started && fill_select == 1'(b);
         end else if (copy_free && copy_select == 1'(b)) begin
           buffer_full[b]  <= 1'b0;
           frame_failed[b] <= 1'b0;
@@ -738,7 +786,7 @@ module return_framer
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       descriptor_ready[b] <= !rst && buffer_full[b] && !(closed && closed_select == 1'(b))
-                             && !(cut_open && fill_select == 1'(b));
+                             && !(cut_started && fill_select == 1'(b));
       frame_length_less_one[b] <= frame_cut[b]
                                   ? ((frame_count[b] < 11'd34) ? 11'd59 : frame_count[b] + 11'd25)
                                   : ((frame_count[b] < 11'd30) ? 11'd59 : frame_count[b] + 11'd29);
@@ -1001,6 +1049,13 @@ module return_framer
   assign copy_idle = !busy && buffer_full == 2'b00 && !closed;
   assign flush_set = copy_idle && wire_near_free && !flush_pending && !end_pending && !close
                      && word_flush;
+
+  // Judge the room a cycle ahead, with 4 bytes spare for the group taken meanwhile, and not
+  // in the cycle after a new head entry loads
+  always_ff @(posedge clk) begin
+    merge_ok <= !entry_load && !flush_set
+                && 13'(page_bytes) + 13'(entry_length) + 13'd4 <= MERGE_LIMIT;
+  end
 
   // Compare the next word index with the early close range ahead, from the index alone
   always_ff @(posedge clk) begin

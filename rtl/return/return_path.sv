@@ -28,6 +28,7 @@ module return_path
   input  logic [2:0]  cut_header_first,
   input  logic [2:0]  cut_header_end,
   input  logic [23:0] cut_header_bytes,
+  input  logic        cut_held,
 
   output logic [35:0] tx_word,
   output logic        tx_valid,
@@ -92,6 +93,7 @@ module return_path
     .cut_header_first (cut_header_first),
     .cut_header_end   (cut_header_end),
     .cut_header_bytes (cut_header_bytes),
+    .cut_held         (cut_held),
     .abort_open       (abort_open),
     .abort_open_chunk (abort_open_chunk),
     .port_mac         (port_mac),
