@@ -247,16 +247,17 @@ frame:
 * On a 2-bit page, result body byte j belongs to the frame that holds input
   body byte 2j + 1, or the last body byte when the body has no byte 2j + 1.
 
-A cut-through frame carries exactly the result bytes that belong to one host
-frame and come from consecutive cut-through pages, in stream order. A host
-frame whose cut-through pages are separated by another page therefore makes
-one cut-through frame for each group of consecutive cut-through pages, with
-the other page's results in a result frame between them. A cut-through frame
-is never longer than the page bytes of its host frame and is 4 bytes shorter
-on the wire than the host frame (both are minimum-size frames when the host
-frame carries fewer than 30 page bytes). A host frame that owns no cut-through result byte makes no cut-through
-frame. All other result bytes, of other pages and the trailer, go in result
-frames (0x81) as above. The frames of one chunk carry its result stream in
+The result bytes that one host frame owns on consecutive cut-through pages form
+a run, so a host frame whose cut-through pages are separated by another data
+page has a run on each side of that page. A run whose host frame also holds
+the whole header of the next data page is held: its bytes leave like the
+results of other pages. Every other run ends a cut-through frame (type 0x83),
+which carries that run last. In front of the run the frame may carry result
+bytes that were made earlier and have not left yet, such as the results of
+other pages and held runs, up to 1,476 page bytes in all. A host frame that
+owns no cut-through result byte makes no cut-through frame. All other result
+bytes, of other pages, of held runs and the trailer, go in result frames
+(0x81) as above. The frames of one chunk carry its result stream in
 order, whatever their types, so you rebuild the stream by joining the page
 bytes of every frame of the chunk in sequence order. A cut-through frame never
 carries the chunk end flag, because the trailer always follows it in a

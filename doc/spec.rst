@@ -82,11 +82,11 @@ Cut-through frames
 ~~~~~~~~~~~~~~~~~~
 
 The results of bit-packed pages of 1 and 2-bit codes leave in cut-through
-frames (type 0x83), each carrying the result bytes that one run of one host
-frame owns (Filter framing, Cut-through pages). A cut-through frame never
-carries more result bytes than its host frame carries page bytes, and its
-filter header is 4 bytes shorter, so it is shorter on the wire by at least 4
-byte times:
+frames (type 0x83), each ending with the result bytes that one run of one host
+frame owns (Filter framing, Cut-through pages). In a host frame of such pages
+alone, a cut-through frame never carries more result bytes than its host frame
+carries page bytes, and its filter header is 4 bytes shorter, so it is shorter
+on the wire by at least 4 byte times:
 
 =================  ==================================================  ========================
 Frame              Overhead in byte times                              Wire time, n page bytes
@@ -105,6 +105,50 @@ from 30 to 33 page bytes the margin is n - 30 byte times, and below 30 it is
 0. A host that sends frames of fewer than 34 page bytes at line rate can
 therefore build a queue at the drift rate, 0.55 us over the 4,096 frames of
 one chunk. Hosts fill their frames, as the 1,468-byte limit intends.
+
+Host frames with pages of both kinds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A host frame may hold cut-through pages and other data pages in any order.
+If each of its runs left in a frame of its own, with the other page's results
+in a result frame between them, one split would cost a padded result frame
+and a second cut-through frame, 134 byte times or more, against the 4 in hand.
+One split in every host frame would then need about 1,627 byte times per host
+frame of 1,522. The parser therefore marks a run that ends at a data page
+decision inside its host frame as held (Parser, Cut-through lengths). The
+framer takes a held run into the open result frame as ordinary page bytes,
+and the next run that is not held turns the open result frame into its
+cut-through frame when both fit in 1,476 page bytes (Selection encoder and
+return framer, Cut-through frames). The open result frame is otherwise closed
+only when it is full, at the chunk end, and early, when the wire is about to
+run dry.
+
+Take two host frames h0 < h1 whose last runs end cut-through frames, with k =
+h1 - h0 and no such run in the host frames between them. The result bytes
+between those two runs in the stream, R of them, come from the pages that
+follow h0's run, so R is at most the page bytes of the k host frames plus the
+header bytes, at most 11, of a page that starts in h0 after its run, less 4
+for every page header, because no result page is longer than its input page
+(Filter framing, Result stream). They leave in f result frames closed full and
+then either the cut-through frame alone or, when the open frame and the run do
+not fit, one result frame and the cut-through frame. The second form needs
+1,476 x (f + 1) < R < 1,468 x k + 8, so f + 1 < k, and the k host frames give
+at most k frames on the wire in either form. Each frame carries no more
+overhead than a host frame, 54 byte times, and the cut-through frame 4 fewer.
+Summed over consecutive stretches every page byte is counted once, so the
+return needs at least 4 byte times less than the input for every cut-through
+frame, as in the table above. Because 1,476 is more than 1,468 + 7, one host
+frame's results always fit in front of its last run. The limit stays 8 bytes
+short of the 1,484-byte page limit, so that turning the open frame never meets
+a close at the page limit.
+
+Early closes add a frame only when the wire would otherwise run dry, and the
+wire wins its overhead back at 4 byte times per cut-through frame. Host frames with no cut-through byte between two runs
+return their results in full result frames while the wire is busy, at the
+400 ppm margin of the table. Nullable pages are outside this argument,
+because the level walk of records of 1 or 2 bytes is slower than the input
+(the level walk rows above), and a host frame that holds one sends its
+cut-through frame only when the walk has made the nullable page's results.
 
 Chunk frame limit
 ~~~~~~~~~~~~~~~~~
@@ -1065,6 +1109,7 @@ Port                        Dir  Use
 ``cut_header_first[2:0]``   out  first result header byte that the framer writes itself
 ``cut_header_end[2:0]``     out  one past the last such byte, equal to the first when there are none
 ``cut_header_bytes[23:0]``  out  the last three page header bytes walked, the latest in [7:0]
+``cut_held``                out  the run ends at a data page decision in its host frame
 ==========================  ===  =======================================================================
 
 ``entry_ready`` and ``data_ready`` reach only the output registers of the entry stage and
@@ -1238,9 +1283,14 @@ body byte j, w = 2                     one when j is odd or j is the last body b
 
 The page kind is known from header bytes 0 and 1, which always come before byte 4, and
 the count is made one cycle behind the take. The bytes of one host frame are cut into
-runs at every data page that is not cut-through, because that page's result must leave
-between them in a result frame. The parser pushes one entry per non-empty run, at the
-decision on the next data page or at the frame end, with the open chunk's number.
+runs at every data page that is not cut-through, because that page's result comes between
+them in the stream. The parser pushes one entry per non-empty run, at the decision on the
+next data page or at the frame end, with the open chunk's number. An entry pushed at a
+decision is held (``cut_held``), and the framer takes its bytes into the open result frame
+(Rates and margins, Host frames with pages of both kinds). The decision comes once the
+page's whole header has been walked, 12 bytes or 16 on a nullable page, so a run followed
+by a header that the frame end cuts is pushed at the frame end and is not held. Neither is
+an entry of length 0.
 
 A chunk can also close inside a host frame: at a frame shorter than its page byte count,
 a malformed page, a wrong bit-packed length, or a start or error word inside the frame or
@@ -2134,6 +2184,7 @@ cut_length         11     in         Result bytes of the cut-through frame, 0 to
 cut_header_first   3      in         First result header byte written from the entry
 cut_header_end     3      in         One past the last one
 cut_header_bytes   24     in         Page header bytes for result header bytes 4 to 6
+cut_held           1      in         The run's bytes go into the open result frame
 tx_word            36     out        Frame word for the TX FIFO
 tx_valid           1      out        Frame word valid, low while ``rst`` is high
 tx_ready           1      in         TX FIFO can take a word
@@ -2269,7 +2320,8 @@ bytes. The framer closes a frame in four cases:
 
 * it holds 1,484 page bytes,
 * the chunk's last trailer byte is in it,
-* the next group is cut-through (the frame's bytes must leave before it),
+* the next group starts a cut-through frame that the open frame cannot become
+  (Cut-through frames), because the frame's bytes must leave before it,
 * it holds at least 32 page bytes, the copy side is idle, and MAC TX will have
   sent every frame already written by the time this one is copied (early
   close).
@@ -2365,6 +2417,23 @@ known, so the framer writes the descriptor at once and the copy side starts the
 frame while the fill side writes it: every data word is issued once the fill
 side has written it. MAC TX starts the frame on its first words.
 
+When the open result frame holds P page bytes, the run's entry is not held,
+no early close is pending and P plus the entry's length is at most 1,476, the
+framer turns the open frame into the cut-through frame instead of closing it.
+The descriptor gets P plus the entry's length and the cut-through type, the
+copy side starts the frame at once with the words already written, and the
+run follows as in a frame that opened empty. The room is judged a cycle ahead
+with 4 bytes spare, and never in the cycle after a new head entry loads, so
+the decision stays off the length adder. When the run does not fit, the open
+frame closes first, as a result frame, and the run opens its own frame.
+
+A held entry opens no frame. At the run's first byte the framer pops the
+entry and takes exactly its length of cut-through bytes into the open result
+frame, paced by the same queue room as any other group, where they follow
+every rule of result frames (Return frames). A group that is not cut-through
+while held bytes are still owed can only be an abort trailer, which the
+framer then takes as usual after it stops owing.
+
 The frame takes exactly the entry's length from the encoder's cut-through groups,
 splitting a group at the frame's end when it holds bytes of the next frame, and
 then the result header bytes that the entry names. Those are 0x83, three
@@ -2377,15 +2446,17 @@ The frame has type 0x83, no reserved field, so its page bytes begin at offset
 26, never the chunk end flag, and the chunk start flag when it is the chunk's
 first frame. The trailer always follows in a result frame.
 
-Before a cut-through byte the framer closes the open result frame, whatever it
-holds, so the stream stays in order. A cut-through frame never waits on input
+Before a run that is not held the framer closes the open result frame, whatever
+it holds, unless the frame becomes the run's cut-through frame, so the stream
+stays in order. A held run's bytes before it are already in the frame buffer
+when it opens. A cut-through frame never waits on input
 that has not arrived: its entry is pushed only once its host frame has been
 walked, its bytes are complete as soon as that frame's bytes are looked up, and
 a page header cut by the frame end is finished from the entry. The lookup path
 then makes at least 1.8 of its bytes a cycle for any mix of page shapes,
 against the 1.25 that the wire takes (Lookup path, Rates). It never runs
 into a page that is not cut-through, because every such page ends the parser's
-run.
+run, and a run that ends at such a page in the same host frame is held.
 
 A group that is not cut-through while the open cut-through frame still expects
 bytes can only be an abort trailer, because a good stream never holds one

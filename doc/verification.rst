@@ -508,7 +508,8 @@ Cut-through lines
 
 Every ``X`` line of a chunk that has 1 or 2-bit bit-packed pages is followed by
 one line per cut-through frame (0x83) of that chunk, in the order in which the
-frames go out.
+frames go out. A line gives the run that ends the frame. Held runs, whose
+bytes join the open result frame, have no line.
 
 =========================================================  ================================
 Line                                                       Meaning
@@ -519,35 +520,41 @@ Line                                                       Meaning
                                                            frame, counted from 0 at the
                                                            frame with the chunk start
                                                            flag. ``offset`` is the stream
-                                                           offset of its first page byte,
-                                                           -1 in an aborted chunk.
-                                                           ``length`` is its page byte
-                                                           count L_k.
+                                                           offset of the run's first
+                                                           page byte, -1 in an aborted
+                                                           chunk. ``length`` is the
+                                                           run's byte count L_k.
 =========================================================  ================================
 
 Every field is a decimal number, so ``$fscanf(fd, "T %d %d %d %d %d\n", ...)``
 reads a whole line. With these lines you can check the end of every return
 frame of a good chunk:
 
-* A 0x83 frame starts at the ``offset`` of the chunk's next unused ``T`` line
-  and carries exactly ``length`` page bytes. It never has the chunk end flag.
+* A 0x83 frame ends at ``offset`` + ``length`` of the chunk's next unused ``T``
+  line and carries from ``length`` to 1,476 page bytes, the run last and any
+  earlier result bytes in front of it. It never has the chunk end flag. In an
+  aborted chunk only its byte count is checked.
 * A 0x81 frame carries at most 1,484 page bytes and ends at or before the
-  offset of the next unused ``T`` line, so it never carries a cut-through byte.
+  offset of the next unused ``T`` line, so it never carries a byte of a run
+  that has a line. It may carry held runs.
 * The first frame of the chunk, of either type, has the chunk start flag. The
   chunk end flag is on the 0x81 frame that ends with the trailer, and on no
   other frame. Every ``T`` line of the chunk has been used by then.
 
-A host frame has one ``T`` line for each group of consecutive cut-through pages
-that own bytes in it, as the framing document defines. A host frame that holds
-a 1 or 2-bit page, then another page, then another 1 or 2-bit page therefore
-has two ``T`` lines with the same ``frame``, and the middle page's result lies
-between their offsets. Only ``cut_through_split_frame`` makes such frames.
+A host frame has a run for each group of consecutive cut-through pages that own
+bytes in it, as the framing document defines. A run is held when the whole
+header of the next data page lies in the same host frame, which is where the
+parser decides on that page. A host frame that holds a 1 or 2-bit page, then
+another page, then another 1 or 2-bit page therefore has one ``T`` line, for
+the second run, and its frame may carry the first run and the middle page's
+result in front of it. The testbench counts such frames in its summary line
+``N cut-through frames, M with earlier result bytes``.
 
 For a chunk with a nonzero status the ``T`` lines list the frames that the
 parser walked whole before it found the fault (every frame of the chunk when
 the gather found it), and the runs of the frame in which it found the fault
 that a data page decision ended before the fault. The port may send any
-leading part of them, each at its ``length``, and the last one it sends may
+leading part of them, each at least its ``length`` long, and the last one it sends may
 be cut short with an inverted FCS. An ``M`` line has no ``T`` lines, and any
 cut-through frame of that chunk is allowed.
 
@@ -658,10 +665,10 @@ tx_underrun                                    A 1-bit chunk of four full frames
                                                back to back and random chunks, the data stream of port 1
                                                stalled in the 1-bit chunk's second cut-through frame (status
                                                11), then TX_CUT_SHORT, CHUNKS_ABORTED and ABORT read
-underrun_early_close                           A chunk of a 1-bit page that fills one host frame and all but   12, 26, 21, 16      spread
-                                               132 bytes of the next, then a 3-bit page over 1.4 more frames,
+underrun_early_close                           A chunk of a 1-bit page that fills two host frames, then a      12, 26, 21, 16      spread
+                                               3-bit page from a short third frame over 1.4 more frames,
                                                between random chunks. Port 1's data stream is stalled in the
-                                               second cut-through frame (1,336 page bytes, status 11), then
+                                               second cut-through frame (1,468 page bytes, status 11), then
                                                TX_CUT_SHORT, CHUNKS_ABORTED and ABORT read
 cut_through_short_frame                        Chunk 100 of a 1-bit page over three line-rate host frames,     6, 6, 4, 4          0
                                                the first (port 0) or second (port 1) frame 100 page bytes
@@ -1061,11 +1068,14 @@ of owed wire time to 20 cycles (Selection encoder and return framer, Return
 frames). The result frame that follows must then close early once it holds 32
 page bytes, and not wait for the wire time of the part of the cut frame that
 never went out. ``underrun_early_close`` checks this. Its stalled frame carries
-1,336 page bytes of a 1-bit page, and the rest of that host frame holds the
-start of a 3-bit page, whose 320 rows give the 8-byte result header and 40
+1,468 page bytes of a 1-bit page. The host frame after it is short and holds
+the start of a 3-bit page, whose 320 rows give the 8-byte result header and 40
 bytes of bits. The page runs on for 1.4 more host frames, so the result frame
 can close neither on the chunk end nor at 1,484 bytes before the next host frame
-arrives 12.2 us later.
+arrives 12.2 us later. The 3-bit page starts in a host frame of its own because
+a run that the whole header of another page follows in its host frame is held
+and makes no cut-through frame (Rates and margins, Host frames with pages of
+both kinds).
 
 The runner passes ``+underrun_close``, and port 1 then measures the time from
 the stalled frame's end on the wire, where the board releases the data stream,
@@ -1094,14 +1104,16 @@ next page's results, and the gather makes 16 rows of 1 or 2 bits a cycle
 written, and B adds them all the same, so that it does not depend on when the
 pulse arrives. A framer that still counts the whole cut frame waits instead
 until about 0.8 x (m + 51) cycles after the frame started, which for
-m = 1,336 and an early cut is more than 2 us past B.
+m = 1,468 and an early cut is more than 2 us past B.
 
-The stalled frame is cut after 126 of its 1,336 page bytes, so B is 6.866 us.
-On the framer of commit ceaeee7, which kept the whole frame in its count, the
-result frame started 9.195 us after the cut frame's end and the case failed.
-On the framer of commit f87ca8d, which lowers the count, it starts 6.594 us
-after, and the case passes and is not a listed miss (run record "Early close
-after an underrun"). Every other byte of every port is compared as in
+The stalled frame is cut after 110 of its 1,468 page bytes, so B is 7.606 us,
+and the result frame starts 7.306 us after the cut frame's end. With the
+stalled frame of 1,336 page bytes that the case had before held runs, the
+framer of commit ceaeee7, which kept the whole frame in its count, started the
+result frame 9.195 us after the cut frame's end and the case failed, and the
+framer of commit f87ca8d, which lowers the count, started it 6.594 us after
+(run record "Early close after an underrun"). The case has not been run
+against the framer of ceaeee7 since its host frames changed. Every other byte of every port is compared as in
 ``tx_underrun``, and the case takes about 30 s alone.
 
 Nullable latency

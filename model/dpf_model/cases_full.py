@@ -329,30 +329,36 @@ def case_tx_underrun(rng, ports):
         host.quiet()
 
 
-# Page bytes of the 3-bit page in the stalled host frame, and after it
-WIDE_BYTES_STALLED = 120
+# Body bytes of the 3-bit page in the short host frame after the stalled one, and its
+# page bytes after that
+WIDE_BYTES_EARLY = 120
 WIDE_BYTES_AFTER = 2068
 
 
 def underrun_close_chunk(rng):
-    """A 1-bit page that fills the chunk's first host frame and all but 132 bytes of
-    its second, then a 3-bit page that starts there and runs for 1.4 more frames.
+    """A 1-bit page that fills the chunk's first two host frames, then a 3-bit page whose
+    header and first 120 body bytes come in a short third frame and which runs for 1.4
+    more frames. Returns the chunk and its host frame sizes.
 
-    The second frame's cut-through frame carries 1,336 page bytes, and the 3-bit page's
-    first 48 result bytes follow it in a result frame that can only close early.
+    The second frame's cut-through frame carries 1,468 page bytes. The 3-bit page's first
+    48 result bytes follow it in a result frame that can only close early, because its
+    next bytes come 12.2 us after the short frame.
     """
     entries = 8
     values = random_dictionary(rng, KIND_INT8, entries)
     predicate = Predicate(KIND_INT8, [RangeTerm(BOUND_INCLUSIVE, values[1], BOUND_INCLUSIVE,
                                                 values[5])], 0x2)
     head = len(predicate_page(predicate)) + len(dictionary_page(KIND_INT8, values)) + PAGE_HEADER_BYTES
-    narrow = 2 * HOST_PAGE_LIMIT - head - PAGE_HEADER_BYTES - WIDE_BYTES_STALLED
-    wide_rows = (WIDE_BYTES_STALLED + WIDE_BYTES_AFTER) * 8 // 3
+    narrow = 2 * HOST_PAGE_LIMIT - head
+    wide_rows = (WIDE_BYTES_EARLY + WIDE_BYTES_AFTER) * 8 // 3
     spec = ChunkSpec(predicate, values, [random_packed(rng, 1, narrow * 8, entries),
                                          random_packed(rng, 3, wide_rows, entries)])
-    if len(spec.stream()) - 2 * HOST_PAGE_LIMIT != WIDE_BYTES_AFTER:
-        raise ValueError("the 3-bit page must run on past the stalled host frame")
-    return spec
+    early = PAGE_HEADER_BYTES + WIDE_BYTES_EARLY
+    if len(spec.stream()) - 2 * HOST_PAGE_LIMIT - early != WIDE_BYTES_AFTER:
+        raise ValueError("the 3-bit page must run on past the short host frame")
+    sizes = [HOST_PAGE_LIMIT, HOST_PAGE_LIMIT, early, HOST_PAGE_LIMIT,
+             WIDE_BYTES_AFTER - HOST_PAGE_LIMIT]
+    return spec, sizes
 
 
 def case_underrun_early_close(rng, ports):
@@ -364,7 +370,8 @@ def case_underrun_early_close(rng, ports):
         stimulus.sync(rng, host)
         stimulus.random_traffic(rng, host, 2)
         stalled = host.port == STALLED_PORT
-        chunk = stimulus.send(rng, host, underrun_close_chunk(rng), random_cuts=False,
+        spec, sizes = underrun_close_chunk(rng)
+        chunk = stimulus.send(rng, host, spec, random_cuts=False, sizes=sizes,
                               underrun=1 if stalled else None)
         stimulus.random_traffic(rng, host, 2)
         host.quiet()

@@ -51,7 +51,13 @@ def first_at_or_after(page, low, high, position):
 
 
 def cut_frames(pages, boundaries, walked, result_sizes=None, run_end=0):
-    """Cut-through frames of one chunk in send order.
+    """Cut-through frames of one chunk in send order, one per run that is not held."""
+    return [run for run in cut_runs(pages, boundaries, walked, result_sizes, run_end)
+            if not run.held]
+
+
+def cut_runs(pages, boundaries, walked, result_sizes=None, run_end=0):
+    """Runs of cut-through bytes of one chunk in stream order.
 
     pages are the parser's pages, boundaries the stream offset where each host
     frame of the chunk starts followed by the stream length, and walked the
@@ -64,7 +70,7 @@ def cut_frames(pages, boundaries, walked, result_sizes=None, run_end=0):
     whose next page is decided in the same host frame is held: its bytes join the
     open result frame. Every other run ends a cut-through frame, which carries
     the run and may also carry the result bytes before it that are still in the
-    open result frame. Only those runs are returned, in send order.
+    open result frame.
     """
     limit = max(boundaries[min(walked, len(boundaries) - 1)], run_end)
     frames = []
@@ -100,5 +106,5 @@ def cut_frames(pages, boundaries, walked, result_sizes=None, run_end=0):
         if index < total:
             break
         offset += total
-    return [run for run in frames if not run.held]
+    return frames
 

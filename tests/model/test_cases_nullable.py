@@ -8,7 +8,7 @@ from dpf_model.chunk import ChunkParser
 from dpf_model.constants import (FLAG_START, FRAME_CHUNK, HOST_PAGE_LIMIT, MAX_CHUNK_FRAMES,
                                  PAGE_NULLABLE_PACKED, PAGE_NULLABLE_RUNS, PAGE_PACKED,
                                  PAGE_RUNS, STATUS_CODE_RANGE, STATUS_MALFORMED, STATUS_OK)
-from dpf_model.cut_through import UNKNOWN, is_cut_page
+from dpf_model.cut_through import UNKNOWN, cut_runs, is_cut_page
 from dpf_model.errors import ChunkError
 from dpf_model.frames import parse_header
 from dpf_model.predicate import IsNullTerm, decode_predicate
@@ -193,13 +193,35 @@ def test_mixed_pages_meet_inside_host_frames(written):
     assert pages[0].body_end // HOST_PAGE_LIMIT == pages[1].header_start // HOST_PAGE_LIMIT
 
 
+def host_frame_sizes(host):
+    """Page byte counts of each chunk's host frames, by chunk number."""
+    sizes = {}
+    for _, frame in frames_of(host):
+        header = parse_header(frame)
+        if header.frame_type == FRAME_CHUNK:
+            sizes.setdefault(header.chunk, []).append(header.page_count)
+    return sizes
+
+
 def test_split_case_splits_host_frames(written):
     splits = 0
     for host, expect in load(written, "cut_through_split_frame"):
         assert set(statuses(expect)) == {STATUS_OK}
+        sizes = host_frame_sizes(host)
+        for chunk, stream in chunk_streams(host):
+            parser = ChunkParser()
+            parser.feed(stream)
+            boundaries = [sum(sizes[chunk][:index]) for index in range(len(sizes[chunk]) + 1)]
+            runs = cut_runs(parser.pages, boundaries, len(sizes[chunk]))
+            owners = Counter(run.frame for run in runs)
+            held = Counter(run.frame for run in runs if run.held)
+
+            # A host frame with two runs holds the first, and only its last can end a frame
+            assert all(held[frame] >= count - 1 for frame, count in owners.items())
+            splits += sum(1 for count in owners.values() if count > 1)
         for _, cuts in group_expect(expect):
             owners = Counter(cut.split()[3] for cut in cuts)
-            splits += sum(1 for count in owners.values() if count > 1)
+            assert all(count == 1 for count in owners.values())
     assert splits > 0
 
 

@@ -9,7 +9,8 @@ from dpf_model.constants import (CUT_HEADER_BYTES, FLAG_END, FLAG_START, FRAME_C
                                  MAX_CHUNK_FRAMES, RETURN_PAGE_LIMIT, STATUS_CODE_RANGE,
                                  STATUS_MALFORMED, STATUS_OK, STATUS_UNDERRUN, TRAILER_BYTES)
 from dpf_model.cases_full import even_sizes
-from dpf_model.cut_through import UNKNOWN
+from dpf_model.chunk import ChunkParser
+from dpf_model.cut_through import UNKNOWN, cut_runs
 from dpf_model.frames import build_frame, page_bytes, parse_header
 from dpf_model.generator import (ChunkSpec, random_dictionary, random_nullable, random_packed,
                                  random_runs)
@@ -64,13 +65,25 @@ def test_other_pages_are_not_cut_through():
     assert answer.status == STATUS_OK and answer.cut == []
 
 
-def test_split_frame_keeps_stream_order():
-    # A 1-bit page, a 3-bit page and a 2-bit page all in one host frame
+def test_split_frame_holds_the_first_run():
+    # A 1-bit page, a 3-bit page and a 2-bit page all in one host frame: the first run
+    # joins the open result frame, and the frame of the second run may carry it
     pages = [PackedPage.from_codes(1, [1] * 16), PackedPage.from_codes(3, [2] * 8),
              PackedPage.from_codes(2, [3] * 8)]
     answer = answer_of(chunk_with(pages), None)
-    assert [(cut.frame, cut.offset, cut.length) for cut in answer.cut] == \
-        [(0, 0, 10), (0, 19, 9)]
+    assert [(cut.frame, cut.offset, cut.length) for cut in answer.cut] == [(0, 19, 9)]
+
+
+def test_run_before_a_cut_header_is_not_held():
+    # The 3-bit page's header straddles the host frame end, so the parser decides on it in
+    # the next frame and pushes the 1-bit run at the frame end
+    pages = [PackedPage.from_codes(1, [1] * 16), PackedPage.from_codes(3, [2] * 8),
+             PackedPage.from_codes(2, [3] * 8)]
+    spec = chunk_with(pages)
+    stream = spec.stream()
+    wide_header = len(stream) - (12 + 3) - (12 + 2)
+    answer = answer_of(spec, [wide_header + 6, len(stream) - wide_header - 6])
+    assert [(cut.frame, cut.length) for cut in answer.cut] == [(0, 10), (1, 9)]
 
 
 def test_cut_frame_layout():
@@ -103,11 +116,17 @@ def test_return_frames_of_a_line_rate_chunk():
     assert [header.page_count for header in cut] == [entry.length for entry in answer.cut]
     assert all(header.page_count <= RETURN_PAGE_LIMIT for header in headers)
 
-    # Every cut-through frame is no longer than its host frame's page bytes
-    for entry in answer.cut:
+    # Every run is no longer than its host frame's page bytes, and the held runs and the
+    # runs that end frames together hold every cut-through byte
+    parser = ChunkParser()
+    parser.feed(stream)
+    boundaries = list(range(0, len(stream), 1468)) + [len(stream)]
+    runs = cut_runs(parser.pages, boundaries, len(boundaries) - 1)
+    for entry in runs:
         assert entry.length <= min(sizes[entry.frame], len(stream) - 1468 * entry.frame)
     owned = 8 + 30000 // 8 + 8 + 9000 // 8
-    assert sum(entry.length for entry in answer.cut) == owned
+    assert sum(entry.length for entry in runs) == owned
+    assert [entry.length for entry in runs if not entry.held] == [entry.length for entry in answer.cut]
 
 
 def test_aborted_chunk_lists_walked_frames_without_offsets():

@@ -318,18 +318,19 @@ def test_early_close_case_stalls_a_long_frame_before_a_3bit_page(written):
         if chunk is None:
             continue
 
-        # The stalled frame is the second cut-through frame, 1,336 page bytes long
+        # The stalled frame is the second cut-through frame, 1,468 page bytes long
         cuts = [line.split() for line in expect if line.startswith("T ") and int(line.split()[2]) == chunk]
         assert stalls[0].split()[2] == "1" and len(cuts) == 2
-        assert (cuts[1][3], cuts[1][5]) == ("1", "1336")
+        assert (cuts[1][3], cuts[1][5]) == ("1", "1468")
 
-        # The 3-bit page starts in that host frame and runs on past it
+        # The 3-bit page starts in the short frame after it and runs on past that frame
         parser = ChunkParser()
         parser.feed(streams[chunk])
         narrow, wide = parser.pages[2:]
         assert (narrow.parameter, wide.parameter) == (1, 3)
-        assert wide.header_start // HOST_PAGE_LIMIT == 1 == narrow.body_end // HOST_PAGE_LIMIT
-        assert wide.body_end > 2 * HOST_PAGE_LIMIT
+        assert wide.header_start == 2 * HOST_PAGE_LIMIT == narrow.body_end
+        early = 2 * HOST_PAGE_LIMIT + 12 + 120
+        assert wide.body_end > early + HOST_PAGE_LIMIT
 
-        # Its rows in that frame give the 8-byte result header and at least 32 bytes more
-        assert (2 * HOST_PAGE_LIMIT - wide.body_start) * 8 // 3 >= 8 * 32
+        # Its rows in the short frame give the 8-byte result header and at least 32 bytes more
+        assert (early - wide.body_start) * 8 // 3 >= 8 * 32
