@@ -252,6 +252,7 @@ module return_framer
   logic       cut_take;
   logic       held_begin;
   logic       held_take;
+  logic       held_abort;
   logic       piece_take;
   logic       cut_merge;
   logic       cut_started;
@@ -281,6 +282,9 @@ module return_framer
   // A held run's bytes enter the open result frame as whole groups do, paced by its queue
   assign held_take  = fill_held && owed_some && in_valid && in_cut && ready_next_cycle;
   assign piece_take = cut_take || held_take;
+  // Stop owing a held run's bytes when the lookup path aborts its chunk, as a cut-through
+  // frame is cut, so that the chunk's later entries can be dropped and the parser goes on
+  assign held_abort = fill_held && owed_some && fill_aborted && !in_valid;
   assign cut_inject = fill_cut && !owed_some && tail_left;
   assign cut_drop   = !fill_cut && (drop_count != 3'd0 || dropping) && in_valid && in_cut;
   // Bytes of the next cut-through frame are ready: its length is known and its first byte
@@ -474,7 +478,7 @@ module return_framer
         fill_chunk <= entry_chunk;
       end else if (held_take && !some_after[cut_piece]) begin
         fill_held <= 1'b0;
-      end else if (fill_held && accept_whole) begin
+      end else if (held_abort || (fill_held && accept_whole)) begin
         fill_held <= 1'b0;
         owed      <= '0;
         owed_cap  <= '0;
@@ -573,7 +577,7 @@ module return_framer
       fill_aborted <= 1'b0;
       head_aborted <= 1'b0;
     end else begin
-      fill_aborted <= abort_open && fill_chunk == abort_open_chunk && !cut_started;
+      fill_aborted <= abort_open && fill_chunk == abort_open_chunk && !cut_started && !held_begin;
       head_aborted <= abort_open && entry_valid && entry_chunk == abort_open_chunk
                       && !entry_load && !entry_pop;
     end
@@ -587,7 +591,7 @@ module return_framer
       abort_start <= 1'b0;
       abort_purge <= 1'b0;
     end else begin
-      abort_start <= (frame_fail && !in_valid) || abort_skip;
+      abort_start <= (frame_fail && !in_valid) || held_abort || abort_skip;
       // A trailer in the same cycle starts a purge of its own chunk instead
       if (abort_start && !purging && !(accept_whole && in_last)) abort_purge <= 1'b1;
       else if (!purging) abort_purge <= 1'b0;
