@@ -580,19 +580,20 @@ module parser
       segment_after_cut <= 1'b0;
       stream_cut        <= 1'b0;
       cut_valid         <= 1'b0;
+      cut_held          <= 1'b0;
       push_close        <= 1'b0;
     end else begin
       push_close <= close_go && segment_some;
       // Load the entry fields in every cycle that may push, since they count only with
       // cut_valid, which keeps the slot flags in the push decisions off 57 enables
       cut_valid <= push_decide || (push_frame_end && cut_ready) || push_close;
+      cut_held  <= push_decide;
       if (push_state) begin
         cut_chunk        <= open_chunk;
         cut_length       <= push_close ? 11'd0 : segment_length;
         cut_header_first <= (tail_inject && !push_close) ? segment_first : 3'd0;
         cut_header_end   <= (tail_inject && !push_close) ? tail_end : 3'd0;
         cut_header_bytes <= page_header[23:0];
-        cut_held         <= state == ST_PAGES && !push_close;
       end
 
       if (cut_add != 3'd0) begin

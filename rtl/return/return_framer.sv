@@ -1054,11 +1054,17 @@ module return_framer
   assign flush_set = copy_idle && wire_near_free && !flush_pending && !end_pending && !close
                      && word_flush;
 
-  // Judge the room a cycle ahead, with 4 bytes spare for the group taken meanwhile, and not
-  // in the cycle after a new head entry loads
+  // Judge the room two cycles ahead from a registered byte count, with 8 bytes spare for
+  // the groups taken meanwhile. Skip the cycles in which that count or the head entry is
+  // older than the open frame.
+  logic [12:0] page_base;
+  logic        close_recent;
+
   always_ff @(posedge clk) begin
-    merge_ok <= !entry_load && !flush_set
-                && 13'(page_bytes) + 13'(entry_length) + 13'd4 <= MERGE_LIMIT;
+    page_base    <= {2'b00, word_index, 2'b00} + {9'd0, queue_count};
+    close_recent <= close || frame_fail;
+    merge_ok     <= !entry_load && !close && !frame_fail && !close_recent
+                    && page_base + 13'(entry_length) + 13'd6 <= MERGE_LIMIT;
   end
 
   // Compare the next word index with the early close range ahead, from the index alone
