@@ -67,10 +67,11 @@ def cut_runs(pages, boundaries, walked, result_sizes=None, run_end=0):
     data page's result length in a good chunk and is None otherwise.
 
     A host frame's owned bytes are cut into runs at every other data page. A run
-    whose next page is decided in the same host frame is held: its bytes join the
-    open result frame. Every other run ends a cut-through frame, which carries
-    the run and may also carry the result bytes before it that are still in the
-    open result frame.
+    that another run of the same host frame follows is held, and so is every
+    run of the frame in which the chunk closes: their bytes join the open
+    result frame. The last run of a frame walked whole ends a cut-through
+    frame, which may also carry the result bytes before the run that are still
+    in the open result frame.
     """
     limit = max(boundaries[min(walked, len(boundaries) - 1)], run_end)
     frames = []
@@ -78,10 +79,6 @@ def cut_runs(pages, boundaries, walked, result_sizes=None, run_end=0):
     joined = False
     for number, page in enumerate(pages[2:]):
         if not is_cut_page(page):
-            decision = page.body_start - 1
-            if (joined and decision < limit
-                    and frames[-1].frame == bisect_right(boundaries, decision) - 1):
-                frames[-1].held = True
             joined = False
             if result_sizes is not None:
                 offset += result_sizes[number]
@@ -100,7 +97,9 @@ def cut_runs(pages, boundaries, walked, result_sizes=None, run_end=0):
             if joined and frames[-1].frame == owner:
                 frames[-1].length += end - index
             else:
-                frames.append(CutFrame(owner, start, end - index))
+                if frames and frames[-1].frame == owner:
+                    frames[-1].held = True
+                frames.append(CutFrame(owner, start, end - index, owner >= walked))
             joined = True
             index = end
         if index < total:

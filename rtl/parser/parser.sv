@@ -233,6 +233,10 @@ module parser
   logic        tail_inject;
   logic        decide_data, decide_go, segment_break;
   logic        push_decide, push_frame_end, push_close;
+  logic [10:0] stash_length;    // the last run that a data page decision ended
+  logic [15:0] stash_chunk;
+  logic        stash_some;
+  logic        stash_push, close_stash;
   logic        close_go;
 
   // Bit-packed length check, three stages behind the page decision
@@ -520,7 +524,14 @@ module parser
   assign segment_break  = !header_cut && segment_some;
   assign decide_go      = decide_data && data_free && (!segment_break || cut_ready);
   assign push_decide    = decide_go && segment_break;
-  assign push_frame_end = state == ST_FRAME_END && frame_page_left == 11'd0 && segment_some;
+  assign push_frame_end = state == ST_FRAME_END && frame_page_left == 11'd0
+                          && (segment_some || stash_some);
+
+  // Keep a run that a decision ended until the frame shows whether another run follows.
+  // It is held when one does, and pushed at the frame end as the frame's last run when
+  // none does. The decision has already waited for the room that its entry needs.
+  assign stash_push  = stash_some && cut_add != 3'd0;
+  assign close_stash = close_go && stash_some && cut_add == 3'd0;
 
   // A close inside a host frame ends the run with an entry of length 0, on which the
   // framer drops the chunk's cut-through bytes up to its trailer. The run's bytes have
@@ -530,7 +541,7 @@ module parser
   wire push_state = (state == ST_PAGES && page_state == PG_DECIDE) || state == ST_FRAME_END
                     || push_close;
   assign close_go = state == ST_ACT && act_close && data_free && (dict_end_sent || entry_free)
-                    && (!segment_some || cut_ready);
+                    && (!(segment_some || stash_some) || cut_ready);
 
   // A page header cut by the frame end leaves result header bytes that the framer
   // writes itself, from the bytes below, so that the frame never waits for the next
@@ -582,18 +593,34 @@ module parser
       cut_valid         <= 1'b0;
       cut_held          <= 1'b0;
       push_close        <= 1'b0;
+      stash_some        <= 1'b0;
     end else begin
       push_close <= close_go && segment_some;
       // Load the entry fields in every cycle that may push, since they count only with
       // cut_valid, which keeps the slot flags in the push decisions off 57 enables
-      cut_valid <= push_decide || (push_frame_end && cut_ready) || push_close;
-      cut_held  <= push_decide;
-      if (push_state) begin
+      cut_valid <= stash_push || close_stash || (push_frame_end && cut_ready) || push_close;
+      cut_held  <= stash_push || close_stash;
+      if (stash_push || close_stash) begin
+        cut_chunk        <= stash_chunk;
+        cut_length       <= stash_length;
+        cut_header_first <= 3'd0;
+        cut_header_end   <= 3'd0;
+      end else if (push_state) begin
         cut_chunk        <= open_chunk;
-        cut_length       <= push_close ? 11'd0 : segment_length;
+        cut_length       <= push_close ? 11'd0 : segment_some ? segment_length : stash_length;
         cut_header_first <= (tail_inject && !push_close) ? segment_first : 3'd0;
         cut_header_end   <= (tail_inject && !push_close) ? tail_end : 3'd0;
         cut_header_bytes <= page_header[23:0];
+      end
+
+      // Hold back the run that a decision ended, one at most, since a run needs cut-through
+      // bytes to start and every such byte pushes the stashed run first
+      if (push_decide) begin
+        stash_length <= segment_length;
+        stash_chunk  <= open_chunk;
+        stash_some   <= 1'b1;
+      end else if (stash_push || close_stash || (push_frame_end && cut_ready && !segment_some)) begin
+        stash_some <= 1'b0;
       end
 
       if (cut_add != 3'd0) begin

@@ -182,6 +182,8 @@ module return_framer
   logic        fill_cut;       // the fill buffer holds a cut-through frame
   logic        fill_held;      // the open result frame takes a held run's bytes
   logic        merge_ok;       // the open result frame has room for the head entry's run
+  logic        merge_known;    // merge_ok is up to date with the open frame and the head entry
+  logic        frame_held;     // the open result frame holds bytes of a held run
   logic [10:0] owed;           // encoder bytes that the frame still takes
   logic [10:0] owed_after;
   logic        owed_large;     // owed is 8 or more
@@ -324,7 +326,7 @@ module return_framer
                        && (split_now ? queue_count <= 4'd2 : queue_count <= 4'd4);
   assign close_before_cut = writable && !fill_cut && cut_wanted && !frame_empty && !end_pending
                             && queue_count <= 4'd4 && !(split_now && count_pair)
-                            && !(merge_ok && !flush_pending && !split_now && !fail_pending);
+                            && merge_known && !(merge_ok && !flush_pending && !split_now && !fail_pending);
   assign close_cut   = fill_cut && !owed_some && !tail_left && queue_count <= 4'd4;
   assign sf_close    = close_end || write_split || close_before_cut;
   assign close       = sf_close || close_cut;
@@ -426,6 +428,7 @@ module return_framer
       flush_pending <= 1'b0;
       fill_cut    <= 1'b0;
       fill_held   <= 1'b0;
+      frame_held  <= 1'b0;
       owed        <= '0;
       owed_cap    <= '0;
       owed_some   <= 1'b0;
@@ -470,6 +473,9 @@ module return_framer
 
       // Take a held run into the open result frame, until its bytes are in or a trailer ends
       // the chunk early
+      if (held_begin || fill_held) frame_held <= 1'b1;
+      else if (close || frame_fail || cut_merge) frame_held <= 1'b0;
+
       if (held_begin) begin
         fill_held  <= 1'b1;
         owed       <= entry_length;
@@ -1051,8 +1057,10 @@ module return_framer
   logic                     copy_idle;
 
   assign copy_idle = !busy && buffer_full == 2'b00 && !closed;
+  // A frame that holds a held run waits for the run that ends its host frame, which comes
+  // within that host frame's lookup, so that the host frame costs one frame on the wire
   assign flush_set = copy_idle && wire_near_free && !flush_pending && !end_pending && !close
-                     && word_flush;
+                     && word_flush && !frame_held;
 
   // Judge the room two cycles ahead from a registered byte count, with 8 bytes spare for
   // the groups taken meanwhile. Skip the cycles in which that count or the head entry is
@@ -1063,6 +1071,7 @@ module return_framer
   always_ff @(posedge clk) begin
     page_base    <= {2'b00, word_index, 2'b00} + {9'd0, queue_count};
     close_recent <= close || frame_fail;
+    merge_known  <= !entry_load && !close && !frame_fail && !close_recent;
     merge_ok     <= !entry_load && !close && !frame_fail && !close_recent
                     && page_base + 13'(entry_length) + 13'd6 <= MERGE_LIMIT;
   end

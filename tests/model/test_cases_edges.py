@@ -121,27 +121,23 @@ def one_frame_answer(stream, short=False):
     return answer.status, [(cut.frame, cut.offset, cut.length) for cut in answer.cut]
 
 
-def test_run_before_a_decided_page_leaves_when_the_chunk_closes_later():
+def test_runs_of_the_frame_that_closes_the_chunk_are_held():
     rng = random.Random(3)
     spec = one_bit_chunk(rng)
     first = predicate_page(spec.predicate) + dictionary_page(spec.kind, spec.values)
     one_bit = random_packed(rng, 1, 400, 2).encode()
     eight_bit = random_packed(rng, 8, 40, 2).encode()
 
-    # The 8-bit page's decision pushes the 1-bit run, and the run page closes the chunk
-    assert one_frame_answer(first + one_bit + eight_bit + bad_run_page()) == \
-        (STATUS_MALFORMED, [(0, UNKNOWN, 8 + 50)])
+    # The 8-bit page's decision ends the 1-bit run, and the run page closes the chunk in
+    # the same frame, so the run is held and ends no cut-through frame
+    assert one_frame_answer(first + one_bit + eight_bit + bad_run_page()) == (STATUS_MALFORMED, [])
 
-    # A run open at the close is dropped, the one before it still leaves
+    # A run open at the close is dropped, and the one before it is held
     runs = RunPage([(0, 30), (1, 50)]).encode()
     second = random_packed(rng, 1, 2000, 2).encode()
-    assert one_frame_answer(first + one_bit + runs + second, short=True) == \
-        (STATUS_LOST_FRAME, [(0, UNKNOWN, 8 + 50)])
+    assert one_frame_answer(first + one_bit + runs + second, short=True) == (STATUS_LOST_FRAME, [])
     assert one_frame_answer(first + one_bit + bad_run_page()) == (STATUS_MALFORMED, [])
-
-    # A wide page is decided before its length check
-    assert one_frame_answer(first + one_bit + long_packed_page(rng, 40)) == \
-        (STATUS_MALFORMED, [(0, UNKNOWN, 8 + 50)])
+    assert one_frame_answer(first + one_bit + long_packed_page(rng, 40)) == (STATUS_MALFORMED, [])
 
 
 def test_close_after_run_case_expects_the_decided_runs(tmp_path):
@@ -152,8 +148,9 @@ def test_close_after_run_case_expects_the_decided_runs(tmp_path):
         assert statuses(expect) == [STATUS_LOST_FRAME if port == 1 else STATUS_MALFORMED, STATUS_OK]
         lengths.append([(int(line.split()[3]), int(line.split()[5])) for line in expect
                         if line.startswith("T") and line.split()[2] == str(FIRST_CHUNK)])
-    assert lengths[0] == lengths[1] == lengths[3] == [(0, 58)]
-    assert lengths[2][1] == (1, 200)
+    # Only frames walked whole end cut-through frames
+    assert lengths[0] == lengths[1] == lengths[3] == []
+    assert [frame for frame, _ in lengths[2]] == [0]
 
 
 def test_gather_abort_case_faults_in_cut_through_pages(tmp_path):
