@@ -561,6 +561,8 @@ from .cases_nullable import CASES as NULLABLE_CASES  # noqa: E402
 CASES.update(NULLABLE_CASES)
 from .cases_edges import CASES as EDGE_CASES  # noqa: E402
 CASES.update(EDGE_CASES)
+from .cases_mixed import CASES as MIXED_CASES  # noqa: E402
+CASES.update(MIXED_CASES)
 
 if __name__ == "__main__":
     # Run the package's copy of this module, which holds every case

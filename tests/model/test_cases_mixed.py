@@ -1,0 +1,120 @@
+# Host frames whose cut-through bytes other pages split
+
+import random
+
+import pytest
+
+from dpf_model.cases_mixed import (BOUNDARY_FRAMES, BOUNDARY_INSIDE, DROPPED, FIRST_CHUNK,
+                                   MIXED_FRAMES, MIXED_FRAMES_FULL, OVERFLOWS,
+                                   RUNS, SMALL_CHUNK_FRAMES, SMALL_PAGE_BYTES,
+                                   WIDE_BODY_BYTES, boundary_chunk, mixed_chunk, mixed_head,
+                                   small_mixed_chunk)
+from dpf_model.chunk import ChunkParser, evaluate_stream
+from dpf_model.constants import HOST_PAGE_LIMIT, PAGE_PACKED, PAGE_RUNS, STATUS_OK
+from dpf_model.pages import unpack_codes
+from dpf_model.replay import chunk_streams, read_case
+from dpf_model.stimulus import CASES, write_case
+
+MIXED_CASES = ["mixed_host_frames", "mixed_host_frames_small_pages",
+               "mixed_host_frames_boundaries", "mixed_host_frames_full"]
+
+
+def data_pages(stream):
+    parser = ChunkParser()
+    assert parser.feed(stream) == 0 and parser.finish() == 0
+    return parser.pages[2:]
+
+
+def run_pages(stream):
+    return [page for page in data_pages(stream) if page.page_type == PAGE_RUNS]
+
+
+def test_cases_are_registered():
+    assert all(name in CASES for name in MIXED_CASES)
+
+
+def test_code_zero_alone_qualifies():
+    rng = random.Random(1)
+    predicate, values = mixed_head(rng)
+    assert [predicate.evaluate(value) for value in values] == [True, False, False, False]
+
+
+@pytest.mark.parametrize("frames", sorted(set(MIXED_FRAMES + MIXED_FRAMES_FULL)))
+def test_mixed_chunk_alternates_in_full_frames(frames):
+    spec = mixed_chunk(random.Random(frames), frames)
+    stream = spec.stream()
+    assert len(stream) == frames * HOST_PAGE_LIMIT
+    pages = data_pages(stream)
+    assert [page.page_type for page in pages] == [PAGE_PACKED, PAGE_RUNS] * (len(pages) // 2)
+    assert all(page.body_length == WIDE_BODY_BYTES and page.parameter == 1
+               for page in pages[0:-2:2])
+    assert all(page.count == 200 and page.body_length == 4 for page in pages[1::2])
+    assert all(page.runs == list(RUNS) for page in spec.pages[1::2])
+
+    # Every host frame but the last holds a run page byte between 1-bit bytes
+    for frame in range(frames - 1):
+        low, high = frame * HOST_PAGE_LIMIT, (frame + 1) * HOST_PAGE_LIMIT
+        assert any(page.header_start < high and page.body_end > low for page in run_pages(stream))
+
+    result = evaluate_stream(stream)
+    assert result.status == STATUS_OK
+    codes = [code for page in pages[0::2]
+             for code in unpack_codes(1, stream[page.body_start:page.body_end], page.count)]
+    assert result.qualifying == codes.count(0) + 100 * (len(pages) // 2)
+
+
+def test_small_mixed_chunk_has_13_byte_pages():
+    rng = random.Random(2)
+    split = narrow = 0
+    for widths in ((1,), (2,), (1, 2)):
+        spec = small_mixed_chunk(rng, SMALL_CHUNK_FRAMES, widths)
+        stream = spec.stream()
+        assert len(stream) == SMALL_CHUNK_FRAMES * HOST_PAGE_LIMIT
+        pages = data_pages(stream)
+        assert all(page.page_type == PAGE_PACKED for page in pages)
+        assert all(page.header_start + SMALL_PAGE_BYTES == page.body_end for page in pages[:-1])
+        assert {page.parameter for page in pages if page.parameter != 3} <= set(widths)
+        wide = [index for index, page in enumerate(pages) if page.parameter == 3]
+        assert all(pages[index].count == 1 and pages[index - 1].parameter in (1, 2)
+                   and pages[index + 1].parameter in (1, 2) for index in wide)
+        split += len(wide)
+        narrow += len(pages) - len(wide)
+        assert evaluate_stream(stream).status == STATUS_OK
+    assert 0.1 < split / narrow < 0.2
+
+
+@pytest.mark.parametrize("inside", BOUNDARY_INSIDE)
+def test_boundary_chunk_places_the_run_page_at_each_frame_end(inside):
+    spec = boundary_chunk(random.Random(inside), BOUNDARY_FRAMES, inside)
+    stream = spec.stream()
+    assert len(stream) == BOUNDARY_FRAMES * HOST_PAGE_LIMIT
+    runs = run_pages(stream)
+    assert len(runs) == BOUNDARY_FRAMES
+    for frame, page in enumerate(runs[:-1]):
+        assert page.header_start == (frame + 1) * HOST_PAGE_LIMIT - inside
+    assert runs[-1].body_end == len(stream)
+    assert all(page.parameter == 1 for page in data_pages(stream) if page.page_type == PAGE_PACKED)
+    assert evaluate_stream(stream).status == STATUS_OK
+
+
+@pytest.mark.parametrize("name, frames, rounds", [
+    ("mixed_host_frames", MIXED_FRAMES, 2),
+    ("mixed_host_frames_boundaries", (BOUNDARY_FRAMES,) * 4, 2),
+    ("mixed_host_frames_small_pages", (SMALL_CHUNK_FRAMES,) * 4, 1)])
+def test_case_sends_a_short_chunk_behind_the_mixed_ones(tmp_path, name, frames, rounds):
+    write_case(name, 1, str(tmp_path), report=lambda line: None)
+    for port in range(4):
+        host, expect = read_case(str(tmp_path), port)
+        streams = chunk_streams(host)
+        per_round = len(streams) // rounds
+        assert [number for number, _ in streams] == list(range(FIRST_CHUNK, FIRST_CHUNK + len(streams)))
+        for index, (_, stream) in enumerate(streams):
+            last = index % per_round == per_round - 1
+            assert len(stream) == (73 if last else frames[port] * HOST_PAGE_LIMIT)
+        assert [line.split()[3] for line in expect if line[0] == "X"] == ["0"] * len(streams)
+
+        # The host reads OVERFLOWS and DROPPED once every chunk has returned
+        checks = [line for line in host if line[0] == "V"]
+        assert checks == [f"V {OVERFLOWS} 0xffffffff 0x00000000", f"V {DROPPED} 0xffffffff 0x00000000"]
+        assert host[host.index(checks[0]) - 1] == "Q"
+
