@@ -95,6 +95,10 @@ CASES = {
     "latency_after_run_pages": ("latency_after_run_pages", 1, NOMINAL, 3000),
     # RGMII_CONTROL[0] written while result frames stream out of ports 0 and 1
     "tx_order_change_gap": ("tx_order_change_gap", 1, NOMINAL, 3000),
+    # Host frames whose cut-through bytes a run page or a 3-bit page splits, at line rate
+    "mixed_host_frames": ("mixed_host_frames", 1, NOMINAL, 3000),
+    "mixed_host_frames_small_pages": ("mixed_host_frames_small_pages", 1, NOMINAL, 3000),
+    "mixed_host_frames_boundaries": ("mixed_host_frames_boundaries", 1, NOMINAL, 3000),
 
     # Full-length and throughput cases
     "line_rate_1bit_full": ("line_rate_1bit_full", 1, R1, 400000),
@@ -114,6 +118,7 @@ CASES = {
     "nullable_1bit_full": ("nullable_1bit_full", 1, R1, 40000),
     "nullable_strings_full": ("nullable_strings_full", 1, NOMINAL, 100000),
     "latency_after_run_pages_full": ("latency_after_run_pages_full", 1, NOMINAL, 3000),
+    "mixed_host_frames_full": ("mixed_host_frames_full", 1, NOMINAL, 12000),
 
     # Flash cases
     "flash_update": ("flash_traffic", 1, SPREAD, 10000),
@@ -149,6 +154,10 @@ LISTED_MISSES = {
 THROUGHPUT_CHECKS = {
     "throughput_early_third": ["--single-stall"],
     "throughput_short_chunks": [],
+    "mixed_host_frames": [],
+    "mixed_host_frames_small_pages": [],
+    "mixed_host_frames_boundaries": [],
+    "mixed_host_frames_full": [],
 }
 
 # Flash scenarios, with program and erase times cut from the data sheet's
