@@ -698,6 +698,14 @@ latency_after_run_pages                        A 73-byte chunk behind 40 line-ra
 tx_order_change_gap                            Eight chunks of six line-rate frames of the same run pages on   50, 50, 0, 0        0
                                                ports 0 and 1, with RGMII_CONTROL[0] written behind each
                                                chunk's last frame, 1 and 0 in turn
+mixed_host_frames                              A 73-byte chunk behind 6, 12, 24 and 40 line-rate frames of     16, 28, 52, 84      0
+                                               1-bit pages and run pages in turn, twice, then OVERFLOWS and
+                                               DROPPED read
+mixed_host_frames_small_pages                  Six chunks of four line-rate frames of 13-byte 1 and 2-bit      27, 27, 27, 27      0
+                                               pages with a one-row 3-bit page after about one in seven,
+                                               then a 73-byte chunk
+mixed_host_frames_boundaries                   As mixed_host_frames behind 24 frames, with the run page at     52, 52, 52, 52      0
+                                               the end of every frame or across it
 latency_after_longest_chunk_full               A 73-byte chunk behind a 4,096-frame chunk of 1-bit or 2-bit    4,099               R1
                                                codes in 1 to 16 pages
 latency_after_long_nullable_full               As latency_after_long_line_rate_nullable, behind 100, 200,      103, 203, 303, 403  R1
@@ -709,6 +717,7 @@ nullable_strings_full                          Two chunks of 65,536 strings of u
                                                with LIKE, IN and IS NULL terms and long NULL runs in 16-bit,
                                                1-bit and run pages
 latency_after_run_pages_full                   As latency_after_run_pages, behind 12, 24, 40 and 60 frames     15, 27, 43, 63      0
+mixed_host_frames_full                         As mixed_host_frames, behind 200 frames on every port           404, 404, 404, 404  0
 =============================================  ==============================================================  ==================  ========
 
 ``nullable_1bit_full`` takes about four minutes to write,
@@ -777,6 +786,56 @@ counts as a failure (ports 0 to 2). In port 2's chunk the failed frame is
 followed by 18 more host frames, whose length entries are more than the
 framer's queue holds, and the chunk must still end with status 6 and chunk
 101 be answered (run record "Lookup-path aborts in cut-through frames").
+
+Mixed host frames
+^^^^^^^^^^^^^^^^^
+
+A host frame whose 1 or 2-bit bytes another page splits must still leave in
+no more wire time than the host frame took, or at line rate the return queue
+grows with every such frame. The mixed host frame cases send these frames back
+to back, and each of their chunks is followed at once by a 73-byte chunk,
+which must leave within 20 us. Every chunk must end with status 0, and once
+every chunk has returned the host reads OVERFLOWS and DROPPED, which must be
+0. The runner passes each passing log to the throughput check, so R must stay
+within 39.3 us for every chunk (specification, Throughput limit).
+
+In ``mixed_host_frames`` the chunk holds an int16 predicate of one IN term
+with the first of 4 dictionary entries, so code 0 qualifies and code 1 does
+not, then 1-bit pages of 11,200 random codes (1,412 bytes) and run pages of
+two 100-row records, codes 0 and 1 (16 bytes), in turn. With a period of 1,428
+bytes against host frames of 1,468, about one run page falls in every host
+frame. The last pair is cut so that the chunk fills its frames. Each port
+sends the mixed chunk and the 73-byte chunk twice, so that the second mixed
+chunk waits for the credit of the first and the throughput check has a
+window. ``mixed_host_frames_full`` does the same behind 200 frames, which is
+enough for the queue to overflow the RX FIFO of a lane that returns each run
+in a frame of its own. It runs in the ``full`` suite, because it takes 13 to
+14 minutes of wall time.
+
+The run page drifts 40 bytes a host frame, so over a long chunk it crosses a
+frame boundary in only a few frames (frames 0 and 107 of the 200-frame
+chunk). ``mixed_host_frames_boundaries`` places it in every host frame of a
+24-frame chunk instead: wholly at the end of the frame (port 0), with
+the 12-byte header alone inside the frame (port 1), with all but the header's
+last byte inside (port 2), and with the header and 2 body bytes inside
+(port 3). The chunks of all three cases end with a whole run page at the end
+of their last frame.
+
+``mixed_host_frames_small_pages`` sends chunks of four full frames of 13-byte
+1 and 2-bit pages (bit-packed pages of one body byte), 1-bit on port 0, 2-bit
+on port 1 and both on ports 2 and 3, with a 3-bit page of one row after about
+one page in seven. Six such chunks go back to back at line rate, then a
+73-byte chunk.
+
+These cases fail on the lane of commit 85d0b28, which returns each run in its
+own cut-through frame and the page between them in a result frame. With held
+entries the small-page case passes, and ``mixed_host_frames`` and
+``mixed_host_frames_boundaries`` still fail on their latency lines (run record
+"Mixed host frames").
+
+The model's test ``test_cases_mixed`` checks the page layouts, where each run
+page sits against the frame boundaries, the share of 3-bit pages and the case
+files.
 
 The model's test ``test_cases_edges`` checks the 5-byte level varints, the
 reserved byte, the short frames, the runs that a close in the same frame
