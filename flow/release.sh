@@ -81,8 +81,10 @@ implementation() {
 # stopped string_dictionary_full at its limit of 7,500 s with 71.9 of its
 # 81.7 ms simulated, which puts it at about 8,500 s. Every limit is at least 1.6 times
 # the slowest measured time. latency_after_run_pages_full took 108 s on 2dfefc1
-# beside one other simulation, and gets 600 s for the release's load. A case
-# without a measured time gets the largest limit until it has one.
+# beside one other simulation, and gets 600 s for the release's load.
+# mixed_host_frames_full took 815 s on 85d0b28 and 791 s with held entries, alone
+# on a machine with a load of 30 to 40 on 15 cores. A case without a measured time
+# gets the largest limit until it has one.
 declare -A FULL_LIMITS=(
   [string_dictionary_full]=13700
   [nullable_1bit_full]=2400
@@ -93,6 +95,7 @@ declare -A FULL_LIMITS=(
   [line_rate_1bit_full]=1800
   [narrow_pages_full]=1300
   [latency_after_run_pages_full]=600
+  [mixed_host_frames_full]=2400
 )
 FULL_LIMIT_UNMEASURED=13700
 
