@@ -1062,18 +1062,18 @@ module return_framer
   assign flush_set = copy_idle && wire_near_free && !flush_pending && !end_pending && !close
                      && word_flush && !frame_held;
 
-  // Judge the room two cycles ahead from a registered byte count, with 8 bytes spare for
-  // the groups taken meanwhile. Skip the cycles in which that count or the head entry is
-  // older than the open frame.
-  logic [12:0] page_base;
-  logic        close_recent;
+  // Judge the room a cycle ahead, with 4 bytes spare for the group taken meanwhile, against
+  // a bound worked out from the head entry as it loads. Skip the cycles in which the bound
+  // or the byte count is older than the head entry or the open frame.
+  logic [12:0] merge_room;
+  logic        entry_recent;
 
   always_ff @(posedge clk) begin
-    page_base    <= {2'b00, word_index, 2'b00} + {9'd0, queue_count};
-    close_recent <= close || frame_fail;
-    merge_known  <= !entry_load && !close && !frame_fail && !close_recent;
-    merge_ok     <= !entry_load && !close && !frame_fail && !close_recent
-                    && page_base + 13'(entry_length) + 13'd6 <= MERGE_LIMIT;
+    merge_room   <= MERGE_LIMIT + 13'd2 - 13'd4 - 13'(entry_length);
+    entry_recent <= entry_load;
+    merge_known  <= !entry_load && !entry_recent && !close && !frame_fail;
+    merge_ok     <= !entry_load && !entry_recent && !close && !frame_fail
+                    && 13'({word_index, 2'b00}) + 13'(queue_count) <= merge_room;
   end
 
   // Compare the next word index with the early close range ahead, from the index alone
