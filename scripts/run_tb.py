@@ -180,7 +180,7 @@ NEGATIVE = {
     "planted_late_probe": ("lane_reset_first_frame", 1, "late_probe", [],
                            "from a frame that the reset should have lost"),
     "planted_cut_length": ("latency_after_line_rate", 1, "cut_length", [],
-                           "cut-through frame 1 carries"),
+                           "cut-through frame 1 ends at result byte"),
     "planted_end_flag": ("latency_after_line_rate", 1, "end_flag", [],
                          "without the chunk end flag"),
     "planted_edge_order": ("all_ports", 1, None, ["+ddr_other_order=lane[1]."],

@@ -42,7 +42,7 @@ module tb_port
 
   localparam real    TX_DELAY_NS     = 2.0;
   localparam real    LATENCY_LIMIT   = 20000.0;
-  localparam int     CUT_MERGE_LIMIT = 1476;
+  localparam int     CUT_MERGE_LIMIT = 1484;
   localparam int     WIRE_BYTES_MAX  = 2100;
   localparam int     ERRORS_SHOWN    = 25;
   localparam int     MIN_GAP         = 12;
@@ -1778,14 +1778,15 @@ module tb_port
                        chunk, cut_index + 1, count, line_cut_count));
       else begin
         entry = line_cut_base + cut_index;
-        if (count < 16'(cut_length[entry]) || count > 16'(CUT_MERGE_LIMIT))
+        if (count > 16'(CUT_MERGE_LIMIT) || (!exact_status() && count < 16'(cut_length[entry])))
           fail($sformatf("chunk %0d cut-through frame %0d carries %0d page bytes, expected %0d to %0d",
-                         chunk, cut_index + 1, count, cut_length[entry], CUT_MERGE_LIMIT));
+                         chunk, cut_index + 1, count, exact_status() ? 1 : cut_length[entry],
+                         CUT_MERGE_LIMIT));
         if (exact_status() && cut_offset[entry] + cut_length[entry] != stream_count + count)
           fail($sformatf("chunk %0d cut-through frame %0d ends at result byte %0d, expected %0d",
                          chunk, cut_index + 1, stream_count + count,
                          cut_offset[entry] + cut_length[entry]));
-        if (count > 16'(cut_length[entry])) merged_frames++;
+        if (count != 16'(cut_length[entry])) merged_frames++;
         if (host_frame_known(chunk, cut_frame[entry])) begin
           cut_delay = wire_start - host_frame_time(chunk, cut_frame[entry]);
           if (cut_delay <= 0.0)
@@ -1797,11 +1798,14 @@ module tb_port
     end
     if (frame_type == TYPE_CUT) cut_index++;
 
-    // A result frame of a good chunk never carries a byte of the next cut-through frame
+    // A result frame of a good chunk never carries the last byte of the next cut-through
+    // frame's run. It may carry the run's first bytes, taken before the run's entry came.
     if (frame_type == TYPE_RESULT && open_compare && exact_status() && line_cuts_known &&
-        cut_index < line_cut_count && stream_count + count > cut_offset[line_cut_base + cut_index])
-      fail($sformatf("chunk %0d result frame runs to byte %0d, past the start of cut-through frame %0d at %0d",
-                     chunk, stream_count + count, cut_index + 1, cut_offset[line_cut_base + cut_index]));
+        cut_index < line_cut_count && stream_count + count >=
+        cut_offset[line_cut_base + cut_index] + cut_length[line_cut_base + cut_index])
+      fail($sformatf("chunk %0d result frame runs to byte %0d, past the end of cut-through frame %0d's run at %0d",
+                     chunk, stream_count + count, cut_index + 1,
+                     cut_offset[line_cut_base + cut_index] + cut_length[line_cut_base + cut_index]));
 
     // Compare page bytes
     for (int i = 0; i < count; i++) begin

@@ -112,6 +112,9 @@ module return_framer
   logic        entry_tail_only;
   logic        entry_drop;      // length 0, the chunk was closed inside a host frame
   logic        entry_held;      // the run ends at a page of another kind in its host frame
+  logic        entry_started;   // some of the run's bytes were taken before the entry came
+  logic [10:0] spec_count;      // bytes of the run at the input taken before its entry came
+  logic        spec_some;
   logic        stored_held;
   logic [15:0] stored_chunk;
   logic [10:0] stored_length;
@@ -128,16 +131,19 @@ module return_framer
   end
 
   always_ff @(posedge clk) begin
+    // Count only the bytes that the run still owes, since those taken early are in the
+    // open frame already. No byte is taken early in the cycle of a load.
     if (entry_load) begin
       entry_chunk     <= stored_chunk;
-      entry_length    <= stored_length;
+      entry_length    <= stored_length - spec_count;
       entry_first     <= stored_first;
       entry_end       <= stored_end;
       entry_bytes     <= stored_bytes;
-      entry_owed      <= stored_length - {8'd0, 3'(stored_end - stored_first)};
+      entry_owed      <= stored_length - spec_count - {8'd0, 3'(stored_end - stored_first)};
       entry_tail_only <= stored_length == {8'd0, 3'(stored_end - stored_first)};
       entry_drop      <= stored_length == 11'd0;
       entry_held      <= stored_held && stored_length != 11'd0;
+      entry_started   <= spec_some;
     end
   end
 
@@ -258,6 +264,10 @@ module return_framer
   logic       piece_take;
   logic       cut_merge;
   logic       cut_started;
+  logic       spec_take;
+  logic       spec_mode;
+  logic       spec_hold;
+  logic       rollback;
   logic [10:0] page_bytes;
   logic       cut_inject;
   logic       cut_drop;
@@ -271,7 +281,7 @@ module return_framer
   assign group_left      = in_count - {1'b0, head_offset};
   assign group_lanes     = {in_count[2], in_count[1] & in_count[0] | in_count[2], in_count[1] | in_count[2], 1'b1}
                            >> head_offset;
-  assign piece_lanes     = group_lanes & owed_cap;
+  assign piece_lanes     = group_lanes & (owed_cap | {4{spec_mode}});
   assign group_fits      = piece_lanes == group_lanes;
   assign cut_piece       = {piece_lanes[3], piece_lanes[1] & !piece_lanes[3],
                             (piece_lanes[0] & !piece_lanes[1]) | (piece_lanes[2] & !piece_lanes[3])};
@@ -283,7 +293,14 @@ module return_framer
   assign cut_take   = fill_cut && owed_some && in_valid && in_cut;
   // A held run's bytes enter the open result frame as whole groups do, paced by its queue
   assign held_take  = fill_held && owed_some && in_valid && in_cut && ready_next_cycle;
-  assign piece_take = cut_take || held_take;
+  // Take the bytes of a run whose entry has not come into the open frame at once, so that
+  // the lookup path goes on while the parser walks to the run's end. Other groups wait
+  // until the entry tells what the run is.
+  assign spec_mode  = !fill_cut && !fill_held;
+  assign spec_hold  = spec_some || (entry_valid && entry_started);
+  assign spec_take  = spec_mode && !purging && !dropping && drop_count == 3'd0 && !entry_valid
+                      && entry_stored == 5'd0 && !end_pending && in_valid && in_cut && ready_next_cycle;
+  assign piece_take = cut_take || held_take || spec_take;
   // Stop owing a held run's bytes when the lookup path aborts its chunk, as a cut-through
   // frame is cut, so that the chunk's later entries can be dropped and the parser goes on
   assign held_abort = fill_held && owed_some && fill_aborted && !in_valid;
@@ -293,22 +310,27 @@ module return_framer
   // is at the input or comes from the entry itself
   assign run_start  = drop_count == 3'd0 && in_valid && in_cut;
   assign cut_wanted = !fill_cut && !fill_held && !purging && !dropping && entry_valid && !entry_drop
-                      && !entry_held && !head_aborted && (entry_tail_only || run_start);
+                      && !entry_held && !head_aborted && (entry_tail_only || run_start || entry_started);
   assign cut_open   = cut_wanted && frame_empty && !buffer_full[fill_select] && !fail_pending;
   // Turn the open result frame into the cut-through frame when the run fits behind its bytes,
   // so that a host frame split by a page of another kind still costs one frame on the wire
-  assign cut_merge  = cut_wanted && !frame_empty && merge_ok && !end_pending && !flush_pending
-                      && !split_now && !buffer_full[fill_select] && !fail_pending;
+  // A run taken whole before its entry came ends the frame wherever its bytes reach. One
+  // that does not fit once started closes the frame and opens its own for the rest.
+  assign cut_merge  = cut_wanted && !frame_empty && (merge_ok || entry_started && entry_length == 11'd0)
+                      && !end_pending && !flush_pending && !split_now && !buffer_full[fill_select]
+                      && !fail_pending;
   assign cut_started = cut_open || cut_merge;
   assign page_bytes  = 11'({word_index, 2'b00} + {7'd0, queue_count} - 11'd2);
 
   assign held_begin = !fill_cut && !fill_held && !purging && !dropping && entry_valid && entry_held
-                      && !head_aborted && !end_pending && run_start;
+                      && !head_aborted && !end_pending && (run_start || entry_started);
   // Start dropping only at the run's first byte, which comes after any earlier trailer
   assign drop_pop   = !fill_cut && !fill_held && !purging && !dropping && entry_valid && entry_drop
-                      && run_start;
+                      && (run_start || entry_started);
   // Drop the bytes and entries of an aborted chunk whose next frame has not opened
   assign abort_skip = !fill_cut && !fill_held && !purging && !dropping && head_aborted;
+  // Empty the frame again when the bytes taken early are dropped
+  assign rollback   = entry_started && (drop_pop || abort_skip);
   assign group_done = (piece_take && group_fits) || (cut_drop && (dropping || group_left <= drop_count));
 
   assign writable   = !buffer_full[fill_select] || fill_cut;
@@ -326,7 +348,8 @@ module return_framer
                        && (split_now ? queue_count <= 4'd2 : queue_count <= 4'd4);
   assign close_before_cut = writable && !fill_cut && cut_wanted && !frame_empty && !end_pending
                             && queue_count <= 4'd4 && !(split_now && count_pair)
-                            && merge_known && !(merge_ok && !flush_pending && !split_now && !fail_pending);
+                            && merge_known && !(entry_started && entry_length == 11'd0)
+                            && !(merge_ok && !flush_pending && !split_now && !fail_pending);
   assign close_cut   = fill_cut && !owed_some && !tail_left && queue_count <= 4'd4;
   assign sf_close    = close_end || write_split || close_before_cut;
   assign close       = sf_close || close_cut;
@@ -345,7 +368,7 @@ module return_framer
   // Write the two pad bytes that start a frame as zeros here rather than clearing them in
   // the queue at the close, which keeps the close decision off the queue's flops
   assign write_data = {queue[31:16], word_first ? 16'h0 : queue[15:0]};
-  assign in_ready   = !rst && (in_cut ? group_done : (!fill_cut && ready_next_cycle));
+  assign in_ready   = !rst && (in_cut ? group_done : (!fill_cut && ready_next_cycle && !spec_hold));
 
   // Build both possible next queues from registers alone, then pick one late.
   // Bytes at and above the count are left as they fall and never read.
@@ -370,8 +393,8 @@ module return_framer
   assign added        = accept_whole ? {1'b0, in_count}
                         : piece_take ? {1'b0, cut_piece}
                         : cut_inject ? 4'd1 : 4'd0;
-  assign added_whole   = (in_valid && !in_cut && !fill_cut && ready_next_cycle) ? {1'b0, in_count}
-                         : held_take ? {1'b0, cut_piece} : 4'd0;
+  assign added_whole   = (in_valid && !in_cut && !fill_cut && ready_next_cycle && !spec_hold) ? {1'b0, in_count}
+                         : (held_take || spec_take) ? {1'b0, cut_piece} : 4'd0;
   assign shifted_count = queue_count - 4'd4;
 
   // Result header bytes 0 to 3 are the type and zeros, 4 to 6 the input's count bytes
@@ -398,13 +421,13 @@ module return_framer
     end
     queue_next = write_full ? queue_shifted : queue_kept;
 
-    if (close_end || close_before_cut || close_cut || frame_fail) queue_next_count = 4'd2;
+    if (close_end || close_before_cut || close_cut || frame_fail || rollback) queue_next_count = 4'd2;
     else if (write_full) queue_next_count = shifted_count + added;
     else                 queue_next_count = queue_count + added;
 
     // The input ready matters only to groups that are not cut-through, which are taken
     // only outside a cut-through frame, so it leaves the cut-through pieces out
-    if (close_end || close_before_cut || close_cut || frame_fail) ready_count = 4'd2;
+    if (close_end || close_before_cut || close_cut || frame_fail || rollback) ready_count = 4'd2;
     else if (write_full) ready_count = shifted_count + added_whole;
     else                 ready_count = queue_count + added_whole;
   end
@@ -438,6 +461,8 @@ module return_framer
       tail_left   <= 1'b0;
       tail_count  <= '0;
       head_offset <= '0;
+      spec_count  <= '0;
+      spec_some   <= 1'b0;
       drop_count  <= '0;
       dropping    <= 1'b0;
       purging     <= 1'b0;
@@ -460,7 +485,7 @@ module return_framer
       else if (cut_drop) head_offset <= head_offset + drop_count[1:0];
       if (cut_drop) drop_count <= (group_left <= drop_count) ? drop_count - group_left : 3'd0;
       // Keep the owed count's cap of 4 and its zero flag in registers of their own
-      if (piece_take) begin
+      if (cut_take || held_take) begin
         owed      <= owed_after;
         owed_cap  <= cap_after[cut_piece];
         owed_some <= some_after[cut_piece];
@@ -473,14 +498,23 @@ module return_framer
 
       // Take a held run into the open result frame, until its bytes are in or a trailer ends
       // the chunk early
-      if (held_begin || fill_held) frame_held <= 1'b1;
-      else if (close || frame_fail || cut_merge) frame_held <= 1'b0;
+      if (held_begin || fill_held || spec_take || spec_some) frame_held <= 1'b1;
+      else if (close || frame_fail || cut_merge || rollback) frame_held <= 1'b0;
+
+      if (spec_take) begin
+        spec_count <= spec_count + {8'd0, cut_piece};
+        spec_some  <= 1'b1;
+        fill_chunk <= in_chunk;
+      end else if (entry_load || rollback) begin
+        spec_count <= '0;
+        spec_some  <= 1'b0;
+      end
 
       if (held_begin) begin
-        fill_held  <= 1'b1;
+        fill_held  <= entry_length != 11'd0;
         owed       <= entry_length;
         owed_cap   <= cap_lanes(entry_length);
-        owed_some  <= 1'b1;
+        owed_some  <= entry_length != 11'd0;
         fill_chunk <= entry_chunk;
       end else if (held_take && !some_after[cut_piece]) begin
         fill_held <= 1'b0;
@@ -526,6 +560,12 @@ module return_framer
         purging <= 1'b1;
       end
 
+      if (rollback) begin
+        word_index <= '0;
+        word_first <= 1'b1;
+        word_split <= 1'b0;
+        at_split   <= 1'b0;
+      end
       if (close || frame_fail) begin
         fill_select <= !fill_select;
         word_index  <= '0;
