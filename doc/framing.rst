@@ -249,12 +249,13 @@ frame:
 
 The result bytes that one host frame owns on consecutive cut-through pages form
 a run, so a host frame whose cut-through pages are separated by another data
-page has a run on each side of that page. A run whose host frame also holds
-the whole header of the next data page is held: its bytes leave like the
-results of other pages. Every other run ends a cut-through frame (type 0x83),
-which carries that run last. In front of the run the frame may carry result
-bytes that were made earlier and have not left yet, such as the results of
-other pages and held runs, up to 1,476 page bytes in all. A host frame that
+page has a run on each side of that page. Every run of a host frame but its
+last is held: its bytes leave like the results of other pages. The last run
+ends a cut-through frame (type 0x83), which carries that run last. In front of
+the run the frame may carry result bytes that were made earlier and have not
+left yet, such as the results of other pages and held runs, up to 1,484 page
+bytes in all. A result frame may carry the first bytes of such a run, when
+the rest no longer fits, but never its last byte. A host frame that
 owns no cut-through result byte makes no cut-through frame. All other result
 bytes, of other pages, of held runs and the trailer, go in result frames
 (0x81) as above. The frames of one chunk carry its result stream in

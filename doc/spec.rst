@@ -114,14 +114,14 @@ If each of its runs left in a frame of its own, with the other page's results
 in a result frame between them, one split would cost a padded result frame
 and a second cut-through frame, 134 byte times or more, against the 4 in hand.
 One split in every host frame would then need about 1,627 byte times per host
-frame of 1,522. The parser therefore marks a run that ends at a data page
-decision inside its host frame as held (Parser, Cut-through lengths). The
-framer takes a held run into the open result frame as ordinary page bytes,
-and the next run that is not held turns the open result frame into its
-cut-through frame when both fit in 1,476 page bytes (Selection encoder and
-return framer, Cut-through frames). The open result frame is otherwise closed
-only when it is full, at the chunk end, and early, when the wire is about to
-run dry.
+frame of 1,522. The parser therefore marks every run of a host frame but its
+last as held (Parser, Cut-through lengths). The framer takes a held run into
+the open result frame as ordinary page bytes, and the frame's last run turns
+the open result frame into its cut-through frame when both fit in 1,476 page
+bytes (Selection encoder and return framer, Cut-through frames). The open
+result frame is otherwise closed only when it is full, at the chunk end, and
+early, when the wire is about to run dry and the frame holds no cut-through
+byte.
 
 Take two host frames h0 < h1 whose last runs end cut-through frames, with k =
 h1 - h0 and no such run in the host frames between them. The result bytes
@@ -131,16 +131,17 @@ header bytes, at most 11, of a page that starts in h0 after its run, less 4
 for every page header, because no result page is longer than its input page
 (Filter framing, Result stream). They leave in f result frames closed full and
 then either the cut-through frame alone or, when the open frame and the run do
-not fit, one result frame and the cut-through frame. The second form needs
-1,476 x (f + 1) < R < 1,468 x k + 8, so f + 1 < k, and the k host frames give
+not fit, one result frame and the cut-through frame. The framer judges the
+room a cycle ahead with 4 bytes spare, so the second form needs
+1,472 x (f + 1) < R < 1,468 x k + 8, so f + 1 < k, and the k host frames give
 at most k frames on the wire in either form. Each frame carries no more
 overhead than a host frame, 54 byte times, and the cut-through frame 4 fewer.
 Summed over consecutive stretches every page byte is counted once, so the
 return needs at least 4 byte times less than the input for every cut-through
-frame, as in the table above. Because 1,476 is more than 1,468 + 7, one host
-frame's results always fit in front of its last run. The limit stays 8 bytes
-short of the 1,484-byte page limit, so that turning the open frame never meets
-a close at the page limit.
+frame, as in the table above. Because 1,472 is more than 1,468 + 7 - 4, one
+host frame's results always fit in front of its last run. The limit stays 8
+bytes short of the 1,484-byte page limit, so that turning the open frame never
+meets a close at the page limit.
 
 Early closes add a frame only when the wire would otherwise run dry, and the
 wire wins its overhead back at 4 byte times per cut-through frame. Host frames with no cut-through byte between two runs
@@ -1285,21 +1286,24 @@ The page kind is known from header bytes 0 and 1, which always come before byte 
 the count is made one cycle behind the take. The bytes of one host frame are cut into
 runs at every data page that is not cut-through, because that page's result comes between
 them in the stream. The parser pushes one entry per non-empty run, at the decision on the
-next data page or at the frame end, with the open chunk's number. An entry pushed at a
-decision is held (``cut_held``), and the framer takes its bytes into the open result frame
-(Rates and margins, Host frames with pages of both kinds). The decision comes once the
-page's whole header has been walked, 12 bytes or 16 on a nullable page, so a run followed
-by a header that the frame end cuts is pushed at the frame end and is not held. Neither is
-an entry of length 0.
+next data page or at the frame end, with the open chunk's number. The run that a decision
+ends is kept back until the frame shows whether another run follows. The first
+cut-through result byte counted after it pushes it as held (``cut_held``), and the framer
+takes its bytes into the open result frame (Rates and margins, Host frames with pages of
+both kinds). If none follows, the frame end pushes it as the frame's last run, which is
+never held. One run at most is kept back, because a new run starts only with a counted
+byte, which pushes the kept-back run first. The decision has already waited for the room
+that the entry needs. An entry of length 0 is never held.
 
 A chunk can also close inside a host frame: at a frame shorter than its page byte count,
 a malformed page, a wrong bit-packed length, or a start or error word inside the frame or
 its padding, which is how an RX reset, the next chunk, a flush frame or a start frame
 with a new epoch can cut it. The bytes of the open run have been passed on by then, and
-the encoder writes their results. If the run holds bytes, the parser pushes an entry of
+the encoder writes their results. A run kept back at the close is pushed as held in the
+cycle of the close. If the open run holds bytes, the parser pushes an entry of
 length 0 one cycle after it writes CHUNK_END, long before the chunk's trailer can reach
 the framer, and the framer drops the run's bytes up to the trailer (Selection encoder and
-return framer, Cut-through frames). The trailer then follows. An entry pushed earlier in that frame, at a data page decision,
+return framer, Cut-through frames). The trailer then follows. A held entry pushed earlier in that frame
 stays valid. The closes at a frame header (a sequence gap, the 4,097th frame, a chunk
 start) and at the end of a start or flush frame find no run open and push nothing.
 
@@ -2420,6 +2424,8 @@ side has written it. MAC TX starts the frame on its first words.
 When the open result frame holds P page bytes, the run's entry is not held,
 no early close is pending and P plus the entry's length is at most 1,476, the
 framer turns the open frame into the cut-through frame instead of closing it.
+The room is judged a cycle ahead with 4 bytes spare, so the frame becomes a
+cut-through frame when P plus the length is at most 1,472.
 The descriptor gets P plus the entry's length and the cut-through type, the
 copy side starts the frame at once with the words already written, and the
 run follows as in a frame that opened empty. The room is judged a cycle ahead
@@ -2432,7 +2438,22 @@ entry and takes exactly its length of cut-through bytes into the open result
 frame, paced by the same queue room as any other group, where they follow
 every rule of result frames (Return frames). A group that is not cut-through
 while held bytes are still owed can only be an abort trailer, which the
-framer then takes as usual after it stops owing.
+framer then takes as usual after it stops owing. A lookup-path abort of the
+run's chunk also ends the owing, as it cuts a cut-through frame.
+
+The parser pushes a run's entry only at the run's end, while the lookup path
+makes the run's bytes from its start, so cut-through bytes can reach the framer
+before their entry. When the entry queue is empty, the framer takes such bytes
+into the open result frame at once and counts them, and it holds back every
+other group until the entry arrives. The entry then counts only the bytes still
+owed. A held run goes on as above. A run that ends its host frame turns the
+open frame into its cut-through frame as above, and when it no longer fits,
+the open frame closes with the run's first bytes and the rest leaves in a
+cut-through frame of its own. A run taken whole before its entry came turns
+the frame as it stands, up to the page limit. An entry of length 0, or an
+aborted chunk, empties the frame again, so none of the run's bytes leave.
+An early close waits while the open frame holds cut-through bytes, which the
+host frame's last run will take with it.
 
 The frame takes exactly the entry's length from the encoder's cut-through groups,
 splitting a group at the frame's end when it holds bytes of the next frame, and

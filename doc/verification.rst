@@ -531,23 +531,23 @@ reads a whole line. With these lines you can check the end of every return
 frame of a good chunk:
 
 * A 0x83 frame ends at ``offset`` + ``length`` of the chunk's next unused ``T``
-  line and carries from ``length`` to 1,476 page bytes, the run last and any
-  earlier result bytes in front of it. It never has the chunk end flag. In an
-  aborted chunk only its byte count is checked.
-* A 0x81 frame carries at most 1,484 page bytes and ends at or before the
-  offset of the next unused ``T`` line, so it never carries a byte of a run
-  that has a line. It may carry held runs.
+  line and carries at most 1,484 page bytes, the run last and any earlier
+  result bytes in front of it. It never has the chunk end flag. In an aborted
+  chunk it must carry at least ``length`` page bytes.
+* A 0x81 frame carries at most 1,484 page bytes and ends before the last byte
+  of the run of the next unused ``T`` line. It may carry held runs and the
+  first bytes of that run.
 * The first frame of the chunk, of either type, has the chunk start flag. The
   chunk end flag is on the 0x81 frame that ends with the trailer, and on no
   other frame. Every ``T`` line of the chunk has been used by then.
 
 A host frame has a run for each group of consecutive cut-through pages that own
-bytes in it, as the framing document defines. A run is held when the whole
-header of the next data page lies in the same host frame, which is where the
-parser decides on that page. A host frame that holds a 1 or 2-bit page, then
-another page, then another 1 or 2-bit page therefore has one ``T`` line, for
-the second run, and its frame may carry the first run and the middle page's
-result in front of it. The testbench counts such frames in its summary line
+bytes in it, as the framing document defines. Every run of a host frame but
+its last is held, and so is every run of the host frame in which the parser
+closes the chunk. A host frame that holds a 1 or 2-bit page, then another
+page, then another 1 or 2-bit page therefore has one ``T`` line, for the
+second run, and its frame may carry the first run and the middle page's result
+in front of it. The testbench counts such frames in its summary line
 ``N cut-through frames, M with earlier result bytes``.
 
 For a chunk with a nonzero status the ``T`` lines list the frames that the
@@ -560,12 +560,10 @@ cut-through frame of that chunk is allowed.
 
 Where the framing document's rules meet, the model reads them as follows.
 
-#. In the frame in which the parser closes a chunk, a run of cut-through bytes
-   owns a cut-through frame only when the decision on a data page that is not
-   cut-through ended it before the close, as the specification's Cut-through
-   lengths section describes. The run still open at the close owns none. A
-   bit-packed page of 3 bits or more with a wrong body length ends the run
-   before it, because the parser decides on the page before its length check.
+#. In the frame in which the parser closes a chunk, no run owns a cut-through
+   frame. A run that a data page decision ended before the close is held, as
+   the specification's Cut-through lengths section describes, and the run
+   still open at the close is dropped.
 #. The 4,097th frame of a chunk is not walked. It closes the chunk with status
    3, and the chunk's later frames are dropped until the next chunk start.
 
@@ -782,8 +780,8 @@ record "Closes next to cut-through bytes, small pages, long level varints").
 ``cut_through_close_after_run`` closes chunks after a run page, an 8-bit page
 or a 3-bit page of the wrong length has ended a run of cut-through bytes in
 the same frame, with and without a second run open at the close. The first
-run must leave in a cut-through frame and the second must be dropped (rule 1
-under Cut-through lines).
+run is held and leaves in a result frame, and the second must be dropped
+(rule 1 under Cut-through lines).
 
 ``cut_through_gather_abort`` aborts chunks in the lookup path while one of
 their cut-through frames is being sent. The abort trailer comes only after
@@ -835,10 +833,12 @@ one page in seven. Six such chunks go back to back at line rate, then a
 73-byte chunk.
 
 These cases fail on the lane of commit 85d0b28, which returns each run in its
-own cut-through frame and the page between them in a result frame. With held
-entries the small-page case passes, and ``mixed_host_frames`` and
-``mixed_host_frames_boundaries`` still fail on their latency lines (run record
-"Mixed host frames").
+own cut-through frame and the page between them in a result frame. On the lane
+with held runs, frames that turn into cut-through frames and the early take,
+``mixed_host_frames_small_pages`` and ``mixed_host_frames_boundaries`` pass,
+and ``mixed_host_frames`` passes on ports 0 to 2 and misses 20 us on port 3,
+behind 40 frames. It is a listed miss whose only allowed failure is the
+latency line (run record "Mixed host frames").
 
 The model's test ``test_cases_mixed`` checks the page layouts, where each run
 page sits against the frame boundaries, the share of 3-bit pages and the case

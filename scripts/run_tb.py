@@ -148,6 +148,10 @@ LISTED_MISSES = {
     # leaves 20.297 to 23.752 us after its last frame (run record "Run-page latency")
     "latency_after_run_pages": ("run-page results are store-and-forward", LATENCY_LINE),
     "latency_after_run_pages_full": ("run-page results are store-and-forward", LATENCY_LINE),
+    # Behind 40 line-rate host frames of 1-bit pages split by run pages, the last frames'
+    # cut-through frames open 12.4 to 12.7 us after their host frames, and a 73-byte chunk
+    # leaves 23.97 us after its last frame (run record "Mixed host frames")
+    "mixed_host_frames": ("mixed host frames open late behind 40 frames", LATENCY_LINE),
 }
 
 # Cases whose log must also pass scripts/throughput_check.py, with its options
