@@ -38,6 +38,7 @@ module tb_parser;
   logic [2:0]  cut_header_first;
   logic [2:0]  cut_header_end;
   logic [23:0] cut_header_bytes;
+  logic        cut_held;
 
   always #5 clk = ~clk;
 
@@ -72,7 +73,8 @@ module tb_parser;
     .cut_length       (cut_length),
     .cut_header_first (cut_header_first),
     .cut_header_end   (cut_header_end),
-    .cut_header_bytes (cut_header_bytes)
+    .cut_header_bytes (cut_header_bytes),
+    .cut_held         (cut_held)
   );
 
   int errors = 0;
@@ -492,18 +494,19 @@ module tb_parser;
   always @(posedge clk) cut_ready <= ($urandom_range(99) >= cut_stall_percent);
   always @(posedge clk) begin
     if (!rst && !core_rst && cut_valid)
-      cut_got.push_back({cut_chunk, 2'b00, cut_length, 1'b0, cut_header_first, 1'b0, cut_header_end,
-                         (cut_header_first != cut_header_end) ? cut_header_bytes : 24'd0});
+      cut_got.push_back({cut_held, cut_chunk, 2'b00, cut_length, 1'b0, cut_header_first, 1'b0,
+                         cut_header_end, (cut_header_first != cut_header_end) ? cut_header_bytes : 24'd0});
   end
 
   function automatic logic [63:0] cut_item(input int chunk, input int length, input int first,
-                                           input int last, input logic [23:0] bytes);
-    return {16'(chunk), 2'b00, 11'(length), 1'b0, 3'(first), 1'b0, 3'(last), bytes};
+                                           input int last, input logic [23:0] bytes, input bit held);
+    return {held, 16'(chunk), 2'b00, 11'(length), 1'b0, 3'(first), 1'b0, 3'(last), bytes};
   endfunction
 
   // Reference for the cut-through lengths: walk the stream byte by byte and give every
   // result byte of a 1 or 2-bit page to its host frame, splitting a frame's bytes at
-  // every other data page
+  // every other data page. A run split at a page whose whole header lies in the frame is
+  // held, a run pushed at the frame end is not.
   int frame_sizes[$];
 
   task automatic model_cuts(input int chunk);
@@ -540,7 +543,7 @@ module tb_parser;
           if (candidate && header_seen > 4 && header_seen <= 12) add = 1;
           if (header_seen == header_size) begin
             if (header[0] >= 8'h03 && header[0] <= 8'h06 && !candidate) begin
-              if (segment != 0) cut_expect.push_back(cut_item(chunk, segment, 0, 0, 24'd0));
+              if (segment != 0) cut_expect.push_back(cut_item(chunk, segment, 0, 0, 24'd0, 1));
               segment = 0;
               stream_cut = 0;
             end
@@ -569,9 +572,9 @@ module tb_parser;
             && (segment != header_seen - 4 - first || segment_after_cut))
           cut_expect.push_back(cut_item(chunk, segment, first, header_seen - 4,
                                         {header[header_seen - 3], header[header_seen - 2],
-                                         header[header_seen - 1]}));
+                                         header[header_seen - 1]}, 0));
         else
-          cut_expect.push_back(cut_item(chunk, segment, 0, 0, 24'd0));
+          cut_expect.push_back(cut_item(chunk, segment, 0, 0, 24'd0, 0));
       end
     end
   endtask
@@ -594,9 +597,9 @@ module tb_parser;
       want = cut_expect[i];
       checks++;
       if (got != want)
-        fail($sformatf("cut-through entry %0d is chunk %0d length %0d header %0d..%0d %06h, expected length %0d header %0d..%0d %06h",
-                       i, got[60:45], got[42:32], got[30:28], got[26:24], got[23:0],
-                       want[42:32], want[30:28], want[26:24], want[23:0]));
+        fail($sformatf("cut-through entry %0d is chunk %0d length %0d header %0d..%0d %06h held %0d, expected chunk %0d length %0d header %0d..%0d %06h held %0d",
+                       i, got[60:45], got[42:32], got[30:28], got[26:24], got[23:0], got[61],
+                       want[60:45], want[42:32], want[30:28], want[26:24], want[23:0], want[61]));
     end
     cut_got.delete();
     cut_expect.delete();
@@ -649,7 +652,7 @@ module tb_parser;
 
   task automatic expect_closed_run(input int chunk, input bit run_open);
     model_cuts(chunk);
-    if (run_open) cut_expect.push_back(cut_item(chunk, 0, 0, 0, 24'd0));
+    if (run_open) cut_expect.push_back(cut_item(chunk, 0, 0, 0, 24'd0, 0));
     page_bytes = chunk_stream;
     chunk_stream.delete();
   endtask
@@ -798,6 +801,115 @@ module tb_parser;
     end else begin
       send_cut_chunk(1, 1);
     end
+  endtask
+
+  // Host frames split by pages that are not cut-through. Each shape is one chunk of a
+  // 1-bit page A, a page X and a page B, cut into frames at the bytes given, with its
+  // entries worked out by hand as {length, held}.
+  string held_names[9] = '{"1-bit part, run page, 1-bit part",
+      "run page header cut by the frame end after 7 bytes",
+      "run page header cut by the frame end one byte short",
+      "nullable page header ends in the frame",
+      "nullable page header cut by the frame end after 13 bytes",
+      "frame ends with the run page", "frame ends with the run page header",
+      "frame ends with a 3-bit page", "frame ends with a nullable run page"};
+
+  task automatic held_shape(input int shape, input int chunk);
+    logic [63:0] model[$];
+    int entries[$];
+    frame_sizes.delete();
+    entry_expect.push_back(chunk_begin(chunk % 2, chunk));
+    data_expect.push_back(chunk_begin(chunk % 2, chunk));
+    add_predicate(KIND_INT8, 4, 1);
+    add_dictionary(KIND_INT8, 3, 1, 1);
+    add_bits_page(1, 80, 1);
+    case (shape)
+      3, 4: add_nullable_page(0, 2, 20, 13, 9, 1);
+      7: add_bits_page(3, 7, 1);
+      8: add_nullable_page(1, 0, 30, 30, 5, 1);
+      default: add_runs_page(12, 4, 1);
+    endcase
+    if (shape == 3 || shape == 4) add_bits_page(2, 9, 1);
+    else add_bits_page(1, 80, 1);
+    data_expect.push_back(chunk_end(0));
+
+    // The predicate and dictionary take 31 bytes, A 22, a run page 16, B 22 or 15
+    case (shape)
+      0: begin
+        frame_sizes = '{47, 39, 5};
+        entries = '{12, 0, 6, 1, 13, 0, 5, 0};
+      end
+      1: begin
+        frame_sizes = '{60, 31};
+        entries = '{18, 0, 18, 0};
+      end
+      2: begin
+        frame_sizes = '{64, 27};
+        entries = '{18, 0, 18, 0};
+      end
+      3: begin
+        frame_sizes = '{91, 2};
+        entries = '{18, 1, 8, 0, 2, 0};
+      end
+      4: begin
+        frame_sizes = '{66, 27};
+        entries = '{18, 0, 10, 0};
+      end
+      5: begin
+        frame_sizes = '{47, 22, 22};
+        entries = '{12, 0, 6, 1, 18, 0};
+      end
+      6: begin
+        frame_sizes = '{47, 18, 26};
+        entries = '{12, 0, 6, 1, 18, 0};
+      end
+      7: begin
+        frame_sizes = '{47, 21, 22};
+        entries = '{12, 0, 6, 1, 18, 0};
+      end
+      default: begin
+        frame_sizes = '{47, 27, 22};
+        entries = '{12, 0, 6, 1, 18, 0};
+      end
+    endcase
+
+    // Check the reference walk against the entries worked out by hand
+    model_cuts(chunk);
+    model = cut_expect;
+    cut_expect.delete();
+    for (int i = 0; i < entries.size(); i += 2)
+      cut_expect.push_back(cut_item(chunk, entries[i], 0, 0, 24'd0, entries[i + 1]));
+    checks++;
+    if (model != cut_expect) fail("reference walk disagrees with the entries worked out by hand");
+
+    page_bytes = chunk_stream;
+    chunk_stream.delete();
+    foreach (frame_sizes[f])
+      send_frame(8'h01, {6'd0, f == frame_sizes.size() - 1, f == 0}, host_epoch, 16'(chunk),
+                 frame_sizes[f]);
+  endtask
+
+  // A held entry, then a close at the end of the same frame, which is 100 bytes short:
+  // the run behind the run page ends with an entry of length 0
+  task automatic held_then_closed();
+    entry_expect.push_back(chunk_begin(0, 0));
+    data_expect.push_back(chunk_begin(0, 0));
+    add_predicate(KIND_INT8, 4, 1);
+    add_dictionary(KIND_INT8, 3, 1, 1);
+    add_bits_page(1, 80, 1);
+    add_runs_page(12, 4, 1);
+    add_bits_page(1, 2400, 1);
+    drop_expected_bytes(250);
+    data_expect.push_back(chunk_end(ABORT_LOST_FRAME));
+    cut_expect.push_back(cut_item(0, 18, 0, 0, 24'd0, 1));
+    cut_expect.push_back(cut_item(0, 0, 0, 0, 24'd0, 0));
+    page_bytes = chunk_stream;
+    chunk_stream.delete();
+    count_adjust = 100;
+    send_frame(8'h01, 8'h01, host_epoch, 16'd0, 131);
+    count_adjust = 0;
+    page_bytes.delete();
+    send_cut_chunk(1, 1);
   endtask
 
   string nullable_names[6] = '{"nullable width 0", "nullable width 17",
@@ -1596,15 +1708,15 @@ module tb_parser;
         frame_sizes.push_back(5);
         frame_sizes.push_back(17);
         frame_sizes.push_back(15);
-        cut_expect.push_back(cut_item(48, 1, 0, 0, 24'd0));
-        cut_expect.push_back(cut_item(48, 17, 0, 0, 24'd0));
-        cut_expect.push_back(cut_item(48, 10, 0, 0, 24'd0));
+        cut_expect.push_back(cut_item(48, 1, 0, 0, 24'd0, 0));
+        cut_expect.push_back(cut_item(48, 17, 0, 0, 24'd0, 0));
+        cut_expect.push_back(cut_item(48, 10, 0, 0, 24'd0, 0));
       end else begin
         frame_sizes.push_back(31);
         frame_sizes.push_back(29);
         frame_sizes.push_back(8);
-        cut_expect.push_back(cut_item(49, 21, 0, 3, 24'h000000));
-        cut_expect.push_back(cut_item(49, 7, 0, 0, 24'd0));
+        cut_expect.push_back(cut_item(49, 21, 0, 3, 24'h000000, 0));
+        cut_expect.push_back(cut_item(49, 7, 0, 0, 24'd0, 0));
       end
       page_bytes = chunk_stream;
       chunk_stream.delete();
@@ -1668,6 +1780,39 @@ module tb_parser;
     finish_test();
     check_cuts();
     retire_chunk(0);
+    cut_check = 0;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      begin_test({"held cut-through entries", (pass == 1) ? ", with stalls" : ""});
+      apply_reset(0);
+      synchronize(8'h76, 0);
+      cut_check = 1;
+      if (pass == 1) begin
+        entry_stall_percent = 30;
+        data_stall_percent = 30;
+        rx_gap_percent = 20;
+        cut_stall_percent = 70;
+      end
+      for (int shape = 0; shape < 9; shape++) begin
+        test_name = {"held cut-through entries: ", held_names[shape], (pass == 1) ? ", with stalls" : ""};
+        held_shape(shape, shape);
+        finish_test();
+        check_cuts();
+        retire_chunk(shape % 2);
+      end
+
+      test_name = {"held cut-through entries: held entry, then a close in the same frame",
+                   (pass == 1) ? ", with stalls" : ""};
+      apply_reset(0);
+      synchronize(8'h77, 0);
+      held_then_closed();
+      finish_test();
+      check_cuts();
+      entry_stall_percent = 0;
+      data_stall_percent = 0;
+      rx_gap_percent = 0;
+      cut_stall_percent = 0;
+    end
     cut_check = 0;
 
     for (int pass = 0; pass < 2; pass++) begin
