@@ -814,9 +814,20 @@ module tb_parser;
       "frame ends with the run page", "frame ends with the run page header",
       "frame ends with a 3-bit page", "frame ends with a nullable run page"};
 
+  task automatic set_frames(input int first, input int second, input int third = 0);
+    frame_sizes.delete();
+    frame_sizes.push_back(first);
+    frame_sizes.push_back(second);
+    if (third != 0) frame_sizes.push_back(third);
+  endtask
+
+  task automatic expect_held(input int chunk, input int length, input bit held);
+    cut_expect.push_back(cut_item(chunk, length, 0, 0, 24'd0, held));
+  endtask
+
+  logic [63:0] hand[$];
+
   task automatic held_shape(input int shape, input int chunk);
-    logic [63:0] model[$];
-    int entries[$];
     frame_sizes.delete();
     entry_expect.push_back(chunk_begin(chunk % 2, chunk));
     data_expect.push_back(chunk_begin(chunk % 2, chunk));
@@ -836,51 +847,69 @@ module tb_parser;
     // The predicate and dictionary take 31 bytes, A 22, a run page 16, B 22 or 15
     case (shape)
       0: begin
-        frame_sizes = '{47, 39, 5};
-        entries = '{12, 0, 6, 1, 13, 0, 5, 0};
+        set_frames(47, 39, 5);
+        expect_held(chunk, 12, 0);
+        expect_held(chunk, 6, 1);
+        expect_held(chunk, 13, 0);
+        expect_held(chunk, 5, 0);
       end
       1: begin
-        frame_sizes = '{60, 31};
-        entries = '{18, 0, 18, 0};
+        set_frames(60, 31);
+        expect_held(chunk, 18, 0);
+        expect_held(chunk, 18, 0);
       end
       2: begin
-        frame_sizes = '{64, 27};
-        entries = '{18, 0, 18, 0};
+        set_frames(64, 27);
+        expect_held(chunk, 18, 0);
+        expect_held(chunk, 18, 0);
       end
       3: begin
-        frame_sizes = '{91, 2};
-        entries = '{18, 1, 8, 0, 2, 0};
+        set_frames(91, 2);
+        expect_held(chunk, 18, 1);
+        expect_held(chunk, 8, 0);
+        expect_held(chunk, 2, 0);
       end
       4: begin
-        frame_sizes = '{66, 27};
-        entries = '{18, 0, 10, 0};
+        set_frames(66, 27);
+        expect_held(chunk, 18, 0);
+        expect_held(chunk, 10, 0);
       end
       5: begin
-        frame_sizes = '{47, 22, 22};
-        entries = '{12, 0, 6, 1, 18, 0};
+        set_frames(47, 22, 22);
+        expect_held(chunk, 12, 0);
+        expect_held(chunk, 6, 1);
+        expect_held(chunk, 18, 0);
       end
       6: begin
-        frame_sizes = '{47, 18, 26};
-        entries = '{12, 0, 6, 1, 18, 0};
+        set_frames(47, 18, 26);
+        expect_held(chunk, 12, 0);
+        expect_held(chunk, 6, 1);
+        expect_held(chunk, 18, 0);
       end
       7: begin
-        frame_sizes = '{47, 21, 22};
-        entries = '{12, 0, 6, 1, 18, 0};
+        set_frames(47, 21, 22);
+        expect_held(chunk, 12, 0);
+        expect_held(chunk, 6, 1);
+        expect_held(chunk, 18, 0);
       end
       default: begin
-        frame_sizes = '{47, 27, 22};
-        entries = '{12, 0, 6, 1, 18, 0};
+        set_frames(47, 27, 22);
+        expect_held(chunk, 12, 0);
+        expect_held(chunk, 6, 1);
+        expect_held(chunk, 18, 0);
       end
     endcase
 
     // Check the reference walk against the entries worked out by hand
-    model_cuts(chunk);
-    model = cut_expect;
+    hand = cut_expect;
     cut_expect.delete();
-    for (int i = 0; i < entries.size(); i += 2)
-      cut_expect.push_back(cut_item(chunk, entries[i], 0, 0, 24'd0, entries[i + 1]));
+    model_cuts(chunk);
     checks++;
-    if (model != cut_expect) fail("reference walk disagrees with the entries worked out by hand");
+    if (hand.size() != cut_expect.size()) fail("reference walk disagrees with the entries worked out by hand");
+    else
+      foreach (hand[i])
+        if (hand[i] != cut_expect[i]) fail("reference walk disagrees with the entries worked out by hand");
+    cut_expect = hand;
 
     page_bytes = chunk_stream;
     chunk_stream.delete();

@@ -21,6 +21,7 @@ module framer_tb;
   logic [2:0]  cut_header_first;
   logic [2:0]  cut_header_end;
   logic [23:0] cut_header_bytes;
+  logic        cut_held;
   logic [47:0] port_mac = 48'h02_00_5E_10_20_30;
   logic [47:0] host_mac = 48'h02_AA_BB_CC_DD_EE;
   logic [35:0] tx_word;
@@ -52,6 +53,7 @@ module framer_tb;
     .cut_header_first (cut_header_first),
     .cut_header_end   (cut_header_end),
     .cut_header_bytes (cut_header_bytes),
+    .cut_held         (cut_held),
     .abort_open       (abort_open),
     .abort_open_chunk (abort_open_chunk),
     .port_mac         (port_mac),
@@ -97,6 +99,7 @@ module framer_tb;
   bit          paused = 1'b0;
   bit          resume = 1'b0;
   int          groups_taken = 0;
+  int          bytes_taken = 0;
 
   `include "idle_poison.svh"
 
@@ -108,7 +111,10 @@ module framer_tb;
       in_valid <= 1'b0;
       offered = 1'b0;
     end else begin
-      if (in_valid && in_ready) groups_taken++;
+      if (in_valid && in_ready) begin
+        groups_taken++;
+        bytes_taken += int'(in_count);
+      end
       if (resume) paused <= 1'b0;
       if ((!in_valid || in_ready) && group_queue.size() != 0 && group_queue[0] >= 54'h20_0000_0000_0000) begin
         void'(group_queue.pop_front());
@@ -131,18 +137,19 @@ module framer_tb;
     end
   end
 
-  // Parser side: cut-through entries in order, pushed whenever ready allows
-  logic [56:0] entry_queue [$];
+  // Parser side: cut-through entries in order, pushed whenever ready allows, held flag on top
+  logic [57:0] entry_queue [$];
   int          entry_percent = 100;
 
   always @(posedge clk) begin
     cut_valid <= 1'b0;
     if (!rst && cut_ready && entry_queue.size() != 0 && $urandom_range(99) < entry_percent) begin
-      {cut_chunk, cut_length, cut_header_first, cut_header_end, cut_header_bytes}
+      {cut_held, cut_chunk, cut_length, cut_header_first, cut_header_end, cut_header_bytes}
         <= entry_queue.pop_front();
       cut_valid <= 1'b1;
     end else if (poison != 0) begin
-      {cut_chunk, cut_length, cut_header_first, cut_header_end, cut_header_bytes} <= 57'(poison_draw());
+      {cut_held, cut_chunk, cut_length, cut_header_first, cut_header_end, cut_header_bytes}
+        <= 58'(poison_draw());
     end
   end
 
@@ -152,10 +159,16 @@ module framer_tb;
 
   // References
   // Stream bytes are kept as chunk x 256 + byte, statuses by chunk number with -1 for none
-  localparam int CHUNKS = 128;
+  localparam int CHUNKS = 160;
   int           expect_stream [$];
   int           got_stream [$];
   int           expect_cut_length [$];
+  int           expect_cut_end [$];
+  int           expect_cut_count [$];
+  int           expect_count [CHUNKS];
+  int           got_count [CHUNKS];
+  int           chunk_cut_frames [CHUNKS];
+  bit           keep_aborted [CHUNKS];
   int           expect_status [CHUNKS];
   int           report_status [CHUNKS];
   int           cut_frames = 0;
@@ -171,8 +184,13 @@ module framer_tb;
   bit           chunk_started [CHUNKS];
   bit           chunk_ended [CHUNKS];
 
+  // A cut-through frame carries its run's bytes at its end, behind any result bytes that
+  // were in the open result frame, 1,476 page bytes at most
+  localparam int CUT_FRAME_LIMIT = 1476;
+
   task automatic check_frame(input bit errored);
     int type_code, chunk, count, offset, length;
+    int run_length, cut_end, cut_count;
     logic [7:0] flags;
     frames++;
     type_code = frame[15];
@@ -187,13 +205,28 @@ module framer_tb;
       fail("header field wrong");
     expect_equal("frame sequence", {frame[18], frame[19]}, next_sequence);
     next_sequence = (next_sequence + 1) % 65536;
+    cut_end = -1;
     if (type_code == 8'h83) begin
       cut_frames++;
+      chunk_cut_frames[chunk]++;
       offset = 26;
       expect_equal("cut-through frame end flag", flags[1], 0);
       checks++;
       if (expect_cut_length.size() == 0) fail("cut-through frame not expected");
-      else expect_equal("cut-through frame length", count, expect_cut_length.pop_front());
+      else begin
+        run_length = expect_cut_length.pop_front();
+        cut_end = expect_cut_end.pop_front();
+        cut_count = expect_cut_count.pop_front();
+        if (!errored) begin
+          if (cut_count >= 0) expect_equal("cut-through frame length", count, cut_count);
+          else begin
+            checks++;
+            if (count < run_length || count > ((run_length > CUT_FRAME_LIMIT) ? run_length : CUT_FRAME_LIMIT))
+              fail($sformatf("cut-through frame length is %0d, expected %0d and at most %0d result bytes before it",
+                             count, run_length, CUT_FRAME_LIMIT - run_length));
+          end
+        end
+      end
     end else begin
       expect_equal("frame type", type_code, 8'h81);
       offset = 30;
@@ -215,6 +248,8 @@ module framer_tb;
       if (frame[i] != 8'h00) fail("padding is not 0");
     end
     for (int i = 0; i < count; i++) got_stream.push_back(256 * chunk + frame[offset + i]);
+    got_count[chunk] += count;
+    if (cut_end >= 0) expect_equal("cut-through frame end in the chunk stream", got_count[chunk], cut_end);
   endtask
 
   always @(posedge clk) begin
@@ -282,13 +317,38 @@ module framer_tb;
       byte unsigned value;
       value = 8'($urandom);
       staged.push_back(value);
-      if (expected) expect_stream.push_back(256 * current_chunk + value);
+      if (expected) begin
+        expect_stream.push_back(256 * current_chunk + value);
+        expect_count[current_chunk]++;
+      end
     end
   endtask
 
   task automatic stage_value(input byte unsigned value);
     staged.push_back(value);
     expect_stream.push_back(256 * current_chunk + value);
+    expect_count[current_chunk]++;
+  endtask
+
+  // A cut-through frame of an entry of the given length that ends where the expected
+  // stream of the chunk ends now, with count page bytes or -1 for any bytes before the run
+  task automatic expect_cut_frame(input int length, input int count);
+    expect_cut_length.push_back(length);
+    expect_cut_end.push_back(expect_count[current_chunk]);
+    expect_cut_count.push_back(count);
+  endtask
+
+  // One that never ends normally
+  task automatic expect_cut_frame_cut(input int length);
+    expect_cut_length.push_back(length);
+    expect_cut_end.push_back(-1);
+    expect_cut_count.push_back(-1);
+  endtask
+
+  task automatic unexpect_cut_frame();
+    void'(expect_cut_length.pop_back());
+    void'(expect_cut_end.pop_back());
+    void'(expect_cut_count.pop_back());
   endtask
 
   task automatic begin_chunk(input int chunk);
@@ -312,9 +372,32 @@ module framer_tb;
     for (int k = 0; k < 4; k++) begin
       if (lengths[k] == 0) continue;
       entry_queue.push_back({16'(current_chunk), 11'(lengths[k]), 3'd0, 3'd0, 24'd0});
-      expect_cut_length.push_back(lengths[k]);
       stage_random(lengths[k], 1'b1);
+      expect_cut_frame(lengths[k], -1);
     end
+    push_staged(1'b1);
+  endtask
+
+  // The run of a host frame's end, in a cut-through frame of count page bytes
+  task automatic add_cut_exact(input int length, input int count);
+    entry_queue.push_back({16'(current_chunk), 11'(length), 3'd0, 3'd0, 24'd0});
+    stage_random(length, 1'b1);
+    expect_cut_frame(length, count);
+    push_staged(1'b1);
+  endtask
+
+  // A held run, ended inside its host frame by a page that is not cut-through: its bytes
+  // go into the open result frame
+  task automatic add_held(input int length);
+    entry_queue.push_back({1'b1, 16'(current_chunk), 11'(length), 3'd0, 3'd0, 24'd0});
+    stage_random(length, 1'b1);
+    push_staged(1'b1);
+  endtask
+
+  // A held run whose encoder bytes stop short, as an abort leaves it
+  task automatic add_held_short(input logic [10:0] length, input int given);
+    entry_queue.push_back({1'b1, 16'(current_chunk), length, 3'd0, 3'd0, 24'd0});
+    stage_random(given, 1'b1);
     push_staged(1'b1);
   endtask
 
@@ -332,9 +415,13 @@ module framer_tb;
     for (int i = 0; i < 4; i++) input_header[8 + i] = rows[31 - 8 * i -: 8];
     last_three = {input_header[tail + 1], input_header[tail + 2], input_header[tail + 3]};
     entry_queue.push_back({16'(current_chunk), 11'(leading + tail), 3'd0, 3'(tail), last_three});
-    expect_cut_length.push_back(leading + tail);
     entry_queue.push_back({16'(current_chunk), 11'(8 - tail + body), 3'd0, 3'd0, 24'd0});
+    expect_cut_length.push_back(leading + tail);
+    expect_cut_end.push_back(expect_count[current_chunk] + leading + tail);
+    expect_cut_count.push_back(-1);
     expect_cut_length.push_back(8 - tail + body);
+    expect_cut_end.push_back(expect_count[current_chunk] + leading + 8 + body);
+    expect_cut_count.push_back(-1);
     stage_random(leading, 1'b1);
     push_staged(1'b1);
     if (pause) group_queue.push_back({1'b1, 53'd0});
@@ -346,7 +433,7 @@ module framer_tb;
   // A cut-through frame whose encoder bytes stop short, as an abort leaves it
   task automatic add_cut_short(input int length, input int given);
     entry_queue.push_back({16'(current_chunk), 11'(length), 3'd0, 3'd0, 24'd0});
-    expect_cut_length.push_back(length);
+    expect_cut_frame_cut(length);
     stage_random(given, 1'b0);
     push_staged(1'b1);
   endtask
@@ -364,6 +451,8 @@ module framer_tb;
   task automatic add_cut_tail_dropped(input int leading, input int tail, input int body);
     entry_queue.push_back({16'(current_chunk), 11'(leading + tail), 3'd0, 3'(tail), 24'h000000});
     expect_cut_length.push_back(leading + tail);
+    expect_cut_end.push_back(expect_count[current_chunk] + leading + tail);
+    expect_cut_count.push_back(-1);
     stage_random(leading, 1'b1);
     push_staged(1'b1);
     add_cut_dropped(8 + body);
@@ -372,7 +461,7 @@ module framer_tb;
   task automatic end_chunk(input int status);
     logic [127:0] trailer;
     trailer = {8'h85, 8'(status), 8'h00, 8'h00, 48'h0000_0000_0123, 48'h0000_0000_0045};
-    if (status == 0)
+    if (status == 0 || keep_aborted[current_chunk])
       for (int i = 0; i < 16; i++) expect_stream.push_back(256 * current_chunk + trailer[127 - 8 * i -: 8]);
     expect_status[current_chunk] = status;
     for (int g = 0; g < 4; g++) begin
@@ -407,7 +496,7 @@ module framer_tb;
       if (report_status[chunk] < 0) fail($sformatf("chunk %0d not reported", chunk));
       else expect_equal($sformatf("chunk %0d reported status", chunk), report_status[chunk], status);
       expect_equal($sformatf("chunk %0d end flag", chunk), chunk_ended[chunk], 1);
-      if (status == 0) begin
+      if (status == 0 || keep_aborted[chunk]) begin
         expect_equal($sformatf("chunk %0d stream length", chunk), got.size(), want.size());
         for (int i = 0; i < want.size() && i < got.size(); i++) begin
           checks++;
@@ -434,6 +523,10 @@ module framer_tb;
       report_status[chunk] = -1;
       chunk_started[chunk] = 1'b0;
       chunk_ended[chunk] = 1'b0;
+      expect_count[chunk] = 0;
+      got_count[chunk] = 0;
+      chunk_cut_frames[chunk] = 0;
+      keep_aborted[chunk] = 1'b0;
     end
   endtask
 
@@ -446,6 +539,22 @@ module framer_tb;
     cut_start_cycle.delete();
   endtask
 
+  // Hold the encoder side once the given number of bytes more has been taken
+  task automatic hold_after_bytes(input int count);
+    int base;
+    base = bytes_taken;
+    wait (bytes_taken >= base + count);
+    input_hold = 1'b1;
+  endtask
+
+  // Fill the wire with another chunk's result frames, so that no early close comes for
+  // the next few hundred cycles
+  task automatic busy_wire(input int chunk);
+    begin_chunk(chunk);
+    add_plain(2900);
+    end_chunk(0);
+  endtask
+
   // Hold the encoder side once the given number of groups more has been taken
   task automatic hold_after_groups(input int count);
     int base;
@@ -455,6 +564,7 @@ module framer_tb;
   endtask
 
   int seed;
+  int first_byte;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -606,11 +716,18 @@ module framer_tb;
     add_cut(6, 7);
     end_chunk(0);
     // The short frame opens only when a byte of it arrives, so it never opens here
-    void'(expect_cut_length.pop_back());
-    void'(expect_cut_length.pop_back());
-    void'(expect_cut_length.pop_back());
-    expect_cut_length.push_back(6);
-    expect_cut_length.push_back(7);
+    begin
+      int end6, end7;
+      end6 = expect_cut_end[expect_cut_end.size() - 2];
+      end7 = expect_cut_end[expect_cut_end.size() - 1];
+      repeat (3) unexpect_cut_frame();
+      expect_cut_length.push_back(6);
+      expect_cut_end.push_back(end6);
+      expect_cut_count.push_back(-1);
+      expect_cut_length.push_back(7);
+      expect_cut_end.push_back(end7);
+      expect_cut_count.push_back(-1);
+    end
     finish_test();
     expect_equal("error frames", error_frames, 0);
 
@@ -733,6 +850,184 @@ module framer_tb;
       finish_test();
     end
     expect_equal("error frames", error_frames, 1);
+
+    begin_test("held runs go into the open result frame");
+    begin_chunk(120);
+    add_plain(10);
+    add_held(50);
+    add_plain(10);
+    end_chunk(0);
+    // A held run that opens the chunk's first frame, and a run of one byte
+    begin_chunk(121);
+    add_held(30);
+    add_plain(12);
+    add_held(1);
+    add_plain(8);
+    end_chunk(0);
+    // The page limit falls inside a held run
+    begin_chunk(122);
+    add_plain(200);
+    add_held(1400);
+    add_plain(12);
+    add_held(700);
+    add_plain(9);
+    end_chunk(0);
+    finish_test();
+    expect_equal("cut-through frames", cut_frames, 0);
+    expect_equal("error frames", error_frames, 0);
+
+    begin_test("run of a host frame's end joins the open result frame");
+    begin_chunk(123);
+    add_plain(12);
+    add_cut_exact(600, 612);
+    add_plain(20);
+    end_chunk(0);
+    begin_chunk(124);
+    add_held(10);
+    add_plain(12);
+    add_cut_exact(600, 622);
+    add_plain(20);
+    end_chunk(0);
+    // At the limit of 1,476 page bytes
+    begin_chunk(125);
+    add_held(8);
+    add_plain(12);
+    add_cut_exact(1456, 1476);
+    add_plain(20);
+    end_chunk(0);
+    finish_test();
+    expect_equal("cut-through frames", cut_frames, 3);
+    for (int chunk = 123; chunk <= 125; chunk++)
+      expect_equal($sformatf("chunk %0d cut-through frames", chunk), chunk_cut_frames[chunk], 1);
+    expect_equal("error frames", error_frames, 0);
+
+    // A busy wire keeps the open frame from closing early while 712 bytes arrive
+    begin_test("run of a host frame's end joins 712 bytes behind a busy wire");
+    busy_wire(126);
+    begin_chunk(127);
+    add_held(700);
+    add_plain(12);
+    add_cut_exact(740, 1452);
+    add_plain(20);
+    end_chunk(0);
+    finish_test();
+    expect_equal("cut-through frames", cut_frames, 1);
+    expect_equal("error frames", error_frames, 0);
+
+    begin_test("joined cut-through frame starts before its run is all written");
+    first_byte = bytes_taken;
+    begin_chunk(128);
+    add_held(10);
+    add_plain(12);
+    add_cut_exact(1000, 1022);
+    end_chunk(0);
+    hold_after_bytes(22 + 200);
+    repeat (200) @(posedge clk);
+    expect_equal("cut-through frame started while its run is written", cut_start_cycle.size(), 1);
+    checks++;
+    if (bytes_taken - first_byte >= 22 + 1000) fail("the run was written whole before the hold");
+    input_hold = 1'b0;
+    finish_test();
+    expect_equal("cut-through frames", cut_frames, 1);
+
+    begin_test("run too long for the open result frame gets its own cut-through frame");
+    begin_chunk(129);
+    add_held(8);
+    add_plain(12);
+    add_cut_exact(1457, 1457);
+    add_plain(20);
+    end_chunk(0);
+    finish_test();
+    expect_equal("cut-through frames", cut_frames, 1);
+    busy_wire(130);
+    begin_chunk(131);
+    add_held(700);
+    add_plain(12);
+    add_cut_exact(765, 765);
+    add_plain(20);
+    end_chunk(0);
+    finish_test();
+    expect_equal("cut-through frames", cut_frames, 2);
+    expect_equal("error frames", error_frames, 0);
+
+    // The trailer of an abort ends the owed held bytes, and the chunk's later entries are
+    // dropped, so the next chunk's run still gets its own frame
+    begin_test("abort trailer while held bytes are owed");
+    begin_chunk(132);
+    keep_aborted[132] = 1'b1;
+    add_plain(10);
+    add_held_short(100, 40);
+    end_chunk(ABORT_CODE_RANGE);
+    entry_queue.push_back({1'b0, 16'd132, 11'd30, 3'd0, 3'd0, 24'd0});
+    entry_queue.push_back({1'b1, 16'd132, 11'd20, 3'd0, 3'd0, 24'd0});
+    begin_chunk(133);
+    add_cut_exact(25, 25);
+    end_chunk(0);
+    finish_test();
+    expect_equal("cut-through frames", cut_frames, 1);
+    expect_equal("error frames", error_frames, 0);
+
+    // The lookup path's abort arrives while the held bytes wait with no group at the input
+    begin_test("lookup-path abort while held bytes are owed");
+    // More entries of the chunk follow than the queue holds, as the parser keeps pushing
+    // them until the gather takes the chunk's end
+    begin_chunk(134);
+    add_plain(10);
+    add_held_short(100, 40);
+    for (int k = 0; k < 20; k++) entry_queue.push_back({1'b0, 16'd134, 11'd40, 3'd0, 3'd0, 24'd0});
+    group_queue.push_back({1'b1, 53'd0});
+    end_chunk(ABORT_CODE_RANGE);
+    begin_chunk(135);
+    add_cut_exact(25, 25);
+    end_chunk(0);
+    wait (paused);
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    abort_open = 1'b1;
+    abort_open_chunk = 16'd134;
+    for (int wait_cycles = 0; wait_cycles < 2000; wait_cycles++) begin
+      if (entry_queue.size() == 0) break;
+      @(posedge clk);
+    end
+    checks++;
+    if (entry_queue.size() != 0) fail($sformatf("%0d entries not taken before the trailer", entry_queue.size()));
+    @(negedge clk);
+    abort_open = 1'b0;
+    resume = 1'b1;
+    @(negedge clk);
+    resume = 1'b0;
+    finish_test();
+    expect_equal("cut-through frames", cut_frames, 1);
+    expect_equal("error frames", error_frames, 0);
+
+    begin_test("held and end runs with late entries and stalls on all three sides");
+    valid_percent = 60;
+    ready_percent = 50;
+    entry_percent = 5;
+    begin
+      int ends, hosts;
+      ends = 0;
+      for (int chunk = 136; chunk < 152; chunk++) begin
+        begin_chunk(chunk);
+        hosts = $urandom_range(4, 1);
+        for (int host = 0; host < hosts; host++) begin
+          if (chunk % 2 == 0 || host != 0) add_plain($urandom_range(40, 8));
+          add_held($urandom_range(300, 1));
+          add_plain($urandom_range(40, 8));
+          if ($urandom_range(3, 0) != 0) begin
+            add_cut($urandom_range(300, 1));
+            ends++;
+          end
+        end
+        end_chunk(0);
+      end
+      finish_test();
+      expect_equal("cut-through frames", cut_frames, ends);
+    end
+    valid_percent = 100;
+    ready_percent = 100;
+    entry_percent = 100;
+    expect_equal("error frames", error_frames, 0);
 
     $display("%0d idle cycles with a random group", poisoned);
     $display("%0d checks, %0d errors", checks, errors);
