@@ -32,6 +32,7 @@ module return_path_tb;
   logic [2:0]  cut_header_first = 3'd0;
   logic [2:0]  cut_header_end = 3'd0;
   logic [23:0] cut_header_bytes = 24'd0;
+  logic        cut_held = 1'b0;
   logic        tx_underrun = 1'b0;
   logic        abort_open = 1'b0;
   logic [15:0] abort_open_chunk = 16'd0;
@@ -57,6 +58,7 @@ module return_path_tb;
     .cut_header_first (cut_header_first),
     .cut_header_end   (cut_header_end),
     .cut_header_bytes (cut_header_bytes),
+    .cut_held         (cut_held),
     .tx_word       (tx_word),
     .tx_valid      (tx_valid),
     .tx_ready      (tx_ready),
@@ -154,19 +156,30 @@ module return_path_tb;
   endfunction
 
   // Stand in for the parser: every run of cut-through bytes, cut at the host frame's
-  // page limit, becomes one length entry for the framer
+  // page limit, becomes one length entry for the framer, as at a host frame's end. A
+  // test that lays out host frames itself sets manual_entries and pushes its own.
   localparam int HOST_PAGE_LIMIT = 1468;
+  localparam int CUT_FRAME_LIMIT = 1476;
   int           entry_length [$];
   int           entry_chunk [$];
+  bit           entry_held [$];
   bit           expect_cut [$];
   int           cut_run = 0;
+  bit           manual_entries = 1'b0;
 
   task automatic close_cut_run();
-    if (cut_run != 0) begin
+    if (cut_run != 0 && !manual_entries) begin
       entry_length.push_back(cut_run);
       entry_chunk.push_back(chunk_number);
+      entry_held.push_back(1'b0);
     end
     cut_run = 0;
+  endtask
+
+  task automatic push_entry(input int length, input bit held);
+    entry_length.push_back(length);
+    entry_chunk.push_back(chunk_number);
+    entry_held.push_back(held);
   endtask
 
   task automatic account_byte(input bit cut);
@@ -599,9 +612,11 @@ module return_path_tb;
       cut_header_first <= 3'd0;
       cut_header_end   <= 3'd0;
       cut_header_bytes <= 24'd0;
+      cut_held         <= entry_held.pop_front();
       cut_valid        <= 1'b1;
     end else if (poison != 0) begin
-      {cut_chunk, cut_length, cut_header_first, cut_header_end, cut_header_bytes} <= 57'(poison_draw());
+      {cut_held, cut_chunk, cut_length, cut_header_first, cut_header_end, cut_header_bytes}
+        <= 58'(poison_draw());
     end
   end
 
@@ -640,8 +655,12 @@ module return_path_tb;
   longint       cut_end_cycle = 0;
   localparam int SETTLE_CYCLES = 40;
   int           chunk_open = 0;
+  int           chunk_in_flight = -1;
   int           frames_early = 0;
   int           frames_cut = 0;
+  int           cut_stream_end [$];
+  int           cut_count [$];
+  real          cut_wire_end [$];
   int           frames_full = 0;
 
   // Cut one cut-through frame when armed. MAC TX cuts it at the first data word that is not
@@ -770,8 +789,10 @@ module return_path_tb;
     if (frame[15] == 8'h83) begin
       frames_cut++;
       cut_end_cycle = cycle;
+      cut_stream_end.push_back(stream.size() + count);
+      cut_count.push_back(count);
     end
-    if (count == 0 || count > ((offset == 26) ? HOST_PAGE_LIMIT : PAGE_LIMIT))
+    if (count == 0 || count > ((offset == 26) ? CUT_FRAME_LIMIT : PAGE_LIMIT))
       fail($sformatf("page byte count %0d", count));
     if (offset == 26 && (flags & 2) != 0) fail("chunk end flag on a cut-through frame");
     // A cut-through frame may leave before its chunk's end is queued, so its bytes wait
@@ -782,11 +803,14 @@ module return_path_tb;
       for (int k = 0; k < count; k++) stream.push_back(frame[offset + k]);
       return;
     end
-    if (expect_length.size() == 0) begin
+    // So may a result frame of a chunk whose items are still being queued
+    if (expect_length.size() == 0
+        && !(chunk_field == chunk_in_flight && (flags & 2) == 0)) begin
       fail("result frame with no chunk expected");
       return;
     end
-    if (chunk_field != expect_chunk[0]) fail($sformatf("chunk %0d, expected %0d", chunk_field, expect_chunk[0]));
+    if (expect_length.size() != 0 && chunk_field != expect_chunk[0])
+      fail($sformatf("chunk %0d, expected %0d", chunk_field, expect_chunk[0]));
     if (((flags & 1) != 0) == (chunk_open != 0)) fail("chunk start flag");
     // Check that a frame closed early left when the wire was about to run dry. A result
     // frame closed before cut-through bytes is not early.
@@ -868,8 +892,10 @@ module return_path_tb;
       last_word_cycle = cycle;
       // Put a cut-through frame on the wire from its start word, as MAC TX sends it while
       // it is written. Its page byte count leads word 6.
-      if (word_number == 6 && frame[15] == 8'h83)
+      if (word_number == 6 && frame[15] == 8'h83) begin
         wire_commit(int'({tx_word[7:0], tx_word[15:8]}) - 4, frame_start_cycle);
+        cut_wire_end.push_back(wire_free / 1.25);
+      end
       if (tx_word[35]) begin
         for (int k = 0; k <= int'(tx_word[34:33]); k++) frame.push_back(tx_word[8 * k +: 8]);
         check_frame();
@@ -1048,6 +1074,7 @@ module return_path_tb;
     expect_cut.delete();
     entry_length.delete();
     entry_chunk.delete();
+    entry_held.delete();
     cut_run = 0;
     drop_tail();
     expect_length.delete();
@@ -1505,6 +1532,88 @@ module return_path_tb;
     drain("underrun");
     if (frames_early == result_before) fail("no frame closed early after the underrun");
     finish_phase("early close after a transmit underrun");
+
+    // Host frames at line rate, each a held run of 700 result bytes (a 1-bit page of 5,536
+    // rows), a run page of 12 and a run of 740 at the frame end (5,856 rows), every item
+    // offered at once at the start of its host frame's 1,522 byte times. Each host frame
+    // must leave as one cut-through frame of at most 1,452 page bytes, and the wire's
+    // backlog must not grow. Three frames per host frame would take about 1,624 byte times.
+    valid_percent = 100;
+    ready_percent = 100;
+    stamp_drift = 0;
+    wait_cycles(4_000);
+    cut_stream_end.delete();
+    cut_count.delete();
+    cut_wire_end.delete();
+    frames_before = frames_cut;
+    result_before = underruns;
+    underrun_armed = 1;
+    manual_entries = 1'b1;
+    begin
+      localparam int HOST_FRAMES = 20;
+      localparam real HOST_FRAME_CYCLES = 1522.0 / 1.25;
+      real slot_start [HOST_FRAMES];
+      real latency [HOST_FRAMES];
+      real growth;
+      int  backlog_items;
+      real first_slot;
+      int  ended;
+      begin_chunk();
+      chunk_in_flight = chunk_number;
+      first_slot = real'(cycle);
+      backlog_items = 0;
+      for (int host = 0; host < HOST_FRAMES; host++) begin
+        while (real'(cycle) < first_slot + HOST_FRAME_CYCLES * host) @(negedge clk);
+        slot_start[host] = real'(cycle);
+        if (item_queue.size() > backlog_items) backlog_items = item_queue.size();
+        bits_page(5_536, 1, 50, 5_536, 16);
+        push_entry(700, 1'b1);
+        run_length.delete();
+        run_bit.delete();
+        for (int k = 0; k < 4; k++) begin
+          run_length.push_back(3 + 7 * k);
+          run_bit.push_back(k % 2);
+        end
+        runs_page(4, 1, 1);
+        bits_page(5_856, 1, 50, 5_856, 16);
+        push_entry(740, 1'b0);
+      end
+      end_chunk(0);
+      drain("host frames at line rate");
+      chunk_in_flight = -1;
+      manual_entries = 1'b0;
+      underrun_armed = 0;
+      if (underruns != result_before) fail("a cut-through frame ran dry on the wire");
+      if (frames_cut - frames_before != HOST_FRAMES)
+        fail($sformatf("%0d cut-through frames for %0d host frames", frames_cut - frames_before, HOST_FRAMES));
+      for (int host = 0; host < HOST_FRAMES && host < cut_stream_end.size(); host++) begin
+        if (cut_stream_end[host] != 1452 * (host + 1))
+          fail($sformatf("cut-through frame %0d ends at byte %0d of the chunk, not at the end of host frame %0d's run (%0d)",
+                         host, cut_stream_end[host], host, 1452 * (host + 1)));
+        if (cut_count[host] < 740 || cut_count[host] > 1452)
+          fail($sformatf("cut-through frame %0d holds %0d page bytes, not 740 to 1,452", host, cut_count[host]));
+      end
+      // Time each host frame to the end on the wire of the cut-through frame that ends its run
+      ended = 0;
+      for (int frame_index = 0; frame_index < cut_stream_end.size() && frame_index < cut_wire_end.size();
+           frame_index++) begin
+        if (ended < HOST_FRAMES && cut_stream_end[frame_index] == 1452 * (ended + 1)) begin
+          latency[ended] = cut_wire_end[frame_index] - slot_start[ended];
+          $display("  host frame %0d: cut-through frame of %0d page bytes, off the wire %0.1f cycles after the host frame's start",
+                   ended, cut_count[frame_index], latency[ended]);
+          ended++;
+        end
+      end
+      if (ended != HOST_FRAMES) fail($sformatf("%0d host frames end with a cut-through frame", ended));
+      else begin
+        // Allow the early-close overhead of two small frames, 200 byte times
+        growth = latency[HOST_FRAMES - 1] - latency[4];
+        $display("  backlog growth from host frame 4 to %0d: %0.1f cycles, %0d items waiting at most at a host frame's start",
+                 HOST_FRAMES - 1, growth, backlog_items);
+        if (growth > 160.0) fail($sformatf("the wire's backlog grew by %0.1f cycles over %0d host frames", growth, HOST_FRAMES - 5));
+      end
+    end
+    finish_phase("host frames of held and frame-end runs at line rate, one cut-through frame each");
 
     // Reset in mid-traffic, then an item in the first cycle after it
     valid_percent = 80;
