@@ -168,6 +168,7 @@ module framer_tb;
   int           expect_count [CHUNKS];
   int           got_count [CHUNKS];
   int           chunk_cut_frames [CHUNKS];
+  int           expect_chunk_cut_frames [CHUNKS];
   bit           keep_aborted [CHUNKS];
   int           expect_status [CHUNKS];
   int           report_status [CHUNKS];
@@ -492,6 +493,9 @@ module framer_tb;
       status = expect_status[chunk];
       foreach (expect_stream[i]) if (expect_stream[i] / 256 == chunk) want.push_back(expect_stream[i] % 256);
       foreach (got_stream[i]) if (got_stream[i] / 256 == chunk) got.push_back(got_stream[i] % 256);
+      if (expect_chunk_cut_frames[chunk] >= 0)
+        expect_equal($sformatf("chunk %0d cut-through frames", chunk), chunk_cut_frames[chunk],
+                     expect_chunk_cut_frames[chunk]);
       checks++;
       if (report_status[chunk] < 0) fail($sformatf("chunk %0d not reported", chunk));
       else expect_equal($sformatf("chunk %0d reported status", chunk), report_status[chunk], status);
@@ -526,6 +530,7 @@ module framer_tb;
       expect_count[chunk] = 0;
       got_count[chunk] = 0;
       chunk_cut_frames[chunk] = 0;
+      expect_chunk_cut_frames[chunk] = -1;
       keep_aborted[chunk] = 1'b0;
     end
   endtask
@@ -895,10 +900,9 @@ module framer_tb;
     add_cut_exact(1456, 1476);
     add_plain(20);
     end_chunk(0);
+    for (int chunk = 123; chunk <= 125; chunk++) expect_chunk_cut_frames[chunk] = 1;
     finish_test();
     expect_equal("cut-through frames", cut_frames, 3);
-    for (int chunk = 123; chunk <= 125; chunk++)
-      expect_equal($sformatf("chunk %0d cut-through frames", chunk), chunk_cut_frames[chunk], 1);
     expect_equal("error frames", error_frames, 0);
 
     // A busy wire keeps the open frame from closing early while 712 bytes arrive
