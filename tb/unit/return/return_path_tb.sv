@@ -1537,7 +1537,8 @@ module return_path_tb;
     // rows), a run page of 12 and a run of 740 at the frame end (5,856 rows), every item
     // offered at once at the start of its host frame's 1,522 byte times. Each host frame
     // must leave as one cut-through frame of at most 1,452 page bytes, and the wire's
-    // backlog must not grow. Three frames per host frame would take about 1,624 byte times.
+    // backlog must settle. Three frames per host frame would take about 1,624 byte times,
+    // which grows it by about 84 cycles every host frame.
     valid_percent = 100;
     ready_percent = 100;
     stamp_drift = 0;
@@ -1555,6 +1556,8 @@ module return_path_tb;
       real slot_start [HOST_FRAMES];
       real latency [HOST_FRAMES];
       real growth;
+      real first_worst;
+      real second_worst;
       int  backlog_items;
       real first_slot;
       int  ended;
@@ -1606,11 +1609,20 @@ module return_path_tb;
       end
       if (ended != HOST_FRAMES) fail($sformatf("%0d host frames end with a cut-through frame", ended));
       else begin
-        // Allow the early-close overhead of two small frames, 200 byte times
-        growth = latency[HOST_FRAMES - 1] - latency[4];
-        $display("  backlog growth from host frame 4 to %0d: %0.1f cycles, %0d items waiting at most at a host frame's start",
-                 HOST_FRAMES - 1, growth, backlog_items);
-        if (growth > 160.0) fail($sformatf("the wire's backlog grew by %0.1f cycles over %0d host frames", growth, HOST_FRAMES - 5));
+        // The backlog builds from an idle wire while early closes split host frames, then
+        // settles. Compare the worst of the second ten host frames with the worst of the
+        // first ten, allowing one small early frame (85 byte times, 68 cycles) and a word.
+        first_worst = 0.0;
+        second_worst = 0.0;
+        for (int host = 0; host < HOST_FRAMES; host++) begin
+          if (host < HOST_FRAMES / 2 && latency[host] > first_worst) first_worst = latency[host];
+          if (host >= HOST_FRAMES / 2 && latency[host] > second_worst) second_worst = latency[host];
+        end
+        growth = second_worst - first_worst;
+        $display("  worst latency %0.1f cycles in host frames 0 to 9, %0.1f in 10 to 19, %0d items waiting at most at a host frame's start",
+                 first_worst, second_worst, backlog_items);
+        if (growth > 72.0)
+          fail($sformatf("the wire's backlog grew by %0.1f cycles from the first ten host frames to the next ten", growth));
       end
     end
     finish_phase("host frames of held and frame-end runs at line rate, one cut-through frame each");
