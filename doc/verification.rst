@@ -508,7 +508,8 @@ Cut-through lines
 
 Every ``X`` line of a chunk that has 1 or 2-bit bit-packed pages is followed by
 one line per cut-through frame (0x83) of that chunk, in the order in which the
-frames go out.
+frames go out. A line gives the run that ends the frame. Held runs, whose
+bytes join the open result frame, have no line.
 
 =========================================================  ================================
 Line                                                       Meaning
@@ -519,35 +520,41 @@ Line                                                       Meaning
                                                            frame, counted from 0 at the
                                                            frame with the chunk start
                                                            flag. ``offset`` is the stream
-                                                           offset of its first page byte,
-                                                           -1 in an aborted chunk.
-                                                           ``length`` is its page byte
-                                                           count L_k.
+                                                           offset of the run's first
+                                                           page byte, -1 in an aborted
+                                                           chunk. ``length`` is the
+                                                           run's byte count L_k.
 =========================================================  ================================
 
 Every field is a decimal number, so ``$fscanf(fd, "T %d %d %d %d %d\n", ...)``
 reads a whole line. With these lines you can check the end of every return
 frame of a good chunk:
 
-* A 0x83 frame starts at the ``offset`` of the chunk's next unused ``T`` line
-  and carries exactly ``length`` page bytes. It never has the chunk end flag.
+* A 0x83 frame ends at ``offset`` + ``length`` of the chunk's next unused ``T``
+  line and carries from ``length`` to 1,476 page bytes, the run last and any
+  earlier result bytes in front of it. It never has the chunk end flag. In an
+  aborted chunk only its byte count is checked.
 * A 0x81 frame carries at most 1,484 page bytes and ends at or before the
-  offset of the next unused ``T`` line, so it never carries a cut-through byte.
+  offset of the next unused ``T`` line, so it never carries a byte of a run
+  that has a line. It may carry held runs.
 * The first frame of the chunk, of either type, has the chunk start flag. The
   chunk end flag is on the 0x81 frame that ends with the trailer, and on no
   other frame. Every ``T`` line of the chunk has been used by then.
 
-A host frame has one ``T`` line for each group of consecutive cut-through pages
-that own bytes in it, as the framing document defines. A host frame that holds
-a 1 or 2-bit page, then another page, then another 1 or 2-bit page therefore
-has two ``T`` lines with the same ``frame``, and the middle page's result lies
-between their offsets. Only ``cut_through_split_frame`` makes such frames.
+A host frame has a run for each group of consecutive cut-through pages that own
+bytes in it, as the framing document defines. A run is held when the whole
+header of the next data page lies in the same host frame, which is where the
+parser decides on that page. A host frame that holds a 1 or 2-bit page, then
+another page, then another 1 or 2-bit page therefore has one ``T`` line, for
+the second run, and its frame may carry the first run and the middle page's
+result in front of it. The testbench counts such frames in its summary line
+``N cut-through frames, M with earlier result bytes``.
 
 For a chunk with a nonzero status the ``T`` lines list the frames that the
 parser walked whole before it found the fault (every frame of the chunk when
 the gather found it), and the runs of the frame in which it found the fault
 that a data page decision ended before the fault. The port may send any
-leading part of them, each at its ``length``, and the last one it sends may
+leading part of them, each at least its ``length`` long, and the last one it sends may
 be cut short with an inverted FCS. An ``M`` line has no ``T`` lines, and any
 cut-through frame of that chunk is allowed.
 
@@ -658,10 +665,10 @@ tx_underrun                                    A 1-bit chunk of four full frames
                                                back to back and random chunks, the data stream of port 1
                                                stalled in the 1-bit chunk's second cut-through frame (status
                                                11), then TX_CUT_SHORT, CHUNKS_ABORTED and ABORT read
-underrun_early_close                           A chunk of a 1-bit page that fills one host frame and all but   12, 26, 21, 16      spread
-                                               132 bytes of the next, then a 3-bit page over 1.4 more frames,
+underrun_early_close                           A chunk of a 1-bit page that fills two host frames, then a      12, 26, 21, 16      spread
+                                               3-bit page from a short third frame over 1.4 more frames,
                                                between random chunks. Port 1's data stream is stalled in the
-                                               second cut-through frame (1,336 page bytes, status 11), then
+                                               second cut-through frame (1,468 page bytes, status 11), then
                                                TX_CUT_SHORT, CHUNKS_ABORTED and ABORT read
 cut_through_short_frame                        Chunk 100 of a 1-bit page over three line-rate host frames,     6, 6, 4, 4          0
                                                the first (port 0) or second (port 1) frame 100 page bytes
@@ -698,6 +705,14 @@ latency_after_run_pages                        A 73-byte chunk behind 40 line-ra
 tx_order_change_gap                            Eight chunks of six line-rate frames of the same run pages on   50, 50, 0, 0        0
                                                ports 0 and 1, with RGMII_CONTROL[0] written behind each
                                                chunk's last frame, 1 and 0 in turn
+mixed_host_frames                              A 73-byte chunk behind 6, 12, 24 and 40 line-rate frames of     16, 28, 52, 84      0
+                                               1-bit pages and run pages in turn, twice, then OVERFLOWS and
+                                               DROPPED read
+mixed_host_frames_small_pages                  Six chunks of four line-rate frames of 13-byte 1 and 2-bit      27, 27, 27, 27      0
+                                               pages with a one-row 3-bit page after about one in seven,
+                                               then a 73-byte chunk
+mixed_host_frames_boundaries                   As mixed_host_frames behind 24 frames, with the run page at     52, 52, 52, 52      0
+                                               the end of every frame or across it
 latency_after_longest_chunk_full               A 73-byte chunk behind a 4,096-frame chunk of 1-bit or 2-bit    4,099               R1
                                                codes in 1 to 16 pages
 latency_after_long_nullable_full               As latency_after_long_line_rate_nullable, behind 100, 200,      103, 203, 303, 403  R1
@@ -709,6 +724,7 @@ nullable_strings_full                          Two chunks of 65,536 strings of u
                                                with LIKE, IN and IS NULL terms and long NULL runs in 16-bit,
                                                1-bit and run pages
 latency_after_run_pages_full                   As latency_after_run_pages, behind 12, 24, 40 and 60 frames     15, 27, 43, 63      0
+mixed_host_frames_full                         As mixed_host_frames, behind 200 frames on every port           404, 404, 404, 404  0
 =============================================  ==============================================================  ==================  ========
 
 ``nullable_1bit_full`` takes about four minutes to write,
@@ -777,6 +793,56 @@ counts as a failure (ports 0 to 2). In port 2's chunk the failed frame is
 followed by 18 more host frames, whose length entries are more than the
 framer's queue holds, and the chunk must still end with status 6 and chunk
 101 be answered (run record "Lookup-path aborts in cut-through frames").
+
+Mixed host frames
+^^^^^^^^^^^^^^^^^
+
+A host frame whose 1 or 2-bit bytes another page splits must still leave in
+no more wire time than the host frame took, or at line rate the return queue
+grows with every such frame. The mixed host frame cases send these frames back
+to back, and each of their chunks is followed at once by a 73-byte chunk,
+which must leave within 20 us. Every chunk must end with status 0, and once
+every chunk has returned the host reads OVERFLOWS and DROPPED, which must be
+0. The runner passes each passing log to the throughput check, so R must stay
+within 39.3 us for every chunk (specification, Throughput limit).
+
+In ``mixed_host_frames`` the chunk holds an int16 predicate of one IN term
+with the first of 4 dictionary entries, so code 0 qualifies and code 1 does
+not, then 1-bit pages of 11,200 random codes (1,412 bytes) and run pages of
+two 100-row records, codes 0 and 1 (16 bytes), in turn. With a period of 1,428
+bytes against host frames of 1,468, about one run page falls in every host
+frame. The last pair is cut so that the chunk fills its frames. Each port
+sends the mixed chunk and the 73-byte chunk twice, so that the second mixed
+chunk waits for the credit of the first and the throughput check has a
+window. ``mixed_host_frames_full`` does the same behind 200 frames, which is
+enough for the queue to overflow the RX FIFO of a lane that returns each run
+in a frame of its own. It runs in the ``full`` suite, because it takes 13 to
+14 minutes of wall time.
+
+The run page drifts 40 bytes a host frame, so over a long chunk it crosses a
+frame boundary in only a few frames (frames 0 and 107 of the 200-frame
+chunk). ``mixed_host_frames_boundaries`` places it in every host frame of a
+24-frame chunk instead: wholly at the end of the frame (port 0), with
+the 12-byte header alone inside the frame (port 1), with all but the header's
+last byte inside (port 2), and with the header and 2 body bytes inside
+(port 3). The chunks of all three cases end with a whole run page at the end
+of their last frame.
+
+``mixed_host_frames_small_pages`` sends chunks of four full frames of 13-byte
+1 and 2-bit pages (bit-packed pages of one body byte), 1-bit on port 0, 2-bit
+on port 1 and both on ports 2 and 3, with a 3-bit page of one row after about
+one page in seven. Six such chunks go back to back at line rate, then a
+73-byte chunk.
+
+These cases fail on the lane of commit 85d0b28, which returns each run in its
+own cut-through frame and the page between them in a result frame. With held
+entries the small-page case passes, and ``mixed_host_frames`` and
+``mixed_host_frames_boundaries`` still fail on their latency lines (run record
+"Mixed host frames").
+
+The model's test ``test_cases_mixed`` checks the page layouts, where each run
+page sits against the frame boundaries, the share of 3-bit pages and the case
+files.
 
 The model's test ``test_cases_edges`` checks the 5-byte level varints, the
 reserved byte, the short frames, the runs that a close in the same frame
@@ -1061,11 +1127,14 @@ of owed wire time to 20 cycles (Selection encoder and return framer, Return
 frames). The result frame that follows must then close early once it holds 32
 page bytes, and not wait for the wire time of the part of the cut frame that
 never went out. ``underrun_early_close`` checks this. Its stalled frame carries
-1,336 page bytes of a 1-bit page, and the rest of that host frame holds the
-start of a 3-bit page, whose 320 rows give the 8-byte result header and 40
+1,468 page bytes of a 1-bit page. The host frame after it is short and holds
+the start of a 3-bit page, whose 320 rows give the 8-byte result header and 40
 bytes of bits. The page runs on for 1.4 more host frames, so the result frame
 can close neither on the chunk end nor at 1,484 bytes before the next host frame
-arrives 12.2 us later.
+arrives 12.2 us later. The 3-bit page starts in a host frame of its own because
+a run that the whole header of another page follows in its host frame is held
+and makes no cut-through frame (Rates and margins, Host frames with pages of
+both kinds).
 
 The runner passes ``+underrun_close``, and port 1 then measures the time from
 the stalled frame's end on the wire, where the board releases the data stream,
@@ -1094,14 +1163,16 @@ next page's results, and the gather makes 16 rows of 1 or 2 bits a cycle
 written, and B adds them all the same, so that it does not depend on when the
 pulse arrives. A framer that still counts the whole cut frame waits instead
 until about 0.8 x (m + 51) cycles after the frame started, which for
-m = 1,336 and an early cut is more than 2 us past B.
+m = 1,468 and an early cut is more than 2 us past B.
 
-The stalled frame is cut after 126 of its 1,336 page bytes, so B is 6.866 us.
-On the framer of commit ceaeee7, which kept the whole frame in its count, the
-result frame started 9.195 us after the cut frame's end and the case failed.
-On the framer of commit f87ca8d, which lowers the count, it starts 6.594 us
-after, and the case passes and is not a listed miss (run record "Early close
-after an underrun"). Every other byte of every port is compared as in
+The stalled frame is cut after 110 of its 1,468 page bytes, so B is 7.606 us,
+and the result frame starts 7.306 us after the cut frame's end. With the
+stalled frame of 1,336 page bytes that the case had before held runs, the
+framer of commit ceaeee7, which kept the whole frame in its count, started the
+result frame 9.195 us after the cut frame's end and the case failed, and the
+framer of commit f87ca8d, which lowers the count, started it 6.594 us after
+(run record "Early close after an underrun"). The case has not been run
+against the framer of ceaeee7 since its host frames changed. Every other byte of every port is compared as in
 ``tx_underrun``, and the case takes about 30 s alone.
 
 Nullable latency

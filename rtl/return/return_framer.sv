@@ -182,6 +182,8 @@ module return_framer
   logic        fill_cut;       // the fill buffer holds a cut-through frame
   logic        fill_held;      // the open result frame takes a held run's bytes
   logic        merge_ok;       // the open result frame has room for the head entry's run
+  logic        merge_known;    // merge_ok is up to date with the open frame and the head entry
+  logic        frame_held;     // the open result frame holds bytes of a held run
   logic [10:0] owed;           // encoder bytes that the frame still takes
   logic [10:0] owed_after;
   logic        owed_large;     // owed is 8 or more
@@ -252,6 +254,7 @@ module return_framer
   logic       cut_take;
   logic       held_begin;
   logic       held_take;
+  logic       held_abort;
   logic       piece_take;
   logic       cut_merge;
   logic       cut_started;
@@ -281,6 +284,9 @@ module return_framer
   // A held run's bytes enter the open result frame as whole groups do, paced by its queue
   assign held_take  = fill_held && owed_some && in_valid && in_cut && ready_next_cycle;
   assign piece_take = cut_take || held_take;
+  // Stop owing a held run's bytes when the lookup path aborts its chunk, as a cut-through
+  // frame is cut, so that the chunk's later entries can be dropped and the parser goes on
+  assign held_abort = fill_held && owed_some && fill_aborted && !in_valid;
   assign cut_inject = fill_cut && !owed_some && tail_left;
   assign cut_drop   = !fill_cut && (drop_count != 3'd0 || dropping) && in_valid && in_cut;
   // Bytes of the next cut-through frame are ready: its length is known and its first byte
@@ -320,7 +326,7 @@ module return_framer
                        && (split_now ? queue_count <= 4'd2 : queue_count <= 4'd4);
   assign close_before_cut = writable && !fill_cut && cut_wanted && !frame_empty && !end_pending
                             && queue_count <= 4'd4 && !(split_now && count_pair)
-                            && !(merge_ok && !flush_pending && !split_now && !fail_pending);
+                            && merge_known && !(merge_ok && !flush_pending && !split_now && !fail_pending);
   assign close_cut   = fill_cut && !owed_some && !tail_left && queue_count <= 4'd4;
   assign sf_close    = close_end || write_split || close_before_cut;
   assign close       = sf_close || close_cut;
@@ -422,6 +428,7 @@ module return_framer
       flush_pending <= 1'b0;
       fill_cut    <= 1'b0;
       fill_held   <= 1'b0;
+      frame_held  <= 1'b0;
       owed        <= '0;
       owed_cap    <= '0;
       owed_some   <= 1'b0;
@@ -466,6 +473,9 @@ module return_framer
 
       // Take a held run into the open result frame, until its bytes are in or a trailer ends
       // the chunk early
+      if (held_begin || fill_held) frame_held <= 1'b1;
+      else if (close || frame_fail || cut_merge) frame_held <= 1'b0;
+
       if (held_begin) begin
         fill_held  <= 1'b1;
         owed       <= entry_length;
@@ -474,7 +484,7 @@ module return_framer
         fill_chunk <= entry_chunk;
       end else if (held_take && !some_after[cut_piece]) begin
         fill_held <= 1'b0;
-      end else if (fill_held && accept_whole) begin
+      end else if (held_abort || (fill_held && accept_whole)) begin
         fill_held <= 1'b0;
         owed      <= '0;
         owed_cap  <= '0;
@@ -573,7 +583,7 @@ module return_framer
       fill_aborted <= 1'b0;
       head_aborted <= 1'b0;
     end else begin
-      fill_aborted <= abort_open && fill_chunk == abort_open_chunk && !cut_started;
+      fill_aborted <= abort_open && fill_chunk == abort_open_chunk && !cut_started && !held_begin;
       head_aborted <= abort_open && entry_valid && entry_chunk == abort_open_chunk
                       && !entry_load && !entry_pop;
     end
@@ -587,7 +597,7 @@ module return_framer
       abort_start <= 1'b0;
       abort_purge <= 1'b0;
     end else begin
-      abort_start <= (frame_fail && !in_valid) || abort_skip;
+      abort_start <= (frame_fail && !in_valid) || held_abort || abort_skip;
       // A trailer in the same cycle starts a purge of its own chunk instead
       if (abort_start && !purging && !(accept_whole && in_last)) abort_purge <= 1'b1;
       else if (!purging) abort_purge <= 1'b0;
@@ -1047,14 +1057,23 @@ module return_framer
   logic                     copy_idle;
 
   assign copy_idle = !busy && buffer_full == 2'b00 && !closed;
+  // A frame that holds a held run waits for the run that ends its host frame, which comes
+  // within that host frame's lookup, so that the host frame costs one frame on the wire
   assign flush_set = copy_idle && wire_near_free && !flush_pending && !end_pending && !close
-                     && word_flush;
+                     && word_flush && !frame_held;
 
-  // Judge the room a cycle ahead, with 4 bytes spare for the group taken meanwhile, and not
-  // in the cycle after a new head entry loads
+  // Judge the room two cycles ahead from a registered byte count, with 8 bytes spare for
+  // the groups taken meanwhile. Skip the cycles in which that count or the head entry is
+  // older than the open frame.
+  logic [12:0] page_base;
+  logic        close_recent;
+
   always_ff @(posedge clk) begin
-    merge_ok <= !entry_load && !flush_set
-                && 13'(page_bytes) + 13'(entry_length) + 13'd4 <= MERGE_LIMIT;
+    page_base    <= {2'b00, word_index, 2'b00} + {9'd0, queue_count};
+    close_recent <= close || frame_fail;
+    merge_known  <= !entry_load && !close && !frame_fail && !close_recent;
+    merge_ok     <= !entry_load && !close && !frame_fail && !close_recent
+                    && page_base + 13'(entry_length) + 13'd6 <= MERGE_LIMIT;
   end
 
   // Compare the next word index with the early close range ahead, from the index alone
