@@ -506,13 +506,14 @@ module tb_parser;
   // Reference for the cut-through lengths: walk the stream byte by byte and give every
   // result byte of a 1 or 2-bit page to its host frame, splitting a frame's bytes at
   // every other data page. A run split at a page whose whole header lies in the frame is
-  // held, a run pushed at the frame end is not.
+  // held when another run follows it in the frame. The frame's last run is not held.
   int frame_sizes[$];
 
   task automatic model_cuts(input int chunk);
     logic [7:0] header[16];
     int header_seen, header_size, body_length, body_index, position;
-    bit in_body, page_cut, wide2, stream_cut, candidate;
+    bit in_body, page_cut, wide2, stream_cut, candidate, held_open;
+    held_open = 0;
     header_seen = 0;
     header_size = 12;
     in_body = 0;
@@ -543,7 +544,10 @@ module tb_parser;
           if (candidate && header_seen > 4 && header_seen <= 12) add = 1;
           if (header_seen == header_size) begin
             if (header[0] >= 8'h03 && header[0] <= 8'h06 && !candidate) begin
-              if (segment != 0) cut_expect.push_back(cut_item(chunk, segment, 0, 0, 24'd0, 1));
+              if (segment != 0) begin
+                cut_expect.push_back(cut_item(chunk, segment, 0, 0, 24'd0, 1));
+                held_open = 1;
+              end
               segment = 0;
               stream_cut = 0;
             end
@@ -561,11 +565,20 @@ module tb_parser;
           if (body_index == body_length) in_body = 0;
         end
         if (add) begin
+          held_open = 0;
           if (segment == 0) segment_after_cut = stream_cut;
           segment++;
           stream_cut = 1;
         end
       end
+      // Clear the held flag when no run follows in the frame
+      if (held_open) begin
+        logic [63:0] item;
+        item = cut_expect.pop_back();
+        item[61] = 1'b0;
+        cut_expect.push_back(item);
+      end
+      held_open = 0;
       if (segment != 0) begin
         candidate = header_seen >= 2 && header[0] == 8'h03 && (header[1] == 8'd1 || header[1] == 8'd2);
         if (!in_body && candidate && header_seen - 4 > first
@@ -877,25 +890,25 @@ module tb_parser;
       5: begin
         set_frames(47, 22, 22);
         expect_held(chunk, 12, 0);
-        expect_held(chunk, 6, 1);
+        expect_held(chunk, 6, 0);
         expect_held(chunk, 18, 0);
       end
       6: begin
         set_frames(47, 18, 26);
         expect_held(chunk, 12, 0);
-        expect_held(chunk, 6, 1);
+        expect_held(chunk, 6, 0);
         expect_held(chunk, 18, 0);
       end
       7: begin
         set_frames(47, 21, 22);
         expect_held(chunk, 12, 0);
-        expect_held(chunk, 6, 1);
+        expect_held(chunk, 6, 0);
         expect_held(chunk, 18, 0);
       end
       default: begin
         set_frames(47, 27, 22);
         expect_held(chunk, 12, 0);
-        expect_held(chunk, 6, 1);
+        expect_held(chunk, 6, 0);
         expect_held(chunk, 18, 0);
       end
     endcase
