@@ -893,11 +893,11 @@ module framer_tb;
     add_cut_exact(600, 622);
     add_plain(20);
     end_chunk(0);
-    // At the limit of 1,476 page bytes
+    // At 1,472 page bytes, the most that always joins
     begin_chunk(125);
     add_held(8);
     add_plain(12);
-    add_cut_exact(1456, 1476);
+    add_cut_exact(1452, 1472);
     add_plain(20);
     end_chunk(0);
     for (int chunk = 123; chunk <= 125; chunk++) expect_chunk_cut_frames[chunk] = 1;
