@@ -560,6 +560,21 @@ module framer_tb;
     end_chunk(0);
   endtask
 
+  // Give a run's entry only once its bytes and those before it are taken, and check that
+  // the framer keeps the groups behind them back until then
+  task automatic entry_after_bytes(input int base, input int count,
+                                   input logic [57:0] entry);
+    int taken;
+    for (int wait_cycles = 0; wait_cycles < 20000 && bytes_taken < base + count; wait_cycles++)
+      @(posedge clk);
+    repeat (300) @(posedge clk);
+    taken = bytes_taken - base;
+    expect_equal("bytes taken before the entry", taken, count);
+    expect_equal("frames of the chunk sent before the entry", chunk_started[current_chunk], 0);
+    @(negedge clk);
+    entry_queue.push_back(entry);
+  endtask
+
   // Hold the encoder side once the given number of groups more has been taken
   task automatic hold_after_groups(input int count);
     int base;
@@ -1031,6 +1046,53 @@ module framer_tb;
     valid_percent = 100;
     ready_percent = 100;
     entry_percent = 100;
+    expect_equal("error frames", error_frames, 0);
+
+    // The bytes of a run that ends its host frame arrive before its entry, which the
+    // framer waits for with the bytes in the open result frame
+    begin_test("run taken before its entry comes");
+    first_byte = bytes_taken;
+    begin_chunk(152);
+    stage_random(300, 1'b1);
+    expect_cut_frame(300, 300);
+    push_staged(1'b1);
+    end_chunk(0);
+    entry_after_bytes(first_byte, 300, {1'b0, 16'd152, 11'd300, 3'd0, 3'd0, 24'd0});
+    expect_chunk_cut_frames[152] = 1;
+    finish_test();
+    expect_equal("cut-through frames", cut_frames, 1);
+
+    // Result bytes in the open frame go into the run's cut-through frame
+    begin_test("run taken before its entry comes, behind result bytes");
+    first_byte = bytes_taken;
+    busy_wire(153);
+    begin_chunk(154);
+    add_plain(40);
+    stage_random(300, 1'b1);
+    expect_cut_frame(300, 340);
+    push_staged(1'b1);
+    end_chunk(0);
+    entry_after_bytes(first_byte, 2916 + 340, {1'b0, 16'd154, 11'd300, 3'd0, 3'd0, 24'd0});
+    expect_chunk_cut_frames[154] = 1;
+    finish_test();
+    expect_equal("cut-through frames", cut_frames, 1);
+
+    // An entry of length 0 empties the frame again, so no byte of the run is sent
+    begin_test("entry of length 0 behind bytes taken before it");
+    first_byte = bytes_taken;
+    begin_chunk(155);
+    keep_aborted[155] = 1'b1;
+    stage_random(57, 1'b0);
+    push_staged(1'b1);
+    end_chunk(ABORT_LOST_FRAME);
+    entry_after_bytes(first_byte, 57, {1'b0, 16'd155, 11'd0, 3'd0, 3'd0, 24'd0});
+    begin_chunk(156);
+    add_cut_exact(25, 25);
+    end_chunk(0);
+    expect_chunk_cut_frames[155] = 0;
+    expect_chunk_cut_frames[156] = 1;
+    finish_test();
+    expect_equal("cut-through frames", cut_frames, 1);
     expect_equal("error frames", error_frames, 0);
 
     $display("%0d idle cycles with a random group", poisoned);
