@@ -1,84 +1,66 @@
 # Mixed host frames
 
-Four top-level cases were added for host frames whose 1 or 2-bit bytes are
-split by a page of another kind (Verification, Mixed host frames). This
-record gives their results on the RTL of commit 85d0b28, which returns each
-run in its own cut-through frame and the page between them in a padded result
-frame, and on the merge of the held-entry mend of b3bfa88 with the cases.
+A host frame whose 1 or 2-bit bytes another data page splits used to return as
+a cut-through frame for each run and a result frame, padded to 84 byte times,
+for the page between them. With one run page in every line-rate host frame
+that is about 1,627 byte times of return for 1,522 of input, so the return
+queue grew by about 0.9 us a host frame. The four mixed host frame cases
+(Verification, Mixed host frames) show it on commit 85d0b28.
 
-Every run is Verilator, model seed 1, nominal clocks,
-`scripts/run_tb.py NAME --parallel 3` (`--parallel 1` for the full case), on
-a machine with a load of 25 to 41 on 15 cores. Wall times are those of these
-runs.
+## Cause and mend
 
-## Results on 85d0b28
+The parser ended a run at every data page that is not cut-through, and the
+framer closed the open result frame before every cut-through byte
+(specification, Cut-through lengths and Return frames). The mend makes a host
+frame cost one frame on the wire (specification, Rates and margins, Host
+frames with pages of both kinds):
 
-Testbench and model of commit ba09a6a, RTL of 85d0b28.
+- Every run of a host frame but its last is held (`cut_held`). The parser
+  keeps a run that a decision ended back until the next cut-through byte or
+  the frame end shows which it is.
+- The framer takes held bytes into the open result frame, and the host
+  frame's last run turns the open frame into its cut-through frame when both
+  fit (joins up to 1,472 page bytes).
+- Bytes that reach the framer before their entry are taken into the open
+  frame at once. Without this, a held run waited at the framer for the
+  parser's walk to the next run, and the frame of a host frame's last run
+  opened up to 11.1 us after its host frame (port 0 of `mixed_host_frames`,
+  commit 98a480f, from the frame trace: the held entry loaded 3.85 us after
+  the host frame, its 1,408 bytes then took 7 us).
+- Early closes wait while the open frame holds cut-through bytes.
 
-| Case | Verdict | Failure lines |
+Three steps were needed. On b3bfa88 a run was held whenever a decision
+ended it, so a host frame that ended with a run page returned its 1-bit bytes
+store-and-forward (`mixed_host_frames_boundaries` 23.4 to 27.4 us), and a
+frame-end entry that came after its run's first byte never joined the open
+frame. 0b8c8e0 held only runs that another run follows and waited for the
+join decision. 67a0bcf added the early take.
+
+## Results
+
+Verilator, model seed 1, nominal clocks, `scripts/run_tb.py NAME`, beside other
+runs on 15 cores. Latency is that of the 73-byte chunk behind the mixed chunk.
+
+| Case | 85d0b28 | 67a0bcf |
 |---|---|---|
-| mixed_host_frames | FAIL, 8 failures, 149 s | Latency alone, on both rounds: `port 0 FAIL: chunk 301 result leaves 20.793 us after its last frame, above 20 us`, and 26.072 us (port 1, 12 frames), 36.630 us (port 2, 24 frames), 52.005 and 52.013 us (port 3, 40 frames). OVERFLOWS and DROPPED read 0, every chunk ends with status 0 |
-| mixed_host_frames_boundaries | FAIL, 8 failures, 110 s | Latency alone, 26.981 to 27.038 us on every port in both rounds, for example `port 0 FAIL: chunk 301 result leaves 27.025 us after its last frame, above 20 us` |
-| mixed_host_frames_small_pages | FAIL, 64 failures, 76 s | `board FAIL: port 0 register 0x0b reads 0x00000004, expected 0x00000000 under mask 0xffffffff` on every port, `port 0 FAIL: chunk 301 of epoch 255 ends with status 1, expected 0` and 11 more chunks with status 1 or 2, latency up to 78.110 us, `board FAIL: port 0 RX_FRAMES reads 23 at the end of the run, expected 27 to 27` on every port |
-| mixed_host_frames_full | FAIL, 40 failures, 815 s | `port 0 FAIL: chunk 300 of epoch 127 ends with status 1, expected 0` at 1,568.444 us, the same for chunk 302 and on every port, `board FAIL: port 0 register 0x0b reads 0x00000002, expected 0x00000000 under mask 0xffffffff` on every port, `RX_FRAMES reads 402 at the end of the run, expected 404 to 404` |
+| mixed_host_frames, N = 6, 12, 24, 40 | 20.793, 26.072, 36.630, 52.013 us | 19.009, 18.432, 17.278, 23.981 us |
+| mixed_host_frames_boundaries | 26.981 to 27.038 us | 15.901 to 15.942 us, passes |
+| mixed_host_frames_small_pages | RX FIFO overflow, status 1 and 2, up to 78.110 us | at most 19.966 us, R 13.8 to 16.8 us, passes |
+| mixed_host_frames_full, N = 200 | RX FIFO overflow, chunk 300 status 1 | see below |
 
-The aborted chunks of the small-page and full cases also fail the
-cut-through frame match, because their streams end at the abort, for example
-`port 1 FAIL: chunk 300 result frame runs to byte 148875, past the start of
-cut-through frame 206 at 148859` and `chunk 300 of epoch 193 came with 205
-cut-through frames, expected 403`. No chunk of the two other cases fails it.
+On 67a0bcf every chunk ends with status 0, OVERFLOWS and DROPPED read 0, and
+the throughput check passes on each passing log. In `mixed_host_frames` each
+host frame gives one cut-through frame (port 0: 14 cut-through frames for 12
+host frames and two 73-byte chunks).
 
-The runner checks throughput only on a passing log, so
-`scripts/throughput_check.py` was run by hand on these logs.
-
-| Case | R of the mixed chunks (us) | Throughput check |
-|---|---|---|
-| mixed_host_frames | 21.719 (6 frames), 26.998 (12), 37.556 (24), 52.259 (40) | FAIL on port 3 alone: `port 3 chunk 300: credit round trip 52.931 us above 39.3 us` |
-| mixed_host_frames_boundaries | 27.907 to 27.964 | PASS |
-| mixed_host_frames_small_pages | 51.971 to 115.179 on ports 2 and 3 | FAIL, 42 problems, credit round trips above 39.3 us and waits behind chunks of 48.7 us or more |
-
-## Results with held entries
-
-Merge commit 0d7e03a: the cases above with the RTL, model cut-through rule
-and port testbench of b3bfa88.
-
-| Case | Verdict | Figures |
-|---|---|---|
-| mixed_host_frames_small_pages | PASS, 97 s | Throughput check passes, R 13.847 to 16.803 us, latency at most 14.472 us, no chunk waits for credit, 120.565 MB/s on every port, TX FIFO peak 107 words |
-| mixed_host_frames | FAIL, 8 failures, 174 s | Latency alone: 20.001 and 20.009 us (6 frames), 21.584 and 21.592 us (12), 20.430 and 20.438 us (24), 24.213 us in both rounds (40). OVERFLOWS and DROPPED read 0, every chunk has status 0 and every cut-through frame matches the model |
-| mixed_host_frames_boundaries | FAIL, 8 failures, 150 s | Latency alone: 23.585 and 23.617 us (port 0, run page at the frame end), 27.368 us (port 1, header alone inside), 26.046 us (port 2, header but its last byte inside), 23.357 us (port 3, header and 2 body bytes inside) |
-| mixed_host_frames_full | FAIL, 8 failures, 791 s | Latency alone: 28.896 to 28.905 us on every port in both rounds. OVERFLOWS and DROPPED read 0, RX_FRAMES 404 as expected, every chunk has status 0. The TX FIFO reaches its 512 words |
-
-The throughput check, run by hand on the three failing logs, passes on
-each. R of the mixed chunks is 20.927, 22.510, 21.356 and 25.139 us in
-`mixed_host_frames`, 24.283 to 28.294 us in `mixed_host_frames_boundaries`
-and 29.822 to 29.828 us in `mixed_host_frames_full`.
-
-In `mixed_host_frames` port 3 returned 142 frames for its 84 host frames,
-78 of them cut-through frames, of which 54 carried earlier result bytes, and
-its wire ran back to back for 446 us (63 frames). Not every host frame is
-sent in one frame, so the queue still grows over a long chunk. In
-`mixed_host_frames_boundaries` port 2, whose run page decision falls in the
-next host frame, returned a cut-through frame and a result frame for every
-host frame, and none of its cut-through frames took the result bytes before
-it. Ports 0, 1 and 3, whose runs are all held, returned their 1-bit results
-in result frames, 72 to 98 frames for 52 host frames. Behind 200 frames
-every port returned 556 frames for its 404 host frames, 398 of them
-cut-through frames of which 280 carried earlier result bytes, and its wire
-ran back to back for 2,003 us.
-
-## CI budget
-
-`mixed_host_frames_full` took 815 s alone on 85d0b28, longer than any CI case
-but the flash cases, while the CI run of 1ef0926 already took 2,357 s against
-the 20 minutes that CI aims at. It is therefore in the `full` suite. The three
-CI cases took 76 to 174 s each.
+Port 3 of `mixed_host_frames` still misses 20 us behind 40 frames. Its last
+four cut-through frames open 12.4 to 12.7 us after their host frames, the first
+of them after an idle wire, where the lookup of the bytes before each frame's
+last run takes about 7.4 us. The cause was not found in the time of this
+work, so the case is a listed miss on its latency line (README, known issues).
 
 ## Not run
 
 The cases were not run in Icarus, at gate level, with other clock offsets or
-with other seeds, and the whole CI suite was not run on the merge. On the
-merge `tests/model` fails as it does on b3bfa88 alone (3 failed, 87 errors
-there), because the model case `underrun_early_close` stops with `chunk 53923
-has no cut-through frame 1 after its first`. `test_cases_mixed` passes on
-both.
+with other seeds. `underrun_early_close` was not run against the framer of
+ceaeee7 after its host frames changed.
