@@ -14,16 +14,15 @@ Release 1.0 is commit e70a76b, built and checked by `make release` from a
 clean checkout (the run record "Release 1.0"). Version 1.1 adds nullable
 columns with the IS NULL term, cut-through result frames for 1 and 2-bit
 pages, DELAYG receive cells, either DDR edge order and the new port
-registers. Its latest release run is of commit eba9450 (the run record
-"Release 1.1, run of eba9450"). All four seeds meet every clock there and
-the bitstream and flash image pass. Commit 1ef0926 then mends a lane hang
-after a lookup-path abort in a chunk with cut-through results, in the
-return framer, the lookup path and the lane (run record "Lookup-path aborts
-in cut-through frames"). That change has passed CI and its own cases and the
-four-state run, but it has not been placed and routed, so the release
-figures below are those of eba9450. The earlier runs, of 9437c08, a7b7ea0, c3f8ab4 and
-4b825a9, are the run records "Release 1.1", "Release 1.1, run of a7b7ea0",
-"Release 1.1, run of c3f8ab4" and "Release 1.1, run of 4b825a9". Not every stage passes, so version 1.1 does not yet
+registers. Its latest release run is of commit 67a0bcf (the run record
+"Release 1.1, run of 67a0bcf"), whose RTL returns a host frame that another
+page splits in one frame on the wire (run record "Mixed host frames") and
+holds the lookup-path abort mend of 1ef0926 (run record "Lookup-path aborts
+in cut-through frames"). The commits after 67a0bcf change testbenches,
+documents and records only. The earlier runs, of 9437c08, a7b7ea0, c3f8ab4,
+4b825a9 and eba9450, are the run records "Release 1.1", "Release 1.1, run of
+a7b7ea0", "Release 1.1, run of c3f8ab4", "Release 1.1, run of 4b825a9" and
+"Release 1.1, run of eba9450". Not every stage passes, so version 1.1 does not yet
 meet the requirements in full. The status below says what is met and what is
 not.
 
@@ -131,6 +130,17 @@ Met in version 1.1:
   cut-through entry of length 0 for the open run, and the framer drops the
   run's bytes up to the trailer (run record "Chunk closes next to
   cut-through bytes").
+- A host frame whose 1 or 2-bit bytes a run page or a wider page splits
+  costs one frame on the wire. Every run of a host frame but its last is
+  held in the open result frame, the last run turns that frame into its
+  cut-through frame, and the framer takes a run's bytes before its entry
+  comes (specification, Host frames with pages of both kinds). Behind 6 to
+  24 line-rate frames with a run page in each, the 73-byte chunk leaves
+  within 19.009 us, where 85d0b28 took 20.793 to 36.630 us, and
+  mixed_host_frames_boundaries, mixed_host_frames_small_pages and
+  mixed_host_frames_full (200 frames, which overflowed the RX FIFO on
+  85d0b28) pass with status 0, no RX FIFO overflow and R within 39.3 us
+  (run record "Mixed host frames").
 - Host frames of the smallest 1 and 2-bit pages feed cut-through frames at
   1.8 result bytes a cycle or more against the wire's 1.25, because a page
   closes with its last take (run record "Short pages at full input rate").
@@ -150,15 +160,19 @@ Met in version 1.1:
   "Listed miss verdicts").
 - CI on a clean clone with an empty HOME passes in 1,153 s on an idle
   machine of 15 cores, on 4b825a9 (run record "CI on a clean clone").
-- Out of context on three seeds, every unit but the return path meets its
-  target, 133 MHz for core_clk: the MAC, parser, evaluator, bitmap with
-  gather, unpacker (134.23, 136.44 and 134.93 MHz, known issue 5) and
+- Out of context on three seeds, every unit but the return path and the
+  parser meets its target, 133 MHz for core_clk: the MAC, evaluator, bitmap
+  with gather, unpacker (134.23, 136.44 and 134.93 MHz, known issue 5) and
   management block.
 
 Not met, each with its reason in the known issues:
-- The return path of 1ef0926 reaches 136.65, 130.38 and 138.73 MHz out of
-  context on seeds 1 to 3, so seed 2 misses 133 MHz on a selection encoder
-  path that no change of this release touches (known issue 5).
+- Behind 40 line-rate frames of mixed_host_frames the 73-byte chunk leaves
+  23.981 us after its last frame against the 20 us limit, and the case is a
+  listed miss on that line (known issue 25).
+- Out of context on seeds 1 to 3 the return path of 67a0bcf reaches 124.13,
+  125.22 and 114.06 MHz and its parser 139.90, 132.49 and 121.60 MHz,
+  against 133 MHz, on paths through the framer's early take and the
+  selection encoder, and through the parser's byte take (known issue 5).
 - Nullable records of 1 or 2 bytes run below line rate (known issue 3), and
   nullable pages are store-and-forward, so a 73-byte chunk behind 24 to
   4,096 line-rate frames of one nullable 1-bit page whose results are as
@@ -193,11 +207,13 @@ Not met, each with its reason in the known issues:
    testbench the result frame behind a cut frame of 1,408 page bytes starts
    19 cycles after the cut frame's last word, where the old framer took 212
    (run record "Owed wire time after an underrun"). At the top level,
-   underrun_early_close times the first result frame after a cut frame of
-   1,336 page bytes against its bound: it starts 6.594 us after the cut
-   frame's end against 6.866 us, where the old framer took 9.195 us (run
-   record "Early close after an underrun"). tx_underrun passes on this
-   change too.
+   underrun_early_close times the first result frame after a cut frame
+   against its bound: with a cut frame of 1,336 page bytes it started 6.594
+   us after the cut frame's end against 6.866 us, where the old framer took
+   9.195 us (run record "Early close after an underrun"). Held runs moved
+   the case's 3-bit page into a short host frame of its own, and behind a
+   cut frame of 1,468 page bytes it now starts 7.306 us after against
+   7.606 us. It was not run against the old framer after that change.
 2. **Nullable row loss is fixed.** nullable_no_null and nullable_lane_reset
    lost one 64-row level group in one chunk each, because the selection
    encoder gave up a group that waited for its codes whenever `sel_item`
@@ -260,9 +276,7 @@ Not met, each with its reason in the known issues:
    against the wire's 1.25 (known issue 3), so the frame would run dry
    unless it first waited for about 37% of its bytes, up to 7 us. Nullable
    cut-through therefore needs a walk that stays above the wire's rate for
-   every kind of record. A host frame whose cut-through pages are split by a
-   small page of another kind makes extra frames whose overhead the rate
-   argument does not cover.
+   every kind of record.
 5. **Unit timing margins are thin.** Out of context at 133 MHz the unpacker
    reaches 134.23, 136.44 and 134.93 MHz on seeds 1 to 3 (run record "Short
    pages at full input rate"), with 0.9% in hand on seed 1. Rewrites of the
@@ -288,6 +302,16 @@ Not met, each with its reason in the known issues:
    in the closing cycle took the unit case from 33 stalls to 1 in a trial,
    at 141.46 to 143.25 MHz out of context, but it was neither run at the top
    level nor placed in the whole design, so it is not in the design.
+   The mixed-host-frame mend of 67a0bcf adds the held runs, the frame turn
+   and the early take. Out of context the return path then reaches 124.13,
+   125.22 and 114.06 MHz on seeds 1 to 3, its slowest paths running from
+   the encoder's output valid and `bits_left` through the framer's early-take
+   decision and `ready_next_cycle`, and the parser 139.90, 132.49 and 121.60
+   MHz with the held-run stash, its slowest path from the input word through
+   the byte take, which the stash does not touch (run record "Mixed host
+   frames"). A first form of the frame turn, which added the frame's byte
+   count, the entry length and the limit in one cycle, gave 118.72 to
+   124.88 MHz; the count is now compared with a bound loaded with the entry.
 6. **I/O budgets need figures that no tool gives.** The receive and transmit
    budgets use the family data sheet's generic DDR X1 figures (setup and hold
    0.52 ns centred, 0.3 ns aligned), which could not be read in the stored
@@ -395,14 +419,10 @@ Not met, each with its reason in the known issues:
     The SPI slave's generation is one bit, so two core resets inside one read
     alias, and a write launched within about two SCLK edges of a reset can be
     lost without the drop flag.
-21. **Chunk closes next to cut-through bytes.** When a run's entry has been
-    pushed at a good data page's decision and the chunk then closes later in
-    the same host frame, that run still leaves as a good cut-through frame,
-    which the Filter framing allows and the model now expects
-    (cut_through_close_after_run). If that page's decision is held back two
-    or more cycles by a full data FIFO or length queue, the close wins and
-    the run is dropped, which the testbench accepts only as the leading part
-    of an aborted chunk. The parser relies on no byte being taken in the cycle of a
+21. **Chunk closes next to cut-through bytes.** A run that a good data page's
+    decision ended before a close in the same host frame is pushed as held,
+    so its bytes leave in the aborted chunk's result frame and it ends no
+    cut-through frame (cut_through_close_after_run). The parser relies on no byte being taken in the cycle of a
     close and on the trailer needing more than two cycles to reach the
     framer, which its comments argue and no assertion checks. No planted
     fault targets the new close logic. MAC RX delivers whole frames, so no
@@ -436,3 +456,19 @@ Not met, each with its reason in the known issues:
     did, so a frame cut by a lane reset carries a few more bytes before its
     inverted FCS, and the lane reset acknowledge rises 19.4 to 20.6 tx_clk
     cycles after the request in the MAC unit testbench.
+25. **Mixed host frames.** Behind 40 line-rate frames of mixed_host_frames
+    (port 3) the last four cut-through frames open 12.4 to 12.7 us after
+    their host frames, the first after an idle wire, where the lookup of the
+    bytes before each frame's last run takes about 7.4 us, and the 73-byte
+    chunk leaves 23.981 us after its last frame. The cause was not found,
+    and the case is a listed miss on its latency line. The framer takes a
+    run's bytes before its entry only while the entry queue is empty, which
+    relies on the parser pushing a run's entry before it passes on any byte
+    of a later run. The framer unit testbench's "entries late and early"
+    breaks that order on seed 2, and that seed is a listed miss of the return
+    unit run. A run whose bytes were taken early and that then does not fit
+    leaves its first bytes in a result frame. Joins are judged a cycle ahead
+    with 4 bytes spare, so they happen up to 1,472 page bytes. Out of context
+    the early-take decision is on the return path's slowest paths (known
+    issue 5). The mixed host frame cases ran in Verilator with nominal clocks
+    and one model seed only, and not at gate level.

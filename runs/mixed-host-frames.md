@@ -64,3 +64,19 @@ work, so the case is a listed miss on its latency line (README, known issues).
 The cases were not run in Icarus, at gate level, with other clock offsets or
 with other seeds. `underrun_early_close` was not run against the framer of
 ceaeee7 after its host frames changed.
+
+## Units out of context
+
+`tb/unit/return/timing.sh` and `tb/unit/parser/ooc.sh` on the RTL of 67a0bcf,
+three seeds at 133 MHz, beside the release run:
+
+| Unit | Seeds 1, 2, 3 (MHz) | Before the mend (MHz) |
+|---|---|---|
+| Return path | 124.13, 125.22, 114.06 | 136.65, 130.38, 138.73 (1ef0926) |
+| Parser | 139.90, 132.49, 121.60 | 141.58, 143.99, 143.60 |
+
+The return path's slowest paths run from the encoder's output valid and
+`bits_left` through the framer's early-take decision. The first form of the
+frame turn, with the byte count, entry length and limit compare in one cycle,
+gave 118.72 to 124.88 MHz. Neither unit meets the one-third margin over
+100 MHz, and the whole design's figure is that of the release run.
