@@ -2643,6 +2643,18 @@ dropped bytes with late entries             12 closed chunks, each followed by a
                                             with stalls on all three sides
 transmit underrun                           trailer status 11, report with reason 11
 underrun after the frame's last word        the trailer waits, status 11
+held runs                                   bytes in result frames, a chunk's first bytes,
+                                            across the page limit
+frame-end run joins the open frame          0x83 frames of 612, 622 and 1,472 bytes, 712
+                                            bytes behind a busy wire, copy while written
+run too long for the open frame             1,477 bytes: result frame, then its own frame
+abort while held bytes are owed             trailer abort, and lookup-path abort with 20
+                                            later entries
+held and end runs, late entries             random mix with stalls on all three sides
+                                            (seed 2 orders an entry after the next run's
+                                            bytes, a listed miss)
+run taken before its entry                  into an empty frame, behind 40 result bytes,
+                                            and a length-0 entry that empties the frame
 ==========================================  ==================================================
 
 Top level, clocks, resets and management
