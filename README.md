@@ -381,7 +381,9 @@ Not met, each with its reason in the known issues:
     random draws and with it the measured case. The Icarus board-reset testbench
     repeats the top-level testbench's board set-up and the testbench
     package's SPI constants, and the chunk-close cases of the parser and
-    framer unit testbenches repeat their case bodies.
+    framer unit testbenches repeat their case bodies. The held-run cases of
+    the parser and framer unit testbenches and two page builders of the
+    mixed host frame cases repeat one another in the same way.
 17. **Testbench folder.** `scripts/run_tb.py` and `scripts/full_runs_record.py`
     write and read the top-level testbench's files under the checkout's own
     `build/testbench`, whatever `BUILD` names, so `make release BUILD=DIR`
