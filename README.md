@@ -69,13 +69,13 @@ installed, by `.ci/run`.
 
 ## Status
 
-The figures below come from the release run of commit eba9450 (run record
-"Release 1.1, run of eba9450"), unless another run or record is named.
-Commit 1ef0926 adds the lookup-path abort mend, two top-level cases and
-their model and testbench changes, and the commits after it change only
-documents and records. CI of 1ef0926 on a clean clone with
-an empty HOME passed 18 checks, 0 failed, in 2,357 s beside the release run
-and a place and route (run record "CI on a clean clone").
+The layout figures below come from the release run of commit 67a0bcf (run
+record "Release 1.1, run of 67a0bcf"), which was still running when this
+status was written, and the other figures from the release run of eba9450
+(run record "Release 1.1, run of eba9450"), unless another run or record is
+named. CI of d370032 on a clean clone with an empty HOME passed 18 checks, 0
+failed, in 2,484 s beside the release run (run record "CI on a clean clone").
+The commits after d370032 change documents and records only.
 
 Met in version 1.1:
 - Nullable data pages (level runs and groups, codes bit-packed or as runs),
@@ -110,13 +110,13 @@ Met in version 1.1:
   edge_order_port1 passes.
 - A frame taken by the TX FIFO as tx_rst rises is counted in TX_RESET_DROPS.
   The flow-settings check requires each device flag once, with its value.
-- Timing on the pins, clocks and floorplan of release 1.0: every clock meets setup
-  and hold on all four seeds (core_clk 108.13 to 110.66 MHz, tx_clk 154.46
-  to 163.16 MHz, slowest RXC 139.06 to 147.15 MHz, worst hold slack
-  0.327 ns), 13 crossings and 20 SCLK_CENTERED delay cells pass on every
-  seed, and every lane region keeps 24.7% or more of its LUTs free. The
-  bitstream and the two-image flash file of seed 2 pack and pass the layout
-  check.
+- Timing on the pins, clocks and floorplan of release 1.0, for the RTL of
+  67a0bcf: all four seeds meet setup and hold on every clock (core_clk
+  105.63 to 112.88 MHz, tx_clk 150.58 to 162.79 MHz, slowest RXC 135.72 to
+  152.14 MHz, 0 hold violations), 13 crossings and the delay cells pass, and
+  the lane regions keep 23.9 to 30.1% of their LUTs free by assignment. The
+  bitstream of seed 2 (1,718,461 bytes) and the two-image flash file pack
+  and pass the layout check.
 - Line coverage 98.0% of the RTL's lines (the lines never run are listed by
   unit in the run record "Line coverage of the RTL" for the run of 9437c08),
   and the gate-level smoke passes on the synthesized netlist.
@@ -187,10 +187,11 @@ Not met, each with its reason in the known issues:
   data-sheet figures are assumed (known issue 6).
 - The walk of nullable level records runs below the specification's margin
   of 1.45 for every mix of records (known issue 3).
-- The release run of eba9450 failed its CI stage and two full-length runs
-  on wall-clock limits beside other runs, did not finish string_dictionary_full,
-  the four-state and unit timing stages, and the lookup-abort mend of
-  1ef0926 is not placed and routed (known issue 7).
+- The release run of 67a0bcf had not finished when this status was written:
+  its CI stage, gate-level smoke, six full-length runs, the four-state run
+  and unit timing have no outcome, the I/O budgets fail as before, the
+  coverage stage failed on mixed_host_frames before it was listed, and
+  line_rate_1bit_full hit its wall-clock limit under load (known issue 7).
 
 ## Known issues
 
@@ -321,17 +322,22 @@ Not met, each with its reason in the known issues:
    of its 38 checks and names those three figures. The bitstream carries only
    the delay code of a DELAYG, so the delay-cell check cannot tell
    SCLK_CENTERED from a user delay of 39.
-7. **Release run of eba9450.** Beside a CI run and a place and route of
-   1ef0926 at a load of 36 to 44, the CI stage, latency_after_longest_chunk_full
-   and nullable_strings_full failed on wall-clock limits alone, with no
-   failure line, and the same CI checks passed in the CI of 1ef0926.
-   string_dictionary_full, the four-state stage and the unit timing stage
-   had not finished when the session ended. The gate-level smoke took 4,984 s
-   of its 5,400 s limit. 1ef0926 has passed CI and the four-state run but
-   has not been placed and routed, and was not run on the full-length cases
-   or the gate-level smoke. A release of the tip on an otherwise idle
-   machine is still owed (run records "Release 1.1, run of eba9450" and
-   "Release 1.1, run of 4b825a9").
+7. **Release runs.** The release run of 67a0bcf started at 17:42 and its
+   record was written at 20:05 with the run still going. All four seeds,
+   the bitstream and the flash image pass, and mixed_host_frames_full,
+   nullable_1bit_full and
+   latency_after_long_nullable_full (as its listed miss) passed. The coverage
+   stage failed because 67a0bcf does not yet list mixed_host_frames, which
+   d370032 does, and line_rate_1bit_full reached its 1,800 s wall-clock limit
+   beside a CI run with no failure line. The CI stage, gate-level smoke, the
+   other full-length runs, the four-state run and unit timing have no
+   outcome in the record. The device
+   is now 98.9% full in LUT sites. In the release run of eba9450 the CI
+   stage and two full-length runs failed on wall-clock limits under load,
+   and string_dictionary_full, the four-state stage and unit timing did not
+   finish. A release run of the tip on an otherwise idle machine that runs
+   to its end is still owed (run records "Release 1.1, run of 67a0bcf",
+   "Release 1.1, run of eba9450" and "Release 1.1, run of 4b825a9").
 8. **Resources.** The design is 70,557 LUTs (LUT4 plus two per CCU2C) and 122
    EBRs against the estimates' 53,400 and 118, and fills 80,944 of the
    device's 83,640 LUT sites (96.8%) on commit eba9450, because the encoder
@@ -438,7 +444,8 @@ Not met, each with its reason in the known issues:
     "Lookup-path aborts in cut-through frames"). The lookup path now shows
     its abort flag and chunk number to the framer, which cuts the frame with
     the error word and drops the chunk's bytes and entries up to its
-    trailer. The change is not yet placed and routed (known issue 7), its unit
+    trailer. The change is placed and routed in the release run of 67a0bcf but
+    has no gate-level smoke yet (known issue 7), its unit
     case drives the abort by hand, and no 4,096-frame chunk with an abort
     was run. Two consecutive chunks with the same number would be purged as
     one, as the purge after a trailer already does, and the abort makes that

@@ -1,5 +1,16 @@
 # CI on a clean clone
 
+## Commit d370032
+
+`.ci/run` ran on a clean clone of commit d370032 with an empty HOME, beside
+the release run of 67a0bcf at a load of 15 to 30. It took 2,484 s and ended
+with `18 passed, 0 failed`. The top-level testbench passed 74 cases with 3
+listed misses (latency_after_run_pages, latency_after_long_line_rate_nullable
+and the new mixed_host_frames), and the planted-bug check caught all 8
+faults. unit-return passed with its cut-through stall step and framer seed 2
+as listed misses. The longest checks were top (2,481 s), synth (2,000 s),
+planted-bugs (1,500 s) and unit-return (1,408 s), which ran side by side.
+
 ## Commit 1ef0926
 
 `.ci/run` ran on a clean clone of commit 1ef0926, which adds to the RTL of
