@@ -323,7 +323,7 @@ Not met, each with its reason in the known issues:
    the delay code of a DELAYG, so the delay-cell check cannot tell
    SCLK_CENTERED from a user delay of 39.
 7. **Release runs.** The release run of 67a0bcf started at 17:42 and its
-   record was written at 20:05 with the run still going. All four seeds,
+   record was written at 19:50 with the run still going. All four seeds,
    the bitstream and the flash image pass, and mixed_host_frames_full,
    nullable_1bit_full and
    latency_after_long_nullable_full (as its listed miss) passed. The coverage

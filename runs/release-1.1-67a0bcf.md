@@ -6,7 +6,7 @@ Against eba9450 the RTL of 67a0bcf holds the lookup-path abort mend of
 1ef0926 and the mixed-host-frame mend (run record "Mixed host frames"). A
 clean-clone CI of a later commit, unit runs and out-of-context runs shared
 the machine for the first two hours, at a load of 15 to 41. The session
-ended its record at 20:05 with the run still going, so the table gives each
+ended its record at 19:50 with the run still going, so the table gives each
 stage as it stood then.
 
 | Stage | Outcome | Figures |
