@@ -83,8 +83,10 @@ implementation() {
 # the slowest measured time. latency_after_run_pages_full took 108 s on 2dfefc1
 # beside one other simulation, and gets 600 s for the release's load.
 # mixed_host_frames_full took 815 s on 85d0b28 and 791 s with held entries, alone
-# on a machine with a load of 30 to 40 on 15 cores. A case without a measured time
-# gets the largest limit until it has one.
+# on a machine with a load of 30 to 40 on 15 cores. The release run of 67a0bcf
+# stopped line_rate_1bit_full at its limit of 1,800 s beside the four seeds and
+# four other simulations, so it gets 1.6 times 1,829 s. A case without a measured
+# time gets the largest limit until it has one.
 declare -A FULL_LIMITS=(
   [string_dictionary_full]=13700
   [nullable_1bit_full]=2400
@@ -92,7 +94,7 @@ declare -A FULL_LIMITS=(
   [latency_after_longest_nullable_full]=8100
   [nullable_strings_full]=7200
   [latency_after_longest_chunk_full]=7200
-  [line_rate_1bit_full]=1800
+  [line_rate_1bit_full]=3000
   [narrow_pages_full]=1300
   [latency_after_run_pages_full]=600
   [mixed_host_frames_full]=2400

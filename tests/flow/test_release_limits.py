@@ -58,7 +58,7 @@ def test_each_case_runs_with_its_own_limit_longest_first(tmp_path):
              "nullable_strings_full", "latency_after_longest_chunk_full"]
     output, results, events = run_full_stage(tmp_path, cases)
     limits = {name: int(limit) for kind, name, limit, _ in events if kind == "start"}
-    assert limits == {"string_dictionary_full": 13700, "line_rate_1bit_full": 1800, "narrow_pages_full": 1300,
+    assert limits == {"string_dictionary_full": 13700, "line_rate_1bit_full": 3000, "narrow_pages_full": 1300,
                       "nullable_pages_full": 13700, "nullable_strings_full": 7200,
                       "latency_after_longest_chunk_full": 7200}
 
