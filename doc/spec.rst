@@ -1320,7 +1320,10 @@ The framer may write them only when the byte before them in the stream is a
 cut-through byte that it has already taken, so the parser names them only when the run
 holds other bytes before them or the stream's last result byte was cut-through. Else
 the framer opens the frame when the encoder's header arrives, a wait at the open, not
-inside the frame.
+inside the frame. Where held runs of the host frame have joined the open result frame,
+that whole frame waits too, about one host frame at line rate, and the return does not
+win the time back while the input stays at line rate. This is an open weakness of the
+join: ``mixed_host_frames`` misses its latency limit behind 40 frames through it.
 
 Throughput
 ~~~~~~~~~~

@@ -837,8 +837,10 @@ own cut-through frame and the page between them in a result frame. On the lane
 with held runs, frames that turn into cut-through frames and the early take,
 ``mixed_host_frames_small_pages`` and ``mixed_host_frames_boundaries`` pass,
 and ``mixed_host_frames`` passes on ports 0 to 2 and misses 20 us on port 3,
-behind 40 frames. It is a listed miss whose only allowed failure is the
-latency line (run record "Mixed host frames").
+behind 40 frames, where host frame 37 ends in a cut page header right after a
+run page and its frame waits for the next host frame (specification, Cut-through
+lengths). It is a listed miss whose only allowed failure is the latency line
+(run record "Mixed host frames").
 
 The model's test ``test_cases_mixed`` checks the page layouts, where each run
 page sits against the frame boundaries, the share of 3-bit pages and the case

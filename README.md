@@ -168,7 +168,9 @@ Met in version 1.1:
 Not met, each with its reason in the known issues:
 - Behind 40 line-rate frames of mixed_host_frames the 73-byte chunk leaves
   23.981 us after its last frame against the 20 us limit, and the case is a
-  listed miss on that line (known issue 25).
+  listed miss on that line. Its cause is found: a host frame that ends in a
+  cut page header right after a run page waits for the next host frame
+  (known issue 25).
 - Out of context on seeds 1 to 3 the return path of 67a0bcf reaches 124.13,
   125.22 and 114.06 MHz and its parser 139.90, 132.49 and 121.60 MHz,
   against 133 MHz, on paths through the framer's early take and the
@@ -467,11 +469,24 @@ Not met, each with its reason in the known issues:
     cycles after the request in the MAC unit testbench.
 25. **Mixed host frames.** Behind 40 line-rate frames of mixed_host_frames
     (port 3) the last four cut-through frames open 12.4 to 12.7 us after
-    their host frames, the first after an idle wire, where the lookup of the
-    bytes before each frame's last run takes about 7.4 us, and the 73-byte
-    chunk leaves 23.981 us after its last frame. The cause was not found,
-    and the case is a listed miss on its latency line. The framer takes a
-    run's bytes before its entry only while the entry queue is empty, which
+    their host frames, and the 73-byte chunk leaves 23.981 us after its last
+    frame, so the case is a listed miss on its latency line. Cause (run
+    record "Mixed host frames", from a frame trace of 798f8f4): host frame 37
+    ends with header bytes 0 to 10 of a 1-bit page right after a run page.
+    The result header bytes that those own are written by the encoder only
+    from the whole header, and the run page's last run record stays open
+    until the next page's item, so both come with the next host frame. The
+    framer may write cut header bytes itself only after a cut-through byte,
+    so the frame's last run waits, and since held runs join the open result
+    frame, the whole 1,445-byte frame waits about one host frame on an idle
+    wire. At line rate the return wins back 8 byte times a host frame only.
+    A stream in which every host frame ends that way was not run. A framer
+    probe that closes the waiting frame early on an idle wire passed the three
+    mixed cases (port 3 19.581 us) but cost ports 0 to 2 0.36 us and was not
+    taken in; the mend that leaves no wait needs an in-order mark through the
+    lookup path and the encoder closing a run page's last record at its last
+    row. The framer takes a run's bytes before its entry only while the
+    entry queue is empty, which
     relies on the parser pushing a run's entry before it passes on any byte
     of a later run. The framer unit testbench's "entries late and early"
     breaks that order on seed 2, and that seed is a listed miss of the return

@@ -55,9 +55,82 @@ host frames and two 73-byte chunks).
 
 Port 3 of `mixed_host_frames` still misses 20 us behind 40 frames. Its last
 four cut-through frames open 12.4 to 12.7 us after their host frames, the first
-of them after an idle wire, where the lookup of the bytes before each frame's
-last run takes about 7.4 us. The cause was not found in the time of this
-work, so the case is a listed miss on its latency line (README, known issues).
+of them after an idle wire. The case is a listed miss on its latency line
+(README, known issues). The cause is below.
+
+## Cause of the miss behind 40 frames
+
+Found on 798f8f4 (RTL of 67a0bcf) with `scripts/run_tb.py mixed_host_frames
+--plusarg frame_trace --verbose` and a copy of the framer and parser that
+prints the framer's entry, take, join and close events and the parser's frame
+ends for 640 to 720 us, given with `--extra` (not committed). Host frame 37 of
+port 3 (bytes 52,848 to 54,315 of the chunk's stream, from the model) holds:
+
+| Bytes in the frame | Page | Run |
+|---|---|---|
+| 0 to 12 | end of a 1-bit page | 13 result bytes, held |
+| 13 to 28 | run page | |
+| 29 to 1,440 | whole 1-bit page | 1,408 result bytes, held |
+| 1,441 to 1,456 | run page | |
+| 1,457 to 1,467 | header bytes 0 to 10 of the next 1-bit page | 7 result bytes (result header bytes 0 to 6), the frame's last run |
+
+Events, in us of simulated time:
+
+| Time | Event |
+|---|---|
+| 660.422 to 672.412 | cut-through frame of host frame 36 on the wire |
+| 668.435 | first bytes of host frame 37 reach the framer (its last byte reached the port at about 668.1) |
+| 672.155 | parser at the end of host frame 37; the 1,408-byte run is held, 704 of its bytes already in the open frame |
+| 672.175 | entry of the last run (7 bytes) loaded |
+| 675.675 | last bytes of the held run taken |
+| 675.685 to 675.735 | 10 of the run page's 12 result bytes taken |
+| 672.412 to 680.806 | wire idle |
+| 680.645 | the run page's last 2 result bytes taken, once host frame 38 is received |
+| 680.655 | first byte of the last run; the open frame (1,445 page bytes) turns into the cut-through frame |
+| 680.806 | that frame starts on the wire, 12.7 us after its host frame |
+
+Two waits add up:
+
+1. The frame's last run starts with result header bytes of a page whose
+   header the frame end cuts. The encoder writes them only from the whole
+   header, which comes with the next host frame. The parser does name such
+   bytes in the entry so that the framer can write them itself, but only where
+   the byte before them in the stream is a cut-through byte, since the framer
+   cannot otherwise tell whether result bytes of the page before them are still
+   on their way (specification, Cut-through lengths). Here a run page comes
+   before them, so the framer waits for the encoder.
+2. The encoder keeps a run page's last run record open until the next page's
+   SEL_PAGE item, since a later run could extend it, and that item too comes
+   with the next host frame.
+
+Before the join, that wait delayed only a small cut-through frame of 7 bytes.
+Since held runs join the open result frame, the whole frame of 1,445 page
+bytes waits with it, about one host frame: 8.4 us more than the frames before
+it, on an idle wire. The return then stays behind: at line rate it gains only
+8 byte times a host frame, so the 73-byte chunk leaves 23.981 us after its
+last frame. The same alignment shows in host frame 2 of every port without the
+cut header: its last run (result header and body bytes of the next 1-bit
+page) waits for the held 1,408-byte run and the run page result, and the frame
+opens about 4 us after the frame before it ended.
+
+A host stream in which every host frame ends that way would hold every
+cut-through frame for one more host frame. That stream was not run.
+
+### Probe
+
+A copy of the framer that also allows the early close while the open frame
+waits for the first byte of a loaded, not held, not started last run (wire
+draining, copy side idle) was run with `--extra` on `mixed_host_frames`,
+`mixed_host_frames_boundaries` and `mixed_host_frames_small_pages` (Verilator,
+seed 1, nominal clocks). All three passed: port 3 of `mixed_host_frames`
+reached 19.581 us, but ports 0 to 2 rose by 0.36 us (19.369, 18.792 and
+17.638 us), because host frame 2 then splits into a 1,420-byte result frame
+and a 47-byte cut-through frame. The margin is 0.4 us, the rest of the suite
+was not run with it, and it was not placed and routed, so it was not taken
+into the design. A mend that leaves no wait lets the framer write the cut
+header bytes after a page of another kind, which needs an in-order mark from
+the parser through the lookup path that all result bytes before the run have
+been sent, and the encoder closing a run page's last record at its last row.
 
 ## Not run
 
