@@ -711,6 +711,9 @@ mixed_host_frames_small_pages                  Six chunks of four line-rate fram
                                                then a 73-byte chunk
 mixed_host_frames_boundaries                   As mixed_host_frames behind 24 frames, with the run page at     52, 52, 52, 52      0
                                                the end of every frame or across it
+mixed_host_frames_cut_header                   As mixed_host_frames behind 24 frames, every frame ending in    52, 52, 52, 52      0
+                                               the first 4, 5, 8 or 11 header bytes of a 1-bit page right
+                                               after a run page
 latency_after_longest_chunk_full               A 73-byte chunk behind a 4,096-frame chunk of 1-bit or 2-bit    4,099               R1
                                                codes in 1 to 16 pages
 latency_after_long_nullable_full               As latency_after_long_line_rate_nullable, behind 100, 200,      103, 203, 303, 403  R1
@@ -840,6 +843,16 @@ and ``mixed_host_frames`` passes on ports 0 to 2 and misses 20 us on port 3,
 behind 40 frames, where host frame 37 ends in a cut page header right after a
 run page and its frame waits for the next host frame (specification, Cut-through
 lengths). It is a listed miss whose only allowed failure is the latency line
+(run record "Mixed host frames").
+
+``mixed_host_frames_cut_header`` ends every host frame of a 24-frame chunk
+but the last with a whole run page and then the first header bytes of the
+next 1-bit page: bytes 0 to 3, which own no result byte (port 0), and bytes 0
+to 4, 0 to 7 and 0 to 10, which own 1, 4 and 7 result header bytes (ports 1
+to 3). It was written after ``mixed_host_frames`` was traced, to show the
+wait of host frame 37 in every frame. On the lane of 67a0bcf port 0 passes and
+ports 1 to 3 miss 20 us, every cut-through frame opening about one host frame
+late. It is a listed miss whose only allowed failure is the latency line
 (run record "Mixed host frames").
 
 The model's test ``test_cases_mixed`` checks the page layouts, where each run

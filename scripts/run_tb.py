@@ -99,6 +99,7 @@ CASES = {
     "mixed_host_frames": ("mixed_host_frames", 1, NOMINAL, 3000),
     "mixed_host_frames_small_pages": ("mixed_host_frames_small_pages", 1, NOMINAL, 3000),
     "mixed_host_frames_boundaries": ("mixed_host_frames_boundaries", 1, NOMINAL, 3000),
+    "mixed_host_frames_cut_header": ("mixed_host_frames_cut_header", 1, NOMINAL, 3000),
 
     # Full-length and throughput cases
     "line_rate_1bit_full": ("line_rate_1bit_full", 1, R1, 400000),
@@ -152,6 +153,12 @@ LISTED_MISSES = {
     # cut-through frames open 12.4 to 12.7 us after their host frames, and a 73-byte chunk
     # leaves 23.97 us after its last frame (run record "Mixed host frames")
     "mixed_host_frames": ("mixed host frames open late behind 40 frames", LATENCY_LINE),
+    # A host frame that ends in result-owning header bytes of a 1-bit page right after a run
+    # page waits for the next host frame, so at line rate every cut-through frame opens
+    # about one host frame late and a 73-byte chunk leaves 24.29 to 24.32 us after its
+    # last frame on ports 1 to 3 (run record "Mixed host frames")
+    "mixed_host_frames_cut_header": ("a frame ending in a cut page header after a run page "
+                                     "waits for the next host frame", LATENCY_LINE),
 }
 
 # Cases whose log must also pass scripts/throughput_check.py, with its options
@@ -161,6 +168,7 @@ THROUGHPUT_CHECKS = {
     "mixed_host_frames": [],
     "mixed_host_frames_small_pages": [],
     "mixed_host_frames_boundaries": [],
+    "mixed_host_frames_cut_header": [],
     "mixed_host_frames_full": [],
 }
 

@@ -35,6 +35,11 @@ SMALL_WIDTHS = ((1,), (2,), (1, 2), (1, 2))
 BOUNDARY_INSIDE = (16, 12, 11, 14)
 BOUNDARY_FRAMES = 24
 
+# Header bytes of the next 1-bit page that end every host frame after a run page, per
+# port: bytes 0 to 3, which own no result byte, then 1, 4 and 7 result header bytes
+CUT_HEADER_IN = (4, 5, 8, 11)
+CUT_HEADER_FRAMES = 24
+
 
 def _helpers():
     # Import late, because the stimulus module registers these cases when it loads
@@ -121,6 +126,27 @@ def boundary_chunk(rng, frames, inside):
     return spec
 
 
+def cut_header_chunk(rng, frames, header_in):
+    """A 1-bit page and a whole run page in every host frame, the run page placed so
+    that the frame ends after the first header_in header bytes of the next 1-bit page.
+    The last frame ends with the run page."""
+    predicate, values = mixed_head(rng)
+    start = head_bytes(predicate, values)
+    pages = []
+    for frame in range(frames):
+        after = 0 if frame == frames - 1 else header_in
+        body = HOST_PAGE_LIMIT - start - RUN_PAGE_BYTES - after - PAGE_HEADER_BYTES
+        if frame:
+            body += header_in
+        pages.append(_one_bit_page(rng, body))
+        pages.append(RunPage(list(RUNS)))
+        start = 0
+    spec = ChunkSpec(predicate, values, pages)
+    if len(spec.stream()) != frames * HOST_PAGE_LIMIT:
+        raise ValueError(f"the cut-header chunk misses its {frames} frames")
+    return spec
+
+
 def _short_chunk(rng):
     """A good chunk of 73 page bytes."""
     return filled_chunk(rng, KIND_INT8, 4, 2, 0.05)
@@ -164,9 +190,15 @@ def case_mixed_host_frames_boundaries(rng, ports):
                       lambda rng, port: [boundary_chunk(rng, BOUNDARY_FRAMES, BOUNDARY_INSIDE[port])])
 
 
+def case_mixed_host_frames_cut_header(rng, ports):
+    _mixed_then_short(rng, ports,
+                      lambda rng, port: [cut_header_chunk(rng, CUT_HEADER_FRAMES, CUT_HEADER_IN[port])])
+
+
 CASES = {
     "mixed_host_frames": case_mixed_host_frames,
     "mixed_host_frames_small_pages": case_mixed_host_frames_small_pages,
     "mixed_host_frames_boundaries": case_mixed_host_frames_boundaries,
     "mixed_host_frames_full": case_mixed_host_frames_full,
+    "mixed_host_frames_cut_header": case_mixed_host_frames_cut_header,
 }

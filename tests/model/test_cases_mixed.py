@@ -4,11 +4,11 @@ import random
 
 import pytest
 
-from dpf_model.cases_mixed import (BOUNDARY_FRAMES, BOUNDARY_INSIDE, DROPPED, FIRST_CHUNK,
-                                   MIXED_FRAMES, MIXED_FRAMES_FULL, OVERFLOWS,
+from dpf_model.cases_mixed import (BOUNDARY_FRAMES, BOUNDARY_INSIDE, CUT_HEADER_FRAMES,
+                                   CUT_HEADER_IN, DROPPED, FIRST_CHUNK, MIXED_FRAMES, MIXED_FRAMES_FULL, OVERFLOWS,
                                    RUNS, SMALL_CHUNK_FRAMES, SMALL_PAGE_BYTES,
-                                   WIDE_BODY_BYTES, boundary_chunk, mixed_chunk, mixed_head,
-                                   small_mixed_chunk)
+                                   WIDE_BODY_BYTES, boundary_chunk, cut_header_chunk,
+                                   mixed_chunk, mixed_head, small_mixed_chunk)
 from dpf_model.chunk import ChunkParser, evaluate_stream
 from dpf_model.constants import HOST_PAGE_LIMIT, PAGE_PACKED, PAGE_RUNS, STATUS_OK
 from dpf_model.pages import unpack_codes
@@ -16,7 +16,8 @@ from dpf_model.replay import chunk_streams, read_case
 from dpf_model.stimulus import CASES, write_case
 
 MIXED_CASES = ["mixed_host_frames", "mixed_host_frames_small_pages",
-               "mixed_host_frames_boundaries", "mixed_host_frames_full"]
+               "mixed_host_frames_boundaries", "mixed_host_frames_full",
+               "mixed_host_frames_cut_header"]
 
 
 def data_pages(stream):
@@ -97,9 +98,29 @@ def test_boundary_chunk_places_the_run_page_at_each_frame_end(inside):
     assert evaluate_stream(stream).status == STATUS_OK
 
 
+@pytest.mark.parametrize("header_in", CUT_HEADER_IN)
+def test_cut_header_chunk_ends_every_frame_in_a_page_header(header_in):
+    spec = cut_header_chunk(random.Random(header_in), CUT_HEADER_FRAMES, header_in)
+    stream = spec.stream()
+    assert len(stream) == CUT_HEADER_FRAMES * HOST_PAGE_LIMIT
+    runs = run_pages(stream)
+    assert len(runs) == CUT_HEADER_FRAMES
+    packed = [page for page in data_pages(stream) if page.page_type == PAGE_PACKED]
+    for frame, page in enumerate(runs[:-1]):
+        # The run page ends header_in bytes before the frame end, where the next 1-bit
+        # page's header starts
+        end = (frame + 1) * HOST_PAGE_LIMIT
+        assert page.body_end == end - header_in
+        assert packed[frame + 1].header_start == end - header_in
+    assert runs[-1].body_end == len(stream)
+    assert all(page.parameter == 1 for page in packed)
+    assert evaluate_stream(stream).status == STATUS_OK
+
+
 @pytest.mark.parametrize("name, frames, rounds", [
     ("mixed_host_frames", MIXED_FRAMES, 2),
     ("mixed_host_frames_boundaries", (BOUNDARY_FRAMES,) * 4, 2),
+    ("mixed_host_frames_cut_header", (CUT_HEADER_FRAMES,) * 4, 2),
     ("mixed_host_frames_small_pages", (SMALL_CHUNK_FRAMES,) * 4, 1)])
 def test_case_sends_a_short_chunk_behind_the_mixed_ones(tmp_path, name, frames, rounds):
     write_case(name, 1, str(tmp_path), report=lambda line: None)

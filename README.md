@@ -155,9 +155,9 @@ Met in version 1.1:
   edge-order gap"). A frame after a transmit edge-order change leaves at
   least 12 byte times after the one before it on the PHY's sampling edges.
 - A listed miss of the top-level testbench counts only when the case ends
-  with its own verdict and every failure it shows is its allowed line. The
-  five listed cases fail on the 20 us latency line alone (run record
-  "Listed miss verdicts").
+  with its own verdict and every failure it shows is its allowed line. Each
+  of the seven listed cases may fail on the 20 us latency line alone (run
+  record "Listed miss verdicts", scripts/run_tb.py).
 - CI on a clean clone with an empty HOME passes in 1,153 s on an idle
   machine of 15 cores, on 4b825a9 (run record "CI on a clean clone").
 - Out of context on three seeds, every unit but the return path and the
@@ -170,7 +170,9 @@ Not met, each with its reason in the known issues:
   23.981 us after its last frame against the 20 us limit, and the case is a
   listed miss on that line. Its cause is found: a host frame that ends in a
   cut page header right after a run page waits for the next host frame
-  (known issue 25).
+  (known issue 25). mixed_host_frames_cut_header ends every host frame that
+  way, and the 73-byte chunk leaves 24.293 to 24.320 us after its last frame
+  on ports 1 to 3; it is a listed miss on that line too.
 - Out of context on seeds 1 to 3 the return path of 67a0bcf reaches 124.13,
   125.22 and 114.06 MHz and its parser 139.90, 132.49 and 121.60 MHz,
   against 133 MHz, on paths through the framer's early take and the
@@ -480,7 +482,12 @@ Not met, each with its reason in the known issues:
     so the frame's last run waits, and since held runs join the open result
     frame, the whole 1,445-byte frame waits about one host frame on an idle
     wire. At line rate the return wins back 8 byte times a host frame only.
-    A stream in which every host frame ends that way was not run. A framer
+    mixed_host_frames_cut_header ends every host frame of 24 that way
+    (bytes 0 to 4, 0 to 7 and 0 to 10 of the next page's header on ports 1
+    to 3): every cut-through frame opens about one host frame late, and the
+    73-byte chunk leaves 24.293 to 24.320 us after its last frame, while
+    port 0, whose frames end in header bytes 0 to 3 that own no result
+    byte, passes at 15.977 us; it is a listed miss on its latency line. A framer
     probe that closes the waiting frame early on an idle wire passed the three
     mixed cases (port 3 19.581 us) but cost ports 0 to 2 0.36 us and was not
     taken in; the mend that leaves no wait needs an in-order mark through the

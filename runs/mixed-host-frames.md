@@ -113,8 +113,22 @@ cut header: its last run (result header and body bytes of the next 1-bit
 page) waits for the held 1,408-byte run and the run page result, and the frame
 opens about 4 us after the frame before it ended.
 
-A host stream in which every host frame ends that way would hold every
-cut-through frame for one more host frame. That stream was not run.
+`mixed_host_frames_cut_header` (Verification, Mixed host frames) ends every
+host frame of a 24-frame chunk that way. On 798f8f4 (RTL of 67a0bcf),
+Verilator, seed 1, nominal clocks, `scripts/run_tb.py
+mixed_host_frames_cut_header --plusarg frame_trace --verbose`:
+
+| Port | Header bytes ending each frame | Result bytes they own | 73-byte chunk leaves after its last frame |
+|---|---|---|---|
+| 0 | 0 to 3 | none | 15.977 us, passes |
+| 1 | 0 to 4 | 1 | 24.320 and 24.312 us |
+| 2 | 0 to 7 | 4 | 24.302 and 24.310 us |
+| 3 | 0 to 10 | 7 | 24.293 us, both chunks |
+
+On ports 1 to 3 every cut-through frame opens about one host frame late (port
+1: the first at 242.486 us, 12.7 us after its host frame) and the frames are
+not back to back. Every chunk has status 0. The only failures are the latency
+lines, so the case is a listed miss on them.
 
 ### Probe
 
