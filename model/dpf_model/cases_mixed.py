@@ -191,8 +191,9 @@ def case_mixed_host_frames_boundaries(rng, ports):
 
 
 def case_mixed_host_frames_cut_header(rng, ports):
-    _mixed_then_short(rng, ports,
-                      lambda rng, port: [cut_header_chunk(rng, CUT_HEADER_FRAMES, CUT_HEADER_IN[port])])
+    def draw(rng, port):
+        return [cut_header_chunk(rng, CUT_HEADER_FRAMES, CUT_HEADER_IN[port])]
+    _mixed_then_short(rng, ports, draw)
 
 
 CASES = {

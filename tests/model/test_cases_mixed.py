@@ -5,8 +5,8 @@ import random
 import pytest
 
 from dpf_model.cases_mixed import (BOUNDARY_FRAMES, BOUNDARY_INSIDE, CUT_HEADER_FRAMES,
-                                   CUT_HEADER_IN, DROPPED, FIRST_CHUNK, MIXED_FRAMES, MIXED_FRAMES_FULL, OVERFLOWS,
-                                   RUNS, SMALL_CHUNK_FRAMES, SMALL_PAGE_BYTES,
+                                   CUT_HEADER_IN, DROPPED, FIRST_CHUNK, MIXED_FRAMES,
+                                   MIXED_FRAMES_FULL, OVERFLOWS, RUNS, SMALL_CHUNK_FRAMES, SMALL_PAGE_BYTES,
                                    WIDE_BODY_BYTES, boundary_chunk, cut_header_chunk,
                                    mixed_chunk, mixed_head, small_mixed_chunk)
 from dpf_model.chunk import ChunkParser, evaluate_stream
@@ -84,37 +84,37 @@ def test_small_mixed_chunk_has_13_byte_pages():
     assert 0.1 < split / narrow < 0.2
 
 
+def frame_pages(spec, frames):
+    """Check a chunk of full frames that ends with a run page and has one run page a
+    frame and only 1-bit pages besides, and return its run pages and 1-bit pages."""
+    stream = spec.stream()
+    assert len(stream) == frames * HOST_PAGE_LIMIT
+    runs = run_pages(stream)
+    assert len(runs) == frames and runs[-1].body_end == len(stream)
+    packed = [page for page in data_pages(stream) if page.page_type == PAGE_PACKED]
+    assert all(page.parameter == 1 for page in packed)
+    assert evaluate_stream(stream).status == STATUS_OK
+    return runs, packed
+
+
 @pytest.mark.parametrize("inside", BOUNDARY_INSIDE)
 def test_boundary_chunk_places_the_run_page_at_each_frame_end(inside):
     spec = boundary_chunk(random.Random(inside), BOUNDARY_FRAMES, inside)
-    stream = spec.stream()
-    assert len(stream) == BOUNDARY_FRAMES * HOST_PAGE_LIMIT
-    runs = run_pages(stream)
-    assert len(runs) == BOUNDARY_FRAMES
+    runs, _ = frame_pages(spec, BOUNDARY_FRAMES)
     for frame, page in enumerate(runs[:-1]):
         assert page.header_start == (frame + 1) * HOST_PAGE_LIMIT - inside
-    assert runs[-1].body_end == len(stream)
-    assert all(page.parameter == 1 for page in data_pages(stream) if page.page_type == PAGE_PACKED)
-    assert evaluate_stream(stream).status == STATUS_OK
 
 
 @pytest.mark.parametrize("header_in", CUT_HEADER_IN)
 def test_cut_header_chunk_ends_every_frame_in_a_page_header(header_in):
     spec = cut_header_chunk(random.Random(header_in), CUT_HEADER_FRAMES, header_in)
-    stream = spec.stream()
-    assert len(stream) == CUT_HEADER_FRAMES * HOST_PAGE_LIMIT
-    runs = run_pages(stream)
-    assert len(runs) == CUT_HEADER_FRAMES
-    packed = [page for page in data_pages(stream) if page.page_type == PAGE_PACKED]
+    runs, packed = frame_pages(spec, CUT_HEADER_FRAMES)
     for frame, page in enumerate(runs[:-1]):
         # The run page ends header_in bytes before the frame end, where the next 1-bit
         # page's header starts
         end = (frame + 1) * HOST_PAGE_LIMIT
         assert page.body_end == end - header_in
         assert packed[frame + 1].header_start == end - header_in
-    assert runs[-1].body_end == len(stream)
-    assert all(page.parameter == 1 for page in packed)
-    assert evaluate_stream(stream).status == STATUS_OK
 
 
 @pytest.mark.parametrize("name, frames, rounds", [
