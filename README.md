@@ -490,9 +490,11 @@ Not met, each with its reason in the known issues:
     byte, passes at 15.977 us; it is a listed miss on its latency line. A framer
     probe that closes the waiting frame early on an idle wire passed the three
     mixed cases (port 3 19.581 us) but cost ports 0 to 2 0.36 us and was not
-    taken in; the mend that leaves no wait needs an in-order mark through the
-    lookup path and the encoder closing a run page's last record at its last
-    row. The framer takes a run's bytes before its entry only while the
+    taken in. A mend that leaves no wait either gives the framer an in-order
+    mark that every result byte before the run has come, or changes the
+    framing so that a page's result header belongs to the host frame that
+    holds the header's last byte (Filter framing, Cut-through pages); either
+    changes the parser, the framer and the model, and was not started. The framer takes a run's bytes before its entry only while the
     entry queue is empty, which
     relies on the parser pushing a run's entry before it passes on any byte
     of a later run. The framer unit testbench's "entries late and early"

@@ -141,10 +141,14 @@ reached 19.581 us, but ports 0 to 2 rose by 0.36 us (19.369, 18.792 and
 17.638 us), because host frame 2 then splits into a 1,420-byte result frame
 and a 47-byte cut-through frame. The margin is 0.4 us, the rest of the suite
 was not run with it, and it was not placed and routed, so it was not taken
-into the design. A mend that leaves no wait lets the framer write the cut
-header bytes after a page of another kind, which needs an in-order mark from
-the parser through the lookup path that all result bytes before the run have
-been sent, and the encoder closing a run page's last record at its last row.
+into the design. A mend that leaves no wait could take one of two ways.
+The framer could write the cut header bytes after a page of another kind too,
+given an in-order mark through the lookup path that every result byte before
+the run has been sent, with the encoder closing a run page's last record at
+its last row. Or the framing could give a page's whole result header to the
+host frame that holds the header's last byte, so that a frame ending inside a
+header owns none of it and its last run is the one before the run page.
+Neither was started.
 
 ## Not run
 
