@@ -85,21 +85,26 @@ implementation() {
 # mixed_host_frames_full took 815 s on 85d0b28 and 791 s with held entries, alone
 # on a machine with a load of 30 to 40 on 15 cores. The release run of 67a0bcf
 # stopped line_rate_1bit_full at its limit of 1,800 s beside the four seeds and
-# four other simulations, so it gets 1.6 times 1,829 s. A case without a measured
-# time gets the largest limit until it has one.
+# four other simulations, so it gets 1.6 times 1,829 s. In the release run of
+# 798f8f4, beside the four seeds, the coverage run and the CI stage at a load of up
+# to 40, string_dictionary_full took 13,062 s and latency_after_longest_nullable_full
+# 7,868 s, and latency_after_longest_chunk_full and nullable_strings_full reached
+# 43.6 of about 50.2 ms and 45.1 of about 54.6 ms simulated in 7,200 s, which puts
+# them at about 8,300 and 8,700 s. Each gets 1.6 times that. A case without a
+# measured time gets the largest limit until it has one.
 declare -A FULL_LIMITS=(
-  [string_dictionary_full]=13700
+  [string_dictionary_full]=20900
   [nullable_1bit_full]=2400
   [latency_after_long_nullable_full]=1500
-  [latency_after_longest_nullable_full]=8100
-  [nullable_strings_full]=7200
-  [latency_after_longest_chunk_full]=7200
+  [latency_after_longest_nullable_full]=12600
+  [nullable_strings_full]=14000
+  [latency_after_longest_chunk_full]=13300
   [line_rate_1bit_full]=3000
   [narrow_pages_full]=1300
   [latency_after_run_pages_full]=600
   [mixed_host_frames_full]=2400
 )
-FULL_LIMIT_UNMEASURED=13700
+FULL_LIMIT_UNMEASURED=20900
 
 # Run every full-length case as a stage of its own, longest first, five at a time, so
 # that the four long cases start together

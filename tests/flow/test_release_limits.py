@@ -58,15 +58,15 @@ def test_each_case_runs_with_its_own_limit_longest_first(tmp_path):
              "nullable_strings_full", "latency_after_longest_chunk_full"]
     output, results, events = run_full_stage(tmp_path, cases)
     limits = {name: int(limit) for kind, name, limit, _ in events if kind == "start"}
-    assert limits == {"string_dictionary_full": 13700, "line_rate_1bit_full": 3000, "narrow_pages_full": 1300,
-                      "nullable_pages_full": 13700, "nullable_strings_full": 7200,
-                      "latency_after_longest_chunk_full": 7200}
+    assert limits == {"string_dictionary_full": 20900, "line_rate_1bit_full": 3000, "narrow_pages_full": 1300,
+                      "nullable_pages_full": 20900, "nullable_strings_full": 14000,
+                      "latency_after_longest_chunk_full": 13300}
 
     # Check that the case left to the end is the shortest one, started once a slot was free
     ordered = sorted(events, key=lambda event: float(event[3]))
     first_end = next(index for index, event in enumerate(ordered) if event[0] == "end")
     assert [name for kind, name, _, _ in ordered[first_end:] if kind == "start"] == ["narrow_pages_full"]
-    assert "nullable_pages_full has no measured time, so it runs with the largest limit, 13700 s" in output
+    assert "nullable_pages_full has no measured time, so it runs with the largest limit, 20900 s" in output
     assert results == {f"full-{name}": "passed" for name in cases}
 
     # Check that no more than five cases run at once

@@ -1,5 +1,19 @@
 # CI on a clean clone
 
+## Commit 9f923a9
+
+`.ci/run` ran on a clean clone of commit 9f923a9 with an empty HOME, from
+00:51, beside the release run of 798f8f4 and two full-length reruns, at a load
+of 3 to 40. It took 2,082 s and ended with `18 passed, 0 failed`. The
+top-level testbench passed 74 cases with 4 listed misses
+(latency_after_run_pages, latency_after_long_line_rate_nullable,
+mixed_host_frames and the new mixed_host_frames_cut_header), and the
+planted-bug check caught all 8 faults. unit-return passed with its
+cut-through stall step and framer seed 2 as listed misses. The longest checks
+were top (2,079 s),
+synth (1,609 s), planted-bugs (1,274 s) and unit-return (1,097 s), which ran
+side by side.
+
 ## Commit d370032
 
 `.ci/run` ran on a clean clone of commit d370032 with an empty HOME, beside
