@@ -14,15 +14,16 @@ Release 1.0 is commit e70a76b, built and checked by `make release` from a
 clean checkout (the run record "Release 1.0"). Version 1.1 adds nullable
 columns with the IS NULL term, cut-through result frames for 1 and 2-bit
 pages, DELAYG receive cells, either DDR edge order and the new port
-registers. Its latest release run is of commit 67a0bcf (the run record
-"Release 1.1, run of 67a0bcf"), whose RTL returns a host frame that another
-page splits in one frame on the wire (run record "Mixed host frames") and
-holds the lookup-path abort mend of 1ef0926 (run record "Lookup-path aborts
-in cut-through frames"). The commits after 67a0bcf change testbenches,
-documents and records only. The earlier runs, of 9437c08, a7b7ea0, c3f8ab4,
-4b825a9 and eba9450, are the run records "Release 1.1", "Release 1.1, run of
-a7b7ea0", "Release 1.1, run of c3f8ab4", "Release 1.1, run of 4b825a9" and
-"Release 1.1, run of eba9450". Not every stage passes, so version 1.1 does not yet
+registers. Its latest release run is of commit 798f8f4 (the run record
+"Release 1.1, run of 798f8f4"), whose RTL is that of 67a0bcf. That RTL
+returns a host frame that another page splits in one frame on the wire (run
+record "Mixed host frames") and holds the lookup-path abort mend of 1ef0926
+(run record "Lookup-path aborts in cut-through frames"). The commits after
+798f8f4 change testbenches, release limits, documents and records only. The
+earlier runs, of 9437c08, a7b7ea0, c3f8ab4, 4b825a9, eba9450 and 67a0bcf, are
+the run records "Release 1.1", "Release 1.1, run of a7b7ea0", "Release 1.1,
+run of c3f8ab4", "Release 1.1, run of 4b825a9", "Release 1.1, run of
+eba9450" and "Release 1.1, run of 67a0bcf". Not every stage passes, so version 1.1 does not yet
 meet the requirements in full. The status below says what is met and what is
 not.
 
@@ -69,13 +70,15 @@ installed, by `.ci/run`.
 
 ## Status
 
-The layout figures below come from the release run of commit 67a0bcf (run
-record "Release 1.1, run of 67a0bcf"), which was still running when this
-status was written, and the other figures from the release run of eba9450
-(run record "Release 1.1, run of eba9450"), unless another run or record is
-named. CI of d370032 on a clean clone with an empty HOME passed 18 checks, 0
-failed, in 2,484 s beside the release run (run record "CI on a clean clone").
-The commits after d370032 change documents and records only.
+The layout, full-length and unit-timing figures below come from the release
+run of commit 798f8f4, whose RTL is that of 67a0bcf (run record "Release 1.1,
+run of 798f8f4"), and the other figures from the release run of eba9450 (run
+record "Release 1.1, run of eba9450"), unless another run or record is
+named. The release run of 798f8f4 ran to its end: 21 stages passed and 7
+failed (the four I/O budgets, unit timing, and two full-length cases on
+their wall-clock limits). CI of 9f923a9 on a clean clone with an empty HOME
+passed 18 checks, 0 failed, in 2,082 s (run record "CI on a clean clone").
+The commits after 9f923a9 change release limits, documents and records only.
 
 Met in version 1.1:
 - Nullable data pages (level runs and groups, codes bit-packed or as runs),
@@ -83,13 +86,16 @@ Met in version 1.1:
   the model and at the top level, where every nullable case of the CI suite
   passes against the model. nullable_1bit_full (all four ports at line rate,
   1-bit codes, bit-packed level groups about half NULL) passes with
-  RX_FRAMES 770 and DROPPED 0 on every port at 120.55 to 120.56 MB/s, and
-  nullable_strings_full (64K-entry string dictionaries with NULL runs)
-  runs at 120.56 MB/s a port with no failure.
-- Every full-length run that finished in the release run of eba9450 passes
+  RX_FRAMES 770 and DROPPED 0 on every port at 120.55 to 120.56 MB/s in
+  the release run of 798f8f4. nullable_strings_full (64K-entry string
+  dictionaries with NULL runs) ran at 120.56 MB/s a port with no failure in
+  the release run of c3f8ab4, and has reached its wall-clock limit since
+  (known issue 7).
+- Every full-length run that finished in the release run of 798f8f4 passes
   or fails only as its listed miss, every failure of a listed miss being its
-  latency line. In the run of 4b825a9 string_dictionary_full ran 81.7 ms of
-  string dictionaries of about 3.25 MB at 120.56 MB/s a port, DROPPED 0.
+  latency line. string_dictionary_full ran 81.7 ms of string dictionaries
+  of about 3.25 MB at 120.56 MB/s a port, DROPPED 0, and line_rate_1bit_full
+  ran all four ports at 120.56 to 120.57 MB/s of 1-bit codes.
 - Cut-through result frames: no case runs a frame dry unasked. tx_underrun
   stalls port 1's data stream until a cut-through frame runs dry, and the
   frame ends with the inverted FCS, the chunk with status 11, TX_CUT_SHORT
@@ -111,15 +117,16 @@ Met in version 1.1:
 - A frame taken by the TX FIFO as tx_rst rises is counted in TX_RESET_DROPS.
   The flow-settings check requires each device flag once, with its value.
 - Timing on the pins, clocks and floorplan of release 1.0, for the RTL of
-  67a0bcf: all four seeds meet setup and hold on every clock (core_clk
+  67a0bcf in the release run of 798f8f4: all four seeds meet setup and hold on every clock (core_clk
   105.63 to 112.88 MHz, tx_clk 150.58 to 162.79 MHz, slowest RXC 135.72 to
   152.14 MHz, 0 hold violations), 13 crossings and the delay cells pass, and
   the lane regions keep 23.9 to 30.1% of their LUTs free by assignment. The
   bitstream of seed 2 (1,718,461 bytes) and the two-image flash file pack
   and pass the layout check.
-- Line coverage 98.0% of the RTL's lines (the lines never run are listed by
-  unit in the run record "Line coverage of the RTL" for the run of 9437c08),
-  and the gate-level smoke passes on the synthesized netlist.
+- Line coverage 98.2% of the RTL's lines (4,150 of 4,225) in the release
+  run of 798f8f4 (the lines never run are listed by unit in the run record
+  "Line coverage of the RTL" for the run of 9437c08), and the gate-level
+  smoke and the four-state run pass on that run's netlist and RTL.
 - Growth against release 1.0 by the same out-of-context scripts: the parser
   2,719 against 2,522 LUTs (107.8%), the lookup path 5,327 against 5,090
   (104.7%, run record "Nullable walk at line rate"), the evaluator 6,769
@@ -191,11 +198,10 @@ Not met, each with its reason in the known issues:
   data-sheet figures are assumed (known issue 6).
 - The walk of nullable level records runs below the specification's margin
   of 1.45 for every mix of records (known issue 3).
-- The release run of 67a0bcf had not finished when this status was written:
-  its CI stage, gate-level smoke, six full-length runs, the four-state run
-  and unit timing have no outcome, the I/O budgets fail as before, the
-  coverage stage failed on mixed_host_frames before it was listed, and
-  line_rate_1bit_full hit its wall-clock limit under load (known issue 7).
+- In the release run of 798f8f4, latency_after_longest_chunk_full and
+  nullable_strings_full stopped at their 7,200 s wall-clock limits under the
+  release's load, at 43.6 and 45.1 ms simulated with no failure line, and
+  their reruns had not ended when this status was written (known issue 7).
 
 ## Known issues
 
@@ -326,22 +332,19 @@ Not met, each with its reason in the known issues:
    of its 38 checks and names those three figures. The bitstream carries only
    the delay code of a DELAYG, so the delay-cell check cannot tell
    SCLK_CENTERED from a user delay of 39.
-7. **Release runs.** The release run of 67a0bcf started at 17:42 and its
-   record was written at 19:50 with the run still going. All four seeds,
-   the bitstream and the flash image pass, and mixed_host_frames_full,
-   nullable_1bit_full and
-   latency_after_long_nullable_full (as its listed miss) passed. The coverage
-   stage failed because 67a0bcf does not yet list mixed_host_frames, which
-   d370032 does, and line_rate_1bit_full reached its 1,800 s wall-clock limit
-   beside a CI run with no failure line. The CI stage, gate-level smoke, the
-   other full-length runs, the four-state run and unit timing have no
-   outcome in the record. The device
-   is now 98.9% full in LUT sites. In the release run of eba9450 the CI
-   stage and two full-length runs failed on wall-clock limits under load,
-   and string_dictionary_full, the four-state stage and unit timing did not
-   finish. A release run of the tip on an otherwise idle machine that runs
-   to its end is still owed (run records "Release 1.1, run of 67a0bcf",
-   "Release 1.1, run of eba9450" and "Release 1.1, run of 4b825a9").
+7. **Release runs.** The release run of 798f8f4 (RTL of 67a0bcf) ran to
+   its end from 22:07 to 02:19: all four seeds, the bitstream, flash image,
+   coverage (98.2%), CI stage, gate-level smoke, four-state run and eight of
+   the ten full-length cases pass, three of those as their listed misses.
+   latency_after_longest_chunk_full and nullable_strings_full reached their
+   7,200 s wall-clock limits beside the seeds, the coverage run and the CI
+   stage, with no failure line, as in the run of eba9450, and
+   string_dictionary_full took 13,062 s of its 13,700. Reruns of the two
+   from 00:49 on the same build had shown no failure line by 02:25 and had
+   not ended. The release now gives the long cases 1.6 times their times
+   under that load (up to 20,900 s), so a release run takes up to about six
+   hours. The device is 98.9% full in LUT sites (run record "Release 1.1,
+   run of 798f8f4").
 8. **Resources.** The design is 70,557 LUTs (LUT4 plus two per CCU2C) and 122
    EBRs against the estimates' 53,400 and 118, and fills 80,944 of the
    device's 83,640 LUT sites (96.8%) on commit eba9450, because the encoder
@@ -448,8 +451,8 @@ Not met, each with its reason in the known issues:
     "Lookup-path aborts in cut-through frames"). The lookup path now shows
     its abort flag and chunk number to the framer, which cuts the frame with
     the error word and drops the chunk's bytes and entries up to its
-    trailer. The change is placed and routed in the release run of 67a0bcf but
-    has no gate-level smoke yet (known issue 7), its unit
+    trailer. The change is placed and routed, and passes the gate-level smoke, in
+    the release run of 798f8f4, its unit
     case drives the abort by hand, and no 4,096-frame chunk with an abort
     was run. Two consecutive chunks with the same number would be purged as
     one, as the purge after a trailer already does, and the abort makes that
