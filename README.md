@@ -201,7 +201,8 @@ Not met, each with its reason in the known issues:
 - In the release run of 798f8f4, latency_after_longest_chunk_full and
   nullable_strings_full stopped at their 7,200 s wall-clock limits under the
   release's load, at 43.6 and 45.1 ms simulated with no failure line, and
-  their reruns had not ended when this status was written (known issue 7).
+  their reruns stopped at the same limits at 44.4 and 45.4 ms, also with no
+  failure line (known issue 7).
 
 ## Known issues
 
@@ -340,8 +341,9 @@ Not met, each with its reason in the known issues:
    7,200 s wall-clock limits beside the seeds, the coverage run and the CI
    stage, with no failure line, as in the run of eba9450, and
    string_dictionary_full took 13,062 s of its 13,700. Reruns of the two
-   from 00:49 on the same build had shown no failure line by 02:25 and had
-   not ended. The release now gives the long cases 1.6 times their times
+   from 00:49 on the same build stopped at the same limits at 44.4 and
+   45.4 ms simulated, again with no failure line, so neither has a verdict
+   on this RTL. The release now gives the long cases 1.6 times their times
    under that load (up to 20,900 s), so a release run takes up to about six
    hours. The device is 98.9% full in LUT sites (run record "Release 1.1,
    run of 798f8f4").

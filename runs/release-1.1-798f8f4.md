@@ -56,10 +56,9 @@ and parser miss on the early-take and byte-take paths (README, known issue 5).
 latency_after_longest_chunk_full and nullable_strings_full ran beside the
 four seeds, the coverage run and the CI stage and stopped at their 7,200 s
 limits with no failure line. They were started again from 00:49 on the same
-build with the same limits, beside the rest of the release and the CI run.
-Neither had reached its end when this record was written, and neither had
-shown a failure line (latency_after_longest_chunk_full 34.7 ms and
-nullable_strings_full 34.5 ms simulated at 02:25). In the release runs of
+build with the same limits, beside the rest of the release (until 02:19) and
+the CI run, at a load of 2 to 40, and stopped at the same limits again, at
+44.4 and 45.4 ms simulated, with no failure line. In the release runs of
 4b825a9, a7b7ea0 and c3f8ab4 both passed in 4,252 to 5,998 s. From the
 figures above, commit fd75955 gives them 13,300 and 14,000 s,
 string_dictionary_full 20,900 s and latency_after_longest_nullable_full
