@@ -100,6 +100,8 @@ CASES = {
     "mixed_host_frames_small_pages": ("mixed_host_frames_small_pages", 1, NOMINAL, 3000),
     "mixed_host_frames_boundaries": ("mixed_host_frames_boundaries", 1, NOMINAL, 3000),
     "mixed_host_frames_cut_header": ("mixed_host_frames_cut_header", 1, NOMINAL, 3000),
+    "mixed_host_frames_cut_tail": ("mixed_host_frames_cut_tail", 1, NOMINAL, 3000),
+    "mixed_host_frames_long": ("mixed_host_frames_long", 1, NOMINAL, 3000),
 
     # Full-length and throughput cases
     "line_rate_1bit_full": ("line_rate_1bit_full", 1, R1, 400000),
@@ -169,6 +171,8 @@ THROUGHPUT_CHECKS = {
     "mixed_host_frames_small_pages": [],
     "mixed_host_frames_boundaries": [],
     "mixed_host_frames_cut_header": [],
+    "mixed_host_frames_cut_tail": [],
+    "mixed_host_frames_long": [],
     "mixed_host_frames_full": [],
 }
 

@@ -40,6 +40,19 @@ BOUNDARY_FRAMES = 24
 CUT_HEADER_IN = (4, 5, 8, 11)
 CUT_HEADER_FRAMES = 24
 
+# 1-bit pages, each followed by a separator page, every host frame but the last ending
+# in the first 11 header bytes of the next 1-bit page. The last frame holds the rest
+# of that header and 1,400 body bytes. Separators and host frames per port: run pages
+# or one-row 3-bit pages, behind 8 or 12 frames
+CUT_TAIL_IN = PAGE_HEADER_BYTES - 1
+CUT_TAIL_LAST_BODY = 1400
+CUT_TAIL_SEPARATORS = ("runs", "packed", "runs", "packed")
+CUT_TAIL_FRAMES = (8, 8, 12, 12)
+SEPARATOR_BYTES = {"runs": RUN_PAGE_BYTES, "packed": SMALL_PAGE_BYTES}
+
+# Host frames of the long mixed chunk per port
+LONG_FRAMES = (40, 48, 64, 64)
+
 
 def _helpers():
     # Import late, because the stimulus module registers these cases when it loads
@@ -147,6 +160,33 @@ def cut_header_chunk(rng, frames, header_in):
     return spec
 
 
+def _separator(rng, kind):
+    if kind == "runs":
+        return RunPage(list(RUNS))
+    return random_packed(rng, 3, 1, 4)
+
+
+def cut_tail_chunk(rng, frames, separator):
+    """A 1-bit page and a separator page in every host frame but the last, each of those
+    frames ending in the first 11 header bytes of the next 1-bit page. The last frame
+    holds that page's last header byte and 1,400 body bytes."""
+    predicate, values = mixed_head(rng)
+    start = head_bytes(predicate, values)
+    pages = []
+    header = PAGE_HEADER_BYTES
+    for frame in range(frames - 1):
+        body = HOST_PAGE_LIMIT - start - header - SEPARATOR_BYTES[separator] - CUT_TAIL_IN
+        pages.append(_one_bit_page(rng, body))
+        pages.append(_separator(rng, separator))
+        start = 0
+        header = PAGE_HEADER_BYTES - CUT_TAIL_IN
+    pages.append(_one_bit_page(rng, CUT_TAIL_LAST_BODY))
+    spec = ChunkSpec(predicate, values, pages)
+    if len(spec.stream()) != (frames - 1) * HOST_PAGE_LIMIT + header + CUT_TAIL_LAST_BODY:
+        raise ValueError(f"the cut-tail chunk misses its {frames} frames")
+    return spec
+
+
 def _short_chunk(rng):
     """A good chunk of 73 page bytes."""
     return filled_chunk(rng, KIND_INT8, 4, 2, 0.05)
@@ -196,10 +236,22 @@ def case_mixed_host_frames_cut_header(rng, ports):
     _mixed_then_short(rng, ports, draw)
 
 
+def case_mixed_host_frames_cut_tail(rng, ports):
+    def draw(rng, port):
+        return [cut_tail_chunk(rng, CUT_TAIL_FRAMES[port], CUT_TAIL_SEPARATORS[port])]
+    _mixed_then_short(rng, ports, draw)
+
+
+def case_mixed_host_frames_long(rng, ports):
+    _mixed_then_short(rng, ports, lambda rng, port: [mixed_chunk(rng, LONG_FRAMES[port])])
+
+
 CASES = {
     "mixed_host_frames": case_mixed_host_frames,
     "mixed_host_frames_small_pages": case_mixed_host_frames_small_pages,
     "mixed_host_frames_boundaries": case_mixed_host_frames_boundaries,
     "mixed_host_frames_full": case_mixed_host_frames_full,
     "mixed_host_frames_cut_header": case_mixed_host_frames_cut_header,
+    "mixed_host_frames_cut_tail": case_mixed_host_frames_cut_tail,
+    "mixed_host_frames_long": case_mixed_host_frames_long,
 }
