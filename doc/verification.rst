@@ -714,6 +714,12 @@ mixed_host_frames_boundaries                   As mixed_host_frames behind 24 fr
 mixed_host_frames_cut_header                   As mixed_host_frames behind 24 frames, every frame ending in    52, 52, 52, 52      0
                                                the first 4, 5, 8 or 11 header bytes of a 1-bit page right
                                                after a run page
+mixed_host_frames_cut_tail                     A 73-byte chunk behind 8, 8, 12 and 12 line-rate frames of      20, 20, 28, 28      0
+                                               1-bit pages, each followed by a run page (ports 0 and 2) or
+                                               a one-row 3-bit page (ports 1 and 3), every frame but the
+                                               last ending in the first 11 header bytes of a 1-bit page,
+                                               twice, then OVERFLOWS and DROPPED read
+mixed_host_frames_long                         As mixed_host_frames behind 40, 48, 64 and 64 frames            84, 100, 132, 132   0
 latency_after_longest_chunk_full               A 73-byte chunk behind a 4,096-frame chunk of 1-bit or 2-bit    4,099               R1
                                                codes in 1 to 16 pages
 latency_after_long_nullable_full               As latency_after_long_line_rate_nullable, behind 100, 200,      103, 203, 303, 403  R1
@@ -855,9 +861,24 @@ ports 1 to 3 miss 20 us, every cut-through frame opening about one host frame
 late. It is a listed miss whose only allowed failure is the latency line
 (run record "Mixed host frames").
 
+``mixed_host_frames_cut_tail`` ends every host frame of chunk 300 but the last
+with a whole separator page and the first 11 header bytes of the next 1-bit
+page. The separator is the 16-byte run page on ports 0 and 2, whose last
+result record waits for the next page, and a 13-byte 3-bit page of one row on
+ports 1 and 3, whose partial last result byte waits in the same way. The
+lookup path must still make each host frame's last result bytes without the
+next host frame's bytes (specification, Latency, Behind cut-through results).
+Frames 2 to N-1 hold the last header byte and 1,440 body bytes (1,443 behind
+3-bit pages) of a 1-bit page, and the last frame holds that byte and 1,400
+body bytes, so the chunk ends with a 1-bit page. ``mixed_host_frames_long``
+sends the chunk of ``mixed_host_frames`` behind 40, 48 and 64 frames. In both
+cases every chunk, the 73-byte one included, must begin to leave within 20 us
+of its last frame. Neither is a listed miss.
+
 The model's test ``test_cases_mixed`` checks the page layouts, where each run
-page sits against the frame boundaries, the share of 3-bit pages and the case
-files.
+page sits against the frame boundaries, the 11 header bytes that end every
+frame of ``mixed_host_frames_cut_tail``, the share of 3-bit pages and the case
+files with their frame counts per chunk and port.
 
 The model's test ``test_cases_edges`` checks the 5-byte level varints, the
 reserved byte, the short frames, the runs that a close in the same frame
