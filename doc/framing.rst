@@ -237,11 +237,11 @@ The results of bit-packed pages (0x03) of 1 and 2-bit codes are cut-through.
 The port sends the result bytes that one host frame's cut-through pages make
 in one cut-through result frame (type 0x83), which it starts while it is still
 making them, so that a long line-rate chunk of narrow codes adds no wait to
-the chunk behind it. Each result byte of such a page belongs to one host
-frame:
+the chunk behind it. Each result byte of such a page belongs
+to one host frame:
 
-* Result header byte i (0 to 7) belongs to the frame that holds input page
-  header byte i + 4.
+* The 8 result header bytes belong to the frame that holds the input page
+  header's last byte (byte 11).
 * On a 1-bit page, result body byte j belongs to the frame that holds input
   body byte j.
 * On a 2-bit page, result body byte j belongs to the frame that holds input

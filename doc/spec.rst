@@ -84,9 +84,14 @@ Cut-through frames
 The results of bit-packed pages of 1 and 2-bit codes leave in cut-through
 frames (type 0x83), each ending with the result bytes that one run of one host
 frame owns (Filter framing, Cut-through pages). In a host frame of such pages
-alone, a cut-through frame never carries more result bytes than its host frame
+alone, a cut-through frame carries no more result bytes than its host frame
 carries page bytes, and its filter header is 4 bytes shorter, so it is shorter
-on the wire by at least 4 byte times:
+on the wire by at least 4 byte times. The one exception is a host frame that
+begins with a page header's last byte, which owns all 8 result header bytes and
+so up to 7 bytes more than it carries. The header's first 11 bytes then own
+nothing in the frame before, so over consecutive host frames the cut-through
+frames still save at least 4 byte times each, and the wire is never more than 3
+byte times (24 ns) behind:
 
 =================  ==================================================  ========================
 Frame              Overhead in byte times                              Wire time, n page bytes
@@ -97,7 +102,8 @@ Cut-through frame  8 preamble, 14 Ethernet, 12 filter, 4 FCS, 12 gap   m + 50 wi
 =================  ==================================================  ========================
 
 A full host frame of 1,468 page bytes takes 1,522 byte times, and its
-cut-through frame at most 1,518. The 4 byte times are 2,628 ppm of the host
+cut-through frame at most 1,518, or 1,525 when it owns the 7 bytes of the
+header before it. The 4 byte times are 2,628 ppm of the host
 frame, against 200 ppm of drift (0.3 byte times a frame), so a line-rate chunk
 of 1 and 2-bit pages builds no queue. The margin holds from 34 page bytes up.
 Below that both frames are padded to the 84 byte times of a minimum frame:
@@ -287,9 +293,9 @@ Step                                                            After T
 RX FIFO commit and crossing                                     0.1 us
 Parser walk of 1,468 page bytes at 3.85 bytes a cycle           3.8 us
 Entry into the framer, open, header words, MAC TX start         0.1 us
-Cut-through frame on the wire, 1,468 + 50 byte times            12.1 us
+Cut-through frame on the wire, at most 1,475 + 50 byte times    12.2 us
 Trailer frame of chunk n, 84 byte times                         0.7 us
-Total, start of chunk n + 1's first result frame                16.8 us
+Total, start of chunk n + 1's first result frame                16.9 us
 ==============================================================  ==============
 
 The walk rate is the parser unit testbench's figure for full frames, frame
@@ -297,10 +303,11 @@ headers included. Three
 facts keep every other wait out of the sum:
 
 * The wire is free when the frame opens. The previous cut-through frame
-  opened 12.176 us earlier after the same walk and is at least 4 byte times
-  (32 ns) shorter than that spacing, against 2.4 ns of drift a frame, so no
-  queue builds, whatever the number of frames (Rates and margins,
-  Cut-through frames).
+  opened 12.176 us earlier after the same walk and, over consecutive frames,
+  is at least 4 byte times (32 ns) shorter than that spacing, against 2.4 ns
+  of drift a frame, so no queue builds, whatever the number of frames (Rates
+  and margins, Cut-through frames). One frame can be up to 3 byte times
+  longer than the spacing, which the table's 1,475 bytes cover.
 * The frame never runs dry. The encoder waits at the framer until the frame
   opens, and the lookup path then works from a data FIFO that already holds
   the whole host frame. It makes at least 1.8 result bytes a cycle for every
@@ -315,8 +322,8 @@ facts keep every other wait out of the sum:
   short chunk's own frame closes long before, unless its own steps (table
   above) take longer.
 
-The latency of chunk n + 1 is 16.8 us less its own time on the wire: 16.1 us
-behind a minimum-size host frame (0.672 us), 15.8 us for a 73-byte chunk
+The latency of chunk n + 1 is 16.9 us less its own time on the wire: 16.2 us
+behind a minimum-size host frame (0.672 us), 15.9 us for a 73-byte chunk
 (1.016 us). With 2-bit pages the cut-through frame takes 6.3 us on the wire,
 so chunk n + 1's frame starts 11.0 us after T, and 1-bit pages are the worst
 case. The bound
@@ -1106,10 +1113,7 @@ Port                        Dir  Use
 ``cut_valid``               out  one-cycle pulse, a cut-through length entry (Cut-through lengths)
 ``cut_ready``               in   the framer has room for two more entries
 ``cut_chunk[15:0]``         out  chunk number of the entry
-``cut_length[10:0]``        out  cut-through result bytes of the entry, 1 to 1,468, or 0 to drop a run
-``cut_header_first[2:0]``   out  first result header byte that the framer writes itself
-``cut_header_end[2:0]``     out  one past the last such byte, equal to the first when there are none
-``cut_header_bytes[23:0]``  out  the last three page header bytes walked, the latest in [7:0]
+``cut_length[10:0]``        out  cut-through result bytes of the entry, 1 to 1,475, or 0 to drop a run
 ``cut_held``                out  the run ends at a data page decision in its host frame
 ==========================  ===  =======================================================================
 
@@ -1276,13 +1280,13 @@ Cut-through pages):
 =====================================  ==============================================
 Input byte of a 0x03 page, w 1 or 2    Result bytes owned by its host frame
 =====================================  ==============================================
-header bytes 0 to 3                    none
-header bytes 4 to 11                   one each (result header bytes 0 to 7)
+header bytes 0 to 10                   none
+header byte 11                         eight (result header bytes 0 to 7)
 body byte j, w = 1                     one (result body byte j)
 body byte j, w = 2                     one when j is odd or j is the last body byte
 =====================================  ==============================================
 
-The page kind is known from header bytes 0 and 1, which always come before byte 4, and
+The page kind is known from header bytes 0 and 1, which always come before byte 11, and
 the count is made one cycle behind the take. The bytes of one host frame are cut into
 runs at every data page that is not cut-through, because that page's result comes between
 them in the stream. The parser pushes one entry per non-empty run, at the decision on the
@@ -1310,20 +1314,14 @@ start) and at the end of a start or flush frame find no run open and push nothin
 While ``cut_ready`` is low the parser waits at the frame end, at a data page decision
 that ends a run, and at a close with a run open.
 
-A page header cut by the frame end owns result header bytes that the encoder can write
-only when the rest of the header arrives in the next host frame, 12 us later at line
-rate. The entry then names those bytes (``cut_header_first`` to ``cut_header_end`` - 1)
-and carries the last three header bytes walked, so that the framer writes them itself
-and drops them when the encoder sends the whole header. Result header bytes 0 to 3 are
-0x83 and three zeros, and bytes 4 to 6 are input header bytes 8 to 10 (the row count).
-The framer may write them only when the byte before them in the stream is a
-cut-through byte that it has already taken, so the parser names them only when the run
-holds other bytes before them or the stream's last result byte was cut-through. Else
-the framer opens the frame when the encoder's header arrives, a wait at the open, not
-inside the frame. Where held runs of the host frame have joined the open result frame,
-that whole frame waits too, about one host frame at line rate, and the return does not
-win the time back while the input stays at line rate. This is an open weakness of the
-join: ``mixed_host_frames`` misses its latency limit behind 40 frames through it.
+Every result byte that a host frame owns is made from that frame's bytes and those before
+it, so the frame's cut-through frame never waits for the next host frame. A page header
+cut by the frame end owns nothing in the frame that holds its first bytes, because the
+encoder writes the result header only once the header is whole. The results of a page of
+another kind in front of that header follow the frame's last run in the stream, so the
+run page record that the encoder closes only at the next page waits in a result frame,
+never in the cut-through frame. A host frame that begins with a header's last byte owns up to 7 result bytes more than
+it holds, 1,475 at most, and the frame before it then owns at least 11 fewer.
 
 Throughput
 ~~~~~~~~~~
@@ -1425,7 +1423,7 @@ in the testbench that applies the ownership rules of Filter framing, Cut-through
 over chunks that mix every page kind, 1 and 2-bit pages with odd and even bodies, at
 every frame size from 1 to 48 and at random sizes with stalls on all interfaces, and
 with two worked examples computed by hand (a page header cut at byte 5, and one cut at
-byte 7 behind a whole page). The model's counterexamples
+byte 7 behind a whole page, both owned by the frame that holds byte 11). The model's counterexamples
 are cases of their own: a stale start frame after a core reset followed by a new epoch,
 the same epoch after a lane reset, epoch 0 after a core reset, the last two credited
 chunks lost and answered by a flush, a chunk start in the first cycle that the limit
@@ -2188,9 +2186,6 @@ cut_valid          1      in         Cut-through length entry from the parser
 cut_ready          1      out        Room for two more entries
 cut_chunk          16     in         Chunk number of the entry
 cut_length         11     in         Result bytes of the cut-through frame, 0 to drop a run
-cut_header_first   3      in         First result header byte written from the entry
-cut_header_end     3      in         One past the last one
-cut_header_bytes   24     in         Page header bytes for result header bytes 4 to 6
 cut_held           1      in         The run's bytes go into the open result frame
 tx_word            36     out        Frame word for the TX FIFO
 tx_valid           1      out        Frame word valid, low while ``rst`` is high
@@ -2419,7 +2414,7 @@ The parser pushes one entry per run of a host frame's cut-through bytes (Parser,
 Cut-through lengths) into a 16-entry queue in LUT RAM. The framer opens a
 cut-through frame when the queue's head entry is there, the open result frame
 is empty, the other frame buffer is free, and the frame's first byte is at its
-input, or is one that the entry itself supplies. The frame's length is then
+input. The frame's length is then
 known, so the framer writes the descriptor at once and the copy side starts the
 frame while the fill side writes it: every data word is issued once the fill
 side has written it. MAC TX starts the frame on its first words.
@@ -2459,12 +2454,9 @@ An early close waits while the open frame holds cut-through bytes, which the
 host frame's last run will take with it.
 
 The frame takes exactly the entry's length from the encoder's cut-through groups,
-splitting a group at the frame's end when it holds bytes of the next frame, and
-then the result header bytes that the entry names. Those are 0x83, three
-zeros, and ``cut_header_bytes`` for bytes 4 to 6. The framer then drops as many
-bytes from the start of the encoder's next cut-through groups, which repeat
-them in the whole header. A frame whose length is written closes with its last
-word, at any byte count, and the next frame starts on a fresh buffer.
+splitting a group at the frame's end when it holds bytes of the next frame. A
+frame whose length is written closes with its last word, at any byte count, and
+the next frame starts on a fresh buffer.
 
 The frame has type 0x83, no reserved field, so its page bytes begin at offset
 26, never the chunk end flag, and the chunk start flag when it is the chunk's
@@ -2475,8 +2467,8 @@ it holds, unless the frame becomes the run's cut-through frame, so the stream
 stays in order. A held run's bytes before it are already in the frame buffer
 when it opens. A cut-through frame never waits on input
 that has not arrived: its entry is pushed only once its host frame has been
-walked, its bytes are complete as soon as that frame's bytes are looked up, and
-a page header cut by the frame end is finished from the entry. The lookup path
+walked, and its bytes and those in front of them are complete as soon as that
+frame's bytes are looked up (Parser, Cut-through lengths). The lookup path
 then makes at least 1.8 of its bytes a cycle for any mix of page shapes,
 against the 1.25 that the wire takes (Lookup path, Rates). It never runs
 into a page that is not cut-through, because every such page ends the parser's
@@ -2595,10 +2587,15 @@ The encoder's operation queue (16 x 93 bits, levels with their ranks) and
 code queue (16 x 24 bits) are LUT RAM. The encoder's output group sits in a
 register with a skid slot behind it. The encoder decides each cycle from
 whether the skid slot is free, so the framer's ready drives only the two
-slots and no encoder state.
+slots and no encoder state. A second registered stage with a skid slot sits
+between the encoder and the framer, so that the encoder's output select and the
+framer's take decision fall in separate cycles. It adds one cycle to the
+path and takes a group every cycle.
 
-The entry queue is 16 x 57 bits of LUT RAM, with the head entry and its owed
-byte count in registers. The framer raises ``cut_ready`` while at least three
+The entry queue is 16 x 28 bits of LUT RAM, with the head entry and its owed
+byte count in registers. The next entry loads in the cycle after the head is
+popped, so no pop decision reaches the head registers, at the cost of one idle
+cycle an entry. The framer raises ``cut_ready`` while at least three
 places are free, so an entry pushed in the cycle that ready falls still fits.
 
 Verification
@@ -2633,15 +2630,13 @@ mixed in one host frame                     result frames closed before every ru
 behind an early close                       a close before a run while an early close waits
                                             with nothing queued
 entries late and early                      16 chunks with stalls on all three sides
-page header cut by the frame end            result header bytes 0 to 6 written from the entry
-no wait for the next host frame             the frame ends while the encoder's header is held
 frame starts while written                  the start word leaves with 10 groups in
 abort in a cut-through frame                error word, status 6 trailer, entries discarded
 abort before the frame opens                no frame opens without a byte
 closed inside a host frame                  entries of length 0: no frame for the run, the
                                             start flag on the trailer frame of a close in
-                                            the first host frame, a run behind a header
-                                            written from its entry, a run with no byte
+                                            the first host frame, a run dropped behind a
+                                            cut-through frame, a run with no byte
 dropped bytes with late entries             12 closed chunks, each followed by a good one,
                                             with stalls on all three sides
 transmit underrun                           trailer status 11, report with reason 11

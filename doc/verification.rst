@@ -841,39 +841,31 @@ on port 1 and both on ports 2 and 3, with a 3-bit page of one row after about
 one page in seven. Six such chunks go back to back at line rate, then a
 73-byte chunk.
 
-These cases fail on the lane of commit 85d0b28, which returns each run in its
-own cut-through frame and the page between them in a result frame. On the lane
-with held runs, frames that turn into cut-through frames and the early take,
-``mixed_host_frames_small_pages`` and ``mixed_host_frames_boundaries`` pass,
-and ``mixed_host_frames`` passes on ports 0 to 2 and misses 20 us on port 3,
-behind 40 frames, where host frame 37 ends in a cut page header right after a
-run page and its frame waits for the next host frame (specification, Cut-through
-lengths). It is a listed miss whose only allowed failure is the latency line
-(run record "Mixed host frames").
-
 ``mixed_host_frames_cut_header`` ends every host frame of a 24-frame chunk
 but the last with a whole run page and then the first header bytes of the
-next 1-bit page: bytes 0 to 3, which own no result byte (port 0), and bytes 0
-to 4, 0 to 7 and 0 to 10, which own 1, 4 and 7 result header bytes (ports 1
-to 3). It was written after ``mixed_host_frames`` was traced, to show the
-wait of host frame 37 in every frame. On the lane of 67a0bcf port 0 passes and
-ports 1 to 3 miss 20 us, every cut-through frame opening about one host frame
-late. It is a listed miss whose only allowed failure is the latency line
-(run record "Mixed host frames").
+next 1-bit page: bytes 0 to 3 (port 0), 0 to 4, 0 to 7 and 0 to 10 (ports 1
+to 3).
+
+These cases fail on the lane of commit 85d0b28, which returns each run in its
+own cut-through frame and the page between them in a result frame.
+``mixed_host_frames``, ``mixed_host_frames_cut_header`` and the two cases
+below also fail on the lane of commit 67a0bcf, where the first header bytes
+of a page owned result header bytes and a host frame that ended in them
+waited for the next host frame. All of them pass on the current lane (run
+record "Mixed host frames").
 
 ``mixed_host_frames_cut_tail`` ends every host frame of chunk 300 but the last
 with a whole separator page and the first 11 header bytes of the next 1-bit
-page. The separator is the 16-byte run page on ports 0 and 2, whose last
-result record waits for the next page, and a 13-byte 3-bit page of one row on
-ports 1 and 3, whose partial last result byte waits in the same way. The
-lookup path must still make each host frame's last result bytes without the
-next host frame's bytes (specification, Latency, Behind cut-through results).
+page. The separator is the 16-byte run page on ports 0 and 2 and a 13-byte
+3-bit page of one row on ports 1 and 3. The 11 header bytes own no result
+byte, so each host frame's cut-through frame must leave without the next host
+frame's bytes (specification, Parser, Cut-through lengths).
 Frames 2 to N-1 hold the last header byte and 1,440 body bytes (1,443 behind
 3-bit pages) of a 1-bit page, and the last frame holds that byte and 1,400
 body bytes, so the chunk ends with a 1-bit page. ``mixed_host_frames_long``
 sends the chunk of ``mixed_host_frames`` behind 40, 48 and 64 frames. In both
 cases every chunk, the 73-byte one included, must begin to leave within 20 us
-of its last frame. Neither is a listed miss.
+of its last frame.
 
 The model's test ``test_cases_mixed`` checks the page layouts, where each run
 page sits against the frame boundaries, the 11 header bytes that end every

@@ -82,8 +82,6 @@ module dpf_lane
   logic        cut_valid, cut_ready;
   logic [15:0] cut_chunk;
   logic [10:0] cut_length;
-  logic [2:0]  cut_header_first, cut_header_end;
-  logic [23:0] cut_header_bytes;
   logic        cut_held;
 
   logic        link_lost;
@@ -183,9 +181,6 @@ module dpf_lane
     .cut_ready          (cut_ready),
     .cut_chunk          (cut_chunk),
     .cut_length         (cut_length),
-    .cut_header_first   (cut_header_first),
-    .cut_header_end     (cut_header_end),
-    .cut_header_bytes   (cut_header_bytes),
     .cut_held           (cut_held)
   );
 
@@ -266,9 +261,6 @@ module dpf_lane
     .cut_ready      (cut_ready),
     .cut_chunk      (cut_chunk),
     .cut_length     (cut_length),
-    .cut_header_first (cut_header_first),
-    .cut_header_end   (cut_header_end),
-    .cut_header_bytes (cut_header_bytes),
     .cut_held       (cut_held),
     .tx_word        (tx_word),
     .tx_valid       (tx_valid),

@@ -151,16 +151,6 @@ LISTED_MISSES = {
     # leaves 20.297 to 23.752 us after its last frame (run record "Run-page latency")
     "latency_after_run_pages": ("run-page results are store-and-forward", LATENCY_LINE),
     "latency_after_run_pages_full": ("run-page results are store-and-forward", LATENCY_LINE),
-    # Behind 40 line-rate host frames of 1-bit pages split by run pages, the last frames'
-    # cut-through frames open 12.4 to 12.7 us after their host frames, and a 73-byte chunk
-    # leaves 23.97 us after its last frame (run record "Mixed host frames")
-    "mixed_host_frames": ("mixed host frames open late behind 40 frames", LATENCY_LINE),
-    # A host frame that ends in result-owning header bytes of a 1-bit page right after a run
-    # page waits for the next host frame, so at line rate every cut-through frame opens
-    # about one host frame late and a 73-byte chunk leaves 24.29 to 24.32 us after its
-    # last frame on ports 1 to 3 (run record "Mixed host frames")
-    "mixed_host_frames_cut_header": ("a frame ending in a cut page header after a run page "
-                                     "waits for the next host frame", LATENCY_LINE),
 }
 
 # Cases whose log must also pass scripts/throughput_check.py, with its options

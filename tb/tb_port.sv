@@ -1588,8 +1588,8 @@ module tb_port
     if (frame_type == TYPE_CUT) begin
       if (flags[FLAG_END]) fail($sformatf("cut-through frame of chunk %0d carries the chunk end flag", chunk));
       if (count == 16'd0) fail($sformatf("cut-through frame of chunk %0d carries no page bytes", chunk));
-      if (count > HOST_PAGE_MAX) begin
-        fail($sformatf("cut-through page byte count %0d above the host frame's %0d", count, HOST_PAGE_MAX));
+      if (count > CUT_PAGE_MAX) begin
+        fail($sformatf("cut-through page byte count %0d above %0d", count, CUT_PAGE_MAX));
         return;
       end
     end

@@ -3,7 +3,7 @@
 from bisect import bisect_right
 from dataclasses import dataclass
 
-from .constants import CUT_WIDTHS, PAGE_PACKED, RESULT_HEADER_BYTES
+from .constants import CUT_WIDTHS, PAGE_HEADER_BYTES, PAGE_PACKED, RESULT_HEADER_BYTES
 
 UNKNOWN = -1
 
@@ -32,7 +32,7 @@ def result_length(page):
 def input_position(page, index):
     """Stream offset of the input byte that decides which frame owns result byte index."""
     if index < RESULT_HEADER_BYTES:
-        return page.header_start + 4 + index
+        return page.header_start + PAGE_HEADER_BYTES - 1
     body_index = index - RESULT_HEADER_BYTES
     if page.parameter == 2:
         body_index = min(2 * body_index + 1, page.body_length - 1)

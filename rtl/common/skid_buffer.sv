@@ -18,16 +18,19 @@ module skid_buffer #(
 
   assign in_ready = !spare_valid;
 
+  // Load the spare register whenever it is empty, so that the output ready only sets
+  // its valid flag
+  always_ff @(posedge clk) begin
+    if (!spare_valid) spare_data <= in_data;
+  end
+
   // Park a word in the spare register when the output stalls
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid   <= 1'b0;
       spare_valid <= 1'b0;
     end else if (out_valid && !out_ready) begin
-      if (in_valid && in_ready) begin
-        spare_data  <= in_data;
-        spare_valid <= 1'b1;
-      end
+      if (in_valid && in_ready) spare_valid <= 1'b1;
     end else if (spare_valid) begin
       out_data    <= spare_data;
       out_valid   <= 1'b1;

@@ -40,9 +40,6 @@ module parser
   input  logic        cut_ready,
   output logic [15:0] cut_chunk,
   output logic [10:0] cut_length,
-  output logic [2:0]  cut_header_first,
-  output logic [2:0]  cut_header_end,
-  output logic [23:0] cut_header_bytes,
   output logic        cut_held
 );
 
@@ -221,16 +218,11 @@ module parser
   logic        delay_header, delay_body, delay_last, delay_parity;
   logic [2:0]  delay_count;
   logic [3:0]  delay_start;
-  logic [2:0]  cut_add;
+  logic [3:0]  cut_add;
+  logic [2:0]  pair_add;        // result bytes of a 2-bit page's take
   logic [10:0] segment_length;
   logic        segment_some;    // segment_length is not 0, registered with it
   logic        page_data_q;     // the page in PG_DECIDE is a data page
-  logic [2:0]  segment_first;   // result header bytes of the open header owned by earlier frames
-  logic        segment_after_cut;
-  logic        stream_cut;      // the latest result byte counted is cut-through
-  logic        header_open;
-  logic [2:0]  tail_end;
-  logic        tail_inject;
   logic        decide_data, decide_go, segment_break;
   logic        push_decide, push_frame_end, push_close;
   logic [10:0] stash_length;    // the last run that a data page decision ended
@@ -530,8 +522,8 @@ module parser
   // Keep a run that a decision ended until the frame shows whether another run follows.
   // It is held when one does, and pushed at the frame end as the frame's last run when
   // none does. The decision has already waited for the room that its entry needs.
-  assign stash_push  = stash_some && cut_add != 3'd0;
-  assign close_stash = close_go && stash_some && cut_add == 3'd0;
+  assign stash_push  = stash_some && cut_add != 4'd0;
+  assign close_stash = close_go && stash_some && cut_add == 4'd0;
 
   // A close inside a host frame ends the run with an entry of length 0, on which the
   // framer drops the chunk's cut-through bytes up to its trailer. The run's bytes have
@@ -543,28 +535,18 @@ module parser
   assign close_go = state == ST_ACT && act_close && data_free && (dict_end_sent || entry_free)
                     && (!(segment_some || stash_some) || cut_ready);
 
-  // A page header cut by the frame end leaves result header bytes that the framer
-  // writes itself, from the bytes below, so that the frame never waits for the next
-  // host frame. It may do so only behind a cut-through byte of the stream.
-  assign header_open = page_state == PG_HEADER && !header_extra && header_cut
-                       && header_count > 5'd4;
-  assign tail_end    = 3'(header_count - 5'd4);
-  assign tail_inject = header_open && tail_end != segment_first
-                       && (segment_length != {8'd0, 3'(tail_end - segment_first)} || segment_after_cut);
-
-  // Count result header bytes i + 4 and the body bytes that complete a result byte
+  // Count the 8 result header bytes with the last header byte, and the body bytes that
+  // complete a result byte
   always_comb begin
-    logic [3:0] header_end;
-    header_end = delay_start + {1'b0, delay_count};
-    cut_add = 3'd0;
+    pair_add = 3'((delay_count + {2'b0, delay_parity}) >> 1)
+             + {2'b0, delay_last && (delay_parity ^ delay_count[0])};
+    cut_add = 4'd0;
     if (delay_header && header_cut) begin
-      if (delay_start >= 4'd4)    cut_add = delay_count;
-      else if (header_end > 4'd4) cut_add = 3'(header_end - 4'd4);
+      if (delay_start + {1'b0, delay_count} == 4'd12) cut_add = 4'd8;
     end else if (delay_body && !page_wide2) begin
-      cut_add = delay_count;
+      cut_add = {1'b0, delay_count};
     end else if (delay_body) begin
-      cut_add = 3'((delay_count + {2'b0, delay_parity}) >> 1)
-              + {2'b0, delay_last && (delay_parity ^ delay_count[0])};
+      cut_add = {1'b0, pair_add};
     end
   end
 
@@ -587,9 +569,6 @@ module parser
     if (lane_reset) begin
       segment_length    <= 11'd0;
       segment_some      <= 1'b0;
-      segment_first     <= 3'd0;
-      segment_after_cut <= 1'b0;
-      stream_cut        <= 1'b0;
       cut_valid         <= 1'b0;
       cut_held          <= 1'b0;
       push_close        <= 1'b0;
@@ -601,16 +580,11 @@ module parser
       cut_valid <= stash_push || close_stash || (push_frame_end && cut_ready) || push_close;
       cut_held  <= stash_push || close_stash;
       if (stash_push || close_stash) begin
-        cut_chunk        <= stash_chunk;
-        cut_length       <= stash_length;
-        cut_header_first <= 3'd0;
-        cut_header_end   <= 3'd0;
+        cut_chunk  <= stash_chunk;
+        cut_length <= stash_length;
       end else if (push_state) begin
-        cut_chunk        <= open_chunk;
-        cut_length       <= push_close ? 11'd0 : segment_some ? segment_length : stash_length;
-        cut_header_first <= (tail_inject && !push_close) ? segment_first : 3'd0;
-        cut_header_end   <= (tail_inject && !push_close) ? tail_end : 3'd0;
-        cut_header_bytes <= page_header[23:0];
+        cut_chunk  <= open_chunk;
+        cut_length <= push_close ? 11'd0 : segment_some ? segment_length : stash_length;
       end
 
       // Hold back the run that a decision ended, one at most, since a run needs cut-through
@@ -623,30 +597,18 @@ module parser
         stash_some <= 1'b0;
       end
 
-      if (cut_add != 3'd0) begin
-        stream_cut <= 1'b1;
-        if (!segment_some) segment_after_cut <= stream_cut;
-      end
       if (push_decide || (push_frame_end && cut_ready)) begin
-        segment_length <= {8'd0, cut_add};
-        segment_some   <= cut_add != 3'd0;
+        segment_length <= {7'd0, cut_add};
+        segment_some   <= cut_add != 4'd0;
       end else begin
-        segment_length <= segment_length + {8'd0, cut_add};
-        segment_some   <= segment_some || cut_add != 3'd0;
+        segment_length <= segment_length + {7'd0, cut_add};
+        segment_some   <= segment_some || cut_add != 4'd0;
       end
-      if (decide_go && !header_cut) stream_cut <= 1'b0;
-
-      if (state == ST_DECIDE && head_valid) segment_first <= header_open ? tail_end : 3'd0;
-      if (state == ST_PAGES && page_state == PG_CHECK) segment_first <= 3'd0;
 
       // Forget the segment of a closed chunk
       if (push_close) begin
         segment_length <= 11'd0;
         segment_some   <= 1'b0;
-      end
-      if (emit_take) begin
-        segment_first <= 3'd0;
-        stream_cut    <= 1'b0;
       end
     end
   end
@@ -844,12 +806,13 @@ module parser
 
         ST_ACT: begin
           if (act_close) begin
+            // Load the close words whenever their slots are free and raise them on the
+            // close, which keeps the close decision off the word registers' enables
+            if (entry_free && !dict_end_sent)
+              entry_slot_word <= control(OP_CHUNK_ABORT, {24'd0, act_reason});
+            if (data_free) data_slot_word <= control(OP_CHUNK_END, {24'd0, act_reason});
             if (close_go) begin
-              if (!dict_end_sent) begin
-                entry_slot_word  <= control(OP_CHUNK_ABORT, {24'd0, act_reason});
-                entry_slot_valid <= 1'b1;
-              end
-              data_slot_word  <= control(OP_CHUNK_END, {24'd0, act_reason});
+              if (!dict_end_sent) entry_slot_valid <= 1'b1;
               data_slot_valid <= 1'b1;
               chunk_open      <= 1'b0;
               act_close       <= 1'b0;

@@ -20,9 +20,6 @@ module return_framer
   output logic        cut_ready,
   input  logic [15:0] cut_chunk,
   input  logic [10:0] cut_length,
-  input  logic [2:0]  cut_header_first,
-  input  logic [2:0]  cut_header_end,
-  input  logic [23:0] cut_header_bytes,
   input  logic        cut_held,
   input  logic        abort_open,
   input  logic [15:0] abort_open_chunk,
@@ -98,19 +95,16 @@ module return_framer
 
   // Cut-through lengths from the parser, one entry per run of a host frame's bytes. The
   // head entry sits in registers with its owed count, off the LUT RAM's read path.
-  logic [57:0] entry_memory [ENTRY_DEPTH];
+  logic [27:0] entry_memory [ENTRY_DEPTH];
   logic [3:0]  entry_write, entry_read;
   logic [4:0]  entry_stored;   // entries in the memory, the head excluded
   logic        entry_valid;
   logic        entry_pop;
   logic        entry_load;
   logic [15:0] entry_chunk;
-  logic [10:0] entry_length;
-  logic [2:0]  entry_first, entry_end;
-  logic [23:0] entry_bytes;
-  logic [10:0] entry_owed;
-  logic        entry_tail_only;
+  logic [10:0] entry_length;   // bytes that the run still owes
   logic        entry_drop;      // length 0, the chunk was closed inside a host frame
+  logic        entry_taken;     // every byte of the run was taken before the entry came
   logic        entry_held;      // the run ends at a page of another kind in its host frame
   logic        entry_started;   // some of the run's bytes were taken before the entry came
   logic [10:0] spec_count;      // bytes of the run at the input taken before its entry came
@@ -118,16 +112,14 @@ module return_framer
   logic        stored_held;
   logic [15:0] stored_chunk;
   logic [10:0] stored_length;
-  logic [2:0]  stored_first, stored_end;
-  logic [23:0] stored_bytes;
 
-  assign {stored_chunk, stored_length, stored_first, stored_end, stored_bytes, stored_held}
-         = entry_memory[entry_read];
-  assign entry_load = entry_stored != 5'd0 && (!entry_valid || entry_pop);
+  assign {stored_chunk, stored_length, stored_held} = entry_memory[entry_read];
+  // Load the next entry a cycle after a pop, which keeps the pop decisions off the
+  // head registers' enables at the cost of one idle cycle an entry
+  assign entry_load = entry_stored != 5'd0 && !entry_valid;
 
   always_ff @(posedge clk) begin
-    if (cut_valid) entry_memory[entry_write] <= {cut_chunk, cut_length, cut_header_first,
-                                                 cut_header_end, cut_header_bytes, cut_held};
+    if (cut_valid) entry_memory[entry_write] <= {cut_chunk, cut_length, cut_held};
   end
 
   always_ff @(posedge clk) begin
@@ -136,12 +128,8 @@ module return_framer
     if (entry_load) begin
       entry_chunk     <= stored_chunk;
       entry_length    <= stored_length - spec_count;
-      entry_first     <= stored_first;
-      entry_end       <= stored_end;
-      entry_bytes     <= stored_bytes;
-      entry_owed      <= stored_length - spec_count - {8'd0, 3'(stored_end - stored_first)};
-      entry_tail_only <= stored_length == {8'd0, 3'(stored_end - stored_first)};
       entry_drop      <= stored_length == 11'd0;
+      entry_taken     <= stored_length == spec_count;
       entry_held      <= stored_held && stored_length != 11'd0;
       entry_started   <= spec_some;
     end
@@ -197,12 +185,7 @@ module return_framer
   logic [4:0]  some_after;
   logic        owed_some;      // owed is not 0, registered with it
   logic        cut_owing;      // fill_cut and owed_some, in a flop of its own
-  logic [2:0]  tail_index;     // next result header byte written from the entry
-  logic [2:0]  tail_end;
-  logic [2:0]  tail_count;
-  logic [23:0] tail_bytes;
   logic [1:0]  head_offset;    // bytes of the encoder's group already taken
-  logic [2:0]  drop_count;     // encoder bytes already written from an entry
   logic        dropping;       // drop every cut-through byte up to the trailer
   logic        drop_pop;
   logic        purging;
@@ -248,13 +231,11 @@ module return_framer
   endfunction
 
   // Cut-through actions, at most one a cycle
-  logic [2:0] group_left;
   logic [3:0] group_lanes;     // bytes of the group left, thermometer coded
   logic [3:0] owed_cap;        // owed bytes up to 4, thermometer coded
   logic [3:0] piece_lanes;
   logic       group_fits;
   logic [2:0] cut_piece;
-  logic       tail_left;
   logic       frame_empty;
   logic       frame_fail;
   logic       cut_take;
@@ -269,7 +250,6 @@ module return_framer
   logic       spec_hold;
   logic       rollback;
   logic [10:0] page_bytes;
-  logic       cut_inject;
   logic       cut_drop;
   logic       cut_open;
   logic       cut_wanted;
@@ -278,7 +258,6 @@ module return_framer
 
   // Take the least of the group's bytes and the owed bytes as a bitwise AND of two
   // thermometers, as the parser does, so no compare sits before the queue count
-  assign group_left      = in_count - {1'b0, head_offset};
   assign group_lanes     = {in_count[2], in_count[1] & in_count[0] | in_count[2], in_count[1] | in_count[2], 1'b1}
                            >> head_offset;
   assign piece_lanes     = group_lanes & (owed_cap | {4{spec_mode}});
@@ -298,25 +277,24 @@ module return_framer
   // until the entry tells what the run is.
   assign spec_mode  = !fill_cut && !fill_held;
   assign spec_hold  = spec_some || (entry_valid && entry_started);
-  assign spec_take  = spec_mode && !purging && !dropping && drop_count == 3'd0 && !entry_valid
+  assign spec_take  = spec_mode && !purging && !dropping && !entry_valid
                       && entry_stored == 5'd0 && !end_pending && in_valid && in_cut && ready_next_cycle;
   assign piece_take = cut_take || held_take || spec_take;
   // Stop owing a held run's bytes when the lookup path aborts its chunk, as a cut-through
   // frame is cut, so that the chunk's later entries can be dropped and the parser goes on
   assign held_abort = fill_held && owed_some && fill_aborted && !in_valid;
-  assign cut_inject = fill_cut && !owed_some && tail_left;
-  assign cut_drop   = !fill_cut && (drop_count != 3'd0 || dropping) && in_valid && in_cut;
+  assign cut_drop   = !fill_cut && dropping && in_valid && in_cut;
   // Bytes of the next cut-through frame are ready: its length is known and its first byte
-  // is at the input or comes from the entry itself
-  assign run_start  = drop_count == 3'd0 && in_valid && in_cut;
+  // is at the input
+  assign run_start  = in_valid && in_cut;
   assign cut_wanted = !fill_cut && !fill_held && !purging && !dropping && entry_valid && !entry_drop
-                      && !entry_held && !head_aborted && (entry_tail_only || run_start || entry_started);
+                      && !entry_held && !head_aborted && (run_start || entry_started);
   assign cut_open   = cut_wanted && frame_empty && !buffer_full[fill_select] && !fail_pending;
   // Turn the open result frame into the cut-through frame when the run fits behind its bytes,
   // so that a host frame split by a page of another kind still costs one frame on the wire
   // A run taken whole before its entry came ends the frame wherever its bytes reach. One
   // that does not fit once started closes the frame and opens its own for the rest.
-  assign cut_merge  = cut_wanted && !frame_empty && (merge_ok || entry_started && entry_length == 11'd0)
+  assign cut_merge  = cut_wanted && !frame_empty && (merge_ok || entry_started && entry_taken)
                       && !end_pending && !flush_pending && !split_now && !buffer_full[fill_select]
                       && !fail_pending;
   assign cut_started = cut_open || cut_merge;
@@ -331,7 +309,7 @@ module return_framer
   assign abort_skip = !fill_cut && !fill_held && !purging && !dropping && head_aborted;
   // Empty the frame again when the bytes taken early are dropped
   assign rollback   = entry_started && (drop_pop || abort_skip);
-  assign group_done = (piece_take && group_fits) || (cut_drop && (dropping || group_left <= drop_count));
+  assign group_done = (piece_take && group_fits) || cut_drop;
 
   assign writable   = !buffer_full[fill_select] || fill_cut;
   assign count_some = queue_count != 4'd0;
@@ -348,9 +326,9 @@ module return_framer
                        && (split_now ? queue_count <= 4'd2 : queue_count <= 4'd4);
   assign close_before_cut = writable && !fill_cut && cut_wanted && !frame_empty && !end_pending
                             && queue_count <= 4'd4 && !(split_now && count_pair)
-                            && merge_known && !(entry_started && entry_length == 11'd0)
+                            && merge_known && !(entry_started && entry_taken)
                             && !(merge_ok && !flush_pending && !split_now && !fail_pending);
-  assign close_cut   = fill_cut && !owed_some && !tail_left && queue_count <= 4'd4;
+  assign close_cut   = fill_cut && !owed_some && queue_count <= 4'd4;
   assign sf_close    = close_end || write_split || close_before_cut;
   assign close       = sf_close || close_cut;
   assign write_en    = write_full || close;
@@ -376,41 +354,25 @@ module return_framer
   logic        accept_whole;
   logic [31:0] piece_bytes;
   logic [1:0]  rotation;
-  logic [7:0]  tail_byte;
   logic [63:0] queue_kept;
   logic [63:0] queue_shifted;
   logic [63:0] queue_next;
   logic [3:0]  queue_next_count;
   logic [3:0]  added;
-  logic [3:0]  added_whole;
-  logic [3:0]  ready_count;
+  logic [2:0]  added_whole;
+  logic [3:0]  ready_base;
+  logic [7:0]  ready_fits;     // ready_base plus each added count is at most 4
   logic [3:0]  shifted_count;
 
   assign accept       = in_valid && in_ready;
   assign accept_whole = accept && !in_cut;
   assign rotation     = queue_count[1:0] - head_offset;
-  assign piece_bytes  = cut_inject ? {4{tail_byte}} : in_bytes;
+  assign piece_bytes  = in_bytes;
   assign added        = accept_whole ? {1'b0, in_count}
-                        : piece_take ? {1'b0, cut_piece}
-                        : cut_inject ? 4'd1 : 4'd0;
-  assign added_whole   = (in_valid && !in_cut && !fill_cut && ready_next_cycle && !spec_hold) ? {1'b0, in_count}
-                         : (held_take || spec_take) ? {1'b0, cut_piece} : 4'd0;
+                        : piece_take ? {1'b0, cut_piece} : 4'd0;
+  assign added_whole   = (in_valid && !in_cut && !fill_cut && ready_next_cycle && !spec_hold) ? in_count
+                         : (held_take || spec_take) ? cut_piece : 3'd0;
   assign shifted_count = queue_count - 4'd4;
-
-  // Result header bytes 0 to 3 are the type and zeros, 4 to 6 the input's count bytes
-  function automatic logic [7:0] header_byte(input logic [2:0] index, input logic [2:0] last,
-                                             input logic [23:0] bytes);
-    if (index == 3'd0)  return 8'h83;
-    else if (!index[2]) return 8'h00;
-    else case (2'(last - 3'd1 - index))
-      2'd0:    return bytes[7:0];
-      2'd1:    return bytes[15:8];
-      default: return bytes[23:16];
-    endcase
-  endfunction
-
-  // Keep the next header byte and whether one is left in flops, loaded with the index
-  wire [7:0] entry_byte = header_byte(entry_first, entry_end, entry_bytes);
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -426,10 +388,12 @@ module return_framer
     else                 queue_next_count = queue_count + added;
 
     // The input ready matters only to groups that are not cut-through, which are taken
-    // only outside a cut-through frame, so it leaves the cut-through pieces out
-    if (close_end || close_before_cut || close_cut || frame_fail || rollback) ready_count = 4'd2;
-    else if (write_full) ready_count = shifted_count + added_whole;
-    else                 ready_count = queue_count + added_whole;
+    // only outside a cut-through frame, so it leaves the cut-through pieces out. Compare
+    // the count for every added size before the size is known.
+    if (close_end || close_before_cut || close_cut || frame_fail || rollback) ready_base = 4'd2;
+    else if (write_full) ready_base = shifted_count;
+    else                 ready_base = queue_count;
+    for (int a = 0; a < 8; a++) ready_fits[a] = a <= 4 && ready_base <= 4'(4 - a);
   end
 
   // Fill side
@@ -455,15 +419,9 @@ module return_framer
       owed        <= '0;
       owed_cap    <= '0;
       owed_some   <= 1'b0;
-      tail_index  <= '0;
-      tail_end    <= '0;
-      tail_byte   <= 8'h83;
-      tail_left   <= 1'b0;
-      tail_count  <= '0;
       head_offset <= '0;
       spec_count  <= '0;
       spec_some   <= 1'b0;
-      drop_count  <= '0;
       dropping    <= 1'b0;
       purging     <= 1'b0;
       purge_check <= 1'b0;
@@ -482,18 +440,11 @@ module return_framer
       // Take the encoder's group in pieces at cut-through frame boundaries
       if (group_done) head_offset <= 2'd0;
       else if (piece_take) head_offset <= head_offset + cut_piece[1:0];
-      else if (cut_drop) head_offset <= head_offset + drop_count[1:0];
-      if (cut_drop) drop_count <= (group_left <= drop_count) ? drop_count - group_left : 3'd0;
       // Keep the owed count's cap of 4 and its zero flag in registers of their own
       if (cut_take || held_take) begin
         owed      <= owed_after;
         owed_cap  <= cap_after[cut_piece];
         owed_some <= some_after[cut_piece];
-      end
-      if (cut_inject) begin
-        tail_index <= tail_index + 3'd1;
-        tail_byte  <= header_byte(tail_index + 3'd1, tail_end, tail_bytes);
-        tail_left  <= tail_index + 3'd1 != tail_end;
       end
 
       // Take a held run into the open result frame, until its bytes are in or a trailer ends
@@ -505,16 +456,22 @@ module return_framer
         spec_count <= spec_count + {8'd0, cut_piece};
         spec_some  <= 1'b1;
         fill_chunk <= in_chunk;
-      end else if (entry_load || rollback) begin
+      end else if ((entry_stored != 5'd0 && !entry_valid) || rollback) begin
+        // An entry loads here, because bytes are taken early only with none stored
         spec_count <= '0;
         spec_some  <= 1'b0;
       end
 
+      // Follow the head entry's length while no run is owed, so that a frame's open and a
+      // held run's start leave the owed count's enables alone
+      if (!fill_cut && !fill_held) begin
+        owed      <= entry_length;
+        owed_cap  <= cap_lanes(entry_length);
+        owed_some <= entry_length != 11'd0;
+      end
+
       if (held_begin) begin
         fill_held  <= entry_length != 11'd0;
-        owed       <= entry_length;
-        owed_cap   <= cap_lanes(entry_length);
-        owed_some  <= entry_length != 11'd0;
         fill_chunk <= entry_chunk;
       end else if (held_take && !some_after[cut_piece]) begin
         fill_held <= 1'b0;
@@ -527,21 +484,9 @@ module return_framer
 
       if (cut_open || cut_merge) begin
         fill_cut    <= 1'b1;
-        owed        <= entry_owed;
-        owed_cap    <= cap_lanes(entry_owed);
-        owed_some   <= entry_owed != 11'd0;
-        tail_index  <= entry_first;
-        tail_end    <= entry_end;
-        tail_byte   <= entry_byte;
-        tail_left   <= entry_end != entry_first;
-        tail_count  <= 3'(entry_end - entry_first);
-        tail_bytes  <= entry_bytes;
         chunk_first <= 1'b0;
         fill_chunk  <= entry_chunk;
       end
-
-      // The encoder will send the bytes written from the entry again
-      if (close_cut) drop_count <= drop_count + tail_count;
 
       // Drop the bytes of a run that has no frame, which come from its chunk alone
       if (drop_pop || (abort_start && !purging)) dropping <= 1'b1;
@@ -551,7 +496,6 @@ module return_framer
         purging     <= 1'b1;
         purge_check <= 1'b0;
         purge_chunk <= in_chunk;
-        drop_count  <= 3'd0;
         dropping    <= 1'b0;
       end else if (purging) begin
         purge_check <= !purge_check;
@@ -581,18 +525,21 @@ module return_framer
         at_split   <= word_split;
       end
       if (frame_fail) begin
-        owed       <= '0;
-        owed_cap   <= '0;
-        owed_some  <= 1'b0;
-        tail_index <= '0;
-        tail_end   <= '0;
-        tail_byte  <= 8'h83;
-        tail_left  <= 1'b0;
+        owed      <= '0;
+        owed_cap  <= '0;
+        owed_some <= 1'b0;
       end
     end
   end
 
-  assign owed_after = owed - {8'd0, cut_piece};
+  // Subtract every piece size from the owed count ahead of the piece, and pick one late
+  logic [10:0] owed_less [5];
+
+  always_comb begin
+    for (int p = 0; p < 5; p++) owed_less[p] = owed - 11'(p);
+  end
+
+  assign owed_after = owed_less[cut_piece];
 
   // Work out the cap and zero flag for every piece size from the owed count alone, and
   // pick one by the piece late, so that the count's subtraction stays off their path.
@@ -647,7 +594,7 @@ module return_framer
   // Keep the open frame's owed flag apart, so the cut decision stays one LUT
   always_ff @(posedge clk) begin
     if (rst || close || frame_fail) cut_owing <= 1'b0;
-    else if (cut_open || cut_merge) cut_owing <= entry_owed != 11'd0;
+    else if (cut_open || cut_merge) cut_owing <= entry_length != 11'd0;
     else if (cut_take)              cut_owing <= some_after[cut_piece];
   end
 
@@ -736,7 +683,7 @@ module return_framer
   always_ff @(posedge clk) begin
     if (rst) ready_next_cycle <= 1'b1;
     else ready_next_cycle <= !end_next
-                             && (ready_count <= 4'd4 || (writable_next && !split_next));
+                             && (ready_fits[added_whole] || (writable_next && !split_next));
   end
 
   // Hand buffers between the fill and copy sides. A cut-through frame holds its buffer
@@ -1104,17 +1051,24 @@ module return_framer
 
   // Judge the room a cycle ahead, with 4 bytes spare for the group taken meanwhile, against
   // a bound worked out from the head entry as it loads. Skip the cycles in which the bound
-  // or the byte count is older than the head entry or the open frame.
+  // or the byte count is older than the head entry or the open frame, from flops of the
+  // load and the close, which keeps those decisions off the compare's registers.
   logic [12:0] merge_room;
+  logic        merge_fits;
   logic        entry_recent;
+  logic        entry_older;
+  logic        closed_recent;
 
   always_ff @(posedge clk) begin
-    merge_room   <= MERGE_LIMIT + 13'd2 - 13'd4 - 13'(entry_length);
-    entry_recent <= entry_load;
-    merge_known  <= !entry_load && !entry_recent && !close && !frame_fail;
-    merge_ok     <= !entry_load && !entry_recent && !close && !frame_fail
-                    && 13'({word_index, 2'b00}) + 13'(queue_count) <= merge_room;
+    merge_room    <= MERGE_LIMIT + 13'd2 - 13'd4 - 13'(entry_length);
+    merge_fits    <= 13'({word_index, 2'b00}) + 13'(queue_count) <= merge_room;
+    entry_recent  <= entry_load;
+    entry_older   <= entry_recent;
+    closed_recent <= close || frame_fail;
   end
+
+  assign merge_known = !entry_recent && !entry_older && !closed_recent;
+  assign merge_ok    = merge_known && merge_fits;
 
   // Compare the next word index with the early close range ahead, from the index alone
   always_ff @(posedge clk) begin

@@ -25,9 +25,6 @@ module return_path
   output logic        cut_ready,
   input  logic [15:0] cut_chunk,
   input  logic [10:0] cut_length,
-  input  logic [2:0]  cut_header_first,
-  input  logic [2:0]  cut_header_end,
-  input  logic [23:0] cut_header_bytes,
   input  logic        cut_held,
 
   output logic [35:0] tx_word,
@@ -48,6 +45,14 @@ module return_path
   logic        group_cut;
   logic        group_valid;
   logic        group_ready;
+
+  logic [31:0] framer_bytes;
+  logic [2:0]  framer_count;
+  logic        framer_last;
+  logic [15:0] framer_chunk;
+  logic        framer_cut;
+  logic        framer_valid;
+  logic        framer_ready;
 
   // The framer reports each chunk as its trailer leaves, after any transmit underrun
   /* verilator lint_off UNUSEDSIGNAL */
@@ -76,23 +81,33 @@ module return_path
     .abort_chunk   (encoder_chunk)
   );
 
+  // Register the groups both ways, so that the encoder's output logic and the framer's
+  // take decision sit in separate cycles
+  skid_buffer #(.WIDTH(53)) group_stage (
+    .clk       (clk),
+    .rst       (rst),
+    .in_data   ({group_bytes, group_count, group_last, group_chunk, group_cut}),
+    .in_valid  (group_valid),
+    .in_ready  (group_ready),
+    .out_data  ({framer_bytes, framer_count, framer_last, framer_chunk, framer_cut}),
+    .out_valid (framer_valid),
+    .out_ready (framer_ready)
+  );
+
   return_framer #(.CREDIT_INTERVAL(CREDIT_INTERVAL)) framer (
     .clk              (clk),
     .rst              (rst),
-    .in_bytes         (group_bytes),
-    .in_count         (group_count),
-    .in_last          (group_last),
-    .in_chunk         (group_chunk),
-    .in_cut           (group_cut),
-    .in_valid         (group_valid),
-    .in_ready         (group_ready),
+    .in_bytes         (framer_bytes),
+    .in_count         (framer_count),
+    .in_last          (framer_last),
+    .in_chunk         (framer_chunk),
+    .in_cut           (framer_cut),
+    .in_valid         (framer_valid),
+    .in_ready         (framer_ready),
     .cut_valid        (cut_valid),
     .cut_ready        (cut_ready),
     .cut_chunk        (cut_chunk),
     .cut_length       (cut_length),
-    .cut_header_first (cut_header_first),
-    .cut_header_end   (cut_header_end),
-    .cut_header_bytes (cut_header_bytes),
     .cut_held         (cut_held),
     .abort_open       (abort_open),
     .abort_open_chunk (abort_open_chunk),

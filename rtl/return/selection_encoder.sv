@@ -630,8 +630,25 @@ module selection_encoder
   end
 
   // Merge runs, and drop the open run at a boundary once it is flushed or not wanted
-  wire [2:0] merged_count_plain    = varint_count(merged_length[33:6]);
-  wire [2:0] merged_count_nullable = varint_count(merged_length[32:5]);
+  // Size the merged run's varint from the carry into each threshold bit, which the sum
+  // gives well before its top bits. A sum that reaches 2^k has a high bit set in either
+  // operand or a carry into bit k, and an overflowing sum breaks the run anyway.
+  function automatic logic reaches(input logic [33:0] held, input logic [31:0] added,
+                                   input logic [34:0] sum, input int unsigned position);
+    return |(held >> position) || |(added >> position)
+           || (sum[position] ^ held[position] ^ (position < 32 && added[position % 32]));
+  endfunction
+
+  wire [2:0] merged_count_plain =
+      reaches(run_length, sel_item.value, merged_length, 27) ? 3'd5
+    : reaches(run_length, sel_item.value, merged_length, 20) ? 3'd4
+    : reaches(run_length, sel_item.value, merged_length, 13) ? 3'd3
+    : reaches(run_length, sel_item.value, merged_length, 6)  ? 3'd2 : 3'd1;
+  wire [2:0] merged_count_nullable =
+      reaches(run_length, sel_item.value, merged_length, 26) ? 3'd5
+    : reaches(run_length, sel_item.value, merged_length, 19) ? 3'd4
+    : reaches(run_length, sel_item.value, merged_length, 12) ? 3'd3
+    : reaches(run_length, sel_item.value, merged_length, 5)  ? 3'd2 : 3'd1;
   wire [2:0] item_count_plain      = varint_count({2'b0, sel_item.value[31:6]});
   wire [2:0] item_count_nullable   = varint_count({1'b0, sel_item.value[31:5]});
 

@@ -7,7 +7,8 @@ import pytest
 from dpf_model.chunk import ChunkParser
 from dpf_model.constants import (FLAG_START, FRAME_CHUNK, HOST_PAGE_LIMIT, MAX_CHUNK_FRAMES,
                                  PAGE_NULLABLE_PACKED, PAGE_NULLABLE_RUNS, PAGE_PACKED,
-                                 PAGE_RUNS, STATUS_CODE_RANGE, STATUS_MALFORMED, STATUS_OK)
+                                 PAGE_RUNS, RESULT_HEADER_BYTES, STATUS_CODE_RANGE,
+                                 STATUS_MALFORMED, STATUS_OK)
 from dpf_model.cut_through import UNKNOWN, cut_runs, is_cut_page
 from dpf_model.errors import ChunkError
 from dpf_model.frames import parse_header
@@ -79,7 +80,10 @@ def test_cut_lines_fit_their_host_frames(written, name):
             hex_length = len(line.split()[6]) // 2
             for cut in cuts:
                 _, epoch, chunk, frame, offset, length = cut.split()
-                assert 0 < int(length) <= chunk_frames[(int(epoch), int(chunk))][int(frame)]
+                # A frame that starts with a page header's last byte owns the 7 result
+                # header bytes of the bytes before it
+                held = chunk_frames[(int(epoch), int(chunk))][int(frame)]
+                assert 0 < int(length) <= held + RESULT_HEADER_BYTES - 1
                 if status == STATUS_OK:
                     assert 0 <= int(offset) and int(offset) + int(length) <= hex_length - 16
                 else:

@@ -42,10 +42,10 @@ def test_one_bit_page_owned_byte_by_byte():
     head = len(spec.stream()) - 25
     answer = answer_of(spec, [head + 6, 11, 100])
 
-    # Frame 0 holds input header bytes 0 to 5, so result header bytes 0 and 1.
-    # Frame 1 holds header bytes 6 to 11 and body bytes 0 to 4: result bytes 2 to 7 and 8 to 12.
+    # Frame 0 holds input header bytes 0 to 5, which own no result byte. Frame 1 holds
+    # header bytes 6 to 11 and body bytes 0 to 4: the whole result header and bytes 8 to 12.
     assert [(cut.frame, cut.offset, cut.length) for cut in answer.cut] == \
-        [(0, 0, 2), (1, 2, 11), (2, 13, 8)]
+        [(1, 0, 13), (2, 13, 8)]
 
 
 def test_two_bit_page_owns_byte_2j_plus_1():

@@ -35,9 +35,6 @@ module tb_parser;
   logic        cut_ready;
   logic [15:0] cut_chunk;
   logic [10:0] cut_length;
-  logic [2:0]  cut_header_first;
-  logic [2:0]  cut_header_end;
-  logic [23:0] cut_header_bytes;
   logic        cut_held;
 
   always #5 clk = ~clk;
@@ -71,9 +68,6 @@ module tb_parser;
     .cut_ready        (cut_ready),
     .cut_chunk        (cut_chunk),
     .cut_length       (cut_length),
-    .cut_header_first (cut_header_first),
-    .cut_header_end   (cut_header_end),
-    .cut_header_bytes (cut_header_bytes),
     .cut_held         (cut_held)
   );
 
@@ -488,51 +482,45 @@ module tb_parser;
   // Cut-through length queue with random refusals. The parser may push one entry
   // after ready falls, as the framer allows for.
   int cut_stall_percent = 0;
-  logic [63:0] cut_got[$];
-  logic [63:0] cut_expect[$];
+  logic [27:0] cut_got[$];
+  logic [27:0] cut_expect[$];
 
   always @(posedge clk) cut_ready <= ($urandom_range(99) >= cut_stall_percent);
   always @(posedge clk) begin
     if (!rst && !core_rst && cut_valid)
-      cut_got.push_back({cut_held, cut_chunk, 2'b00, cut_length, 1'b0, cut_header_first, 1'b0,
-                         cut_header_end, (cut_header_first != cut_header_end) ? cut_header_bytes : 24'd0});
+      cut_got.push_back({cut_held, cut_chunk, cut_length});
   end
 
-  function automatic logic [63:0] cut_item(input int chunk, input int length, input int first,
-                                           input int last, input logic [23:0] bytes, input bit held);
-    return {held, 16'(chunk), 2'b00, 11'(length), 1'b0, 3'(first), 1'b0, 3'(last), bytes};
+  function automatic logic [27:0] cut_item(input int chunk, input int length, input bit held);
+    return {held, 16'(chunk), 11'(length)};
   endfunction
 
   // Reference for the cut-through lengths: walk the stream byte by byte and give every
-  // result byte of a 1 or 2-bit page to its host frame, splitting a frame's bytes at
-  // every other data page. A run split at a page whose whole header lies in the frame is
-  // held when another run follows it in the frame. The frame's last run is not held.
+  // result byte of a 1 or 2-bit page to its host frame, the 8 header bytes to the frame
+  // that holds the page header's last byte, splitting a frame's bytes at every other data
+  // page. A run split at a page whose whole header lies in the frame is held when another
+  // run follows it in the frame. The frame's last run is not held.
   int frame_sizes[$];
 
   task automatic model_cuts(input int chunk);
     logic [7:0] header[16];
     int header_seen, header_size, body_length, body_index, position;
-    bit in_body, page_cut, wide2, stream_cut, candidate, held_open;
+    bit in_body, page_cut, wide2, candidate, held_open;
     held_open = 0;
     header_seen = 0;
     header_size = 12;
     in_body = 0;
     page_cut = 0;
     wide2 = 0;
-    stream_cut = 0;
     position = 0;
     body_length = 0;
     body_index = 0;
     foreach (frame_sizes[f]) begin
-      int segment, first;
-      bit segment_after_cut;
+      int segment;
       segment = 0;
-      segment_after_cut = 0;
-      candidate = header_seen >= 2 && header[0] == 8'h03 && (header[1] == 8'd1 || header[1] == 8'd2);
-      first = (!in_body && candidate && header_seen > 4) ? header_seen - 4 : 0;
       for (int i = 0; i < frame_sizes[f]; i++) begin
         logic [7:0] value;
-        bit add;
+        int add;
         value = chunk_stream[position];
         position++;
         add = 0;
@@ -541,18 +529,16 @@ module tb_parser;
           header_seen++;
           if (header_seen == 1) header_size = (value == 8'h05 || value == 8'h06) ? 16 : 12;
           candidate = header_seen >= 2 && header[0] == 8'h03 && (header[1] == 8'd1 || header[1] == 8'd2);
-          if (candidate && header_seen > 4 && header_seen <= 12) add = 1;
+          if (candidate && header_seen == 12) add = 8;
           if (header_seen == header_size) begin
             if (header[0] >= 8'h03 && header[0] <= 8'h06 && !candidate) begin
               if (segment != 0) begin
-                cut_expect.push_back(cut_item(chunk, segment, 0, 0, 24'd0, 1));
+                cut_expect.push_back(cut_item(chunk, segment, 1));
                 held_open = 1;
               end
               segment = 0;
-              stream_cut = 0;
             end
             page_cut = candidate;
-            first = 0;
             wide2 = header[1] == 8'd2;
             body_length = int'({header[4], header[5], header[6], header[7]});
             body_index = 0;
@@ -564,31 +550,20 @@ module tb_parser;
           body_index++;
           if (body_index == body_length) in_body = 0;
         end
-        if (add) begin
+        if (add != 0) begin
           held_open = 0;
-          if (segment == 0) segment_after_cut = stream_cut;
-          segment++;
-          stream_cut = 1;
+          segment += add;
         end
       end
       // Clear the held flag when no run follows in the frame
       if (held_open) begin
-        logic [63:0] item;
+        logic [27:0] item;
         item = cut_expect.pop_back();
-        item[61] = 1'b0;
+        item[27] = 1'b0;
         cut_expect.push_back(item);
       end
       held_open = 0;
-      if (segment != 0) begin
-        candidate = header_seen >= 2 && header[0] == 8'h03 && (header[1] == 8'd1 || header[1] == 8'd2);
-        if (!in_body && candidate && header_seen - 4 > first
-            && (segment != header_seen - 4 - first || segment_after_cut))
-          cut_expect.push_back(cut_item(chunk, segment, first, header_seen - 4,
-                                        {header[header_seen - 3], header[header_seen - 2],
-                                         header[header_seen - 1]}, 0));
-        else
-          cut_expect.push_back(cut_item(chunk, segment, 0, 0, 24'd0, 0));
-      end
+      if (segment != 0) cut_expect.push_back(cut_item(chunk, segment, 0));
     end
   endtask
 
@@ -605,14 +580,13 @@ module tb_parser;
   task automatic check_cuts();
     expect_equal("cut-through entries", cut_got.size(), cut_expect.size());
     for (int i = 0; i < cut_got.size() && i < cut_expect.size(); i++) begin
-      logic [63:0] got, want;
+      logic [27:0] got, want;
       got = cut_got[i];
       want = cut_expect[i];
       checks++;
       if (got != want)
-        fail($sformatf("cut-through entry %0d is chunk %0d length %0d header %0d..%0d %06h held %0d, expected chunk %0d length %0d header %0d..%0d %06h held %0d",
-                       i, got[60:45], got[42:32], got[30:28], got[26:24], got[23:0], got[61],
-                       want[60:45], want[42:32], want[30:28], want[26:24], want[23:0], want[61]));
+        fail($sformatf("cut-through entry %0d is chunk %0d length %0d held %0d, expected chunk %0d length %0d held %0d",
+                       i, got[26:11], got[10:0], got[27], want[26:11], want[10:0], want[27]));
     end
     cut_got.delete();
     cut_expect.delete();
@@ -665,7 +639,7 @@ module tb_parser;
 
   task automatic expect_closed_run(input int chunk, input bit run_open);
     model_cuts(chunk);
-    if (run_open) cut_expect.push_back(cut_item(chunk, 0, 0, 0, 24'd0, 0));
+    if (run_open) cut_expect.push_back(cut_item(chunk, 0, 0));
     page_bytes = chunk_stream;
     chunk_stream.delete();
   endtask
@@ -734,11 +708,11 @@ module tb_parser;
         send_frame(8'h01, 8'h02, host_epoch, 16'd0, 100);
         count_adjust = 0;
       end
-      // Header bytes 0 to 6 of the 1-bit page, 3 of them owned
+      // Header bytes 0 to 6 of the 1-bit page, which own no result byte
       2: begin
         drop_expected_bytes(12);
         data_expect.push_back(chunk_end(ABORT_LOST_FRAME));
-        expect_closed_run(0, 1);
+        expect_closed_run(0, 0);
         count_adjust = 10;
         send_frame(8'h01, 8'h01, host_epoch, 16'd0, 38);
         count_adjust = 0;
@@ -835,10 +809,10 @@ module tb_parser;
   endtask
 
   task automatic expect_held(input int chunk, input int length, input bit held);
-    cut_expect.push_back(cut_item(chunk, length, 0, 0, 24'd0, held));
+    cut_expect.push_back(cut_item(chunk, length, held));
   endtask
 
-  logic [63:0] hand[$];
+  logic [27:0] hand[$];
 
   task automatic held_shape(input int shape, input int chunk);
     frame_sizes.delete();
@@ -943,8 +917,8 @@ module tb_parser;
     add_bits_page(1, 2400, 1);
     drop_expected_bytes(250);
     data_expect.push_back(chunk_end(ABORT_LOST_FRAME));
-    cut_expect.push_back(cut_item(0, 18, 0, 0, 24'd0, 1));
-    cut_expect.push_back(cut_item(0, 0, 0, 0, 24'd0, 0));
+    cut_expect.push_back(cut_item(0, 18, 1));
+    cut_expect.push_back(cut_item(0, 0, 0));
     page_bytes = chunk_stream;
     chunk_stream.delete();
     count_adjust = 100;
@@ -1744,21 +1718,21 @@ module tb_parser;
       add_bits_page(1, 80, 1);
       add_bits_page(2, 9, 1);
       data_expect.push_back(chunk_end(0));
-      // Header bytes 4 to 11 give one result byte each, 2-bit body bytes 1 and 2 one each
+      // Header byte 11 gives the 8 result header bytes, 2-bit body bytes 1 and 2 one each.
+      // A frame that ends inside a page header owns none of it.
       if (example == 0) begin
         frame_sizes.push_back(31);
         frame_sizes.push_back(5);
         frame_sizes.push_back(17);
         frame_sizes.push_back(15);
-        cut_expect.push_back(cut_item(48, 1, 0, 0, 24'd0, 0));
-        cut_expect.push_back(cut_item(48, 17, 0, 0, 24'd0, 0));
-        cut_expect.push_back(cut_item(48, 10, 0, 0, 24'd0, 0));
+        cut_expect.push_back(cut_item(48, 18, 0));
+        cut_expect.push_back(cut_item(48, 10, 0));
       end else begin
         frame_sizes.push_back(31);
         frame_sizes.push_back(29);
         frame_sizes.push_back(8);
-        cut_expect.push_back(cut_item(49, 21, 0, 3, 24'h000000, 0));
-        cut_expect.push_back(cut_item(49, 7, 0, 0, 24'd0, 0));
+        cut_expect.push_back(cut_item(49, 18, 0));
+        cut_expect.push_back(cut_item(49, 10, 0));
       end
       page_bytes = chunk_stream;
       chunk_stream.delete();

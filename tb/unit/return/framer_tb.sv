@@ -18,9 +18,6 @@ module framer_tb;
   logic        cut_ready;
   logic [15:0] cut_chunk;
   logic [10:0] cut_length;
-  logic [2:0]  cut_header_first;
-  logic [2:0]  cut_header_end;
-  logic [23:0] cut_header_bytes;
   logic        cut_held;
   logic [47:0] port_mac = 48'h02_00_5E_10_20_30;
   logic [47:0] host_mac = 48'h02_AA_BB_CC_DD_EE;
@@ -50,9 +47,6 @@ module framer_tb;
     .cut_ready        (cut_ready),
     .cut_chunk        (cut_chunk),
     .cut_length       (cut_length),
-    .cut_header_first (cut_header_first),
-    .cut_header_end   (cut_header_end),
-    .cut_header_bytes (cut_header_bytes),
     .cut_held         (cut_held),
     .abort_open       (abort_open),
     .abort_open_chunk (abort_open_chunk),
@@ -138,18 +132,16 @@ module framer_tb;
   end
 
   // Parser side: cut-through entries in order, pushed whenever ready allows, held flag on top
-  logic [57:0] entry_queue [$];
+  logic [27:0] entry_queue [$];
   int          entry_percent = 100;
 
   always @(posedge clk) begin
     cut_valid <= 1'b0;
     if (!rst && cut_ready && entry_queue.size() != 0 && $urandom_range(99) < entry_percent) begin
-      {cut_held, cut_chunk, cut_length, cut_header_first, cut_header_end, cut_header_bytes}
-        <= entry_queue.pop_front();
+      {cut_held, cut_chunk, cut_length} <= entry_queue.pop_front();
       cut_valid <= 1'b1;
     end else if (poison != 0) begin
-      {cut_held, cut_chunk, cut_length, cut_header_first, cut_header_end, cut_header_bytes}
-        <= 58'(poison_draw());
+      {cut_held, cut_chunk, cut_length} <= 28'(poison_draw());
     end
   end
 
@@ -372,7 +364,7 @@ module framer_tb;
     lengths[3] = fourth;
     for (int k = 0; k < 4; k++) begin
       if (lengths[k] == 0) continue;
-      entry_queue.push_back({16'(current_chunk), 11'(lengths[k]), 3'd0, 3'd0, 24'd0});
+      entry_queue.push_back({16'(current_chunk), 11'(lengths[k])});
       stage_random(lengths[k], 1'b1);
       expect_cut_frame(lengths[k], -1);
     end
@@ -381,7 +373,7 @@ module framer_tb;
 
   // The run of a host frame's end, in a cut-through frame of count page bytes
   task automatic add_cut_exact(input int length, input int count);
-    entry_queue.push_back({16'(current_chunk), 11'(length), 3'd0, 3'd0, 24'd0});
+    entry_queue.push_back({16'(current_chunk), 11'(length)});
     stage_random(length, 1'b1);
     expect_cut_frame(length, count);
     push_staged(1'b1);
@@ -390,50 +382,21 @@ module framer_tb;
   // A held run, ended inside its host frame by a page that is not cut-through: its bytes
   // go into the open result frame
   task automatic add_held(input int length);
-    entry_queue.push_back({1'b1, 16'(current_chunk), 11'(length), 3'd0, 3'd0, 24'd0});
+    entry_queue.push_back({1'b1, 16'(current_chunk), 11'(length)});
     stage_random(length, 1'b1);
     push_staged(1'b1);
   endtask
 
   // A held run whose encoder bytes stop short, as an abort leaves it
   task automatic add_held_short(input logic [10:0] length, input int given);
-    entry_queue.push_back({1'b1, 16'(current_chunk), length, 3'd0, 3'd0, 24'd0});
+    entry_queue.push_back({1'b1, 16'(current_chunk), length});
     stage_random(given, 1'b1);
-    push_staged(1'b1);
-  endtask
-
-  // A host frame that ends with page header bytes 0 to 3 + tail of a cut-through page:
-  // its entry carries result header bytes 0 to tail - 1, the next one the rest of the
-  // header and the body
-  task automatic add_cut_tail(input int leading, input int tail, input int body,
-                              input logic [31:0] rows, input bit pause);
-    logic [7:0] header [8];
-    logic [7:0] input_header [12];
-    logic [23:0] last_three;
-    for (int i = 0; i < 4; i++) header[i] = (i == 0) ? 8'h83 : 8'h00;
-    for (int i = 0; i < 4; i++) header[4 + i] = rows[31 - 8 * i -: 8];
-    for (int i = 0; i < 8; i++) input_header[i] = (i == 0) ? 8'h03 : (i == 1) ? 8'h01 : (i == 7) ? 8'h10 : 8'h00;
-    for (int i = 0; i < 4; i++) input_header[8 + i] = rows[31 - 8 * i -: 8];
-    last_three = {input_header[tail + 1], input_header[tail + 2], input_header[tail + 3]};
-    entry_queue.push_back({16'(current_chunk), 11'(leading + tail), 3'd0, 3'(tail), last_three});
-    entry_queue.push_back({16'(current_chunk), 11'(8 - tail + body), 3'd0, 3'd0, 24'd0});
-    expect_cut_length.push_back(leading + tail);
-    expect_cut_end.push_back(expect_count[current_chunk] + leading + tail);
-    expect_cut_count.push_back(-1);
-    expect_cut_length.push_back(8 - tail + body);
-    expect_cut_end.push_back(expect_count[current_chunk] + leading + 8 + body);
-    expect_cut_count.push_back(-1);
-    stage_random(leading, 1'b1);
-    push_staged(1'b1);
-    if (pause) group_queue.push_back({1'b1, 53'd0});
-    for (int i = 0; i < 8; i++) stage_value(header[i]);
-    stage_random(body, 1'b1);
     push_staged(1'b1);
   endtask
 
   // A cut-through frame whose encoder bytes stop short, as an abort leaves it
   task automatic add_cut_short(input int length, input int given);
-    entry_queue.push_back({16'(current_chunk), 11'(length), 3'd0, 3'd0, 24'd0});
+    entry_queue.push_back({16'(current_chunk), 11'(length)});
     expect_cut_frame_cut(length);
     stage_random(given, 1'b0);
     push_staged(1'b1);
@@ -442,21 +405,9 @@ module framer_tb;
   // Cut-through bytes of a run whose chunk closed inside its host frame: the parser
   // pushes an entry of length 0, and the framer drops them
   task automatic add_cut_dropped(input int given);
-    entry_queue.push_back({16'(current_chunk), 11'd0, 3'd0, 3'd0, 24'd0});
+    entry_queue.push_back({16'(current_chunk), 11'd0});
     stage_random(given, 1'b0);
     push_staged(1'b1);
-  endtask
-
-  // A host frame that ends with page header bytes 0 to 3 + tail, then a close in the
-  // next one, after which the encoder still writes the whole header and some body
-  task automatic add_cut_tail_dropped(input int leading, input int tail, input int body);
-    entry_queue.push_back({16'(current_chunk), 11'(leading + tail), 3'd0, 3'(tail), 24'h000000});
-    expect_cut_length.push_back(leading + tail);
-    expect_cut_end.push_back(expect_count[current_chunk] + leading + tail);
-    expect_cut_count.push_back(-1);
-    stage_random(leading, 1'b1);
-    push_staged(1'b1);
-    add_cut_dropped(8 + body);
   endtask
 
   task automatic end_chunk(input int status);
@@ -563,7 +514,7 @@ module framer_tb;
   // Give a run's entry only once its bytes and those before it are taken, and check that
   // the framer keeps the groups behind them back until then
   task automatic entry_after_bytes(input int base, input int count,
-                                   input logic [57:0] entry);
+                                   input logic [27:0] entry);
     int taken;
     for (int wait_cycles = 0; wait_cycles < 20000 && bytes_taken < base + count; wait_cycles++)
       @(posedge clk);
@@ -677,31 +628,6 @@ module framer_tb;
     ready_percent = 100;
     entry_percent = 100;
 
-    begin_test("page header cut by the host frame end, bytes written from the entry");
-    for (int tail = 1; tail <= 7; tail++) begin
-      begin_chunk(60 + tail);
-      add_cut(12);
-      add_cut_tail(3 + tail, tail, 10, 32'h0001_0203 * tail, 1'b0);
-      add_plain(20);
-      end_chunk(0);
-    end
-    finish_test();
-    expect_equal("cut-through frames", cut_frames, 21);
-
-    // The encoder's header comes only after the next host frame, long after the entry
-    begin_test("frame with a cut page header ends without waiting for the next host frame");
-    begin_chunk(68);
-    add_cut_tail(5, 3, 40, 32'd300, 1'b1);
-    end_chunk(0);
-    wait (paused);
-    repeat (300) @(posedge clk);
-    expect_equal("cut-through frames sent while the header is held", cut_frames, 1);
-    @(negedge clk);
-    resume = 1'b1;
-    @(negedge clk);
-    resume = 1'b0;
-    finish_test();
-
     begin_test("cut-through frame starts before its bytes are all written");
     begin_chunk(70);
     add_cut(1000);
@@ -719,7 +645,7 @@ module framer_tb;
     add_cut_short(500, 77);
     end_chunk(ABORT_CODE_RANGE);
     // Entries of the aborted chunk that never got their bytes are dropped
-    entry_queue.push_back({16'd71, 11'd40, 3'd0, 3'd0, 24'd0});
+    entry_queue.push_back({16'd71, 11'd40});
     begin_chunk(72);
     add_cut(25);
     end_chunk(0);
@@ -800,7 +726,8 @@ module framer_tb;
     add_cut_dropped(40);
     end_chunk(ABORT_MALFORMED);
     begin_chunk(83);
-    add_cut_tail_dropped(5, 3, 20);
+    add_cut(8);
+    add_cut_dropped(28);
     end_chunk(ABORT_LOST_FRAME);
     // No byte of the closed run reaches the framer
     begin_chunk(84);
@@ -843,7 +770,7 @@ module framer_tb;
       begin_chunk(chunk);
       add_cut(30);
       if (round == 0) add_cut_short(500, 77);
-      for (int k = 0; k < 20; k++) entry_queue.push_back({16'(chunk), 11'd40, 3'd0, 3'd0, 24'd0});
+      for (int k = 0; k < 20; k++) entry_queue.push_back({16'(chunk), 11'd40});
       group_queue.push_back({1'b1, 53'd0});
       end_chunk(ABORT_CODE_RANGE);
       begin_chunk(chunk + 1);
@@ -977,8 +904,8 @@ module framer_tb;
     add_plain(10);
     add_held_short(100, 40);
     end_chunk(ABORT_CODE_RANGE);
-    entry_queue.push_back({1'b0, 16'd132, 11'd30, 3'd0, 3'd0, 24'd0});
-    entry_queue.push_back({1'b1, 16'd132, 11'd20, 3'd0, 3'd0, 24'd0});
+    entry_queue.push_back({1'b0, 16'd132, 11'd30});
+    entry_queue.push_back({1'b1, 16'd132, 11'd20});
     begin_chunk(133);
     add_cut_exact(25, 25);
     end_chunk(0);
@@ -993,7 +920,7 @@ module framer_tb;
     begin_chunk(134);
     add_plain(10);
     add_held_short(100, 40);
-    for (int k = 0; k < 20; k++) entry_queue.push_back({1'b0, 16'd134, 11'd40, 3'd0, 3'd0, 24'd0});
+    for (int k = 0; k < 20; k++) entry_queue.push_back({1'b0, 16'd134, 11'd40});
     group_queue.push_back({1'b1, 53'd0});
     end_chunk(ABORT_CODE_RANGE);
     begin_chunk(135);
@@ -1057,7 +984,7 @@ module framer_tb;
     expect_cut_frame(300, 300);
     push_staged(1'b1);
     end_chunk(0);
-    entry_after_bytes(first_byte, 300, {1'b0, 16'd152, 11'd300, 3'd0, 3'd0, 24'd0});
+    entry_after_bytes(first_byte, 300, {1'b0, 16'd152, 11'd300});
     expect_chunk_cut_frames[152] = 1;
     finish_test();
     expect_equal("cut-through frames", cut_frames, 1);
@@ -1072,7 +999,7 @@ module framer_tb;
     expect_cut_frame(300, 340);
     push_staged(1'b1);
     end_chunk(0);
-    entry_after_bytes(first_byte, 2916 + 340, {1'b0, 16'd154, 11'd300, 3'd0, 3'd0, 24'd0});
+    entry_after_bytes(first_byte, 2916 + 340, {1'b0, 16'd154, 11'd300});
     expect_chunk_cut_frames[154] = 1;
     finish_test();
     expect_equal("cut-through frames", cut_frames, 1);
@@ -1085,7 +1012,7 @@ module framer_tb;
     stage_random(57, 1'b0);
     push_staged(1'b1);
     end_chunk(ABORT_LOST_FRAME);
-    entry_after_bytes(first_byte, 57, {1'b0, 16'd155, 11'd0, 3'd0, 3'd0, 24'd0});
+    entry_after_bytes(first_byte, 57, {1'b0, 16'd155, 11'd0});
     begin_chunk(156);
     add_cut_exact(25, 25);
     end_chunk(0);

@@ -29,9 +29,6 @@ module return_path_tb;
   logic        cut_valid = 1'b0;
   logic [15:0] cut_chunk = 16'd0;
   logic [10:0] cut_length = 11'd0;
-  logic [2:0]  cut_header_first = 3'd0;
-  logic [2:0]  cut_header_end = 3'd0;
-  logic [23:0] cut_header_bytes = 24'd0;
   logic        cut_held = 1'b0;
   logic        tx_underrun = 1'b0;
   logic        abort_open = 1'b0;
@@ -55,9 +52,6 @@ module return_path_tb;
     .cut_ready     (cut_ready),
     .cut_chunk     (cut_chunk),
     .cut_length    (cut_length),
-    .cut_header_first (cut_header_first),
-    .cut_header_end   (cut_header_end),
-    .cut_header_bytes (cut_header_bytes),
     .cut_held         (cut_held),
     .tx_word       (tx_word),
     .tx_valid      (tx_valid),
@@ -607,16 +601,12 @@ module return_path_tb;
   always @(posedge clk) begin
     cut_valid <= 1'b0;
     if (!rst && cut_ready && entry_length.size() != 0) begin
-      cut_length       <= 11'(entry_length.pop_front());
-      cut_chunk        <= 16'(entry_chunk.pop_front());
-      cut_header_first <= 3'd0;
-      cut_header_end   <= 3'd0;
-      cut_header_bytes <= 24'd0;
-      cut_held         <= entry_held.pop_front();
-      cut_valid        <= 1'b1;
+      cut_length <= 11'(entry_length.pop_front());
+      cut_chunk  <= 16'(entry_chunk.pop_front());
+      cut_held   <= entry_held.pop_front();
+      cut_valid  <= 1'b1;
     end else if (poison != 0) begin
-      {cut_held, cut_chunk, cut_length, cut_header_first, cut_header_end, cut_header_bytes}
-        <= 58'(poison_draw());
+      {cut_held, cut_chunk, cut_length} <= 28'(poison_draw());
     end
   end
 

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 out=build/return/unit
 mkdir -p "$out"
 seed=${1:-1}
-rtl="rtl/dpf_pkg.sv rtl/common/ram_sdp.sv rtl/return/selection_encoder.sv rtl/return/return_framer.sv rtl/return/return_path.sv"
+rtl="rtl/dpf_pkg.sv rtl/common/ram_sdp.sv rtl/common/skid_buffer.sv rtl/return/selection_encoder.sv rtl/return/return_framer.sv rtl/return/return_path.sv"
 tb=tb/unit/return/return_path_tb.sv
 passed=0
 failed=0
@@ -142,12 +142,12 @@ step "icarus run, framer, seed $seed" framer_run "$out/framer_icarus_run.log" vv
 
 # Planted faults in the framer, each must make its testbench fail
 framer_faults=(
-  "s/if (index == 3'd0)  return 8'h83;/if (index == 3'd0)  return 8'h84;/"
-  "s/assign close_cut   = fill_cut \&\& !owed_some \&\& !tail_left \&\& queue_count <= 4'd4;/assign close_cut   = fill_cut \&\& !owed_some \&\& queue_count <= 4'd4;/"
+  "s/      entry_length    <= stored_length - spec_count;/      entry_length    <= stored_length;/"
+  "s/assign run_start  = in_valid \&\& in_cut;/assign run_start  = in_valid;/"
   "s/header_words    <= next_cut ? 4'd6 : 4'd7;/header_words    <= 4'd7;/"
   "s/else if (issue_error)   issue_type = WORD_ERROR;/else if (issue_error)   issue_type = WORD_END1;/"
   "s/localparam logic \[5:0\]  SETTLE_CYCLES = 6'd40;/localparam logic [5:0]  SETTLE_CYCLES = 6'd1;/"
-  "s/if (close_cut) drop_count <= drop_count + tail_count;/if (close_cut) drop_count <= drop_count + tail_count + 3'd1;/"
+  "s/assign group_fits      = piece_lanes == group_lanes;/assign group_fits      = 1'b1;/"
   "s/if (close_before_cut) word_bytes = queue_count\[2:0\];/if (1'b0) word_bytes = queue_count[2:0];/"
   "s/(in_valid ? !in_cut : fill_aborted)/(in_valid ? !in_cut : 1'b0 \&\& fill_aborted)/"
   "s/assign abort_skip = !fill_cut/assign abort_skip = 1'b0 \&\& !fill_cut/"

@@ -4,7 +4,7 @@ set -eu
 cd "$(dirname "$0")/../../.."
 out=build/return/timing
 mkdir -p "$out"
-rtl="rtl/dpf_pkg.sv rtl/common/ram_sdp.sv rtl/return/selection_encoder.sv rtl/return/return_framer.sv rtl/return/return_path.sv"
+rtl="rtl/dpf_pkg.sv rtl/common/ram_sdp.sv rtl/common/skid_buffer.sv rtl/return/selection_encoder.sv rtl/return/return_framer.sv rtl/return/return_path.sv"
 
 echo "== synth_ecp5 -nowidelut"
 yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS $rtl --top return_path; synth_ecp5 -nowidelut -top return_path -json $out/return_path.json; tee -o $out/stat.txt stat"
