@@ -225,19 +225,21 @@ For every data page the port returns one result page, in order, and after the
 last one a 16-byte chunk trailer. A result frame carries bytes of one chunk
 only. The first result frame of a chunk has the chunk start flag and the last
 has the chunk end flag. A result frame holds at most 1,484 page bytes. It is
-closed when it is full, when its chunk ends, or earlier when the port's
-transmit side would otherwise fall idle, so a frame that is neither full nor
-the last of its chunk can hold as few as 32 page bytes. Take each frame's page
-byte count from its header, and never assume a full frame.
+closed when it is full, when its chunk ends, before a cut-through frame that it
+cannot become (below), or earlier when the port's transmit side would otherwise
+fall idle. A frame that is neither full nor the last of its chunk holds at
+least 32 page bytes after an early close, and as few as 1 before a cut-through
+frame. Take each frame's page byte count from its header, and never assume a
+full frame.
 
 Cut-through pages
 ~~~~~~~~~~~~~~~~~
 
 The results of bit-packed pages (0x03) of 1 and 2-bit codes are cut-through.
-The port sends the result bytes that one host frame's cut-through pages make
-in one cut-through result frame (type 0x83), which it starts while it is still
-making them, so that a long line-rate chunk of narrow codes adds no wait to
-the chunk behind it. Each result byte of such a page belongs
+The port ends one cut-through result frame (type 0x83) with the last run of
+the cut-through result bytes that each host frame owns (below), and starts it
+while it is still making them, so that a long line-rate chunk of narrow codes
+adds no wait to the chunk behind it. Each result byte of such a page belongs
 to one host frame:
 
 * The 8 result header bytes belong to the frame that holds the input page
@@ -254,8 +256,8 @@ last is held: its bytes leave like the results of other pages. The last run
 ends a cut-through frame (type 0x83), which carries that run last. In front of
 the run the frame may carry result bytes that were made earlier and have not
 left yet, such as the results of other pages and held runs, up to 1,484 page
-bytes in all. A result frame may carry the first bytes of such a run, when
-the rest no longer fits, but never its last byte. A host frame that
+bytes in all. A result frame may carry the first bytes of such a run, but
+never its last byte. A host frame that
 owns no cut-through result byte makes no cut-through frame. All other result
 bytes, of other pages, of held runs and the trailer, go in result frames
 (0x81) as above. The frames of one chunk carry its result stream in

@@ -126,8 +126,9 @@ the open result frame as ordinary page bytes, and the frame's last run turns
 the open result frame into its cut-through frame when both fit in 1,476 page
 bytes (Selection encoder and return framer, Cut-through frames). The open
 result frame is otherwise closed only when it is full, at the chunk end, and
-early, when the wire is about to run dry and the frame holds no cut-through
-byte.
+early, when the wire is about to run dry. An early close does not start while
+the frame holds cut-through bytes, and the cut-through bytes taken while one is
+pending leave in the early frame.
 
 Take two host frames h0 < h1 whose last runs end cut-through frames, with k =
 h1 - h0 and no such run in the host frames between them. The result bytes
@@ -2450,8 +2451,9 @@ the open frame closes with the run's first bytes and the rest leaves in a
 cut-through frame of its own. A run taken whole before its entry came turns
 the frame as it stands, up to the page limit. An entry of length 0, or an
 aborted chunk, empties the frame again, so none of the run's bytes leave.
-An early close waits while the open frame holds cut-through bytes, which the
-host frame's last run will take with it.
+An early close does not start while the open frame holds cut-through bytes, which
+the host frame's last run will take with it. Cut-through bytes that the framer
+takes while an early close is already pending leave in the early frame.
 
 The frame takes exactly the entry's length from the encoder's cut-through groups,
 splitting a group at the frame's end when it holds bytes of the next frame. A
