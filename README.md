@@ -70,15 +70,17 @@ installed, by `.ci/run`.
 
 ## Status
 
-The layout, full-length and unit-timing figures below come from the release
-run of commit 798f8f4, whose RTL is that of 67a0bcf (run record "Release 1.1,
+The RTL changed last in commit 1fef78b (page result headers owned by the
+host frame of the header's last byte, and the return path and parser timing,
+run record "Mixed host frames"). Its release run has not been recorded yet,
+so the layout and full-length figures below still come from the release run
+of commit 798f8f4, whose RTL is that of 67a0bcf (run record "Release 1.1,
 run of 798f8f4"), and the other figures from the release run of eba9450 (run
 record "Release 1.1, run of eba9450"), unless another run or record is
-named. The release run of 798f8f4 ran to its end: 21 stages passed and 7
-failed (the four I/O budgets, unit timing, and two full-length cases on
-their wall-clock limits). CI of 9f923a9 on a clean clone with an empty HOME
-passed 18 checks, 0 failed, in 2,082 s (run record "CI on a clean clone").
-The commits after 9f923a9 change release limits, documents and records only.
+named. The unit timing figures of the parser and the return path and the
+top-level figures of the mixed host frame cases are those of 1fef78b. On
+1fef78b `make test` passed 18 checks, 0 failed, the top level with 78
+passing cases and its two listed misses in the CI suite.
 
 Met in version 1.1:
 - Nullable data pages (level runs and groups, codes bit-packed or as runs),
@@ -141,13 +143,16 @@ Met in version 1.1:
   costs one frame on the wire. Every run of a host frame but its last is
   held in the open result frame, the last run turns that frame into its
   cut-through frame, and the framer takes a run's bytes before its entry
-  comes (specification, Host frames with pages of both kinds). Behind 6 to
-  24 line-rate frames with a run page in each, the 73-byte chunk leaves
-  within 19.009 us, where 85d0b28 took 20.793 to 36.630 us, and
-  mixed_host_frames_boundaries, mixed_host_frames_small_pages and
-  mixed_host_frames_full (200 frames, which overflowed the RX FIFO on
-  85d0b28) pass with status 0, no RX FIFO overflow and R within 39.3 us
-  (run record "Mixed host frames").
+  comes (specification, Host frames with pages of both kinds). A page's
+  result header belongs to the host frame that holds the header's last
+  byte, so no cut-through frame waits for the next host frame. Behind 6 to
+  64 line-rate frames with a run page in each, the 73-byte chunk leaves
+  within 19.713 us, where 85d0b28 took 20.793 to 52.013 us and 67a0bcf up
+  to 23.981 us, and every host frame that ends in a page header's first 11
+  bytes behind a run page or a 3-bit page returns within 16.073 us
+  (mixed_host_frames_cut_header and mixed_host_frames_cut_tail, up to
+  24.337 us on 67a0bcf). The mixed host frame cases pass with status 0, no
+  RX FIFO overflow and R within 39.3 us (run record "Mixed host frames").
 - Host frames of the smallest 1 and 2-bit pages feed cut-through frames at
   1.8 result bytes a cycle or more against the wire's 1.25, because a page
   closes with its last take (run record "Short pages at full input rate").
@@ -163,27 +168,20 @@ Met in version 1.1:
   least 12 byte times after the one before it on the PHY's sampling edges.
 - A listed miss of the top-level testbench counts only when the case ends
   with its own verdict and every failure it shows is its allowed line. Each
-  of the seven listed cases may fail on the 20 us latency line alone (run
+  of the five listed cases may fail on the 20 us latency line alone (run
   record "Listed miss verdicts", scripts/run_tb.py).
 - CI on a clean clone with an empty HOME passes in 1,153 s on an idle
   machine of 15 cores, on 4b825a9 (run record "CI on a clean clone").
-- Out of context on three seeds, every unit but the return path and the
-  parser meets its target, 133 MHz for core_clk: the MAC, evaluator, bitmap
-  with gather, unpacker (134.23, 136.44 and 134.93 MHz, known issue 5) and
-  management block.
+- Out of context on three seeds every unit meets its target, 133 MHz for
+  core_clk: the MAC, evaluator, bitmap with gather, unpacker (134.23, 136.44
+  and 134.93 MHz), management block, parser (134.68, 147.69 and 139.74 MHz)
+  and return path (136.84, 134.72 and 136.43 MHz), the last two in the run
+  record "Mixed host frames" (known issue 5).
 
 Not met, each with its reason in the known issues:
-- Behind 40 line-rate frames of mixed_host_frames the 73-byte chunk leaves
-  23.981 us after its last frame against the 20 us limit, and the case is a
-  listed miss on that line. Its cause is found: a host frame that ends in a
-  cut page header right after a run page waits for the next host frame
-  (known issue 25). mixed_host_frames_cut_header ends every host frame that
-  way, and the 73-byte chunk leaves 24.293 to 24.320 us after its last frame
-  on ports 1 to 3; it is a listed miss on that line too.
-- Out of context on seeds 1 to 3 the return path of 67a0bcf reaches 124.13,
-  125.22 and 114.06 MHz and its parser 139.90, 132.49 and 121.60 MHz,
-  against 133 MHz, on paths through the framer's early take and the
-  selection encoder, and through the parser's byte take (known issue 5).
+- The return path reaches 136.43 MHz out of context on seed 3, 2.3 MHz
+  below its 138.73 MHz on 85d0b28, before the held runs; seeds 1 and 2 are
+  faster than there (known issue 5).
 - Nullable records of 1 or 2 bytes run below line rate (known issue 3), and
   nullable pages are store-and-forward, so a 73-byte chunk behind 24 to
   4,096 line-rate frames of one nullable 1-bit page whose results are as
@@ -291,39 +289,22 @@ Not met, each with its reason in the known issues:
    every kind of record.
 5. **Unit timing margins are thin.** Out of context at 133 MHz the unpacker
    reaches 134.23, 136.44 and 134.93 MHz on seeds 1 to 3 (run record "Short
-   pages at full input rate"), with 0.9% in hand on seed 1. Rewrites of the
-   same logic moved its worst seed between 123.5 and 134.2 MHz, and its
-   slowest paths, mostly the varint flag loop, are about 6 ns of routing
-   against 1.84 ns of logic, so a later change can miss 133 MHz again. The
-   parser reaches 141.58, 143.99 and 143.60 MHz (run record "Chunk closes
-   next to cut-through bytes"). The return path reached 137.36, 132.78 and
-   130.70 MHz with the chunk-close drop of eba9450, and 136.65, 130.38 and
-   138.73 MHz with the lookup-path abort mend of 1ef0926, against 139.72,
-   141.34 and 138.87 MHz for 2dfefc1 in the same kind of run. Every failing
-   path lies inside the selection encoder, from `pending_group_rows` or
-   `bits_left` through `bits_few` to `slot_count`, which none of these
-   changes touches. The return path's figure follows placement more than its
-   logic: on seeds 1 to 15 the RTL of 4b825a9 missed 133 MHz on two seeds
-   (130.75 MHz at worst), and equal forms of one earlier change gave 127.75
-   to 141.76 MHz on seeds 1 to 3 (run record "Owed wire time after an
-   underrun"). The framer holds the encoder two cycles at every cut-through
-   frame boundary, a listed miss of the return unit testbench. A cut-through
-   frame closes in the cycle after its last piece, and the next one opens in
-   the cycle after that, because it needs the fill flag clear and an empty
-   frame, and neither cycle takes a group. A form that opens the next frame
-   in the closing cycle took the unit case from 33 stalls to 1 in a trial,
-   at 141.46 to 143.25 MHz out of context, but it was neither run at the top
-   level nor placed in the whole design, so it is not in the design.
-   The mixed-host-frame mend of 67a0bcf adds the held runs, the frame turn
-   and the early take. Out of context the return path then reaches 124.13,
-   125.22 and 114.06 MHz on seeds 1 to 3, its slowest paths running from
-   the encoder's output valid and `bits_left` through the framer's early-take
-   decision and `ready_next_cycle`, and the parser 139.90, 132.49 and 121.60
-   MHz with the held-run stash, its slowest path from the input word through
-   the byte take, which the stash does not touch (run record "Mixed host
-   frames"). A first form of the frame turn, which added the frame's byte
-   count, the entry length and the limit in one cycle, gave 118.72 to
-   124.88 MHz; the count is now compared with a bound loaded with the entry.
+   pages at full input rate"), with 0.9% in hand on seed 1, and its slowest
+   paths, mostly the varint flag loop, are about 6 ns of routing against
+   1.84 ns of logic. The parser reaches 134.68, 147.69 and 139.74 MHz and
+   the return path 136.84, 134.72 and 136.43 MHz (run record "Mixed host
+   frames"). Seed 3 of the return path is 2.3 MHz below its 138.73 MHz on
+   85d0b28, before the held runs, and its worst paths run from the
+   registered encoder group through the framer's close decision to its
+   input ready. The same netlist moves by up to 6 MHz from seed to seed, so
+   a later change can miss 133 MHz again. The framer holds the encoder two
+   cycles at every cut-through frame boundary, a listed miss of the return
+   unit testbench. A cut-through frame closes in the cycle after its last
+   piece, and the next one opens in the cycle after that, because it needs
+   the fill flag clear and an empty frame, and neither cycle takes a group.
+   A form that opens the next frame in the closing cycle took the unit case
+   from 33 stalls to 1 in a trial, but it was neither run at the top level
+   nor placed in the whole design, so it is not in the design.
 6. **I/O budgets need figures that no tool gives.** The receive and transmit
    budgets use the family data sheet's generic DDR X1 figures (setup and hold
    0.52 ns centred, 0.3 ns aligned), which could not be read in the stored
@@ -474,39 +455,21 @@ Not met, each with its reason in the known issues:
     did, so a frame cut by a lane reset carries a few more bytes before its
     inverted FCS, and the lane reset acknowledge rises 19.4 to 20.6 tx_clk
     cycles after the request in the MAC unit testbench.
-25. **Mixed host frames.** Behind 40 line-rate frames of mixed_host_frames
-    (port 3) the last four cut-through frames open 12.4 to 12.7 us after
-    their host frames, and the 73-byte chunk leaves 23.981 us after its last
-    frame, so the case is a listed miss on its latency line. Cause (run
-    record "Mixed host frames", from a frame trace of 798f8f4): host frame 37
-    ends with header bytes 0 to 10 of a 1-bit page right after a run page.
-    The result header bytes that those own are written by the encoder only
-    from the whole header, and the run page's last run record stays open
-    until the next page's item, so both come with the next host frame. The
-    framer may write cut header bytes itself only after a cut-through byte,
-    so the frame's last run waits, and since held runs join the open result
-    frame, the whole 1,445-byte frame waits about one host frame on an idle
-    wire. At line rate the return wins back 8 byte times a host frame only.
-    mixed_host_frames_cut_header ends every host frame of 24 that way
-    (bytes 0 to 4, 0 to 7 and 0 to 10 of the next page's header on ports 1
-    to 3): every cut-through frame opens about one host frame late, and the
-    73-byte chunk leaves 24.293 to 24.320 us after its last frame, while
-    port 0, whose frames end in header bytes 0 to 3 that own no result
-    byte, passes at 15.977 us; it is a listed miss on its latency line. A framer
-    probe that closes the waiting frame early on an idle wire passed the three
-    mixed cases (port 3 19.581 us) but cost ports 0 to 2 0.36 us and was not
-    taken in. A mend that leaves no wait either gives the framer an in-order
-    mark that every result byte before the run has come, or changes the
-    framing so that a page's result header belongs to the host frame that
-    holds the header's last byte (Filter framing, Cut-through pages); either
-    changes the parser, the framer and the model, and was not started. The framer takes a run's bytes before its entry only while the
-    entry queue is empty, which
-    relies on the parser pushing a run's entry before it passes on any byte
-    of a later run. The framer unit testbench's "entries late and early"
-    breaks that order on seed 2, and that seed is a listed miss of the return
-    unit run. A run whose bytes were taken early and that then does not fit
-    leaves its first bytes in a result frame. Joins are judged a cycle ahead
-    with 4 bytes spare, so they happen up to 1,472 page bytes. Out of context
-    the early-take decision is on the return path's slowest paths (known
-    issue 5). The mixed host frame cases ran in Verilator with nominal clocks
-    and one model seed only, and not at gate level.
+25. **Mixed host frames.** A page's result header belongs to the host frame
+    that holds the header's last byte, so no cut-through frame waits for the
+    next host frame (run record "Mixed host frames"). Behind 40 line-rate
+    frames of mixed_host_frames the 73-byte chunk leaves 19.709 us after its
+    last frame, 0.29 us inside the limit, because the run-page results that
+    split a host frame still cost wire time. A host frame that begins with a
+    header's last byte can send a cut-through frame of up to 1,475 page bytes,
+    7 more than it holds, which can leave the wire 3 byte times behind
+    (specification, Rates and margins, Cut-through frames). The framer takes a
+    run's bytes before its entry only while the entry queue is empty, which
+    relies on the parser pushing a run's entry before it passes on any byte of
+    a later run. The framer unit testbench's "entries late and early" breaks
+    that order on seed 2, and that seed is a listed miss of the return unit
+    run. A run whose bytes were taken early and that then does not fit leaves
+    its first bytes in a result frame. Joins are judged a cycle ahead with 4
+    bytes spare, so they happen up to 1,472 page bytes. The mixed host frame
+    cases ran in Verilator with nominal clocks and one model seed only, and
+    not at gate level.

@@ -150,6 +150,43 @@ host frame that holds the header's last byte, so that a frame ending inside a
 header owns none of it and its last run is the one before the run page.
 Neither was started.
 
+## Header ownership
+
+The mend gives a page's 8 result header bytes to the host frame that holds
+the page header's last byte (Filter framing, Cut-through pages). A frame that
+ends inside a header owns none of it, so its last run is the one in front of
+the run page or 3-bit page, and every byte of that run and in front of it is
+made from the frame's own bytes. The parser counts the 8 bytes with header
+byte 11, the entry lost its three header fields, and the framer lost the
+header bytes it wrote from the entry and the drop of the encoder's copy.
+A host frame that begins with a header's last byte can own 1,475 bytes, 7
+more than it holds, and the frame before it then owns 11 fewer
+(specification, Rates and margins, Cut-through frames). The top-level
+testbench took at most 1,468 page bytes in a cut-through frame, which the
+frames turned from result frames could already pass, and now takes up to
+1,476, the framer's limit.
+
+New cases from the fault report: `mixed_host_frames_cut_tail` (every host
+frame ending in the first 11 header bytes of a 1-bit page behind a run page
+or a one-row 3-bit page, 8 and 12 frames) and `mixed_host_frames_long`
+(`mixed_host_frames` behind 40, 48 and 64 frames). Verilator, model seed 1,
+nominal clocks, `scripts/run_tb.py`, the 73-byte chunk's latency, worst port:
+
+| Case | 67a0bcf | Mend |
+|---|---|---|
+| mixed_host_frames, N = 6, 12, 24, 40 | 19.009, 18.432, 17.278, 23.981 us | 19.017, 18.440, 17.286, 19.709 us |
+| mixed_host_frames_cut_header, ports 0 to 3 | 15.977, 24.29 to 24.32 us | 15.977 to 16.029 us |
+| mixed_host_frames_cut_tail, ports 0 to 3 | 24.317 to 24.337 us, R 25.25 us | 16.069 to 16.073 us |
+| mixed_host_frames_long, N = 40, 48, 64, 64 | 23.977, 23.208, 21.678, 21.677 us | 19.713, 18.944, 17.406, 17.405 us |
+| mixed_host_frames_boundaries | 15.901 to 15.942 us | 15.917 to 15.958 us |
+| mixed_host_frames_small_pages | at most 19.966 us | at most 19.689 us |
+
+Every case passes with status 0, OVERFLOWS and DROPPED 0 and the throughput
+check. Behind 40 frames the chunk leaves 0.29 us inside the limit, because
+the run-page results that split a host frame still cost wire time (Rates and
+margins, Host frames with pages of both kinds). The 67a0bcf column of the new
+cases was run on commit 47f7077, whose RTL is that of 67a0bcf.
+
 ## Not run
 
 The cases were not run in Icarus, at gate level, with other clock offsets or
@@ -158,16 +195,31 @@ ceaeee7 after its host frames changed.
 
 ## Units out of context
 
-`tb/unit/return/timing.sh` and `tb/unit/parser/ooc.sh` on the RTL of 67a0bcf,
-three seeds at 133 MHz, beside the release run:
+`tb/unit/return/timing.sh` and `tb/unit/parser/ooc.sh`, three seeds at
+133 MHz side by side:
 
-| Unit | Seeds 1, 2, 3 (MHz) | Before the mend (MHz) |
+| Unit | 85d0b28 | 67a0bcf | Final |
+|---|---|---|---|
+| Return path | 136.65, 130.38, 138.73 MHz | 124.13, 125.22, 114.06 MHz | 136.84, 134.72, 136.43 MHz, 2,778 LUTs |
+| Parser | 141.58, 143.99, 143.60 MHz, 2,736 LUTs | 139.90, 132.49, 121.60 MHz, 2,791 LUTs | 134.68, 147.69, 139.74 MHz, 2,754 LUTs |
+
+The return path was taken there in steps, each run on all three seeds:
+
+| Step | Seeds 1, 2, 3 (MHz) | Worst paths after it |
 |---|---|---|
-| Return path | 124.13, 125.22, 114.06 | 136.65, 130.38, 138.73 (1ef0926) |
-| Parser | 139.90, 132.49, 121.60 | 141.58, 143.99, 143.60 |
+| Header ownership alone | 128.70, 122.22, 126.89 | encoder output count through the early take to the owed count |
+| Registered stage between encoder and framer, spec count cleared on the load condition | 132.77, 130.96, 136.39 | owed count subtract, input ready compare |
+| Owed count minus each piece size and the ready compare worked out ahead | 135.85, 128.07, 126.31 | encoder run merge, framer frame turn |
+| Owed count follows the head entry while no run is owed | 132.40, 136.04, 134.05 | frame turn through the head load |
+| Head entry loads a cycle after its pop, zero-length test from flops | 138.01, 131.63, 135.32 | encoder run merge's varint sizing |
+| Merged run's varint sized from carries into the threshold bits | 136.84, 134.72, 136.43 | framer input ready and owed flag through the close decision |
 
-The return path's slowest paths run from the encoder's output valid and
-`bits_left` through the framer's early-take decision. The first form of the
-frame turn, with the byte count, entry length and limit compare in one cycle,
-gave 118.72 to 124.88 MHz. Neither unit meets the one-third margin over
-100 MHz, and the whole design's figure is that of the release run.
+A step that retimed the frame-turn room flag to its consumers gave 128.82,
+122.14 and 131.72 MHz and was taken out. The parser met 133 MHz on every
+seed once the close's slot words were loaded whenever their slots are free,
+with the close raising only their valid flags. The return path now meets
+133 MHz on every seed, and seeds 1 and 2 are faster than on 85d0b28. Seed 3
+is 2.3 MHz slower than there, and its worst paths run from the registered
+encoder group through the framer's close decision to its input ready. Seed
+to seed the same netlist moves by up to 6 MHz, so that gap was not chased
+further. The whole design's figure is that of the release run.
