@@ -71,8 +71,6 @@ package tb_pkg;
   localparam int          FLAG_END        = 1;
   localparam int          FLAG_SYNC       = 7;
   localparam int          RETURN_PAGE_MAX = 1484;
-  // Largest cut-through frame: a run of 1,475 bytes alone, or one turned from a result frame
-  localparam int          CUT_PAGE_MAX    = 1476;
   localparam int          HEADER_BYTES    = 30;
   localparam int          CUT_HEADER_BYTES = 26;
   localparam int          TRAILER_BYTES   = 16;

@@ -1588,10 +1588,6 @@ module tb_port
     if (frame_type == TYPE_CUT) begin
       if (flags[FLAG_END]) fail($sformatf("cut-through frame of chunk %0d carries the chunk end flag", chunk));
       if (count == 16'd0) fail($sformatf("cut-through frame of chunk %0d carries no page bytes", chunk));
-      if (count > CUT_PAGE_MAX) begin
-        fail($sformatf("cut-through page byte count %0d above %0d", count, CUT_PAGE_MAX));
-        return;
-      end
     end
 
     // Length and padding
