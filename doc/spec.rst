@@ -1397,10 +1397,9 @@ takes 4.26 ns from clock to data. The FIFO keeps the read latency of ``sync_fifo
 Out of context (``tb/unit/parser/ooc.sh``: synth_ecp5 -nowidelut, nextpnr-ecp5 --85k
 --package CABGA381 --speed 8 --out-of-context --freq 133, heap placer, seeds side by side)
 the release 1.0 parser with its data FIFO met 133 MHz on every seed (run record
-"Out-of-context timing of the units"). The release 1.1 parser was run through
-``flow/ooc_unit.sh`` instead (static placer, same options), and meets 133 MHz on seeds
-1 to 3 with 2,740 placed LUTs, 8.6% above release 1.0 and no EBR more (run record "Parser
-and return framer for cut-through frames"). The heap-placer script was not run on it.
+"Out-of-context timing of the units"). The release 1.1 parser meets 133 MHz on seeds 1 to
+3 in the same script, at 134.68, 147.69 and 139.74 MHz with 2,754 LUTs, 9.2% above
+release 1.0, and no EBR more (run record "Mixed host frames").
 
 Verification
 ~~~~~~~~~~~~

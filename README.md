@@ -130,7 +130,8 @@ Met in version 1.1:
   "Line coverage of the RTL" for the run of 9437c08), and the gate-level
   smoke and the four-state run pass on that run's netlist and RTL.
 - Growth against release 1.0 by the same out-of-context scripts: the parser
-  2,719 against 2,522 LUTs (107.8%), the lookup path 5,327 against 5,090
+  2,754 against 2,522 LUTs (109.2%, run record "Mixed host frames"), the
+  lookup path 5,327 against 5,090
   (104.7%, run record "Nullable walk at line rate"), the evaluator 6,769
   against 6,726 (100.6%), and none gains an EBR.
 - A chunk that closes inside a host frame next to cut-through bytes (a short
