@@ -14,16 +14,18 @@ Release 1.0 is commit e70a76b, built and checked by `make release` from a
 clean checkout (the run record "Release 1.0"). Version 1.1 adds nullable
 columns with the IS NULL term, cut-through result frames for 1 and 2-bit
 pages, DELAYG receive cells, either DDR edge order and the new port
-registers. Its latest release run is of commit 798f8f4 (the run record
-"Release 1.1, run of 798f8f4"), whose RTL is that of 67a0bcf. That RTL
-returns a host frame that another page splits in one frame on the wire (run
-record "Mixed host frames") and holds the lookup-path abort mend of 1ef0926
-(run record "Lookup-path aborts in cut-through frames"). The commits after
-798f8f4 change testbenches, release limits, documents and records only. The
-earlier runs, of 9437c08, a7b7ea0, c3f8ab4, 4b825a9, eba9450 and 67a0bcf, are
+registers. Its latest release run is of commit c99ef87 (the run record
+"Release 1.1, run of c99ef87"), whose RTL is that of 1fef78b. That RTL gives
+a page's result header to the host frame that holds the header's last byte,
+so a host frame's cut-through frame never waits for the next host frame,
+and returns a host frame that another page splits in one frame on the wire
+(run record "Mixed host frames"). The commits after c99ef87 change the
+release record, documents and one testbench check only. The earlier runs,
+of 9437c08, a7b7ea0, c3f8ab4, 4b825a9, eba9450, 67a0bcf and 798f8f4, are
 the run records "Release 1.1", "Release 1.1, run of a7b7ea0", "Release 1.1,
 run of c3f8ab4", "Release 1.1, run of 4b825a9", "Release 1.1, run of
-eba9450" and "Release 1.1, run of 67a0bcf". Not every stage passes, so version 1.1 does not yet
+eba9450", "Release 1.1, run of 67a0bcf" and "Release 1.1, run of 798f8f4".
+Not every stage passes, so version 1.1 does not yet
 meet the requirements in full. The status below says what is met and what is
 not.
 
@@ -70,17 +72,15 @@ installed, by `.ci/run`.
 
 ## Status
 
-The RTL changed last in commit 1fef78b (page result headers owned by the
-host frame of the header's last byte, and the return path and parser timing,
-run record "Mixed host frames"). Its release run has not been recorded yet,
-so the layout and full-length figures below still come from the release run
-of commit 798f8f4, whose RTL is that of 67a0bcf (run record "Release 1.1,
-run of 798f8f4"), and the other figures from the release run of eba9450 (run
+The layout, full-length and unit-timing figures below come from the release
+run of commit c99ef87, whose RTL is that of 1fef78b (run record "Release 1.1,
+run of c99ef87"), and the other figures from the release run of eba9450 (run
 record "Release 1.1, run of eba9450"), unless another run or record is
-named. The unit timing figures of the parser and the return path and the
-top-level figures of the mixed host frame cases are those of 1fef78b. On
-1fef78b `make test` passed 18 checks, 0 failed, the top level with 78
-passing cases and its two listed misses in the CI suite.
+named. The release run of c99ef87 ran to its end: 24 stages passed and the
+four I/O budgets failed. Its CI stage ran .ci/run on that clean clone with
+an empty HOME and passed 18 checks, 0 failed. The commits after c99ef87
+change the release record, documents and one top-level testbench check
+(commit 3bfa328), not the RTL.
 
 Met in version 1.1:
 - Nullable data pages (level runs and groups, codes bit-packed or as runs),
@@ -88,14 +88,12 @@ Met in version 1.1:
   the model and at the top level, where every nullable case of the CI suite
   passes against the model. nullable_1bit_full (all four ports at line rate,
   1-bit codes, bit-packed level groups about half NULL) passes with
-  RX_FRAMES 770 and DROPPED 0 on every port at 120.55 to 120.56 MB/s in
-  the release run of 798f8f4. nullable_strings_full (64K-entry string
-  dictionaries with NULL runs) ran at 120.56 MB/s a port with no failure in
-  the release run of c3f8ab4, and has reached its wall-clock limit since
-  (known issue 7).
-- Every full-length run that finished in the release run of 798f8f4 passes
-  or fails only as its listed miss, every failure of a listed miss being its
-  latency line. string_dictionary_full ran 81.7 ms of string dictionaries
+  RX_FRAMES 770 and DROPPED 0 on every port, and nullable_strings_full
+  (64K-entry string dictionaries with NULL runs) at 120.56 MB/s a port with
+  DROPPED 0, in the release run of c99ef87.
+- Every full-length run of the release run of c99ef87 passes or fails only
+  as its listed miss, every failure of a listed miss being its latency
+  line. string_dictionary_full ran 81.7 ms of string dictionaries
   of about 3.25 MB at 120.56 MB/s a port, DROPPED 0, and line_rate_1bit_full
   ran all four ports at 120.56 to 120.57 MB/s of 1-bit codes.
 - Cut-through result frames: no case runs a frame dry unasked. tx_underrun
@@ -104,9 +102,10 @@ Met in version 1.1:
   reads 1 and every other byte of every port is exact (run record "Transmit
   underrun"). A short chunk leaves
   within 15.9 us behind 12 to 80 line-rate frames of 1-bit codes, within
-  10.02 us behind 2-bit codes, and within 15.88 us behind the longest chunk
-  of 4,096 frames (latency_after_longest_chunk_full), against 20.3 to 26.5 us
-  in release 1.0 (run record "Cut-through underrun").
+  10.02 us behind 2-bit codes, and within 15.891 us behind the longest chunk
+  of 4,096 frames (latency_after_longest_chunk_full, release run of
+  c99ef87), against 20.3 to 26.5 us in release 1.0 (run record "Cut-through
+  underrun").
 - Every return frame's end is checked against the framing rules, every case
   reads TX_CUT_SHORT and the counters after each reset, and the full-length
   runs report the TX FIFO's peak level (72 to 253 words in the run of
@@ -119,14 +118,14 @@ Met in version 1.1:
 - A frame taken by the TX FIFO as tx_rst rises is counted in TX_RESET_DROPS.
   The flow-settings check requires each device flag once, with its value.
 - Timing on the pins, clocks and floorplan of release 1.0, for the RTL of
-  67a0bcf in the release run of 798f8f4: all four seeds meet setup and hold on every clock (core_clk
-  105.63 to 112.88 MHz, tx_clk 150.58 to 162.79 MHz, slowest RXC 135.72 to
-  152.14 MHz, 0 hold violations), 13 crossings and the delay cells pass, and
-  the lane regions keep 23.9 to 30.1% of their LUTs free by assignment. The
-  bitstream of seed 2 (1,718,461 bytes) and the two-image flash file pack
-  and pass the layout check.
-- Line coverage 98.2% of the RTL's lines (4,150 of 4,225) in the release
-  run of 798f8f4 (the lines never run are listed by unit in the run record
+  1fef78b in the release run of c99ef87: all four seeds meet setup and hold
+  on every clock (core_clk 108.50 to 113.28 MHz, tx_clk 158.86 to 164.93
+  MHz, slowest RXC 138.06 to 156.18 MHz, 0 hold violations), 13 crossings
+  and the delay cells pass, and the lane regions keep 24.0 to 30.1% of their
+  LUTs free by assignment. The bitstream of seed 2 (1,713,526 bytes) and the
+  two-image flash file pack and pass the layout check.
+- Line coverage 98.3% of the RTL's lines (4,111 of 4,180) in the release
+  run of c99ef87 (the lines never run are listed by unit in the run record
   "Line coverage of the RTL" for the run of 9437c08), and the gate-level
   smoke and the four-state run pass on that run's netlist and RTL.
 - Growth against release 1.0 by the same out-of-context scripts: the parser
@@ -176,8 +175,8 @@ Met in version 1.1:
 - Out of context on three seeds every unit meets its target, 133 MHz for
   core_clk: the MAC, evaluator, bitmap with gather, unpacker (134.23, 136.44
   and 134.93 MHz), management block, parser (134.68, 147.69 and 139.74 MHz)
-  and return path (136.84, 134.72 and 136.43 MHz), the last two in the run
-  record "Mixed host frames" (known issue 5).
+  and return path (136.84, 134.72 and 136.43 MHz), in the release run of
+  c99ef87 (known issue 5).
 
 Not met, each with its reason in the known issues:
 - The return path reaches 136.43 MHz out of context on seed 3, 2.3 MHz
@@ -197,11 +196,6 @@ Not met, each with its reason in the known issues:
   data-sheet figures are assumed (known issue 6).
 - The walk of nullable level records runs below the specification's margin
   of 1.45 for every mix of records (known issue 3).
-- In the release run of 798f8f4, latency_after_longest_chunk_full and
-  nullable_strings_full stopped at their 7,200 s wall-clock limits under the
-  release's load, at 43.6 and 45.1 ms simulated with no failure line, and
-  their reruns stopped at the same limits at 44.4 and 45.4 ms, also with no
-  failure line (known issue 7).
 
 ## Known issues
 
@@ -315,23 +309,19 @@ Not met, each with its reason in the known issues:
    of its 38 checks and names those three figures. The bitstream carries only
    the delay code of a DELAYG, so the delay-cell check cannot tell
    SCLK_CENTERED from a user delay of 39.
-7. **Release runs.** The release run of 798f8f4 (RTL of 67a0bcf) ran to
-   its end from 22:07 to 02:19: all four seeds, the bitstream, flash image,
-   coverage (98.2%), CI stage, gate-level smoke, four-state run and eight of
-   the ten full-length cases pass, three of those as their listed misses.
-   latency_after_longest_chunk_full and nullable_strings_full reached their
-   7,200 s wall-clock limits beside the seeds, the coverage run and the CI
-   stage, with no failure line, as in the run of eba9450, and
-   string_dictionary_full took 13,062 s of its 13,700. Reruns of the two
-   from 00:49 on the same build stopped at the same limits at 44.4 and
-   45.4 ms simulated, again with no failure line, so neither has a verdict
-   on this RTL. The release now gives the long cases 1.6 times their times
-   under that load (up to 20,900 s), so a release run takes up to about six
-   hours. The device is 98.9% full in LUT sites (run record "Release 1.1,
-   run of 798f8f4").
-8. **Resources.** The design is 70,557 LUTs (LUT4 plus two per CCU2C) and 122
-   EBRs against the estimates' 53,400 and 118, and fills 80,944 of the
-   device's 83,640 LUT sites (96.8%) on commit eba9450, because the encoder
+7. **Release runs.** The release run of c99ef87 (RTL of 1fef78b) ran to
+   its end from 04:47 to 07:55 on a machine with nothing else running: all
+   four seeds, the bitstream, flash image, coverage (98.3%), CI stage,
+   gate-level smoke, four-state run, unit timing and every full-length case
+   pass, three of those as their listed misses. The longest case,
+   string_dictionary_full, took 9,785 s of its 20,900 s limit. Under a
+   heavier load, as in the run of 798f8f4, latency_after_longest_chunk_full
+   and nullable_strings_full needed more than 7,200 s, so the release's
+   limits stay at 1.6 times those loaded times. The device is 98.3% full in
+   LUT sites (run record "Release 1.1, run of c99ef87").
+8. **Resources.** The design is 71,883 LUTs (LUT4 plus two per CCU2C) and 122
+   EBRs against the estimates' 53,400 and 118, and fills 82,254 of the
+   device's 83,640 LUT sites (98.3%) on commit c99ef87, because the encoder
    and framer grew from about 1,240 to 3,200 LUTs per lane. Each seed took
    3,400 to 3,850 s to place, route and check, four side by side beside the
    rest of the release run of eba9450, against 2,656 to 2,813 s in the run
@@ -435,8 +425,8 @@ Not met, each with its reason in the known issues:
     "Lookup-path aborts in cut-through frames"). The lookup path now shows
     its abort flag and chunk number to the framer, which cuts the frame with
     the error word and drops the chunk's bytes and entries up to its
-    trailer. The change is placed and routed, and passes the gate-level smoke, in
-    the release run of 798f8f4, its unit
+    trailer. The change is placed and routed, and passes the gate-level
+    smoke, in the release run of c99ef87, its unit
     case drives the abort by hand, and no 4,096-frame chunk with an abort
     was run. Two consecutive chunks with the same number would be purged as
     one, as the purge after a trailer already does, and the abort makes that
