@@ -79,8 +79,8 @@ record "Release 1.1, run of eba9450"), unless another run or record is
 named. The release run of c99ef87 ran to its end: 24 stages passed and the
 four I/O budgets failed. Its CI stage ran .ci/run on that clean clone with
 an empty HOME and passed 18 checks, 0 failed. The commits after c99ef87
-change the release record, documents and one top-level testbench check
-(commit 3bfa328), not the RTL.
+change the release record, documents, one top-level testbench check
+(commit 3bfa328) and the run record "Return path seeds", not the RTL.
 
 Met in version 1.1:
 - Nullable data pages (level runs and groups, codes bit-packed or as runs),
@@ -172,16 +172,18 @@ Met in version 1.1:
   record "Listed miss verdicts", scripts/run_tb.py).
 - CI on a clean clone with an empty HOME passes in 1,153 s on an idle
   machine of 15 cores, on 4b825a9 (run record "CI on a clean clone").
-- Out of context on three seeds every unit meets its target, 133 MHz for
+- Out of context on seeds 1 to 3 every unit meets its target, 133 MHz for
   core_clk: the MAC, evaluator, bitmap with gather, unpacker (134.23, 136.44
   and 134.93 MHz), management block, parser (134.68, 147.69 and 139.74 MHz)
   and return path (136.84, 134.72 and 136.43 MHz), in the release run of
-  c99ef87 (known issue 5).
+  c99ef87. On seeds 4 to 9 the return path misses on three (known issue 5).
 
 Not met, each with its reason in the known issues:
 - The return path reaches 136.43 MHz out of context on seed 3, 2.3 MHz
   below its 138.73 MHz on 85d0b28, before the held runs; seeds 1 and 2 are
-  faster than there (known issue 5).
+  faster than there. Over seeds 1 to 9 its mean is 135.55 MHz against
+  134.73 MHz there, and three framer and encoder changes left the mean at
+  135.56 MHz or below (known issue 5).
 - Nullable records of 1 or 2 bytes run below line rate (known issue 3), and
   nullable pages are store-and-forward, so a 73-byte chunk behind 24 to
   4,096 line-rate frames of one nullable 1-bit page whose results are as
@@ -289,12 +291,18 @@ Not met, each with its reason in the known issues:
    1.84 ns of logic. The parser reaches 134.68, 147.69 and 139.74 MHz and
    the return path 136.84, 134.72 and 136.43 MHz (run record "Mixed host
    frames"). Seed 3 of the return path is 2.3 MHz below its 138.73 MHz on
-   85d0b28, before the held runs, and its worst paths run from the
-   registered encoder group through the framer's close decision to its
-   input ready. The same netlist moves by up to 6 MHz from seed to seed, so
-   a later change can miss 133 MHz again. The framer holds the encoder two
-   cycles at every cut-through frame boundary, a listed miss of the return
-   unit testbench. A cut-through frame closes in the cycle after its last
+   85d0b28, before the held runs. Over seeds 1 to 9 the return path spans
+   126.79 to 143.80 MHz with a mean of 135.55 MHz, against 130.38 to 141.08
+   MHz and 134.73 MHz on 85d0b28, and it misses 133 MHz on seeds 4, 7 and 9
+   (run record "Return path seeds"). Its critical path ends at a different
+   register on most seeds, and most are 8 or 9 LUTs deep, through the
+   framer's close and open decisions or the encoder's output slot count.
+   Of three changes to those decisions, one left the nine-seed mean where
+   it was and two lowered it, so none is in the design. A larger gain would need those decisions spread
+   over two cycles, which changes the frame timing that the rate and latency
+   arithmetic rely on. Only seeds 1 to 3 are in the unit timing check.
+   The framer holds the encoder two cycles at every cut-through frame
+   boundary, a listed miss of the return unit testbench. A cut-through frame closes in the cycle after its last
    piece, and the next one opens in the cycle after that, because it needs
    the fill flag clear and an empty frame, and neither cycle takes a group.
    A form that opens the next frame in the closing cycle took the unit case

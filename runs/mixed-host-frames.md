@@ -218,8 +218,7 @@ A step that retimed the frame-turn room flag to its consumers gave 128.82,
 122.14 and 131.72 MHz and was taken out. The parser met 133 MHz on every
 seed once the close's slot words were loaded whenever their slots are free,
 with the close raising only their valid flags. The return path now meets
-133 MHz on every seed, and seeds 1 and 2 are faster than on 85d0b28. Seed 3
-is 2.3 MHz slower than there, and its worst paths run from the registered
-encoder group through the framer's close decision to its input ready. Seed
-to seed the same netlist moves by up to 6 MHz, so that gap was not chased
-further. The whole design's figure is that of the release run.
+133 MHz on seeds 1 to 3, and seeds 1 and 2 are faster than on 85d0b28. Seed
+3 is 2.3 MHz slower than there, and its worst paths run from the registered
+encoder group through the framer's close decision to its input ready. Seeds
+4 to 9 and three more changes are in the run record "Return path seeds". The whole design's figure is that of the release run.
