@@ -17,7 +17,7 @@ name = sys.argv[1]
 limit = sys.argv[sys.argv.index("--wall-limit") + 1]
 with open(os.environ["STUB_LOG"], "a") as log:
     log.write(f"start {name} {limit} {time.time()}\n")
-time.sleep(0.5)
+time.sleep(3)
 with open(os.environ["STUB_LOG"], "a") as log:
     log.write(f"end {name} {limit} {time.time()}\n")
 sys.exit(1 if name in os.environ.get("STUB_FAIL", "").split() else 0)

@@ -68,7 +68,9 @@ design, packing for the device, and the planted-bug check, and it ends with
 Stages rerun only when the content of their inputs changes. `build/` may be a
 link to a cache folder. yosys, nextpnr-ecp5, ecppack, ecpmulti, Verilator and
 Icarus are the machine's own installations and are checked for, not
-installed, by `.ci/run`.
+installed, by `.ci/run`. It installs pytest and hypothesis with pip, or as
+Debian's python3-pytest and python3-hypothesis where the system Python
+takes no pip installs.
 
 ## Status
 
@@ -80,7 +82,8 @@ named. The release run of c99ef87 ran to its end: 24 stages passed and the
 four I/O budgets failed. Its CI stage ran .ci/run on that clean clone with
 an empty HOME and passed 18 checks, 0 failed. The commits after c99ef87
 change the release record, documents, one top-level testbench check
-(commit 3bfa328) and the run record "Return path seeds", not the RTL.
+(commit 3bfa328), the run record "Return path seeds" and the package
+install of `.ci/run`, not the RTL.
 
 Met in version 1.1:
 - Nullable data pages (level runs and groups, codes bit-packed or as runs),
