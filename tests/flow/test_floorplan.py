@@ -71,7 +71,11 @@ class Device:
         return Location(*bel[1:])
 
     def createRectangularRegion(self, name, x0, y0, x1, y1):
-        self.regions[name] |= {bel for bel in self.bels if x0 <= bel[1] <= x1 and y0 <= bel[2] <= y1}
+        # Walk the bels with a for statement, because a comprehension in Python 3.12 and
+        # later asks the bound iterator for an iterator of its own
+        for bel in self.bels:
+            if x0 <= bel[1] <= x1 and y0 <= bel[2] <= y1:
+                self.regions[name].add(bel)
 
     def addBelToRegion(self, name, bel):
         self.regions[name].add(bel)
