@@ -82,8 +82,8 @@ named. The release run of c99ef87 ran to its end: 24 stages passed and the
 four I/O budgets failed. Its CI stage ran .ci/run on that clean clone with
 an empty HOME and passed 18 checks, 0 failed. The commits after c99ef87
 change the release record, documents, one top-level testbench check
-(commit 3bfa328), the run record "Return path seeds" and the package
-install of `.ci/run`, not the RTL.
+(commit 3bfa328), the run record "Return path seeds", the package install
+of `.ci/run` and two flow tests, not the RTL.
 
 Met in version 1.1:
 - Nullable data pages (level runs and groups, codes bit-packed or as runs),
@@ -173,8 +173,10 @@ Met in version 1.1:
   with its own verdict and every failure it shows is its allowed line. Each
   of the five listed cases may fail on the 20 us latency line alone (run
   record "Listed miss verdicts", scripts/run_tb.py).
-- CI on a clean clone with an empty HOME passes in 1,153 s on an idle
-  machine of 15 cores, on 4b825a9 (run record "CI on a clean clone").
+- CI on a clean clone with an empty HOME passes in 1,938 s with pip and
+  Python 3.11, and in 2,025 s with Debian's Python 3.13 and packages, each
+  alone on a machine of 15 cores, on 4b324ef (run record "CI on a clean
+  clone").
 - Out of context on seeds 1 to 3 every unit meets its target, 133 MHz for
   core_clk: the MAC, evaluator, bitmap with gather, unpacker (134.23, 136.44
   and 134.93 MHz), management block, parser (134.68, 147.69 and 139.74 MHz)

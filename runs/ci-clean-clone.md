@@ -1,5 +1,30 @@
 # CI on a clean clone
 
+## Commit 4b324ef
+
+`.ci/run` ran twice on clean clones of commit 4b324ef with an empty HOME, one
+run after the other on an otherwise idle machine of 15 cores. The first ran
+with PATH at the system folders, so python3 was Debian's Python 3.13, which
+refuses pip installs (PEP 668). `.ci/run` fell back to apt-get for
+python3-pytest 8.3.5 and python3-hypothesis 6.130.5. The second ran with the
+machine's Python 3.11.7 from pyenv, where pip installed pytest 9.2.0 and
+hypothesis 6.177.3.
+
+| Python | Result | Time | top | planted-bugs | synth | unit-return |
+|---|---|---|---|---|---|---|
+| Debian 3.13.5, apt-get | 18 passed, 0 failed | 2,025 s | 2,014 s | 1,405 s | 1,623 s | 1,128 s |
+| pyenv 3.11.7, pip | 18 passed, 0 failed | 1,938 s | 1,934 s | 1,266 s | 1,512 s | 1,045 s |
+
+Both top-level runs passed 78 cases with 2 listed misses, and both
+planted-bug checks caught all 8 faults. Before commit 7f66d7e the run with
+Debian's Python stopped at once with `ci: pip failed`. Before commit 4b324ef
+it ended `17 passed, 1 failed`, because five floorplan flow tests failed
+under Python 3.12 and later in the test's own model device. Two earlier runs
+of 7f66d7e, side by side at a load of about 29, also failed synth and
+unit-return on their wall-clock limits and one flow test on the order of
+its stand-in cases. Commit c4fef7c gives that test more time, and the runs
+above were made one at a time.
+
 ## Commit 9f923a9
 
 `.ci/run` ran on a clean clone of commit 9f923a9 with an empty HOME, from
