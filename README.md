@@ -477,3 +477,10 @@ Not met, each with its reason in the known issues:
     bytes spare, so they happen up to 1,472 page bytes. The mixed host frame
     cases ran in Verilator with nominal clocks and one model seed only, and
     not at gate level.
+26. **CI limits under load.** Each CI check has a wall-clock limit of at least
+    three times its time on an idle machine. Two CI runs side by side, at a
+    load of about 29 on 15 cores, stopped synth at its 2,700 s limit and
+    unit-return at its 1,800 s limit, so CI needs most of the machine to
+    itself (run record "CI on a clean clone"). The flow test of the release's
+    full-length order holds its stand-in cases 3 s each and relies on five
+    of them starting within that time.
